@@ -33,8 +33,8 @@ port                            dir  width   clock  function
 ``reg_wdata``                   in   32      rclk   write data
 ``reg_ack``                     out  1       rclk   acknowledge
 ``reg_rdata``                   out  32      rclk   read data, valid while ``reg_ack`` is high
-``scan_en``                     in   1       -      scan shift enable
-``test_mode``                   in   1       -      test mode (bypasses reset synchronizers, opens clock gates)
+``scan_en``                     in   1       -      scan shift enable, also opens the clock gates
+``test_mode``                   in   1       -      test mode (bypasses reset synchronizers, idles the SRAMs)
 ``scan_in``                     in   20      -      scan chain inputs
 ``scan_out``                    out  20      -      scan chain outputs
 ==============================  ===  ======  =====  ===============================================
@@ -132,24 +132,24 @@ Global registers
 Registers are 32 bits wide, at word addresses. Global registers are at
 ``0x0000`` .. ``0x00FF`` and are reset by ``vrst_n``. Bits not listed read 0.
 
-=========  ==================  ====  ===========  ==============================================
-address    name                type  reset        function
-=========  ==================  ====  ===========  ==============================================
-``0x0000`` ``ID``              RO    0x56444543   identification ("VDEC")
-``0x0001`` ``CTRL``            RW    0            bits 3:0 ``OUT_ENABLE``, one for each channel's FIFO
-``0x0002`` ``STATUS``          mix   0            bits 3:0 ``OVERFLOW`` (sticky, write 1 to clear);
-                                                  bits 11:8 FIFO empty (RO)
-``0x0003`` ``SCRATCH``         RW    0            no function
-``0x0004`` ``LOST_WORDS0``     RO    0            lost words of channel 0, 16 bits, saturating;
- .. 0x07    .. ``LOST_WORDS3``                    cleared by any write
-``0x0008`` ``DROPPED0``        RO    0            lines dropped at a full record queue, 16 bits,
- .. 0x0B    .. ``DROPPED3``                       saturating; cleared by any write
-``0x0010`` ``BIST_CTRL``       WO    -            bit 8 ``START``, bits 2:0 ``GROUP`` (0 .. 3 a
-                                                  channel's banks, 4 the FIFOs)
-``0x0011`` ``BIST_STATUS``     RO    0            bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``REFUSED``,
-                                                  bits 7:4 ``FAIL`` (one for each SRAM of the group),
-                                                  bits 10:8 the group last started
-=========  ==================  ====  ===========  ==============================================
+========================  ==================  ====  ==========  ==============================================
+address                   name                type  reset       function
+========================  ==================  ====  ==========  ==============================================
+``0x0000``                ``ID``              RO    0x56444543  identification ("VDEC")
+``0x0001``                ``CTRL``            RW    0           bits 3:0 ``OUT_ENABLE``, one for each channel's FIFO
+``0x0002``                ``STATUS``          mix   0           bits 3:0 ``OVERFLOW`` (sticky, write 1 to clear);
+                                                                bits 11:8 FIFO empty (RO)
+``0x0003``                ``SCRATCH``         RW    0           no function
+``0x0004`` .. ``0x0007``  ``LOST_WORDS0`` ..  RO    0           lost words of each channel in turn, 16 bits, saturating;
+                          ``LOST_WORDS3``                       cleared by any write
+``0x0008`` .. ``0x000B``  ``DROPPED0`` ..     RO    0           lines dropped at a full record queue, 16 bits,
+                          ``DROPPED3``                          saturating; cleared by any write
+``0x0010``                ``BIST_CTRL``       WO    -           bit 8 ``START``, bits 2:0 ``GROUP`` (0 .. 3 a
+                                                                channel's banks, 4 the FIFOs)
+``0x0011``                ``BIST_STATUS``     RO    0           bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``REFUSED``,
+                                                                bits 7:4 ``FAIL`` (one for each SRAM of the group),
+                                                                bits 10:8 ``GROUP`` of the last ``START`` write
+========================  ==================  ====  ==========  ==============================================
 
 ``OUT_ENABLE`` of a channel takes effect at a line start: when set, the FIFO
 takes the next line that starts; when cleared, the line being written is
@@ -167,7 +167,8 @@ clears ``DONE``, ``REFUSED`` and ``FAIL`` and then:
 
 A started test runs March C- (``up w0; up r0 w1; up r1 w0; down r0 w1; down
 r1 w0; up r0``) on the four SRAMs of the group, then sets ``DONE`` and clears
-``BUSY``. A ``FAIL`` bit is set if any read of that SRAM differed. After the
+``BUSY``. ``FAIL`` bit ``i`` is set if any read of bank ``i`` of the channel
+(group 0 .. 3) or of FIFO ``i`` (group 4) differed. After the
 test the SRAMs of the group start empty: line assembly drops its first line
 and the FIFOs hold no words.
 
@@ -177,28 +178,28 @@ Channel registers
 Channel ``c`` has its registers at ``0x1000 + 0x100 c`` and up; the low eight
 bits are the ``cfg_addr`` of the channel. They are reset by ``vrst_n``.
 
-========  ===============  ====  ========  ================================================
-offset    name             type  reset     function
-========  ===============  ====  ========  ================================================
-``0x00``  ``CTRL``         RW    0x4       bit 0 ``ENABLE`` (video path), bit 1 ``RATE`` (0: 15
-                                           frame/s, 2,240-sample intervals; 1: 12.5 frame/s,
-                                           2,688), bit 2 ``ADAPT`` (equalizer adaptation on)
-``0x01``  ``STATUS``       RO    0         bit 0 ``LOCKED``, bit 1 ``SYNC`` (sync seen in the last
-                                           interval), bit 2 ``ACTIVE`` (a line is being read),
-                                           bit 3 ``BIST_READY``
-``0x02``  ``EQ_STEP``      RW    0x1       bits 1:0, LMS step of 1, 2, 4 or 8 coefficient LSBs
-``0x03``  ``LINES``        RO    0         bits 15:0 lines output, bits 31:16 lines dropped, both
-                                           saturating; cleared by any write
-``0x04``  ``SEAM``         RO    0x4000    bits 15:0 gain ``g`` of the last line (Q2.14), bits
-                                           31:16 offset ``o`` (signed luma codes)
-``0x05``  ``SYNC_HEIGHT``  RO    0         bits 9:0 of the last half A, bits 25:16 of the last
-                                           half B
-``0x06``  ``PHASE_INC``    RO    0xFAE148  bits 23:0, the line lock's increment (Q0.24, pixels
-                                           per sample)
-``0x10``  ``EQ_COEF0``     RO    -         bits 13:0, coefficient ``k`` (signed, 1.0 = 0x1000);
- .. 0x1F   .. ``EQ_COEF15``                taps at or above ``EQ_TAPS`` read 0; tap 2 resets to
-                                           0x1000, the others to 0
-========  ===============  ====  ========  ================================================
+====================  ===============  ====  ========  ================================================
+offset                name             type  reset     function
+====================  ===============  ====  ========  ================================================
+``0x00``              ``CTRL``         RW    0x4       bit 0 ``ENABLE`` (video path), bit 1 ``RATE`` (0: 15
+                                                       frame/s, 2,240-sample intervals; 1: 12.5 frame/s,
+                                                       2,688), bit 2 ``ADAPT`` (equalizer adaptation on)
+``0x01``              ``STATUS``       RO    0         bit 0 ``LOCKED``, bit 1 ``SYNC`` (sync seen in the last
+                                                       interval), bit 2 ``ACTIVE`` (a line is being read),
+                                                       bit 3 ``BIST_READY``
+``0x02``              ``EQ_STEP``      RW    0x1       bits 1:0, LMS step of 1, 2, 4 or 8 coefficient LSBs
+``0x03``              ``LINES``        RO    0         bits 15:0 lines output, bits 31:16 lines dropped, both
+                                                       saturating; cleared by any write
+``0x04``              ``SEAM``         RO    0x4000    bits 15:0 gain ``g`` of the last line (Q2.14), bits
+                                                       31:16 offset ``o`` (signed luma codes)
+``0x05``              ``SYNC_HEIGHT``  RO    0         bits 9:0 of the last half A, bits 25:16 of the last
+                                                       half B
+``0x06``              ``PHASE_INC``    RO    0xFAE148  bits 23:0, the line lock's increment (Q0.24, pixels
+                                                       per sample)
+``0x10`` .. ``0x1F``  ``EQ_COEF0`` ..  RO    -         bits 13:0, coefficient ``k`` (signed, 1.0 = 0x1000);
+                      ``EQ_COEF15``                    taps at or above ``EQ_TAPS`` read 0; tap 2 resets to
+                                                       0x1000, the others to 0
+====================  ===============  ====  ========  ================================================
 
 While ``ENABLE`` is clear the channel sends no pixels; clearing it takes effect
 at the end of the line being read. A write to ``CTRL`` during a BIST session of
@@ -254,7 +255,7 @@ BIST
   ``bist_valid`` may be raised from the fourth cycle after ``bist_mode`` rises;
   ``bist_mode`` may fall from the fourth cycle after the last ``bist_valid``.
   Around each change of the SRAMs' ``A_BIST_EN`` the collar holds ``A_MEN``
-  and ``A_BIST_MEN`` low for one cycle. ``bist_fail`` is cleared when
+  and ``A_BIST_MEN`` low in the cycle before and the cycle after the change. ``bist_fail`` is cleared when
   ``bist_mode`` rises and is final from the fourth cycle after the last read.
   While ``bist_mode`` is high the channel sends no pixels, and when it falls
   the line assembly starts empty.

@@ -79,9 +79,10 @@ The channel runs at one ADC sample per cycle and has no backpressure.
 
 ``adc_input``
   Registers ``adc_data`` at the pin. Subtracts the blanking level, measured
-  as the mean of the back porch (``n`` = 72 .. 95) of the previous interval,
-  so that blanking reads 0 and the sync tip about -224. Output is 11-bit
-  signed.
+  as the mean of the back porch (``n`` = 72 .. 95) of the same interval and
+  applied from ``n`` = 96 on, so that blanking reads 0 and the sync tip about
+  -224. The sync pulse itself is clamped with the previous interval's level.
+  Output is 11-bit signed.
 
 ``cable_eq``
   FIR equalizer of ``EQ_TAPS`` taps (cursor at tap 2) with 14-bit
@@ -90,8 +91,8 @@ The channel runs at one ADC sample per cycle and has no backpressure.
   (-224 inside the sync pulse, 0 on the back porch) minus the equalizer output,
   on the training samples that ``sync_sep`` marks. The loop from a coefficient
   register through the multiply-add pipeline, the error slicer and the update
-  back to that register takes at most 8 cycles; this fixes the pipeline depth
-  of the multiply-add.
+  back to that register takes at most 8 cycles, which fixes the pipeline
+  depth of the multiply-add.
 
 ``sync_sep``
   Slices the equalized signal half-way between the measured sync tip and
@@ -172,7 +173,7 @@ The bank schedule, at 15 frame/s, in cycles of the half-B interval (``n``):
 * bank 2 is complete at about ``n = 1,285`` of the B interval;
 * the read reaches the seam (pixel 1,912) at about ``n = 2,150``, and reads
   banks 1 and 2 together from there;
-* the read of banks 0 and 1 ends there, 2,430 cycles before half A of the
+* the read of banks 0 and 1 ends there, about 1,340 cycles before half A of the
   next line begins to overwrite them at ``n = 240`` of the next interval;
 * the read reaches bank 3 at about ``n = 1,080`` of the next interval and ends
   at about ``n = 2,120``, before the next line's read starts.
@@ -180,9 +181,10 @@ The bank schedule, at 15 frame/s, in cycles of the half-B interval (``n``):
 No bank is read and written in the same cycle.
 
 A line is output only if its half A was written whole (all 1,928 pixels) while
-the line lock held. Reset, loss of lock, a vertical sync and a BIST session
-clear that condition, so the first line after any of them is dropped and
-counted. Once the read of a line has started, it always sends 3,840 pixels
+the line lock held. Reset, loss of lock and a BIST session clear that
+condition, so a half A in progress at any of them is dropped and counted. A
+vertical sync does not drop a line: the first half A after it is normally
+whole. Once the read of a line has started, it always sends 3,840 pixels
 with ``pix_eol`` on the last. Half-B pixels written while the lock held are
 counted, and any half-B pixel at or beyond that count is sent as the fill
 pixel (``0x8010``, black). A half B that never arrives gives a line whose
@@ -235,3 +237,339 @@ empty 256-word FIFO absorbs a stall of about 1,170 cycles. While it is high,
 each FIFO drains at 1/4 - 7/32 = 1/32 word per cycle with all four channels
 live, so a stall of ``S`` cycles needs about ``7 S`` ready cycles before the
 full allowance is back.
+
+Clocks and resets
+-----------------
+
+The decoder has two clocks, and every register is clocked on the rising edge.
+
+=========  =====================================  ======================  ===============
+clock      source and pin                         func                    shift
+=========  =====================================  ======================  ===============
+``vclk``   video PLL, south edge next to the PLL  6.6138 ns (151.2 MHz)   40 ns (25 MHz)
+``rclk``   serial control block, east edge        37.037 ns (27 MHz)      40 ns (25 MHz)
+=========  =====================================  ======================  ===============
+
+Setup uncertainty is 0.2 ns on ``vclk`` and 1.0 ns on ``rclk``, and hold
+uncertainty is 0.05 ns on both, in both modes. Setup is signed off at the slow
+corner (1.08 V, 125 C) with 5% on-chip variation, and hold at the slow and the
+fast corner.
+
+``vclk`` also clocks the ADCs, so ``adc_data`` is synchronous and is
+registered at the partition pin without a synchronizer. ``rclk`` is
+asynchronous to ``vclk``. The only paths between them are in the handshake
+crossing of ``reg_hub``, where the request and the acknowledge, each with its
+sequence bit, pass through ``sync_2ff`` and the held address, write data and
+read data registers have no reset.
+
+``vrst_n`` and ``rrst_n`` are asserted asynchronously and released through
+``reset_sync``, each on its own clock. The video synchronizer sits in the
+pocket beside the clock entry, and its output reaches the four partitions as
+``rst_n`` along the south strip. The two resets are independent, and the
+Flensburg-VDEC interface specification, section Resets, states what each does
+alone.
+
+The modes are ``func``, with ``scan_en`` and ``test_mode`` low, and ``shift``,
+with both high. In ``shift`` the reset synchronizers are bypassed, so the
+resets act straight from their pins, and the clock gates are open. Each
+partition has four scan chains and the top four of its own (three on
+``vclk`` and one on ``rclk``), 20 in all, each of about 1,200 flops or fewer
+and each on its own ``scan_in`` and ``scan_out`` bit. The SRAMs are not in the
+chains. BIST tests them.
+
+Floorplan
+---------
+
+The floorplan follows the data flow. The ADCs enter on the south edge, each
+partition carries its samples north through the front end to its SRAM stack,
+and the output stream leaves on the north edge from the top region, which
+holds the FIFOs and the interleaver.
+
+========================  ==================================================  ===========
+object                    place                                               orientation
+========================  ==================================================  ===========
+PLL keep-out              (0, 0) to (400, 400) um, with no cells, routing or
+                          straps
+``u_chan0``               directly above the keep-out, x 10 .. 812 um         R0
+``u_chan1``               30 um above the south edge, right of ``u_chan0``    R0
+``u_chan2``, ``u_chan3``  30 um above the south edge, further right           MY
+top region                above ``u_chan1`` .. ``u_chan3``, abutting their
+                          north edges, about 2,470 x 420 um, and the strip
+                          above ``u_chan0``
+south strip and pocket    30 um under ``u_chan1`` .. ``u_chan3``, and the
+                          440 x 420 um pocket between the keep-out and
+                          ``u_chan1``
+========================  ==================================================  ===========
+
+The channels between partitions are plain and 30 um wide. The south strip
+carries the ``vclk`` trunk, ``rst_n`` and the ADC port buffers, and the pocket
+holds the clock entry and the reset synchronizers. Pocket, strip and channels
+are blocked for placement except for those cells.
+
+A partition has its ADC and clock pins on the east half of its south edge and
+all other pins on the east half of its north edge, so mirrored copies face the
+middle. Inside it, the front end, equalizer and resampler sit near the ADC
+pins, Y/C separation and demodulation above them, and the four banks at the
+north as two facing pairs (R0 over MX) with the bank logic in the channel
+between each pair. The top region holds the four FIFO SRAMs as a 2 x 2
+cluster whose pins face a shared channel, the interleaver in that channel
+under the output pins, ``reg_hub`` at the east end next to the register port,
+and ``bist_ctrl`` between them. ``u_chan0`` is the odd context. Its clock and
+ADC bus come up beside the PLL corner, and its north-edge bus runs along the
+strip above it to the top region, which makes it the channel farthest from the
+interleaver.
+
+Utilization is standard-cell area over the core area left to standard cells,
+which is the core less the macros with their halos, the keep-out and, at the
+top, the partition footprints. At the top it is taken over the top region and
+the strip above ``u_chan0`` only. Both levels are held to 62%.
+
+First figures
+~~~~~~~~~~~~~
+
+The outline below is derived from the estimates of 28,000 partition cells and
+16,000 top cells, at a first mean cell area of 20 um2. We allow a halo of 5 um
+around each SRAM and a core margin of about 4 um inside each partition edge.
+
+========================  ==============================================  ==============
+figure                    derivation                                      value
+========================  ==============================================  ==============
+partition width           SRAM width 784.48 um plus about 9 um on each    802 um
+                          side for halo and core margin
+die width                 10 + 4 x 802 + 3 x 30 + 12 (west margin, four   3,320 um
+                          partitions, three channels, east margin)
+SRAM stack height         4 x (118.78 + 2 x 5)                            515 um
+row height                28,000 x 20 / 0.62 / 802                        1,126 um
+partition height          515 + 1,126 + core margins                      1,650 um
+die height                30 (south strip) + 1,650 + 420 (top region)     2,100 um
+die area                  3,320 x 2,100, keep-out included                6.97 mm2
+aspect ratio              3,320 / 2,100                                   1.58
+========================  ==============================================  ==============
+
+Each 1 um2 of mean cell area adds 28,000 / 0.62 / 802, about 56 um, to the
+partition height, and the cap of 7.0 mm2 allows a die height of 2,108 um. The
+first outline therefore leaves only about 8 um of partition height, or
+0.15 um2 of mean cell area, before the cap. The west column gives the same
+height, with 420 um for the keep-out and pocket under ``u_chan0`` and a 30-um
+strip above it.
+
+The top region does not bind. With the strip above ``u_chan0`` it covers about
+1.06 mm2, the four FIFO SRAMs with their halos take 0.41 mm2, and the
+remaining 0.65 mm2 holds 16,000 cells of up to about 25 um2 at 62%.
+
+These figures are corrected at trial synthesis, where the measured mean cell
+area replaces the first one and ``EQ_TAPS`` is chosen as section Sizing says.
+The partition height, die height and outline are then derived again in the
+same way and fixed at RTL freeze.
+
+Clock and power
+---------------
+
+``vclk`` enters in the pocket next to the PLL. One top trunk along the south
+strip drives the four partition clock pins and, up the channels, the top
+region.
+
+=========================================================  ==========
+figure                                                     budget
+=========================================================  ==========
+insertion delay, ``vclk`` pin to any flop or SRAM clock    5.1 ns
+pin, flat
+insertion delay inside the partition, clock pin to its     2.0 ns
+registers and SRAMs
+skew between partition and top port registers              0.8 ns
+static IR drop in the partition                            1.5%
+static IR drop in the top                                  1.5%
+=========================================================  ==========
+
+The partition's 2.0 ns leaves about 3.1 ns of the flat limit for the trunk to
+the partition clock pins. The trunk is balanced so that the four pins see
+``vclk`` at the same time, and the top's own tree is built against the
+latency that the partition's timing view gives, so that the top's port
+registers are clocked within 0.8 ns of the partition's. For example, with the
+trunk at 2.8 ns and a partition latency of 1.9 ns, the top's registers on the
+``pix``, ``cfg`` and ``bist`` buses are aimed at about 4.7 ns. The SRAM read
+path is the longest in the partition (5.2 ns of clock-to-output), so the SRAM
+clock may be tapped early if placing the read register at the pins is not
+enough.
+
+The partition routes signals on Metal1 to Metal5 and has its grid on Metal5
+and TopMetal1, with Metal5 straps over its SRAMs to meet their supply pins,
+which run upright on Metal4. The top routes signals on Metal1 to Metal5 and
+power on TopMetal1 and TopMetal2, and joins the partitions' TopMetal1 pins from
+TopMetal2. No strap enters the keep-out. The partition's grid is fed from the
+top's, so their drops add, and the limit of 3% on each rail is shared out
+equally between the two levels.
+
+Port budgets
+------------
+
+A port budget is the part of the ``vclk`` period that the top takes outside a
+partition port, counted from the mean arrival of ``vclk`` at the port
+registers. One budget serves all four instances. The first budget is:
+
+======  ==================================================  ====  ==========================
+group   ports                                               dir   top's share
+======  ==================================================  ====  ==========================
+pix     ``pix_valid``, ``pix_data``, ``pix_sol``,           out   3.3 ns
+        ``pix_eol``, ``pix_sof``
+cfg     ``cfg_valid``, ``cfg_write``, ``cfg_addr``,         in    3.3 ns
+        ``cfg_wdata``
+cfg     ``cfg_ack``, ``cfg_rdata``                          out   3.3 ns
+bist    ``bist_mode``, ``bist_valid``, ``bist_write``,      in    3.3 ns
+        ``bist_addr``, ``bist_data``
+bist    ``bist_fail``, ``bist_ready``                       out   3.3 ns
+reset   ``rst_n``                                           in    3.3 ns
+adc     ``adc_data``                                        in    3.2 ns (2.4 ns outside the
+                                                                  decoder and 0.8 ns of top
+                                                                  route)
+scan    ``scan_in``, ``scan_out``                           both  40% of the period
+======  ==================================================  ====  ==========================
+
+Minimum delays are 0 ns. After 0.2 ns of setup uncertainty, the partition
+keeps about 3.1 ns of each cycle on a 3.3-ns port, which is ample for one
+register and its buffers at the pin. The top's share has to carry the longest
+route, which is ``u_chan0``'s bus along the strip to the top region. The
+budgets of the top's own ports are the specification's limits and are listed
+in the Flensburg-VDEC integration notes, section Ports and budgets.
+
+The flat timing run (see section Verification plan) times both levels
+together with their extracted parasitics, each instance in its own context,
+and reports the worst setup and hold slack for each instance and port group. The budget
+is then moved once. Each port group's split between top and partition is set
+from the worst of the four contexts, the partition is closed again with that
+single constraint set, the top is closed against the new partition views, and
+the flat run is repeated. The rebudgeted figures then replace those in the
+table above, and the run record keeps the slack of each instance and port
+group before and after.
+
+Sizing
+------
+
+The die width is fixed by the SRAMs, so the area cap limits the partition
+height and with it the partition's cell area. A realistic mean cell area in
+this kit with scan flops, clock tree and repair is 21 to 24 um2, which puts
+the decoder over 7.0 mm2 at the planned 14 taps. The equalizer's tap count
+is the sizing parameter, and it is set at trial synthesis by this rule:
+
+Among the values 4 .. 16, ``EQ_TAPS`` takes the one whose partition cell
+count is nearest to 28,000 while its outline, derived as in section Floorplan
+at 62% utilization, keeps the die within 7.0 mm2.
+
+The mean cell area for the outline is that of the trial synthesis with scan
+flops, plus the growth through clock tree and repair that the first trial
+layout shows. The chosen value, the cell count and the outline are reported
+against the estimate of 28,000 cells.
+
+For example, at 23 um2 per cell the cap leaves room for about 24,500 partition
+cells. Dropping to 4 taps takes about a third off the decoder's 128,000 cells,
+which is about 1,070 partition cells for each tap, so 10 taps (about 23,700
+cells) fit and 11 taps (about 24,800) do not. The area cap binds well before
+the cell estimate, and ``EQ_TAPS`` will probably be about 10.
+
+Verification plan
+-----------------
+
+The testbench is self-checking and is written from this specification and the
+interface specification, not from the RTL. It drives the top ``vdec`` with
+four modelled cable signals in the line format above, a register master on
+``rclk`` and a packetizer that can stall, and compares every line on the
+stream with the reference model. Frames are short (a testbench may use a few
+active lines), so that all ten runs together finish within 40 seconds, as the
+gate-level and mutant runs repeat them many times.
+
+=================  ================================================================  ===========
+run                what it checks                                                    findings
+=================  ================================================================  ===========
+``test=workload``  All four channels at 15 frame/s. Every line matches the model,    DR-5, DR-8
+                   and the run prints ``FIGURE line_cycles N``, the mean number of
+                   cycles between successive complete lines of the slowest channel
+                   over the active lines of one frame, which must not exceed 4,480.
+                   Its activity gives the power figure.
+``test=rate``      12.5 frame/s (``CTRL.RATE`` = 1), where lines come 5,376 cycles   DR-8
+                   apart, and frames with full vertical and frame blanking. The
+                   first line of each frame carries ``out_sof``.
+``test=vreset``    ``vrst_n`` alone in mid-traffic and in mid-line, with register    DR-3, DR-4,
+                   accesses waiting, in flight and in the first cycle after the      SR-2
+                   reset ends. ``out_valid`` falls at once, the cut line is
+                   followed by whole lines, the first line of each channel is
+                   dropped, no joined line is sent, and every access has the
+                   outcome of one made after the reset.
+``test=rreset``    ``rrst_n`` alone in mid-traffic, also while the video side waits  DR-3, SR-2
+                   for ``cfg_ack``, and a request in the first cycle after the
+                   reset ends. Video goes on untouched, an abandoned write takes
+                   effect once, and no stale acknowledge is taken.
+``test=regs``      Reset values, read-back of read-write bits, read-only bits,
+                   write-1-to-clear and clear-on-write behaviour of every register
+                   of the top and the four channels, and unmapped addresses.
+``test=stall``     ``out_ready`` low for the stated allowance from empty FIFOs and   DR-1, DR-9,
+                   for repeated stalls within the recovery rule, with no loss. A     SR-3, SR-6
+                   stall past the FIFO depth in mid-line then gives fill from the
+                   first lost word, ``out_eol`` on word 959, later lines framed
+                   correctly, ``OVERFLOW`` and ``LOST_WORDS``. A line that finds
+                   the record queue full is dropped, counted in ``DROPPED``, and
+                   its frame start moves to the next line.
+``test=bist``      Every group, with an assertion on the SRAM pins around each       DR-2
+                   change of ``A_BIST_EN``. Starts with video enabled, while
+                   ``BUSY`` and with an unknown group are refused or ignored, a
+                   channel ``CTRL`` write during a session takes effect after it,
+                   and the first line after a session is clean.
+``test=lock``      Lock lost in mid-line during half A and during half B. No joined  DR-4, SR-1
+                   or short line is sent, every started line has 3,840 pixels with
+                   fill where half B was missing, and a line whose half A was not
+                   written whole under lock is dropped and counted.
+``test=seam``      Half B at gain 0.9, and in a separate case at offset -10 ADC      DR-5, SR-5
+                   codes. Output is checked against the model away from the seam
+                   and across the blend, and ``SEAM`` reports gain and offset.
+``test=disable``   When ``ENABLE`` is cleared in mid-line, the line is completed,
+                   no new line starts and ``BIST_READY`` rises. Setting and
+                   clearing ``OUT_ENABLE`` takes effect at a line start, and lines
+                   already in the FIFO are still sent.
+=================  ================================================================  ===========
+
+Assertions in the RTL hold in every run. No bank is read and written in one
+cycle, ``pix_valid`` is high in at most 7 of any 8 cycles, the ``out_*``
+outputs hold while ``out_valid`` is high and ``out_ready`` low, every line on
+the stream is 960 words, ``cfg_ack`` comes 2 .. 8 cycles after ``cfg_valid``,
+and ``A_MEN`` and ``A_BIST_MEN`` are held low for one cycle around each
+change of ``A_BIST_EN``.
+
+The benches must catch 26 of 30 mutants drawn over all modules and 14 of 20
+drawn in control logic, from the first landing whose testbench passes. From
+RTL freeze on, the runs together must reach 90% of the RTL's lines and
+branches. Every run also passes on the synthesized and the final netlist of
+each level, from three random start states and from all ones.
+
+The rest is checked outside the testbench:
+
+=======================================  ====================================================
+check                                    what it shows
+=======================================  ====================================================
+equivalence                              The final netlist of each level is proved equal to
+                                         the RTL, with ``scan_en`` held low and the scan
+                                         outputs left out. CI proves the last netlist of its
+                                         flow.
+scan shift simulation                    A pattern shifted through each of the 20 chains of
+                                         the final netlist in ``shift`` comes out unchanged
+                                         after the chain's length.
+four-state simulation                    From reset, no control output of either level
+                                         (``out_valid``, ``out_sol``, ``out_eol``,
+                                         ``out_sof``, ``reg_ack``, ``pix_valid``,
+                                         ``cfg_ack``, ``bist_ready``, ``bist_fail``) is
+                                         unknown.
+flat timing run                          Both levels with extracted parasitics, all four
+                                         instances, ``func`` and ``shift``, slow and fast
+                                         corners. It gives the worst slack for each instance
+                                         and port group and the mean arrival of ``vclk`` at
+                                         the port registers.
+floorplan check script                   Run in CI on the placed design and the flow's
+                                         settings. It checks utilization, keep-out, pin
+                                         sides, macro orientation, chains and routing layers.
+utilization check at each level          62% over the areas that section Floorplan defines.
+top-level global and detailed route      No unrouted net and no router violation.
+trial synthesis and outline derivation   Cell and area counts, and the outline of section
+                                         Floorplan derived again from them.
+=======================================  ====================================================
+
+Sign-off runs the partition first and then the top, each at the slow and fast
+corners with extracted parasitics, and the design is signed off when every
+level passes and the checks above pass.

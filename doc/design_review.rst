@@ -1,0 +1,202 @@
+Flensburg-VDEC design review
+============================
+
+The design plan was reviewed before any design work, against the decoder's
+requirements and nothing else. Three separate passes each looked for one kind
+of failure, the first in ordinary operation, the second at limits, errors and
+mode changes, and the third in the budgets (area and pin counts against the
+floorplan, timing across the partition boundary and the corners, clock and
+power). Each pass worked concrete cases through the plan step by step and kept
+only the faults it could show with a failing case. The budgets were recomputed
+from the plan's figures and the SRAM's LEF. A second reading of the corrected
+plan found six more cases, entered as SR-1 .. SR-6. Nothing was simulated or
+run at review time.
+
+The plan and the interface specification were corrected as the table says.
+Each row names the bench run (by its ``+test=`` name) or the physical check
+that shows the case handled. A later change to the architecture is reviewed
+the same way, and its findings are added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - serious
+     - A 64-bit FIFO word holds four pixels and no marker bit. If
+       ``out_ready`` stays low long enough to fill a FIFO in mid-line, words
+       700 .. 959 of that line are lost. A read side that counts words then
+       puts ``out_eol`` inside the next line, and every later line, with its
+       ``out_sof``, stays shifted by the lost count.
+     - Each FIFO keeps a queue of line records beside its SRAM. Every line on
+       the stream is exactly 960 words, lost words are replaced by fill words,
+       ``out_eol`` stays on word 959, and the sticky ``OVERFLOW`` flag and the
+       ``LOST_WORDS`` counter record the loss.
+     - ``test=stall``, which holds ``out_ready`` low past the FIFO depth in
+       mid-line and checks the framing of that line and the following ones
+   * - DR-2
+     - serious
+     - BIST is started while video runs. ``line_assembly`` then accesses a
+       bank in the cycle before or after ``A_BIST_EN`` changes, which the
+       SRAM's datasheet forbids, and after the session the banks and FIFOs
+       send March patterns out as valid lines.
+     - A group is tested only while its video path is disabled, and a start
+       otherwise sets ``REFUSED``. The collar holds ``A_MEN`` and
+       ``A_BIST_MEN`` low for one cycle around each change of ``A_BIST_EN``,
+       ``A_BIST_CLK`` is tied to ``A_CLK``, and line assembly and FIFOs
+       restart empty after a session.
+     - ``test=bist``, with an assertion on the SRAM pins around each change of
+       ``A_BIST_EN``, a start with video enabled that must be refused, and a
+       check of the first line after the session
+   * - DR-3
+     - serious
+     - A short ``rrst_n`` pulse arrives while the video side waits for
+       ``cfg_ack``. The ``rclk`` side takes a write in its first cycle after
+       the reset and accepts the acknowledge of the earlier read as the
+       write's, so the write is lost. After ``vrst_n`` alone, with the
+       acknowledge already raised, read data can come back torn and a write
+       can be carried out twice.
+     - Each request carries a sequence bit that its acknowledge returns. The
+       crossing's data-holding registers have no reset, requests are held
+       unacknowledged while ``vrst_n`` is asserted, and the interface
+       specification, section Resets, states what each reset alone does to an
+       access in flight.
+     - ``test=rreset`` and ``test=vreset``, each with its reset alone in
+       mid-traffic and an access in the first cycle after the reset ends
+   * - DR-4
+     - serious
+     - Reset ends, or lock returns, during a half A. The first half under lock
+       is then half B of a line, which line assembly joins to stale or
+       uninitialized contents of banks 0 and 1 and sends as a valid line.
+     - A line is output only if its half A was written whole while the line
+       lock held. Reset and loss of lock clear that condition, so the first
+       line after either is dropped and counted.
+     - ``test=vreset`` (reset released in mid-line) and ``test=lock`` (lock
+       lost in mid-line), both checking that no joined line is sent
+   * - DR-5
+     - serious
+     - The seam blend needs bank 1 (half A) and bank 2 (half B) in the same
+       cycles, but a strict rule of one bank pair written while the other is
+       read gives bank 2 to the pair being written.
+     - Banks are scheduled one by one. Bank 2 is complete at about
+       ``n = 1,285`` of the B interval, long before the read reaches pixel
+       1,912 at about ``n = 2,150``, so the seam reads banks 1 and 2 together.
+       The overlap sums are taken while the halves are written.
+     - ``test=workload`` and ``test=seam``, comparing the line across the
+       seam with the reference model, and an assertion in every run that no
+       bank is read and written in one cycle
+   * - DR-6
+     - serious
+     - ``u_chan1`` .. ``u_chan3`` stood on the die's south edge, so their
+       south-edge ``vclk``, ``rst_n`` and ADC pins could only be reached from
+       under a partition, which blocks every top signal layer, and the ADC
+       port buffers had no room.
+     - The partitions are raised 30 um, and the south strip under them
+       carries the ``vclk`` trunk, ``rst_n`` and the ADC port buffers.
+     - Top-level global and detailed route with no unrouted net, and the
+       floorplan check script
+   * - DR-7
+     - serious
+     - The die width is fixed by four 784.48-um SRAMs side by side. At a
+       realistic 22 to 24 um2 per cell after scan, clock tree and repair, the
+       partition grows to about 1,760 .. 1,870 um and the die to
+       7.34 .. 7.72 mm2, over the cap of 7.0 mm2.
+     - ``EQ_TAPS`` is set at trial synthesis by the rule in the design plan,
+       section Sizing, probably to about 10. The area cap binds before the
+       cell estimate.
+     - Trial synthesis and outline derivation in the plan, section Sizing
+   * - DR-8
+     - minor
+     - ``line_cycles`` as first defined fails a correct design at
+       12.5 frame/s (5,376 cycles a line) or when taken across frame blanking
+       (4,667).
+     - The workload runs at 15 frame/s and takes the mean over the active
+       lines of one frame. 12.5 frame/s and frame blanking have runs of their
+       own.
+     - ``test=workload`` with the throughput goal, and ``test=rate``
+   * - DR-9
+     - minor
+     - The FIFO fill time of 1,190 cycles assumed a channel's average output
+       rate. At an unpaced peak of one pixel per cycle it is 1,024 cycles.
+     - Line assembly paces its read at 7 pixels in every 8 cycles, which sets
+       the stall allowance at about 1,170 cycles.
+     - ``test=stall`` at the stated stall
+   * - DR-10
+     - minor
+     - Counted over all the top area that the partitions and the keep-out
+       leave, the top's cells reach only about 30% utilization.
+     - Pocket, south strip and channels are blocked for placement except the
+       clock entry, the reset synchronizers and the port buffers. The top's
+       utilization is taken over the top region and the strip above
+       ``u_chan0``.
+     - Utilization check at each level
+   * - DR-11
+     - minor
+     - The scan pins on the west edge above the PLL had only a 10-um gap
+       beside ``u_chan0``.
+     - The scan pins are on the north edge, west of the output stream.
+     - Floorplan check script (pin placement)
+   * - SR-1
+     - serious
+     - Lock is lost while half B is written. The read, which started at the
+       end of half A, then runs into data of another line or stops short, so
+       the stream gets a joined or a short line.
+     - Once a line's read has started it always sends 3,840 pixels. Half-B
+       pixels written while the lock held are counted, and every pixel at or
+       beyond that count is sent as fill. Disabling the channel takes effect
+       at the end of the line.
+     - ``test=lock``
+   * - SR-2
+     - serious
+     - A one-bit sequence tag cannot reject an acknowledge from before a
+       reset, because the first request after the reset may carry the same
+       tag as the abandoned one.
+     - After either reset the crossing's control returns to idle on both
+       sides. An access that had already started finishes, and no new request
+       is taken across until it has finished and both sides report idle. The
+       sequence bit is kept as well.
+     - ``test=rreset`` and ``test=vreset``
+   * - SR-3
+     - serious
+     - The line record counts the lost words but not where they were lost.
+       Fill then goes to the end of the line, and the words stored after a
+       loss are sent in the wrong places.
+     - After the first lost word the rest of the line is discarded and sent
+       as fill from that word on. A line that finds the record queue full is
+       dropped whole and counted, and a frame start it carried moves to the
+       next line kept.
+     - ``test=stall``
+   * - SR-4
+     - serious
+     - The port budgets leave out clock insertion delay. With the decoder's
+       port registers clocked several nanoseconds after the ADCs and the
+       packetizer, output setup and ADC hold fail.
+     - Port budgets are counted from the mean arrival of ``vclk`` at the port
+       registers, as sign-off measures them. The chip's clock tree must
+       deliver the ADC and packetizer clocks aligned with that arrival, which
+       the integration notes give with the measured insertion delay. The flat
+       timing run checks the port paths in every context.
+     - Sign-off timing of both levels, and the flat timing run
+   * - SR-5
+     - serious
+     - The means of the overlap alone cannot set both gain and offset for
+       half B, because one pair of means is matched by any gain with a
+       suitable offset.
+     - The gain comes from the ratio of the sync heights measured in each
+       half, and the offset from the overlap means.
+     - ``test=seam``, with half B at gain 0.9 and, separately, at offset -10,
+       checked away from the seam
+   * - SR-6
+     - minor
+     - The stall allowance of 1,170 cycles holds only from empty FIFOs. A
+       second stall soon after the first finds them part full and loses
+       words.
+     - The interface specification states the recovery rule, by which a
+       stall of ``S`` cycles needs about ``7 S`` ready cycles before the full
+       allowance is back.
+     - ``test=stall``, with repeated stalls

@@ -1,0 +1,53 @@
+# Libraries, design and constraints for one stage
+
+set level $::env(LEVEL)
+set results $::env(RESULTS)
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+source $flow_dir/settings/$level.tcl
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram RM_IHPSG13_1P_256x64_c2_bm_bist
+
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/$sram.lef
+
+# one corner a session, the slow one unless named
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set corner_libs [dict get {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+} $corner]
+read_liberty $kit/sg13g2_stdcell/lib/[lindex $corner_libs 0].lib
+read_liberty $kit/sg13g2_sram/lib/${sram}_[lindex $corner_libs 1].lib
+if {$level eq "vdec"} {
+  read_lef $::env(PARTITION_LEF)
+  read_liberty $::env(PARTITION_LIB)
+}
+
+if {[info exists stage_input]} {
+  read_db $results/$stage_input.odb
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $level
+}
+read_sdc $::env(SDC)
+if {[info exists stage_input]} {
+  set_routing_layers -signal $signal_layers
+}
+
+# 5% on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# wire figures of the kit's place-and-route set-up for Metal1 to Metal5
+set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+set_wire_rc -signal -layers {Metal2 Metal3}
+set_wire_rc -clock -layers {Metal4 Metal5}
+
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}

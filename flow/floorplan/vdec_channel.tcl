@@ -1,0 +1,95 @@
+# Channel partition outline, bank stack and pins
+
+set banks {}
+foreach inst $macros {
+  if {[string match $bank_pattern [$inst getName]]} {
+    lappend banks $inst
+  }
+}
+set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $banks]
+if {[llength $banks] != 4} {
+  error "expected four banks matching $bank_pattern, found [llength $banks]"
+}
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+
+# outline: the bank stack and a routing channel beside it set the width, the cell area at the
+# planned utilization the height
+set width [snap_up [expr {$bank_width + $stack_channel + 2 * $core_x_margin}] $site_width]
+set core_width [expr {$width - 2 * $core_x_margin}]
+
+# bank rows from the north edge down, as y offsets below the outline's top
+set bank_spans {}
+set depth $north_band
+foreach pair {0 1} {
+  lappend bank_spans [list $depth [expr {$depth + $bank_height}]]
+  set depth [expr {$depth + 2 * $bank_height + $bank_channel}]
+  lappend bank_spans [list [expr {$depth - $bank_height}] $depth]
+  set depth [expr {$depth + $pair_gap}]
+}
+
+# grow the outline a row at a time until the rows clear of the banks and their halos hold the cells
+proc free_rows {height} {
+  global bank_spans macro_halo row_height
+  set free 0
+  for {set y 0.0} {$y + $row_height <= $height + 1e-6} {set y [expr {$y + $row_height}]} {
+    set clear 1
+    foreach span $bank_spans {
+      set low [expr {$height - [lindex $span 1] - $macro_halo}]
+      set high [expr {$height - [lindex $span 0] + $macro_halo}]
+      if {$y + $row_height > $low + 1e-6 && $y < $high - 1e-6} { set clear 0 }
+    }
+    incr free $clear
+  }
+  return $free
+}
+set rows_needed [expr {$cell_area / $utilization / ($core_width * $row_height)}]
+set core_height [snap_up [expr {$rows_needed * $row_height}] $row_height]
+while {[free_rows $core_height] < $rows_needed} {
+  set core_height [expr {$core_height + $row_height}]
+}
+set height [expr {$core_height + 2 * $core_y_margin}]
+initialize_floorplan -die_area [list 0 0 $width $height] -site CoreSite \
+  -core_area [list $core_x_margin $core_y_margin [expr {$width - $core_x_margin}] [expr {$height - $core_y_margin}]]
+make_layer_tracks
+
+# two facing pairs at the north, R0 over MX with their pins into the channel between them, under a
+# band of rows that takes the north pins
+#
+# The banks leave no vertical routing over them (global routing finds no Metal2 or Metal4 track
+# there), so every net between the south logic, the bank channels and the north pins passes the
+# stack in the channel kept free along its east side.
+set x $core_x_margin
+foreach bank $banks span $bank_spans orient {R0 MX R0 MX} {
+  place_macro -macro_name [$bank getName] -location [list $x [expr {$height - $core_y_margin - [lindex $span 1]}]] -orientation $orient -exact
+}
+foreach bank $banks {
+  $bank setPlacementStatus FIRM
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# The routing channel keeps its rows under a soft blockage, so that repair can buffer the long
+# nets in it while global placement leaves it to the wires.
+set stack_bottom [expr {$height - $core_y_margin - [lindex $bank_spans end 1] - $macro_halo}]
+set channel_x [expr {$x + $bank_width + $macro_halo}]
+[odb::dbBlockage_create $block [expr {round($channel_x * $dbu)}] [expr {round($stack_bottom * $dbu)}] \
+  [expr {round(($width - $core_x_margin) * $dbu)}] [expr {round(($height - $core_y_margin - $north_band) * $dbu)}]] setSoft
+
+# pins: ADC and clock on the east half of the south edge, the rest on the east half of the north edge
+set south {}
+set north {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set on_south 0
+  foreach pattern $south_pins {
+    if {[string match $pattern $name]} { set on_south 1 }
+  }
+  if {$on_south} { lappend south $name } else { lappend north $name }
+}
+set half [expr {$width / 2}]
+set_io_pin_constraint -pin_names $south -region bottom:$half-$width
+set_io_pin_constraint -pin_names $north -region top:$half-$width
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+buffer_ports

@@ -1,0 +1,37 @@
+# Place stage: global placement, scan stitching, timing-driven placement and legalization
+set stage_input 3_power
+source [file join [file dirname [info script]] .. common load.tcl]
+source $flow_dir/common/save.tcl
+
+global_placement -density $place_density
+source $flow_dir/scan/stitch.tcl
+source $flow_dir/place/read_registers.tcl
+
+global_placement -incremental -timing_driven -density $place_density
+foreach inst $read_registers {
+  $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+
+# Nets between the bank channels run round the stack, so legalization can stretch them: a second
+# round mends what it broke.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+detailed_placement
+check_placement
+
+save_stage 4_place 1
+
+# read-out
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -fields {fanout capacitance slew} > $results/4_place.timing.rpt
+report_checks -path_delay max -group_path_count 1
+global_route -allow_congestion -congestion_report_file $results/4_place.congestion.rpt -verbose

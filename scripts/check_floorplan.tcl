@@ -1,0 +1,385 @@
+# Floorplan and scan check of a placed level, read from its DEF
+
+set level $::env(LEVEL)
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/settings/$level.tcl
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+if {$level eq "vdec"} {
+  read_lef $::env(PARTITION_LEF)
+}
+read_def $::env(DEF)
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc result {ok text} {
+  global failures
+  if {$ok} {
+    puts "pass: $text"
+  } else {
+    puts "FAIL: $text"
+    incr failures
+  }
+}
+
+proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+proc overlaps {box x0 y0 x1 y1} {
+  expr {[um [$box xMin]] < $x1 && [um [$box xMax]] > $x0 && [um [$box yMin]] < $y1 && [um [$box yMax]] > $y0}
+}
+
+# utilization as planned: standard cells over the rows left to them, less blockages
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+  } elseif {![string match {sg13g2_fill*} [$master getName]] && ![string match {sg13g2_decap*} [$master getName]]} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set free 0.0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set pieces [list [list [$box xMin] [$box xMax]]]
+  foreach blockage [$block getBlockages] {
+    set b [$blockage getBBox]
+    if {[$b yMin] >= [$box yMax] || [$b yMax] <= [$box yMin]} continue
+    set left {}
+    foreach piece $pieces {
+      lassign $piece x0 x1
+      if {[$b xMax] <= $x0 || [$b xMin] >= $x1} { lappend left $piece; continue }
+      if {[$b xMin] > $x0} { lappend left [list $x0 [$b xMin]] }
+      if {[$b xMax] < $x1} { lappend left [list [$b xMax] $x1] }
+    }
+    set pieces $left
+  }
+  foreach piece $pieces {
+    set free [expr {$free + [um [expr {[lindex $piece 1] - [lindex $piece 0]}]] * [um [$box dy]]}]
+  }
+}
+set percent [expr {100.0 * $cell_area / $free}]
+set target [expr {100.0 * $utilization}]
+result [expr {$percent >= $target - 1.0 && $percent <= $target + $placed_growth}] \
+  [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), planned %.0f%% plus at most %.0f points from placement" \
+    $percent $cell_area $free $target $placed_growth]
+
+# pins by edge and span, in um
+set die [$block getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+proc pin_box {name} {
+  set bterm [[ord::get_db_block] findBTerm $name]
+  set box [$bterm getBBox]
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+proc edge_of {name} {
+  global die_width die_height
+  lassign [pin_box $name] x0 y0 x1 y1
+  if {$y0 <= 0.01} { return bottom }
+  if {$y1 >= $die_height - 0.01} { return top }
+  if {$x0 <= 0.01} { return left }
+  if {$x1 >= $die_width - 0.01} { return right }
+  return inside
+}
+proc pins_matching {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName]; break }
+    }
+  }
+  return $names
+}
+proc pins_on {patterns edge low high} {
+  set names [pins_matching $patterns]
+  set bad {}
+  foreach name $names {
+    lassign [pin_box $name] x0 y0 x1 y1
+    set along [expr {$edge in {top bottom} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
+    if {[edge_of $name] ne $edge || $along < $low || $along > $high} { lappend bad $name }
+  }
+  result [expr {[llength $names] > 0 && [llength $bad] == 0}] \
+    [format "%d pins %s on the %s edge within %.1f .. %.1f um%s" [llength $names] $patterns $edge $low $high \
+      [expr {[llength $bad] ? ", not so: [lrange $bad 0 4]" : ""}]]
+}
+
+proc macros_of {pattern} {
+  global macros
+  set found {}
+  foreach inst $macros {
+    if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  return $found
+}
+
+# two facing pairs, R0 over MX with a channel between them, pins into the channel
+proc facing_pairs {srams} {
+  set by_y [lsort -decreasing -integer -index 1 [lmap inst $srams {list $inst [[$inst getBBox] yMin]}]]
+  set good 1
+  foreach {upper lower} [lmap item $by_y {lindex $item 0}] {
+    set ub [$upper getBBox]
+    set lb [$lower getBBox]
+    if {[$upper getOrient] ne "R0" || [$lower getOrient] ne "MX" || [$ub xMin] != [$lb xMin] || [$ub yMin] <= [$lb yMax]} {
+      set good 0
+    }
+  }
+  return $good
+}
+
+set srams [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+if {$level eq "vdec_channel"} {
+  set half [expr {$die_width / 2}]
+  pins_on {vclk rst_n adc_data*} bottom $half $die_width
+  set north {pix_* cfg_* bist_* scan_* test_mode}
+  pins_on $north top $half $die_width
+  result [expr {[llength [pins_matching *]] == [llength [pins_matching {vclk rst_n adc_data*}]] + [llength [pins_matching $north]]}] \
+    "every pin is a south or a north pin"
+
+  set ok [expr {[llength $srams] == 4 && [facing_pairs $srams]}]
+  set highest [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] yMax]}]] end]
+  result [expr {$ok && $die_height - $highest < 0.05 * $die_height}] \
+    "four banks at the north edge as two pairs, R0 over MX, pins facing"
+} else {
+  lassign $keepout kx0 ky0 kx1 ky1
+  set parts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macros_of $partition_cell]]
+  set spans {}
+  foreach inst $parts orient $partition_orient {
+    set box [$inst getBBox]
+    lappend spans [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]] [$inst getOrient]]
+  }
+  lassign [lindex $spans 0] c0x0 c0y0 c0x1 c0y1 c0o
+  lassign [lindex $spans 1] c1x0 c1y0 c1x1 c1y1 c1o
+  lassign [lindex $spans 2] c2x0 c2y0 c2x1 c2y1 c2o
+  lassign [lindex $spans 3] c3x0 c3y0 c3x1 c3y1 c3o
+  result [expr {[llength $parts] == 4 && $c0o eq "R0" && abs($c0x0 - 10.0) < 0.01 && $c0y0 >= $ky1 && $c0y0 <= $ky1 + 30.0}] \
+    "u_chan0 R0 at x 10 directly above the keep-out"
+  result [expr {$c1o eq "R0" && $c2o eq "MY" && $c3o eq "MY" && abs($c1y0 - $channel) < 0.01 && abs($c2y0 - $channel) < 0.01 \
+    && abs($c3y0 - $channel) < 0.01}] "u_chan1 R0, u_chan2 and u_chan3 MY, 30 um above the south edge"
+  result [expr {abs($c1x0 - $c0x1 - $channel) < 0.01 && abs($c2x0 - $c1x1 - $channel) < 0.01 && abs($c3x0 - $c2x1 - $channel) < 0.01}] \
+    "30 um channels between the partitions"
+  result [expr {[llength $srams] == 4 && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 0 1]] \
+    && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 2 3]] \
+    && [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] yMin]}]] 0] >= $c1y1}] \
+    "FIFO SRAMs as a 2x2 cluster in the top region, R0 over MX, pins facing the shared channel"
+
+  # keep-out: no cell, row, pin, strap or unblocked routing layer
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[overlaps [$inst getBBox] $kx0 $ky0 $kx1 $ky1]} { lappend intruders [$inst getName] }
+  }
+  foreach row [$block getRows] {
+    if {[overlaps [$row getBBox] $kx0 $ky0 $kx1 $ky1]} { lappend intruders [$row getName] }
+  }
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[overlaps $box $kx0 $ky0 $kx1 $ky1]} { lappend intruders [$bterm getName] }
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[overlaps $wire $kx0 $ky0 $kx1 $ky1]} { lappend intruders "[$net getName] strap" }
+      }
+    }
+  }
+  result [expr {[llength $intruders] == 0}] "keep-out free of cells, rows, pins and straps[expr {[llength $intruders] ? ": [lrange [lsort -unique $intruders] 0 4]" : ""}]"
+  set covered {}
+  foreach obstruction [$block getObstructions] {
+    if {[overlaps [$obstruction getBBox] $kx0 $ky0 $kx1 $ky1] && [um [[$obstruction getBBox] xMax]] >= $kx1 && [um [[$obstruction getBBox] yMax]] >= $ky1} {
+      lappend covered [[[$obstruction getBBox] getTechLayer] getName]
+    }
+  }
+  set open {}
+  foreach layer [[[ord::get_db] getTech] getLayers] {
+    if {[$layer getType] eq "ROUTING" && [$layer getName] ni $covered} { lappend open [$layer getName] }
+  }
+  result [expr {[llength $open] == 0}] "keep-out closed to routing on every layer[expr {[llength $open] ? ", open: $open" : ""}]"
+
+  # pins
+  foreach inst $parts span $spans {
+    regexp {(\d+)$} [$inst getName] -> index
+    pins_on "adc${index}_data*" bottom [expr {max([lindex $span 0], $kx1)}] [lindex $span 2]
+  }
+  pins_on {vclk vrst_n} bottom $kx1 [expr {$kx1 + 50.0}]
+  pins_on {rclk rrst_n reg_*} right $c1y1 $die_height
+  set cluster_x0 [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] xMin]}]] 0]
+  set cluster_x1 [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] xMax]}]] end]
+  pins_on {out_*} top $cluster_x0 $cluster_x1
+  set out_west [lindex [lsort -real [lmap name [pins_matching out_*] {lindex [pin_box $name] 0}]] 0]
+  pins_on {scan_* test_mode} top 0 $out_west
+}
+
+# signal routing and supply layers
+set top_signal [lindex [split $signal_layers -] end]
+set layers [[[ord::get_db] getTech] getLayers]
+set top_signal_level [[[[ord::get_db] getTech] findLayer $top_signal] getRoutingLevel]
+set supply_level [[[[ord::get_db] getTech] findLayer [lindex $supply_pin_layers end]] getRoutingLevel]
+result [expr {$top_signal eq "Metal5"}] "signal routing up to $top_signal, planned Metal5"
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set pin_level [[$box getTechLayer] getRoutingLevel]
+      if {[$bterm getSigType] in {POWER GROUND}} {
+        if {$pin_level != $supply_level} { lappend high_pins [$bterm getName] }
+      } elseif {$pin_level > $top_signal_level} {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+result [expr {[llength $high_pins] == 0}] "signal pins at or under $top_signal, supply pins on [lindex $supply_pin_layers end]"
+set high_straps 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getRoutingLevel] > $supply_level} { incr high_straps }
+    }
+  }
+}
+result [expr {$high_straps == 0}] "no supply strap above [lindex $supply_pin_layers end]"
+
+# scan chains: port to port through scan flops, passing the buffers, inverter pairs and delay cells of repair
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf_\d+|inv_\d+|dlygate\w+)$} [[$inst getMaster] getName]
+}
+
+proc loads_through_buffers {net {inverted 0}} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      set output [lindex [lmap o [$inst getITerms] {expr {[$o isOutputSignal] ? $o : [continue]}}] 0]
+      set flip [string match {sg13g2_inv*} [[$inst getMaster] getName]]
+      lappend found {*}[loads_through_buffers [$output getNet] [expr {$inverted ^ $flip}]]
+    } else {
+      lappend found [list $iterm $inverted]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} { lappend found [list $bterm $inverted] }
+  }
+  return $found
+}
+
+proc clock_port {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set iterm [[$driver getInst] findITerm CLK]
+    if {$iterm eq "NULL"} { set iterm [[$driver getInst] findITerm A] }
+    if {$iterm eq "NULL"} { return "" }
+  }
+  return ""
+}
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} { lappend scan_flops $inst }
+}
+set seen [dict create]
+set chain_count [expr {$level eq "vdec" ? 20 : 4}]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  set clocks {}
+  set error ""
+  for {set step 0} {$step < 100000} {incr step} {
+    set next {}
+    foreach load [loads_through_buffers $net] {
+      set item [lindex $load 0]
+      if {[string match *dbBTerm* $item]} {
+        if {[string match scan_out* [$item getName]]} { lappend next "port:[$item getName]" }
+      } elseif {[[$item getMTerm] getName] eq "SCD" || ([[[$item getInst] getMaster] isBlock] && [string match scan_in* [[$item getMTerm] getName]])} {
+        lappend next $item
+      }
+    }
+    if {[llength $next] != 1} { set error "[llength $next] scan loads after [expr {$last eq "" ? "the scan input" : $last}]"; break }
+    set next [lindex $next 0]
+    if {[string match port:* $next]} {
+      if {$next ne "port:scan_out\[$chain\]"} { set error "ends on $next" }
+      break
+    }
+    set inst [$next getInst]
+    if {[[$inst getMaster] isBlock]} {
+      regexp {\[(\d+)\]} [[$next getMTerm] getName] -> bit
+      set net [[$inst findITerm "scan_out\[$bit\]"] getNet]
+      set last "[$inst getName]/scan_out\[$bit\]"
+      lappend clocks partition
+      continue
+    }
+    if {[dict exists $seen [$inst getName]]} { set error "[$inst getName] in two chains"; break }
+    dict set seen [$inst getName] $chain
+    incr length
+    set last [$inst getName]
+    lappend clocks [clock_port [$inst findITerm CLK]]
+    set net [[$inst findITerm Q] getNet]
+  }
+  foreach pattern $sync_first_stage {
+    if {[string match $pattern $last]} { set error "ends on a synchronizer's first stage, $last" }
+  }
+  set expected partition
+  foreach spec $scan_chains {
+    if {$chain in [lrange $spec 1 end]} { set expected [lindex $spec 0] }
+  }
+  set clocks [lsort -unique $clocks]
+  if {$error eq "" && $length > 0 && $clocks ne [list $expected]} { set error "clocks $clocks, planned $expected" }
+  if {$error eq "" && $length == 0 && $clocks ne "partition"} { set error "no flops" }
+  result [expr {$error eq ""}] "scan chain $chain: [expr {$length ? "$length flops" : "through the partition"}][expr {$error ne "" ? ", $error" : ""}]"
+}
+result [expr {[dict size $seen] == [llength $scan_flops]}] "[dict size $seen] of [llength $scan_flops] scan flops in chains"
+
+# scan enable: every scan flop, through a buffer tree of even polarity
+set enabled 0
+set inverted 0
+foreach load [loads_through_buffers [[$block findBTerm scan_en] getNet]] {
+  lassign $load item flip
+  if {![string match *dbBTerm* $item] && [[$item getMTerm] getName] in {SCE scan_en}} {
+    incr enabled
+    incr inverted $flip
+  }
+}
+set tree 0
+set widest 0
+proc count_tree {net} {
+  global tree widest
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr fanout
+    set inst [$iterm getInst]
+    if {[is_repeater $inst]} {
+      incr tree
+      foreach o [$inst getITerms] {
+        if {[$o isOutputSignal]} { count_tree [$o getNet] }
+      }
+    }
+  }
+  set widest [expr {max($widest, $fanout)}]
+}
+count_tree [[$block findBTerm scan_en] getNet]
+result [expr {$enabled >= [llength $scan_flops] && $inverted == 0 && $tree > 0 && $widest <= 8}] \
+  "scan_en reaches $enabled scan enable pins ($inverted inverted) through a tree of $tree buffers and inverters, widest fanout $widest"
+
+puts [expr {$failures ? "floorplan check of $level: $failures FAILED" : "floorplan check of $level: passed"}]
+exit [expr {$failures ? 1 : 0}]

@@ -99,30 +99,35 @@ The channel runs at one ADC sample per cycle and has no backpressure.
   blanking, finds the sync edge, tells horizontal from vertical sync by the
   pulse width, reads the interval tag (blanking, A or B) and measures the sync
   height (blanking mean minus sync-tip mean) of every interval. It gives the
-  LMS training gate, the clamp window and the burst gate.
+  LMS training gate and the clamp window, and the edge and interval type to
+  the line lock.
 
 ``line_lock``
   A digital loop locked to the horizontal sync. It measures the distance
   between sync edges to a sixteenth of a sample and steers the increment of a
   phase accumulator (nominally 0.98 pixel per sample) that updates every
   cycle. The accumulator is restarted at the sync edge of half A only and runs
-  on through half B, so the seam lands at the same sub-pixel phase. Lock is
+  on through half B, so the seam lands at the same sub-pixel phase. Near the
+  end of every interval the pixel count drops by the nominal 0.98 T pixels,
+  which puts half B's pixels on half A's grid. Lock is
   declared after four intervals with a period error under one sample, and
   lost after a missing sync or a period error over eight samples.
 
 ``resampler``
   6-tap polyphase interpolator with 64 phases, driven by the phase
-  accumulator, one output pixel and ``valid`` for each accumulator wrap.
+  accumulator, one output pixel and ``valid`` for each accumulator wrap. Each
+  pixel also takes the carrier angle at its own instant.
 
 ``yc_sep``
   Separates luma from chroma at the pixel rate: a notch at the subcarrier for
   luma and the matching band-pass for chroma.
 
 ``chroma_demod``
-  A burst-locked NCO at the pixel rate, demodulation of chroma to Cb and Cr,
-  a low-pass filter, scaling to 8-bit Y, Cb and Cr, and 4:2:2 formatting to
-  16-bit pixels: Y in bits 7:0, Cb (even pixels) or Cr (odd pixels) in bits
-  15:8.
+  A burst-locked NCO at the sample rate, whose phase the resampler hands on
+  with each pixel, a chroma gain set from the burst, demodulation of chroma to
+  Cb and Cr, a low-pass filter, scaling to 8-bit Y, Cb and Cr, and 4:2:2
+  formatting to 16-bit pixels: Y in bits 7:0, Cb (even pixels) or Cr (odd
+  pixels) in bits 15:8.
 
 ``line_assembly``
   Writes the halves into the four banks and reads out the joined line (see
@@ -573,3 +578,195 @@ trial synthesis and outline derivation   Cell and area counts, and the outline o
 Sign-off runs the partition first and then the top, each at the slow and fast
 corners with extracted parasitics, and the design is signed off when every
 level passes and the checks above pass.
+
+Channel datapath arithmetic
+---------------------------
+
+The front end works in equalized ADC codes until the last stage. Blanking is
+0, the sync tip -224 and white 700, all as 11-bit signed values that saturate
+at -1,024 and 1,023. Only ``chroma_demod`` turns them into 8-bit video codes.
+
+==================  ===========================  ==========================================
+signal              format                       note
+==================  ===========================  ==========================================
+clamped sample      11-bit signed                ADC code minus the blanking level
+equalizer taps      14-bit signed, 1.0 = 0x1000  saturate at -2.0 and just under 2.0
+equalized sample    11-bit signed                rounded, saturated
+edge time           1/16 sample                  area under the edge, serial division
+increment           Q0.24 pixels per sample      reset 0xFAE148 (0.98)
+pixel position      13-bit index, 24-bit         index 0 is pixel 0 of the half
+                    fraction
+carrier NCO         24-bit phase per sample      reset increment 0x200000 (1/8)
+pixel carrier       8-bit angle                  256 steps a cycle
+sine table          9-bit, 256 = 1.0             65 entries of a quarter wave
+chroma gain         Q2.10                        limited to 0.5 .. 4.0
+Y, Cb, Cr           8-bit                        clipped to 0 .. 255
+==================  ===========================  ==========================================
+
+Clamp
+~~~~~
+
+``adc_input`` sums the 24 back porch samples and divides by 24 with one
+constant multiplication, ``(sum + 12) * 10923 / 2^18``, which is exact for
+every sum of 24 codes. The mean is taken while sample 95 is in the pin
+register, so the new level applies from ``n`` = 96. Broad pulses leave the
+level as it was, because their back porch lies inside the sync tip.
+
+Equalizer
+~~~~~~~~~
+
+Each tap multiplies the upper six and the lower five bits of its sample
+separately, which keeps every stage within about 5.5 ns at the slow corner.
+The adaptation loop then runs as follows.
+
+=====  ===========================================================
+cycle  register
+=====  ===========================================================
+1      two partial products for each tap (low one without 4 LSBs)
+2      sum of the upper products and sum of the lower products
+3      equalized sample, rounded and saturated
+4      error signs, gated by the training window and ``ADAPT``
+5      coefficients, each moved by the step and saturated
+=====  ===========================================================
+
+A coefficient therefore reaches its own update in five cycles
+(``LOOP_CYCLES``, held to at most 8 by an assertion). A sample reaches the
+equalized output six cycles after the clamped sample for the cursor tap. The
+sign of the input uses a dead zone: samples within 16 codes of blanking count
+as 0, so the flat back porch trains nothing.
+
+The training samples, counted from the first sample below the slice, are the
+tip ``n`` = 32 .. 63 (-224) and the back porch ``n`` = 64 .. 95 (0). The
+rising edge alone leaves the two precursor taps free to drift, so while the
+lock holds and the last period was within 1/8 sample of nominal we also train
+across the next falling edge where it is expected: the last 8 samples of the
+front porch (0) and the first 32 samples of the next sync (-224). A sync is
+clamped with the previous interval's blanking, so only the syncs that follow
+a blanking interval train, and the predicted edge only at the end of a
+blanking interval. Half B never trains, which leaves its gain and offset for
+seam matching.
+
+With the cursor at tap 2 the update uses the input signs four samples back
+from the error. ``EQ_STEP`` sets 1, 2, 4 or 8 LSBs. Each tip sample moves the
+DC gain by ten steps, so a coarse step converges in a few intervals but leaves
+the gain wandering by up to 2% between lines. A large step is meant for
+acquisition and 1 LSB for tracking.
+
+Sync separator
+~~~~~~~~~~~~~~
+
+The slice is half-way between the tip and blanking means of the last
+horizontal sync (reset values -224 and 0). A sync is confirmed once 32
+samples in a row are below it, and the falling crossing before it is the
+edge. We place the crossing from the area under the edge rather than by a
+straight line through the two samples beside the slice, whose error depends
+on the sub-sample phase of the edge. Over the 8 samples from 3 before the
+last sample above the slice (``t0``), the samples sum to ``S = (t0 + 4.5 -
+crossing) * tip`` for any band-limited edge from the front porch at 0 to the
+tip. The front porch was clamped with its own interval's level, so it sits
+at 0 even when the halves differ in offset, and we divide by the tip level
+of the same interval once it is measured. The division runs at ``n`` = 90 ..
+98, and the edge goes to the line lock at ``n`` = 100, within two samples
+either side of ``t0`` in 1/16 sample. The sync edge itself is taken half a
+sample after the crossing, which puts it on sample 0 of an ideal sampled
+step.
+
+==========================  ==================  ===================================
+window (``n``)              samples             use
+==========================  ==================  ===================================
+16 .. 47                    32                  tip mean
+72 .. 87                    16                  blanking mean, sync height
+72 .. 95 (ADC samples)      24                  clamp level
+176 .. 207                  32                  tag, against 150 and 450 codes
+==========================  ==================  ===================================
+
+A pulse longer than 512 samples is a vertical sync, and only the first in a
+row gives ``vid_vsync``. A missing sync is declared 48 samples after the
+expected edge. The tag is read against the blanking mean, so a tag sum under
+4,800 is blanking, under 14,400 half A, and above half B.
+
+Line lock
+~~~~~~~~~
+
+The accumulator holds the position of the current equalized sample in pixels
+of the half. Once the tag is read, at ``n`` = 209, the lock compares it with
+the position that the edge gives for the next sample,
+``p = (n - t_edge - 240) * inc``, which it has worked out bit-serially from
+the edge fraction. On half A it loads that position, which is the restart.
+
+Half B keeps half A's grid by renumbering, not by reloading. When the index
+reaches 1,944 (past the last pixel that line assembly uses) it drops by the
+nominal pixels per interval, 0.98 T. That is 2,195.2 at 15 frame/s and
+2,634.24 at 12.5 frame/s, so pixel ``p`` of half B falls exactly on
+``240 + p / 0.98`` after its own edge when the lock is right. The fraction
+of 0.98 T must be taken out as well, or half B would sit 0.2 pixel off.
+
+The position error at each tagged edge, minus the error left after the
+previous one, is the pixel error of one interval, ``inc * T_measured - 0.98
+T``. The increment is steered by that error divided by 4,096, a loop gain of
+about 0.55 at 15 frame/s and 0.66 at 12.5 frame/s. Steering stops while the
+period is more than 8 samples off. The period itself is counted between
+confirmations to 1/16 sample for the lock rules.
+
+Resampler
+~~~~~~~~~
+
+A pixel lies ``nu = fraction / inc`` samples before the sample in which the
+accumulator carried. We take ``nu = fraction * 64 / 0.98``, rounded to 1/64,
+because the increment never strays far enough from 0.98 to matter at that
+resolution. The kernel is Lanczos-3, ``h(x) = sinc(x) sinc(x / 3)``, taken at
+``x = k - 3 + nu`` for taps ``k`` = 0 .. 5 and rounded so that every phase
+sums to exactly 512, which keeps flat fields flat. Phases 33 .. 64 are phases
+31 .. 0 with the taps reversed, so the table holds 33 phases. At the
+subcarrier its gain is 0.999 to 1.009 over all phases. Each pixel also takes
+the carrier angle at its own instant, ``angle = carrier - nu / 8``.
+
+Luma and chroma
+~~~~~~~~~~~~~~~
+
+The subcarrier lies at 0.125 / 0.98 = 0.1276 cycles a pixel. Chroma is the
+band-pass ``(-19, -34, -27, 5, 44, 62, 44, 5, -27, -34, -19) / 256``, whose
+taps sum to 0 and whose gain at the subcarrier is 0.998. Luma is the centre
+pixel minus chroma.
+
+Demodulation and scaling
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The products of chroma with the sine and cosine of the pixel's angle are kept
+in quarter codes. Over the burst (pixels -136 .. -73 of the half, 64 pixels)
+they sum to about ``8192 cos e`` and ``8192 sin e`` for a carrier error
+``e``. After each burst we correct the NCO phase by ``320 * S_cos`` in units
+of 2^-24 cycle and its frequency by 1/4,096 of that, or turn it by a quarter
+or a half cycle when the error is that large. The chroma gain moves by
+``(8192 - S_sin) / 8`` after each burst of a reference interval, so what the
+equalizer leaves of the cable's loss at the subcarrier is taken out. It is
+steered on half A and blanking intervals only, because half B keeps its own
+gain for seam matching.
+
+The low-pass ``(1, 4, 8, 12, 14, 12, 8, 4, 1) / 64`` has a near null at twice
+the subcarrier (0.255 cycles a pixel, gain 0.0002). Then ``Y = 16 + L * 1281 /
+4096``, ``Cb = 128 + LPF(c sin)`` and ``Cr = 128 + LPF(c cos)``, rounded.
+Each pixel carries the chroma filtered at its own place: Cb on even pixels of
+the half, Cr on odd ones.
+
+Latency
+~~~~~~~
+
+=================  ==============================================
+unit               latency
+=================  ==============================================
+``adc_input``      2 cycles, pin to clamped sample
+``cable_eq``       6 cycles for the cursor sample
+``sync_sep``       sync confirmed at ``n`` = 31, edge reported at 100
+``line_lock``      1 cycle, position register
+``resampler``      6 cycles after the carry, 2 samples of look-ahead
+``yc_sep``         5 pixels and 4 cycles
+``chroma_demod``   4 pixels and 6 cycles
+=================  ==============================================
+
+From the ADC pin to ``vid_first`` it is about 35 cycles. ``vid_half`` is
+taken at pixel 0, and ``vid_sync_height`` at the end of the burst, so both
+hold from before the first pixel of an interval to after its last.
+``vid_valid`` is high for pixels 0 .. 1,943 of every interval, at most once a
+cycle and in runs of up to 49 cycles, because the accumulator carries 0.98
+times a cycle.

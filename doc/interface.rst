@@ -137,7 +137,7 @@ address                   name                type  reset       function
 ========================  ==================  ====  ==========  ==============================================
 ``0x0000``                ``ID``              RO    0x56444543  identification ("VDEC")
 ``0x0001``                ``CTRL``            RW    0           bits 3:0 ``OUT_ENABLE``, one for each channel's FIFO
-``0x0002``                ``STATUS``          mix   0           bits 3:0 ``OVERFLOW`` (sticky, write 1 to clear);
+``0x0002``                ``STATUS``          mix   0x00000F00  bits 3:0 ``OVERFLOW`` (sticky, write 1 to clear);
                                                                 bits 11:8 FIFO empty (RO)
 ``0x0003``                ``SCRATCH``         RW    0           no function
 ``0x0004`` .. ``0x0007``  ``LOST_WORDS0`` ..  RO    0           lost words of each channel in turn, 16 bits, saturating;
@@ -184,7 +184,7 @@ offset                name             type  reset     function
 ``0x00``              ``CTRL``         RW    0x4       bit 0 ``ENABLE`` (video path), bit 1 ``RATE`` (0: 15
                                                        frame/s, 2,240-sample intervals; 1: 12.5 frame/s,
                                                        2,688), bit 2 ``ADAPT`` (equalizer adaptation on)
-``0x01``              ``STATUS``       RO    0         bit 0 ``LOCKED``, bit 1 ``SYNC`` (sync seen in the last
+``0x01``              ``STATUS``       RO    0x8       bit 0 ``LOCKED``, bit 1 ``SYNC`` (sync seen in the last
                                                        interval), bit 2 ``ACTIVE`` (a line is being read),
                                                        bit 3 ``BIST_READY``
 ``0x02``              ``EQ_STEP``      RW    0x1       bits 1:0, LMS step of 1, 2, 4 or 8 coefficient LSBs

@@ -45,9 +45,9 @@ samples ``n``          content             level (ADC code)
 176 .. 207             interval tag        blanking (vertical blanking interval),
                                            blanking + 300 (half A), blanking + 600
                                            (half B)
-208 .. 239             back porch          blanking
-240 .. 2207            active video        blanking + luma (0 .. 700) + chroma
-2208 .. T-1            front porch         blanking
+208 .. 231             back porch          blanking
+232 .. 2215            active video        blanking + luma (0 .. 700) + chroma
+2216 .. T-1            front porch         blanking
 =====================  ==================  ==========================================
 
 The line interval ``T`` is 2,240 samples at 15 frame/s and 2,688 samples at
@@ -64,7 +64,11 @@ follow, then the active lines, each as a half-A interval followed by its half-B
 interval. Half A carries pixels 0 .. 1,927 of the line and half B pixels
 1,912 .. 3,839, so pixels 1,912 .. 1,927 are sent twice (the overlap). Pixel
 ``p`` of a half (``p`` = 0 .. 1,927 counted within the half) is centred on
-sample ``240 + p / 0.98``. At 8 MP there are 2,160 active lines, so a frame at
+sample ``240 + p / 0.98``. Each half also carries eight guard pixels at each
+end (``p`` = -8 .. -1 and 1,928 .. 1,935), so that the decoder's filters have
+settled on both sides of the overlap. Guard pixels inside the line are the
+line's own pixels, and those beyond its ends repeat pixel 0 or pixel 3,839.
+The decoder does not output guard pixels. At 8 MP there are 2,160 active lines, so a frame at
 either rate is 4,500 line intervals. The decoder does not count lines: it
 outputs every complete pair that follows a vertical sync, so a testbench may
 use short frames.

@@ -50,11 +50,19 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vdec_tb",
+    "files": ["tb/vdec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 25,
+    "plusargs": ["+test=workload", "+test=rate", "+test=vreset", "+test=rreset", "+test=regs", "+test=stall", "+test=bist", "+test=lock", "+test=seam", "+test=disable"]
+  },
   "spec": "doc/plan.rst",
   "model": "model",
   "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "vdec_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

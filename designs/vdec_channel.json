@@ -29,9 +29,17 @@
   "reset": {
     "port": "rst_n",
     "active": "low",
-    "sync": true
+    "sync": false
   },
-  "bench": null,
+  "bench": {
+    "top": "vdec_tb",
+    "files": ["rtl/sync_2ff.sv", "rtl/reset_sync.sv", "rtl/reg_hub.sv", "rtl/out_fifo.sv", "rtl/out_interleaver.sv", "rtl/bist_ctrl.sv", "rtl/vdec.sv", "tb/vdec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 25,
+    "instance": "dut.u_chan0",
+    "plusargs": ["+test=workload", "+test=rate", "+test=vreset", "+test=rreset", "+test=regs", "+test=stall", "+test=bist", "+test=lock", "+test=seam", "+test=disable"]
+  },
   "spec": "doc/plan.rst",
   "model": "model",
   "macros": [

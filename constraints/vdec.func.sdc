@@ -24,9 +24,10 @@ set_max_transition 1.0 [current_design]
 # Scan is off in functional operation. The layout flow reads this file with SDC_SCAN_FREE set,
 # which leaves both pins free, so that the shift paths get their hold repair too.
 if {[info exists ::env(SDC_SCAN_FREE)]} {
-    # Both pins are static in every mode that is signed off, so the flow need not time paths
-    # from them. Only the shift paths that they open matter here.
-    set_false_path -from [get_ports {scan_en test_mode}]
+    # Both pins change only between test patterns, while the clocks are stopped or at the shift
+    # rate, so the flow gives their paths two vclk periods. A false path here would leave the scan
+    # flops' enable pins unconstrained and without hold repair.
+    set_max_delay [expr {2 * 6.6138}] -from [get_ports {scan_en test_mode}]
 } else {
     # functional mode holds the scan enable low
     set_case_analysis 0 [get_ports scan_en]

@@ -12,18 +12,29 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram.lef
 
-# one corner a session, the slow one unless named
+# one corner a session, the slow one unless named; stages from the clock tree on set stage_corners
+# and time the slow and fast corners together
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set corner_libs [dict get {
+set corner_libs {
   slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
   typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
-} $corner]
-read_liberty $kit/sg13g2_stdcell/lib/[lindex $corner_libs 0].lib
-read_liberty $kit/sg13g2_sram/lib/${sram}_[lindex $corner_libs 1].lib
+}
+set corners [expr {[info exists stage_corners] ? $stage_corners : [list $corner]}]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+}
+foreach name $corners {
+  set scene [expr {[llength $corners] > 1 ? [list -corner $name] : {}}]
+  lassign [dict get $corner_libs $name] cell_lib sram_lib
+  read_liberty {*}$scene $kit/sg13g2_stdcell/lib/$cell_lib.lib
+  read_liberty {*}$scene $kit/sg13g2_sram/lib/${sram}_$sram_lib.lib
+  if {$level eq "vdec"} {
+    read_liberty {*}$scene [string map [list _slow.lib _$name.lib] $::env(PARTITION_LIB)]
+  }
+}
 if {$level eq "vdec"} {
   read_lef $::env(PARTITION_LEF)
-  read_liberty $::env(PARTITION_LIB)
 }
 
 if {[info exists stage_input]} {

@@ -3,12 +3,12 @@
 # floorplan
 set utilization 0.62
 set placed_growth 14.0
-set stack_channel 55.68
+set stack_channel 90.24
 set core_x_margin 0.96
 set core_y_margin 3.78
 set north_band 15.12
 set bank_pattern {*u_bank*}
-set bank_channel 56.7
+set bank_channel 98.28
 set pair_gap 7.56
 set macro_halo 7.56
 set row_min_width 20.0
@@ -29,3 +29,27 @@ set place_density 0.68
 # scan
 set scan_chains {{vclk 0 1 2 3}}
 set sync_first_stage {*.stage1* */stage1*}
+
+# clock tree
+set cts_cluster_size 8
+set cts_buffer_distance 300.0
+set cts_max_skew 0.25
+# Larger buffers and inverters make a shallower tree than the single family that the tree builder
+# keeps to by default, which came out about 0.4 ns later here.
+set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set hold_margin 0.1
+
+# route
+# Metal2 and Metal3 are crowded by pin access, so their guides are kept well inside their tracks.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set clock_layers Metal4-Metal5
+# Extraction at the slow corner reads long nets slower than the global routes, so repair on the
+# routes keeps a fifth of the slew limit in hand.
+set slew_margin 20
+set antenna_margin 10
+
+# finish
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+# the kit's extraction rules are nominal; the corners take 12% more and less capacitance
+set capacitance_spread {slow 1.12 typ 1.0 fast 0.88}

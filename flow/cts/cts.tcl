@@ -1,0 +1,39 @@
+# Clock tree stage: tree, port budgets on the built tree, setup and hold repair
+set stage_input 4_place
+set stage_corners {slow fast}
+source [file join [file dirname [info script]] .. common load.tcl]
+source $flow_dir/common/save.tcl
+
+estimate_parasitics -placement
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
+  -max_skew $cts_max_skew -buf_list $cts_cells
+
+# The port budgets count from the mean arrival at the registers, which is known only now.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+save_stage 5_cts
+
+# read-out
+estimate_parasitics -placement
+report_clock_skew
+report_design_area
+foreach name $corners {
+  puts "corner $name"
+  report_clock_latency -corner $name
+  report_checks -path_delay max -scenes $name -format slack_only
+  report_checks -path_delay min -scenes $name -format slack_only
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $results/5_cts.timing.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $results/5_cts.timing.rpt

@@ -2,12 +2,15 @@
 
 include tools/tools.mk
 include tools/pnr.mk
+# checks beside sign-off: fourstate, scan-shift, flat-timing and their self-tests (checks-selftest)
+include tools/checks.mk
 
 SHELL := /bin/bash
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 
 PNR_BUILD := build/pnr
+PYTHON_EXE ?= python3
 VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
 NETLIST_vdec_channel ?= build/vdec_channel/synth.v
@@ -22,12 +25,17 @@ PARTITION_VIEWS := $(PNR_BUILD)/vdec_channel/vdec_channel.lef $(PNR_BUILD)/vdec_
 CORNER_VIEWS := $(PNR_BUILD)/vdec_channel/vdec_channel_typ.lib $(PNR_BUILD)/vdec_channel/vdec_channel_fast.lib
 
 .PHONY: place floorplan partition-views images check-floorplan early ci-pnr clean-pnr
+.PHONY: route gds views check-route
 place: $(PNR_BUILD)/vdec_channel/4_place.def $(PNR_BUILD)/vdec/4_place.def partition-views
 floorplan: $(PNR_BUILD)/vdec_channel/1_floorplan.odb $(PNR_BUILD)/vdec/1_floorplan.odb
 partition-views: $(PARTITION_VIEWS) $(CORNER_VIEWS)
 images: doc/images/vdec_channel_placed.png doc/images/vdec_placed.png
 check-floorplan: check-floorplan-vdec_channel check-floorplan-vdec
 early: early-vdec_channel early-vdec
+route: $(PNR_BUILD)/vdec_channel/7_route.odb $(PNR_BUILD)/vdec/7_route.odb
+gds: build/vdec_channel/final.gds build/vdec/final.gds
+views: partition-views
+check-route: check-route-vdec_channel check-route-vdec
 
 # layout part of continuous integration: both levels placed, held to the floorplan and scan
 # targets, and their constraints judged on the placed design
@@ -68,17 +76,49 @@ check-floorplan-$(1): $(PNR_BUILD)/$(1)/4_place.def
 
 early-$(1): $(PNR_BUILD)/$(1)/4_place.def $(2)
 	signoff run signoff/$(1).toml --early $$<
+
+$(PNR_BUILD)/$(1)/5_cts.odb $(PNR_BUILD)/$(1)/6_global.odb $(PNR_BUILD)/$(1)/7_route.odb \
+  $(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb build/$(1)/final.def check-route-$(1): PNR := $(PNR_LATE)
+
+$(PNR_BUILD)/$(1)/5_cts.odb: $(PNR_BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $$($(1)_SETTINGS)
+	$$(call run_stage,$(1),cts/cts,5_cts)
+
+$(PNR_BUILD)/$(1)/6_global.odb: $(PNR_BUILD)/$(1)/5_cts.odb flow/route/global.tcl flow/route/block_antennas.tcl $$($(1)_SETTINGS)
+	$$(call run_stage,$(1),route/global,6_global)
+
+$(PNR_BUILD)/$(1)/7_route.odb: $(PNR_BUILD)/$(1)/6_global.odb flow/route/detail.tcl $$($(1)_SETTINGS)
+	$$(call run_stage,$(1),route/detail,7_route)
+
+$(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb build/$(1)/final.def &: $(PNR_BUILD)/$(1)/7_route.odb \
+  flow/finish/finish.tcl $$($(1)_SETTINGS)
+	$$(call run_stage,$(1),finish/finish,8_finish,FINAL=build/$(1))
+
+build/$(1)/final.gds: build/$(1)/final.def flow/finish/stream.py $(3)
+	LEVEL=$(1) DEF=$$< GDS=$$@ LEF_FILES="$(KIT_LEF) $(4)" GDS_FILES="$(KIT_GDS) $(3)" \
+	$(PYTHON_EXE) flow/finish/stream.py 2>&1 | grep -v "No mapping for purpose 'BLOCKAGE'"; test $$$${PIPESTATUS[0]} -eq 0
+
+# Held to the routed database: timing ends, constraints, macros, supplies, routes, router
+# violations and slack (signoff/pending may list the level's slack).
+check-route-$(1): build/$(1)/final.odb signoff/pending scripts/check_route.tcl
+	SDC_SCAN_FREE=1 LEVEL=$(1) RESULTS=$(PNR_BUILD)/$(1) SDC=$(SDC_$(1)) \
+	PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) PARTITION_LIB=$(word 2,$(PARTITION_VIEWS)) \
+	$$(PNR) scripts/check_route.tcl 2>&1 | tee $(PNR_BUILD)/$(1)/check_route.log; test $$$${PIPESTATUS[0]} -eq 0
 endef
 
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+  $(KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef
+KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
+
 $(eval $(call level_rules,vdec_channel,))
-$(eval $(call level_rules,vdec,$(PARTITION_VIEWS)))
+$(eval $(call level_rules,vdec,$(PARTITION_VIEWS) $(CORNER_VIEWS),build/vdec_channel/final.gds,$(word 1,$(PARTITION_VIEWS))))
 
-# partition views for the top, each corner written in a session of its own
-$(PARTITION_VIEWS) &: $(PNR_BUILD)/vdec_channel/4_place.odb flow/abstract/partition.tcl
-	$(call run_stage,vdec_channel,abstract/partition,5_abstract_slow)
+# partition views for the top from the routed partition, each corner written in a session of its own
+$(PARTITION_VIEWS) &: $(PNR_BUILD)/vdec_channel/8_finish.odb flow/abstract/partition.tcl
+	$(call run_stage,vdec_channel,abstract/partition,9_views_slow)
 
-$(PNR_BUILD)/vdec_channel/vdec_channel_%.lib: $(PNR_BUILD)/vdec_channel/4_place.odb flow/abstract/partition.tcl
-	$(call run_stage,vdec_channel,abstract/partition,5_abstract_$*,CORNER=$*)
+$(PNR_BUILD)/vdec_channel/vdec_channel_%.lib: $(PNR_BUILD)/vdec_channel/8_finish.odb flow/abstract/partition.tcl
+	$(call run_stage,vdec_channel,abstract/partition,9_views_$*,CORNER=$*)
 
 clean-pnr:
 	rm -rf $(PNR_BUILD)

@@ -1,4 +1,4 @@
-// Plain 15 frame/s line intervals at the ADC: short frames of grey ramps, no cable
+// Plain 15 frame/s line intervals at an ADC, in short frames of grey ramps and without a cable
 `timescale 1ns / 1ps
 
 module video_source #(

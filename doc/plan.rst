@@ -469,6 +469,52 @@ flops, plus the growth through clock tree and repair that the first trial
 layout shows. The chosen value, the cell count and the outline are reported
 against the estimate of 28,000 cells.
 
+Trial synthesis
+~~~~~~~~~~~~~~~
+
+The partition was synthesized at several tap counts from the same RTL
+(synthesis at the slow corner, registers kept). Scan flops add 14.5 um2 to
+each register.
+
+=======  ========  =========  ===============  ===================
+taps     cells     registers  cell area, um2   with scan, um2
+=======  ========  =========  ===============  ===================
+4        21,638    3,454      344,175          394,258
+8        25,280    3,702      388,470          442,149
+9        26,166    3,764      399,791          454,369
+10       27,111    3,826      410,667          466,144
+11       28,329    3,888      424,189          480,565
+12       29,096    3,950      434,718          491,993
+14       31,072    4,074      458,433          517,506
+16       32,497    4,198      478,224          539,095
+=======  ========  =========  ===============  ===================
+
+The first trial layout at 10 taps (run R1 in the run table) corrected two of
+the first figures. The
+bank stack blocks vertical routing on Metal2 to Metal4, so the partition needs
+a routing channel beside the stack and wider channels between the bank pairs:
+the partition is 876.96 um wide, and the die 3,618.24 um. Clock tree, hold
+and timing repair took the partition's cell area from 466,743 um2 at the
+floorplan to 520,724 um2 after routing, a growth of 11.6%.
+
+With that width the cap of 7.0 mm2 allows a die height of 1,934 um, which is
+410 um under ``u_chan0``, its partition and a 47-um strip above it, so the
+partition may be 1,477 um tall. Holding the routed cell area to 62% of the
+rows then gives this fit, where the routed areas at 9 and 8 taps are the
+synthesized difference grown by the same 11.6%:
+
+=======  ======================  ==================  ============
+taps     routed cell area, um2   partition height    die area
+=======  ======================  ==================  ============
+10       520,700                 1,525 um            7.17 mm2
+9        507,600                 1,501 um            7.09 mm2
+8        493,900                 1,476 um            6.99 mm2
+=======  ======================  ==================  ============
+
+``EQ_TAPS`` is therefore 8, with 25,280 partition cells against the estimate of
+28,000. The outline is derived again from the routed design at 8 taps and
+fixed at RTL freeze.
+
 For example, at 23 um2 per cell the cap leaves room for about 24,500 partition
 cells. Dropping to 4 taps takes about a third off the decoder's 128,000 cells,
 which is about 1,070 partition cells for each tap, so 10 taps (about 23,700

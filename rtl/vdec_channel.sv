@@ -1,6 +1,6 @@
 // Video channel partition: one ADC input to one line of 4:2:2 pixels
 module vdec_channel #(
-  parameter int EQ_TAPS = 10
+  parameter int EQ_TAPS = 8
 ) (
   input  logic        vclk,
   input  logic        rst_n,

@@ -25,6 +25,10 @@ set_max_transition 1.0 [current_design]
 set_case_analysis 1 [get_ports scan_en]
 # shift mode holds test mode high, which bypasses the reset synchronizers and opens the clock gates
 set_case_analysis 1 [get_ports test_mode]
+# The tester keeps both resets released while the chains shift; with test mode bypassing the
+# synchronizers they would otherwise reach flops of the other clock directly.
+set_case_analysis 1 [get_ports vrst_n]
+set_case_analysis 1 [get_ports rrst_n]
 
 # drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

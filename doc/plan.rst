@@ -104,7 +104,11 @@ The channel runs at one ADC sample per cycle and has no backpressure.
   pulse width, reads the interval tag (blanking, A or B) and measures the sync
   height (blanking mean minus sync-tip mean) of every interval. It gives the
   LMS training gate and the clamp window, and the edge and interval type to
-  the line lock.
+  the line lock. Slicer levels, sync height and clamp are taken only from a
+  sync that comes one line period (within 8 samples) after the previous one,
+  so that a spurious pulse in active video cannot move them. Such a pulse
+  still reaches the line lock, which loses lock as it should and regains it
+  after four good intervals.
 
 ``line_lock``
   A digital loop locked to the horizontal sync. It measures the distance

@@ -119,9 +119,9 @@ module bist_collar (
   end
 
   // no bank access in the cycle before or after A_BIST_EN changes
-  guard_before : assert property (@(posedge clk)
+  guard_before : assert property (@(posedge clk) disable iff (!rst_n)
     ((sram_men != 4'b0) || sram_bist_men) |=> (sram_bist_en == $past(sram_bist_en)));
-  guard_after : assert property (@(posedge clk)
+  guard_after : assert property (@(posedge clk) disable iff (!rst_n)
     (sram_bist_en != $past(sram_bist_en)) |-> ((sram_men == 4'b0) && !sram_bist_men));
 
 endmodule

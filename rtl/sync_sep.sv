@@ -43,6 +43,7 @@ module sync_sep #(
   localparam int TAG_FIRST     = 176;
   localparam int TAG_LAST      = 207;
   localparam int MISSING_SLACK = 48;
+  localparam int PERIOD_SLACK  = 8;
   localparam int DIVIDE_START  = 90;
   localparam int EDGE_REPORT   = 100;
   localparam int TAG_LOW       = 150 * 32;
@@ -250,6 +251,14 @@ module sync_sep #(
   logic porch_abort;
   logic after_half_a;
   logic after_blanking;
+  logic on_time;
+  logic on_time_next;
+
+  // Levels and clamp are taken only from a sync one line period after the last, within the lock's
+  // loss limit. A spurious pulse in active video would otherwise set blanking to a video level, and
+  // the slice above the real blanking would then keep every later sync from counting as horizontal.
+  assign on_time_next = count >= nominal + 12'(CONFIRM_RUN - 1 - PERIOD_SLACK)
+                        && count <= nominal + 12'(CONFIRM_RUN - 1 + PERIOD_SLACK);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -259,6 +268,7 @@ module sync_sep #(
       porch_abort         <= 1'b0;
       after_half_a        <= 1'b0;
       after_blanking      <= 1'b0;
+      on_time             <= 1'b0;
     end else if (confirm) begin
       after_half_a        <= interval_half == 2'd1;
       after_blanking      <= interval_half == 2'd0 && horizontal;
@@ -266,6 +276,7 @@ module sync_sep #(
       vertical            <= 1'b0;
       vertical_previous   <= vertical;
       porch_abort         <= 1'b0;
+      on_time             <= on_time_next;
     end else begin
       if (low && run == 11'(VSYNC_RUN)) begin
         vertical <= 1'b1;
@@ -289,7 +300,7 @@ module sync_sep #(
   assign tip_mean     = 11'(signed'(tip_sum) >>> 5);
   assign blank_mean   = 11'(signed'(blank_sum) >>> 4);
   assign height       = 12'(blank_mean) - 12'(tip_mean);
-  assign level_update = count == 12'(BLANK_LAST + 1) && horizontal;
+  assign level_update = count == 12'(BLANK_LAST + 1) && horizontal && on_time;
 
   clock_gate u_level_gate (
     .clk     (clk),
@@ -351,7 +362,7 @@ module sync_sep #(
       sync_seen     <= 1'b0;
     end else begin
       edge_valid   <= count == 12'(EDGE_REPORT - 1);
-      clamp_last   <= count != '1 && clamp_count == 12'(CLAMP_LAST) && horizontal;
+      clamp_last   <= count != '1 && clamp_count == 12'(CLAMP_LAST) && horizontal && on_time;
       clamp_gate   <= count != '1 && clamp_count >= 12'(CLAMP_FIRST) && clamp_count <= 12'(CLAMP_LAST);
       vsync        <= low && run == 11'(VSYNC_RUN) && !vertical_previous;
       sync_missing <= count == missing_count;

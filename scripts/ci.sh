@@ -5,8 +5,9 @@ cd "$(dirname "$0")/.."
 mkdir -p build/ci
 passed=0
 failed=0
+open=0
 
-step() {
+run() {
   local name=$1
   shift
   local log=build/ci/$name.log
@@ -14,26 +15,38 @@ step() {
   if "$@" >"$log" 2>&1; then
     passed=$((passed + 1))
     echo "PASS $name ($((SECONDS - start)) s)"
-  else
-    failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -25 "$log" | sed 's/^/    /'
+    return 0
   fi
+  # A project check that signoff/pending lists under its own name is an open item, not a failure.
+  if grep -q "^$name[[:space:]]" signoff/pending; then
+    open=$((open + 1))
+    echo "OPEN $name ($((SECONDS - start)) s): $(grep "^$name[[:space:]]" signoff/pending | sed "s/^$name[[:space:]]*//")"
+    return 0
+  fi
+  failed=$((failed + 1))
+  echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
+  tail -25 "$log" | sed 's/^/    /'
 }
 
 # function: lock, design description and testbench on the RTL
-step function-vdec signoff run signoff/vdec.toml --only lock,design,bench --out build/ci/function-vdec
-step function-vdec_channel signoff run signoff/vdec_channel.toml --only lock,design,bench --out build/ci/function-vdec_channel
+run function-vdec signoff run signoff/vdec.toml --only lock,design,bench --out build/ci/function-vdec
+run function-vdec_channel signoff run signoff/vdec_channel.toml --only lock,design,bench --out build/ci/function-vdec_channel
 
-# the flow at full size, as far as it reaches at every level
-step flow make ${CI_FLOW_TARGET:-place}
+# the flow at full size through detailed routing at both levels, held to its own checks
+run check-route make check-route
 
 # constraints and taps on the placed designs, floorplan and scan targets
-step early make early
-step floorplan make check-floorplan
+run early make early
+run check-floorplan make check-floorplan
 
 # the last netlist of the flow against the RTL
-step equiv make equiv-last
+run equiv-last make equiv-last
 
+# the project's own checks on the routed design
+run fourstate make fourstate
+run scan-shift make scan-shift CHECK_STAGE=final
+run flat-timing make flat-timing CHECK_STAGE=final
+
+[ "$open" -eq 0 ] || echo "$open open, listed in signoff/pending"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

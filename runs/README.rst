@@ -1,0 +1,20 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow
+corner with 5% OCV unless noted; hold is the worse of the slow and fast
+corners. Overflow is global-route edges over capacity, DRC the router's
+violations after detailed routing. Area is the die area. The records beside
+this table give the paths, the diagnosis and the fix.
+
+.. csv-table::
+   :file: runs.csv
+   :header-rows: 1
+
+Records
+-------
+
+* ``p0_p1_partition_width.rst``: the bank stack blocks vertical routing; the
+  partition grows from 802 to 842.4 um (P0, P1).
+* ``r1_first_route.rst``: the first routed pass at both levels, the wider
+  channels it needed and the sizing that followed (R1).

@@ -1,0 +1,6 @@
+run,commit,level,stage,"WNS, ns","TNS, ns","hold, ns",overflow,DRC,"die, mm2"
+P0,7303e5e,vdec_channel,trial detailed route,--,--,--,"8,400","129,167",--
+P1,7303e5e,vdec_channel,placement,+0.49,0,--,201,--,--
+P1,7303e5e,vdec,placement,-0.08,-0.08,--,0,--,6.53
+R1,0439ee9,vdec_channel,route,+0.08,0,+0.06,0,0,--
+R1,0439ee9,vdec,route,+0.19,0,+0.06,0,0,6.74

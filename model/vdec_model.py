@@ -22,13 +22,14 @@ BURST = (96, 176)
 BURST_AMPLITUDE = 64
 TAG = (176, 208)
 TAG_LEVEL = {"blank": 0, "a": 300, "b": 600}
-ACTIVE = (240, 2208)
+ACTIVE = (232, 2216)
+PIXEL_ZERO = 240
 INTERVAL = {15.0: 2240, 12.5: 2688}
-PIXELS_PER_SAMPLE = 0.98
 
 # Line and half geometry, in pixels
 LINE_PIXELS = 3840
 HALF_PIXELS = 1928
+GUARD_PIXELS = 8
 B_FIRST = 1912
 FILL_PIXEL = 0x8010
 WORDS_PER_LINE = 960
@@ -86,6 +87,17 @@ def sine_table():
     return [round(SINE_SCALE * math.sin(2 * math.pi * i / SINE_ENTRIES)) for i in range(SINE_ENTRIES)]
 
 
+def line_pixel(kind, n):
+    """Line pixel held at sample n of active video. Pixel p of a half is centred on sample
+    240 + p / 0.98, and the nearest one is held, rounding half up. The eight guard pixels at each
+    end of a half are the line's own pixels, or repeat pixel 0 or 3,839 beyond the line's ends."""
+    p = ((n - PIXEL_ZERO) * 98 + 50) // 100
+    p = min(max(p, -GUARD_PIXELS), HALF_PIXELS + GUARD_PIXELS - 1)
+    if kind == "b":
+        p += B_FIRST
+    return min(max(p, 0), LINE_PIXELS - 1)
+
+
 class Cable:
     """Flat gain and a three-tap low-pass (taps a, b, a over a + b + a), one sample of delay."""
 
@@ -127,8 +139,7 @@ class Source:
             elif TAG[0] <= n < TAG[1]:
                 level = BLANK + TAG_LEVEL[kind]
             elif ACTIVE[0] <= n < ACTIVE[1] and kind in ("a", "b"):
-                p = min(round((n - ACTIVE[0]) * PIXELS_PER_SAMPLE), HALF_PIXELS - 1)
-                y, cb, cr = pixels[p if kind == "a" else B_FIRST + p]
+                y, cb, cr = pixels[line_pixel(kind, n)]
                 chroma = 2 * (cb - 128) * math.sin(self.phase) + 2 * (cr - 128) * math.cos(self.phase)
                 level = BLANK + luma_code(y) + chroma
             else:
@@ -138,7 +149,7 @@ class Source:
             level = BLANK + gain * (level - BLANK) + offset
             self.phase += self.step_phase
             sample = self.cable.step(level)
-            samples.append(min(1023, max(0, round(sample))))
+            samples.append(min(1023, max(0, math.floor(sample + 0.5))))
         return samples
 
 
@@ -318,7 +329,7 @@ def main(argv):
         pixels = line_content(0, 3)
         for kind in ("a", "b"):
             samples = source.interval_samples(kind, pixels)
-            print(kind, samples[:8], samples[240:248], samples[1000:1008])
+            print(kind, samples[:8], samples[ACTIVE[0]:ACTIVE[0] + 16], samples[1000:1008])
     else:
         print("usage: vdec_model.py cases | stall | line")
         return 1

@@ -29,7 +29,7 @@ CORNER_VIEWS := $(PNR_BUILD)/vdec_channel/vdec_channel_typ.lib $(PNR_BUILD)/vdec
 place: $(PNR_BUILD)/vdec_channel/4_place.def $(PNR_BUILD)/vdec/4_place.def partition-views
 floorplan: $(PNR_BUILD)/vdec_channel/1_floorplan.odb $(PNR_BUILD)/vdec/1_floorplan.odb
 partition-views: $(PARTITION_VIEWS) $(CORNER_VIEWS)
-images: doc/images/vdec_channel_placed.png doc/images/vdec_placed.png
+images: doc/images/vdec_channel_placed.png doc/images/vdec_placed.png doc/images/vdec_channel_routed.png doc/images/vdec_routed.png
 check-floorplan: check-floorplan-vdec_channel check-floorplan-vdec
 early: early-vdec_channel early-vdec
 route: $(PNR_BUILD)/vdec_channel/7_route.odb $(PNR_BUILD)/vdec/7_route.odb
@@ -69,6 +69,11 @@ $(PNR_BUILD)/$(1)/4_place.odb $(PNR_BUILD)/$(1)/4_place.def &: $(PNR_BUILD)/$(1)
 doc/images/$(1)_placed.png: $(PNR_BUILD)/$(1)/4_place.def flow/image/placed.tcl
 	LEVEL=$(1) DEF=$$< IMAGE=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) \
 	$(VIEWER) flow/image/placed.tcl
+	magick $$@ -colors 32 $$@
+
+doc/images/$(1)_routed.png: build/$(1)/final.def flow/image/routed.tcl
+	LEVEL=$(1) DEF=$$< IMAGE=$$@ IMAGE_WIDTH=$(IMAGE_WIDTH_$(1)) PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) \
+	$(VIEWER) flow/image/routed.tcl
 	magick $$@ -colors 32 $$@
 
 check-floorplan-$(1): $(PNR_BUILD)/$(1)/4_place.def
@@ -113,6 +118,9 @@ KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/R
 $(eval $(call level_rules,vdec_channel,))
 $(eval $(call level_rules,vdec,$(PARTITION_VIEWS) $(CORNER_VIEWS),build/vdec_channel/final.gds,$(word 1,$(PARTITION_VIEWS))))
 
+# the top's own clock trunk
+$(PNR_BUILD)/vdec/5_cts.odb: flow/cts/trunk.tcl
+
 # partition views for the top from the routed partition, each corner written in a session of its own
 $(PARTITION_VIEWS) &: $(PNR_BUILD)/vdec_channel/8_finish.odb flow/abstract/partition.tcl
 	$(call run_stage,vdec_channel,abstract/partition,9_views_slow)
@@ -122,3 +130,18 @@ $(PNR_BUILD)/vdec_channel/vdec_channel_%.lib: $(PNR_BUILD)/vdec_channel/8_finish
 
 clean-pnr:
 	rm -rf $(PNR_BUILD)
+
+# the last netlist of the flow against the RTL, at both levels
+.PHONY: equiv-last ci
+equiv-last: build/vdec_channel/final.def build/vdec/final.def
+	$(MAKE) equiv-vdec_channel EQ_NETLIST=build/vdec_channel/final.v
+	$(MAKE) equiv-vdec EQ_NETLIST=build/vdec/final.v
+
+# everything that continuous integration runs; the closing line counts the steps
+ci:
+	scripts/ci.sh
+
+# every level from RTL to GDS, the whole sign-off of each and the project's own checks
+.PHONY: signoff
+signoff: gds views
+	scripts/signoff.sh

@@ -303,8 +303,9 @@ object                    place                                               or
 ========================  ==================================================  ===========
 PLL keep-out              (0, 0) to (400, 400) um, with no cells, routing or
                           straps
-``u_chan0``               directly above the keep-out, x 10 .. 812 um         R0
-``u_chan1``               30 um above the south edge, right of ``u_chan0``    R0
+``u_chan0``               directly above the keep-out, x 10 .. 887 um         R0
+``u_chan1``               30 um above the south edge, 20 um right of          R0
+                          ``u_chan0``
 ``u_chan2``, ``u_chan3``  30 um above the south edge, further right           MY
 top region                above ``u_chan1`` .. ``u_chan3``, abutting their
                           north edges, about 2,470 x 420 um, and the strip
@@ -314,7 +315,8 @@ south strip and pocket    30 um under ``u_chan1`` .. ``u_chan3``, and the
                           ``u_chan1``
 ========================  ==================================================  ===========
 
-The channels between partitions are plain and 30 um wide. The south strip
+The channels between partitions are plain and 20 um wide (see section Sizing,
+Outline at RTL freeze). The south strip
 carries the ``vclk`` trunk, ``rst_n`` and the ADC port buffers, and the pocket
 holds the clock entry and the reset synchronizers. Pocket, strip and channels
 are blocked for placement except for those cells.
@@ -519,11 +521,34 @@ taps     routed cell area, um2   partition height    die area
 28,000. The outline is derived again from the routed design at 8 taps and
 fixed at RTL freeze.
 
-For example, at 23 um2 per cell the cap leaves room for about 24,500 partition
-cells. Dropping to 4 taps takes about a third off the decoder's 128,000 cells,
-which is about 1,070 partition cells for each tap, so 10 taps (about 23,700
-cells) fit and 11 taps (about 24,800) do not. The area cap binds well before
-the cell estimate, and ``EQ_TAPS`` will probably be about 10.
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at commit e89c2a8 (``EQ_TAPS`` = 8). Its routed layout (run
+R2 in the run table) fixes this outline:
+
+=============================  ==================================
+figure                         value
+=============================  ==================================
+partition                      876.96 x 1,466.64 um
+partition cells, synthesis     25,269
+partition utilization          56.1% floorplan, 59.4% placed,
+                               61.8% routed
+die                            3,588.00 x 1,924.02 um, 6.90 mm2
+channels between partitions    20 um
+aspect ratio                   1.86
+=============================  ==================================
+
+The floorplan now plans the rows for the routed cell area: 62% divided by the
+growth through tree and repair, which was 10.1% at 8 taps. The channels
+between partitions are 20 um, under the 30 um that the specification allows,
+because 30-um channels left less than three rows of partition height under
+the cap. The aspect ratio is wider than the 3:2 first planned, because the
+routing channels beside the bank stack widen every partition and the cap then
+limits the height. The top region stays at 30.0% utilization at the floorplan
+and 37.8% routed, because its height is set by ``u_chan0`` over the keep-out
+and not by the top's 7,000 cells. After freeze an RTL change needs a reason
+from a report, a review or a failing test, and its commit names it.
 
 Verification plan
 -----------------

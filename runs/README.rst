@@ -18,3 +18,5 @@ Records
   partition grows from 802 to 842.4 um (P0, P1).
 * ``r1_first_route.rst``: the first routed pass at both levels, the wider
   channels it needed and the sizing that followed (R1).
+* ``r2_closure_8_taps.rst``: closure at 8 taps, the outline at RTL freeze,
+  the top's clock trunk and the first whole sign-off (R2).

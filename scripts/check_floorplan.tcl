@@ -64,11 +64,16 @@ foreach row [$block getRows] {
     set free [expr {$free + [um [expr {[lindex $piece 1] - [lindex $piece 0]}]] * [um [$box dy]]}]
   }
 }
+# The rows are planned for the routed cell area at 62%, so the floorplan starts at 62% less the
+# growth through tree and repair, and placement may take the cells up to the routed figure but not
+# past it. The top's rows are set by the column of u_chan0, so only its upper bound applies.
 set percent [expr {100.0 * $cell_area / $free}]
-set target [expr {100.0 * $utilization}]
-result [expr {$percent >= $target - 1.0 && $percent <= $target + $placed_growth}] \
-  [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), planned %.0f%% plus at most %.0f points from placement" \
-    $percent $cell_area $free $target $placed_growth]
+set planned [expr {100.0 * $utilization}]
+set routed [expr {100.0 * $routed_utilization}]
+set lowest [expr {$level eq "vdec_channel" ? $planned - 1.0 : 0.0}]
+result [expr {$percent >= $lowest && $percent <= $routed}] \
+  [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), planned %.1f%% at the floorplan for %.0f%% routed" \
+    $percent $cell_area $free $planned $routed]
 
 # pins by edge and span, in um
 set die [$block getDieArea]
@@ -161,10 +166,13 @@ if {$level eq "vdec_channel"} {
   lassign [lindex $spans 3] c3x0 c3y0 c3x1 c3y1 c3o
   result [expr {[llength $parts] == 4 && $c0o eq "R0" && abs($c0x0 - 10.0) < 0.01 && $c0y0 >= $ky1 && $c0y0 <= $ky1 + 30.0}] \
     "u_chan0 R0 at x 10 directly above the keep-out"
-  result [expr {$c1o eq "R0" && $c2o eq "MY" && $c3o eq "MY" && abs($c1y0 - $channel) < 0.01 && abs($c2y0 - $channel) < 0.01 \
-    && abs($c3y0 - $channel) < 0.01}] "u_chan1 R0, u_chan2 and u_chan3 MY, 30 um above the south edge"
-  result [expr {abs($c1x0 - $c0x1 - $channel) < 0.01 && abs($c2x0 - $c1x1 - $channel) < 0.01 && abs($c3x0 - $c2x1 - $channel) < 0.01}] \
-    "30 um channels between the partitions"
+  result [expr {$c1o eq "R0" && $c2o eq "MY" && $c3o eq "MY" && abs($c1y0 - 30.0) < 0.01 && abs($c2y0 - 30.0) < 0.01 \
+    && abs($c3y0 - 30.0) < 0.01}] "u_chan1 R0, u_chan2 and u_chan3 MY, 30 um above the south edge"
+  set gaps [list [expr {$c1x0 - $c0x1}] [expr {$c2x0 - $c1x1}] [expr {$c3x0 - $c2x1}]]
+  result [expr {[lindex [lsort -real $gaps] end] <= 30.0 + 1e-6 && [lindex [lsort -real $gaps] 0] > 0.0}] \
+    [format "channels between the partitions %.2f, %.2f and %.2f um, 30 um at most" {*}$gaps]
+  result [expr {$die_width * $die_height <= 7.0e6}] [format "die %.2f x %.2f um, %.4f mm2, 7.0 mm2 at most" \
+    $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
   result [expr {[llength $srams] == 4 && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 0 1]] \
     && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 2 3]] \
     && [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] yMin]}]] 0] >= $c1y1}] \

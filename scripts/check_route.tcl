@@ -118,9 +118,24 @@ check_setup -verbose -unconstrained_endpoints > $endpoints_report
 set file [open $endpoints_report]
 set text [read $file]
 close $file
-set untimed 0
-foreach {match count} [regexp -all -inline {(\d+) unconstrained endpoint} $text] { incr untimed $count }
-result [expr {$untimed == 0 && ![regexp -nocase {error} $text]}] "timing ends: $untimed unconstrained endpoints"
+# The timer lists input ports that drive nothing (the unread cfg_wdata bits) among the untimed
+# ends, so those are counted apart.
+set untimed {}
+set unread {}
+foreach line [split $text \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Warning:* $name]} continue
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || ![llength [[$bterm getNet] getITerms]])} {
+    lappend unread $name
+  } else {
+    lappend untimed $name
+  }
+}
+set counted 0
+foreach {match count} [regexp -all -inline {(\d+) unconstrained endpoint} $text] { incr counted $count }
+result [expr {![llength $untimed] && $counted == [llength $unread] && ![regexp -nocase {error} $text]}] \
+  "timing ends: [llength $untimed] unconstrained endpoints [lrange $untimed 0 9], [llength $unread] unread inputs, $counted counted by the timer"
 
 # slack on extracted wires at each corner, unless signoff/pending lists the level's slack
 set pending [open signoff/pending]

@@ -81,12 +81,6 @@ from = ["vrst_n", "rrst_n"]
 modes = ["func"]
 reason = "each reset pin asserts asynchronously and is released through its own two-flop reset synchronizer"
 
-[[crossing]]
-scheme = "other"
-from = ["vrst_n", "rrst_n"]
-modes = ["shift"]
-reason = "test mode bypasses the reset synchronizers, so the tester drives the resets directly and in step with the clocks"
-
 # register port handshake between rclk and vclk
 [[crossing]]
 scheme = "synchroniser"

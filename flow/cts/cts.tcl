@@ -4,6 +4,15 @@ set stage_corners {slow fast}
 source [file join [file dirname [info script]] .. common load.tcl]
 source $flow_dir/common/save.tcl
 
+# At the top the trunk is laid by hand. The tree builder then grows the top region's tree from the
+# trunk's tap, with vclk defined there for the moment, so that it balances the gated branches
+# against the rest as it does from a port. The constraints read after the tree put vclk back on its
+# pin, ahead of the trunk.
+if {$level eq "vdec"} {
+  source $flow_dir/cts/trunk.tcl
+  create_clock -name vclk -period [get_property [get_clocks vclk] period] [get_pins $tap_pin]
+}
+
 estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
   -max_skew $cts_max_skew -buf_list $cts_cells

@@ -7,7 +7,9 @@ import klayout.db as db
 top_name = os.environ["LEVEL"]
 def_file = os.environ["DEF"]
 output = os.environ["GDS"]
-lef_files = os.environ["LEF_FILES"].split()
+# The reader takes a relative LEF path from the DEF's folder, and a partition whose LEF it misses
+# becomes a cell of no size, which lands mirrored copies in the wrong place.
+lef_files = [os.path.abspath(path) for path in os.environ["LEF_FILES"].split()]
 gds_files = os.environ["GDS_FILES"].split()
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.tech", "klayout", "tech")
 

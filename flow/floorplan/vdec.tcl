@@ -32,9 +32,9 @@ set part_x {}
 for {set k 0} {$k < 4} {incr k} {
   lappend part_x [expr {$die_margin + $k * ($part_width + $channel)}]
 }
-set part_y [list [expr {$keep_y1 + $chan0_lift}] $channel $channel $channel]
+set part_y [list [expr {$keep_y1 + $chan0_lift}] $south_strip $south_strip $south_strip]
 set width [snap_up [expr {2 * $die_margin + 4 * $part_width + 3 * $channel}] $site_width]
-set region_y0 [expr {$channel + $part_height}]
+set region_y0 [expr {$south_strip + $part_height}]
 set chan0_top [expr {[lindex $part_y 0] + $part_height}]
 set region_x0 [lindex $part_x 1]
 
@@ -46,7 +46,7 @@ set fifo_blocked [expr {($cluster_width + 2 * $macro_halo) * (2 * $bank_height +
 # top region height: the cells at the planned utilization over the region and the strip above u_chan0
 set need [expr {$cell_area / $utilization + $fifo_blocked + $region_x0 * ($chan0_top - $region_y0)}]
 set region_height [expr {$need / ($width - 2 * $core_x_margin)}]
-set least [expr {max($chan0_top - $region_y0 + $channel, $cluster_height + $channel)}]
+set least [expr {max($chan0_top - $region_y0 + $south_strip, $cluster_height + $south_strip)}]
 if {$region_height < $least} {
   puts [format "floorplan: top region held at %.1f um by u_chan0 and the FIFO cluster, cells need %.1f um" $least $region_height]
   set region_height $least
@@ -97,14 +97,14 @@ proc outline {height} {
 # pocket, south strip, channels and margins
 set part_right [lmap x $part_x {expr {$x + $part_width}}]
 set blocked [list \
-  [list $keep_x1 0 $width $channel] \
-  [list $keep_x1 $channel $region_x0 [lindex $part_y 0]] \
+  [list $keep_x1 0 $width $south_strip] \
+  [list $keep_x1 $south_strip $region_x0 [lindex $part_y 0]] \
   [list 0 $keep_y1 $keep_x1 [lindex $part_y 0]] \
   [list 0 [lindex $part_y 0] [lindex $part_x 0] $chan0_top] \
   [list [lindex $part_right 0] [lindex $part_y 0] $region_x0 $chan0_top] \
-  [list [lindex $part_right 1] $channel [lindex $part_x 2] $region_y0] \
-  [list [lindex $part_right 2] $channel [lindex $part_x 3] $region_y0] \
-  [list [lindex $part_right 3] $channel $width $region_y0]]
+  [list [lindex $part_right 1] $south_strip [lindex $part_x 2] $region_y0] \
+  [list [lindex $part_right 2] $south_strip [lindex $part_x 3] $region_y0] \
+  [list [lindex $part_right 3] $south_strip $width $region_y0]]
 
 # grow the outline a row at a time until the top region holds the cells at the planned utilization
 for {set attempt 0} {$attempt < 20} {incr attempt} {
@@ -234,4 +234,4 @@ foreach buffer $reset_cells {
     }
   }
 }
-pack_row [lsort -unique $reset_cells] [expr {$keep_x1 + 5}] [expr {$channel + 2 * $row_height}]
+pack_row [lsort -unique $reset_cells] [expr {$keep_x1 + 5}] [expr {$south_strip + 2 * $row_height}]

@@ -29,52 +29,47 @@ foreach pair {0 1} {
   set depth [expr {$depth + $pair_gap}]
 }
 
-# grow the outline a row at a time until the rows clear of the banks and their halos hold the cells
-proc free_rows {height} {
-  global bank_spans macro_halo row_height
-  set free 0
-  for {set y 0.0} {$y + $row_height <= $height + 1e-6} {set y [expr {$y + $row_height}]} {
-    set clear 1
-    foreach span $bank_spans {
-      set low [expr {$height - [lindex $span 1] - $macro_halo}]
-      set high [expr {$height - [lindex $span 0] + $macro_halo}]
-      if {$y + $row_height > $low + 1e-6 && $y < $high - 1e-6} { set clear 0 }
-    }
-    incr free $clear
+# outline for a given core height: banks hung from the north edge, rows cut round them
+proc outline {core_height} {
+  global width core_x_margin core_y_margin banks bank_spans bank_width macro_halo row_min_width height
+  set height [expr {$core_height + 2 * $core_y_margin}]
+  initialize_floorplan -die_area [list 0 0 $width $height] -site CoreSite \
+    -core_area [list $core_x_margin $core_y_margin [expr {$width - $core_x_margin}] [expr {$height - $core_y_margin}]]
+  foreach bank $banks {
+    $bank setPlacementStatus UNPLACED
   }
-  return $free
+  # two facing pairs at the north, R0 over MX with their pins into the channel between them,
+  # under a band of rows that takes the north pins
+  foreach bank $banks span $bank_spans orient {R0 MX R0 MX} {
+    place_macro -macro_name [$bank getName] -location [list $core_x_margin [expr {$height - $core_y_margin - [lindex $span 1]}]] \
+      -orientation $orient -exact
+    $bank setPlacementStatus FIRM
+  }
+  cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 }
-set rows_needed [expr {$cell_area / $utilization / ($core_width * $row_height)}]
-set core_height [snap_up [expr {$rows_needed * $row_height}] $row_height]
-while {[free_rows $core_height] < $rows_needed} {
-  set core_height [expr {$core_height + $row_height}]
-}
-set height [expr {$core_height + 2 * $core_y_margin}]
-initialize_floorplan -die_area [list 0 0 $width $height] -site CoreSite \
-  -core_area [list $core_x_margin $core_y_margin [expr {$width - $core_x_margin}] [expr {$height - $core_y_margin}]]
-make_layer_tracks
 
-# two facing pairs at the north, R0 over MX with their pins into the channel between them, under a
-# band of rows that takes the north pins
-#
 # The banks leave no vertical routing over them (global routing finds no Metal2 or Metal4 track
 # there), so every net between the south logic, the bank channels and the north pins passes the
-# stack in the channel kept free along its east side.
-set x $core_x_margin
-foreach bank $banks span $bank_spans orient {R0 MX R0 MX} {
-  place_macro -macro_name [$bank getName] -location [list $x [expr {$height - $core_y_margin - [lindex $span 1]}]] -orientation $orient -exact
+# stack in the channel kept free along its east side. Its rows stay under a soft blockage, so that
+# repair can buffer the long nets in it while global placement leaves it to the wires.
+proc stack_channel_box {} {
+  global height core_y_margin bank_spans macro_halo core_x_margin bank_width width north_band
+  set stack_bottom [expr {$height - $core_y_margin - [lindex $bank_spans end 1] - $macro_halo}]
+  set channel_x [expr {$core_x_margin + $bank_width + $macro_halo}]
+  list $channel_x $stack_bottom [expr {$width - $core_x_margin}] [expr {$height - $core_y_margin - $north_band}]
 }
-foreach bank $banks {
-  $bank setPlacementStatus FIRM
-}
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
 
-# The routing channel keeps its rows under a soft blockage, so that repair can buffer the long
-# nets in it while global placement leaves it to the wires.
-set stack_bottom [expr {$height - $core_y_margin - [lindex $bank_spans end 1] - $macro_halo}]
-set channel_x [expr {$x + $bank_width + $macro_halo}]
-[odb::dbBlockage_create $block [expr {round($channel_x * $dbu)}] [expr {round($stack_bottom * $dbu)}] \
-  [expr {round(($width - $core_x_margin) * $dbu)}] [expr {round(($height - $core_y_margin - $north_band) * $dbu)}]] setSoft
+# grow the outline from the south until the rows left to cells hold the cells at the planned
+# utilization, each round by the rows still missing
+set core_height [snap_up [expr {$cell_area / $utilization / $core_width}] $row_height]
+for {set attempt 0} {$attempt < 40} {incr attempt} {
+  outline $core_height
+  set free [free_row_area [list [stack_channel_box]]]
+  if {$cell_area / $free <= $utilization} break
+  set core_height [expr {$core_height + $row_height * max(1.0, floor(($cell_area / $utilization - $free) / ($core_width * $row_height)))}]
+}
+make_layer_tracks
+[odb::dbBlockage_create $block {*}[lmap value [stack_channel_box] {expr {round($value * $dbu)}}]] setSoft
 
 # pins: ADC and clock on the east half of the south edge, the rest on the east half of the north edge
 set south {}

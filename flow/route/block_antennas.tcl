@@ -24,6 +24,8 @@ foreach partition [$block getInsts] {
   foreach iterm [$partition getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    # Clock trunk nets are kept as built, and their last buffer stands right under the pin.
+    if {[$net isDoNotTouch]} continue
     set pin [$iterm getBBox]
     set tag "[$partition getName]_[string map {[ _ ] {}} [[$iterm getMTerm] getName]]"
     if {[$iterm isInputSignal]} {

@@ -20,7 +20,7 @@ global_route -congestion_report_file $results/6_global.congestion.rpt
 
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

@@ -1,8 +1,12 @@
 # Subsystem top settings
 
 # floorplan
-set utilization 0.62
-set placed_growth 14.0
+# The routed standard-cell area is held at 62% of the rows left to cells. Clock tree, hold and
+# timing repair grew the cell area from the floorplan to routing by 11.6% at 10 taps and by
+# 10.1% at 8 taps, so the floorplan is sized for that much less.
+set routed_utilization 0.62
+set routed_growth 0.101
+set utilization [expr {$routed_utilization / (1.0 + $routed_growth)}]
 set partition_cell vdec_channel
 set partition_pattern {u_chan*}
 set partition_orient {R0 R0 MY MY}
@@ -11,7 +15,11 @@ set die_margin 10.0
 set core_x_margin 0.96
 set core_y_margin 3.78
 set north_band 15.12
-set channel 30.0
+set south_strip 30.0
+# Channels between partitions may be up to 30 um wide. They carry only the clock wire to the top
+# region and the grid, and at 20 um the die keeps about 97,000 um2 under the 7.0 mm2 cap (30 um
+# would leave 38,000 um2, under three rows of partition height).
+set channel 20.0
 set chan0_lift 20.0
 set fifo_channel 98.28
 set fifo_column_gap 150.0
@@ -39,13 +47,27 @@ set scan_chains {{vclk 16 17 18} {rclk 19}}
 set sync_first_stage {*.stage1* */stage1*}
 
 # clock tree
+# trunk from the vclk pin along the south strip: buffers before the centre node, on each
+# partition branch and up to the top region's tap
+set trunk_cell sg13g2_buf_16
+set trunk_leaf_cell sg13g2_buf_8
+set trunk_strip_stages 3
+set trunk_branch_stages 4
+set trunk_top_stages 2
+set tap_rise 4.0
+set pocket_branch u_chan0
+# about the partition's own insertion delay, 1.4 ns at the slow corner
+set pocket_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
 set cts_cluster_size 8
 set cts_buffer_distance 300.0
 set cts_max_skew 0.4
 # Larger buffers and inverters make a shallower tree than the single family that the tree builder
 # keeps to by default, which came out about 0.4 ns later here.
 set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-set hold_margin 0.1
+# Flat timing counts the port budgets from a mean clock arrival that takes in the partitions'
+# registers, about 70 ps earlier at the fast corner than the top alone, so the top's hold repair
+# keeps that much more in hand.
+set hold_margin 0.2
 
 # route
 # Metal2 and Metal3 are crowded by pin access, so their guides are kept well inside their tracks.
@@ -54,6 +76,9 @@ set clock_layers Metal4-Metal5
 # Extraction at the slow corner reads long nets slower than the global routes, so repair on the
 # routes keeps a fifth of the slew limit in hand.
 set slew_margin 20
+# Sign-off's extraction has read setup up to 30 ps worse than the flow's own, so repair on the
+# routes aims a little past zero.
+set setup_margin 0.05
 set antenna_margin 10
 
 # finish

@@ -1,8 +1,12 @@
 # Channel partition settings
 
 # floorplan
-set utilization 0.62
-set placed_growth 14.0
+# The routed standard-cell area is held at 62% of the rows left to cells. Clock tree, hold and
+# timing repair grew the cell area from the floorplan to routing by 11.6% at 10 taps and by
+# 10.1% at 8 taps, so the floorplan is sized for that much less.
+set routed_utilization 0.62
+set routed_growth 0.101
+set utilization [expr {$routed_utilization / (1.0 + $routed_growth)}]
 set stack_channel 90.24
 set core_x_margin 0.96
 set core_y_margin 3.78
@@ -46,6 +50,9 @@ set clock_layers Metal4-Metal5
 # Extraction at the slow corner reads long nets slower than the global routes, so repair on the
 # routes keeps a fifth of the slew limit in hand.
 set slew_margin 20
+# Sign-off's extraction has read setup up to 30 ps worse than the flow's own, so repair on the
+# routes aims a little past zero.
+set setup_margin 0.05
 set antenna_margin 10
 
 # finish

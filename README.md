@@ -1,0 +1,77 @@
+# Flensburg-VDEC
+
+Flensburg-VDEC is the four-channel HD-TVI 8-megapixel video decoder of the DVR
+receiver chip, in IHP SG13G2 at 151.2 MHz. Each channel takes one 10-bit ADC
+sample per cycle, locks to the line, equalizes the cable, resamples, separates
+and demodulates to YCbCr 4:2:2, and joins the two time-compressed halves of
+every line into one 3,840-pixel line. One channel partition, `vdec_channel`,
+is hardened once and placed four times (`u_chan0` .. `u_chan3`) in the top
+`vdec`, which holds the register hub, four output FIFOs with their interleaver
+onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
+
+![The routed top: four partition instances around the PLL keep-out, the top region along the north edge](doc/images/vdec_routed.png)
+
+**Status: not signed off.** Both levels route clean, meet timing with
+extracted parasitics and stream to GDS, but the whole sign-off has open items
+at both levels, listed with their figures in `signoff/pending`.
+
+## Targets and results
+
+Figures name the run that made them; the runs are in `runs/`.
+
+| target | limit | measured | run |
+|---|---|---|---|
+| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.088 ns, top +0.449 ns, flat +0.278 ns | R2 |
+| hold, slow and fast corners | 0 | partition +0.073 ns, top +0.136 ns, flat +0.074 ns (fast) | R2 |
+| insertion delay, flat | 5.1 ns | 3.24 ns | R2 flat timing |
+| partition-to-top port register skew | 0.8 ns | 0.28 .. 0.45 ns | R2 flat timing |
+| partition insertion delay | 2.0 ns planned | 1.29 .. 1.80 ns | R2 |
+| die area, keep-out included | 7.0 mm2 | 6.90 mm2 (3,588.00 x 1,924.02 um) | R2 |
+| utilization | 62% | partition 61.8% routed; top region 37.8% (open) | R2 |
+| static IR drop | 1.5% each level | partition 0.077%; top passed | R2 sign-off |
+| router violations, antennas | 0 | 0 at both levels | R2 |
+| DRC, LVS | clean | partition clean; top DRC clean, LVS clean | R2 sign-off |
+| throughput, `line_cycles` | at most 4,480 | 4,480 | bench test=workload |
+| partition cells (planned 28,000) | 56,000 | 25,269 at `EQ_TAPS` = 8 | R2 synthesis |
+| testbench | ten runs pass | 10 of 10 at both levels | bench |
+| coverage | 90% lines, 90% branches | 98.3%, 95.1% (partition run) | R2 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | top 67% and 75%, partition 53% and 85% (open) | bench mutant runs |
+
+The RTL is frozen at commit e89c2a8 with the outline above (the Flensburg-VDEC
+design plan, section Sizing). The partition's whole sign-off is open only on
+mutants and on the recorded figures; the top's whole run and the single
+rebudget from the flat run are still to be done.
+
+## Building and checking
+
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+command's lock, design and bench checks at both levels, the flow through
+detailed routing with its route check, early sign-off on the placed designs,
+the floorplan and scan check, equivalence of the last netlists with the RTL,
+and the project's own four-state, scan shift and flat timing checks.
+
+`make signoff` rebuilds both levels from RTL to GDS and runs the whole
+sign-off of each level and the project's own checks. Other targets:
+`make place`, `make route`, `make gds`, `make views`, `make synth`,
+`make equiv`, `make fourstate`, `make scan-shift`, `make flat-timing`.
+
+The project needs the installed `signoff` command, which is its sign-off, and
+the IHP SG13G2 kit under `$PDK_ROOT`. The synthesis, place-and-route,
+simulation and equivalence tools, their versions and which step each runs are
+in [tools/README.rst](tools/README.rst). OpenROAD draws the pictures and
+KLayout streams the GDS.
+
+## Contents
+
+| folder | what |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/`, `model/`, `tests/` | testbench, Python reference model, test inputs and the own checks' harnesses |
+| `constraints/` | SDC by level and mode, and the partition budget table |
+| `flow/` | the layout flow, one Tcl script per stage, settings per level |
+| `scripts/` | own checks, generators and the CI and sign-off scripts |
+| `signoff/` | sign-off configurations, locked limits and the open-item list |
+| `designs/` | design descriptions for the sign-off command |
+| `doc/` | design plan, interface specification, design review, integration notes |
+| `runs/` | the run table and records |
+| `tools/` | everything that names the four tools |

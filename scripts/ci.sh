@@ -28,9 +28,9 @@ run() {
   tail -25 "$log" | sed 's/^/    /'
 }
 
-# function: lock, design description and testbench on the RTL
-run function-vdec signoff run signoff/vdec.toml --only lock,design,bench --out build/ci/function-vdec
-run function-vdec_channel signoff run signoff/vdec_channel.toml --only lock,design,bench --out build/ci/function-vdec_channel
+# function: lock, design description, testbench, coverage and mutants on the RTL
+run function-vdec signoff run signoff/vdec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function-vdec
+run function-vdec_channel signoff run signoff/vdec_channel.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function-vdec_channel
 
 # the flow at full size through detailed routing at both levels, held to its own checks
 run check-route make check-route

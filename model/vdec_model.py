@@ -52,8 +52,14 @@ PATTERNS = [
 # works on the luma of the overlap, so coloured overlaps are the seam run's
 # case and the other runs use these.
 PATTERNS += [[field if k != 3 else (field[0], 128, 128) for k, field in enumerate(PATTERNS[p])] for p in (0, 2)]
+# full saturation, which takes the chroma path near the top of its range; no
+# yellow, whose peaks would clip at the ADC
+PATTERNS += [
+    [(170, 166, 16), (145, 54, 34), (106, 202, 222), (128, 128, 128),
+     (81, 90, 240), (41, 240, 110), (65, 200, 60)],
+]
 SEAM_PATTERNS = (0, 1, 2)
-PLAIN_PATTERNS = (3, 1, 4)
+PLAIN_PATTERNS = (3, 1, 4, 5)
 TAGS = 16
 SINE_ENTRIES = 1024
 SINE_SCALE = 1 << 14

@@ -610,12 +610,18 @@ run                what it checks                                               
                    already in the FIFO are still sent.
 =================  ================================================================  ===========
 
-Assertions in the RTL hold in every run. No bank is read and written in one
-cycle, ``pix_valid`` is high in at most 7 of any 8 cycles, the ``out_*``
-outputs hold while ``out_valid`` is high and ``out_ready`` low, every line on
-the stream is 960 words, ``cfg_ack`` comes 2 .. 8 cycles after ``cfg_valid``,
-and ``A_MEN`` and ``A_BIST_MEN`` are held low for one cycle around each
-change of ``A_BIST_EN``.
+Two checks aim at small datapath faults that tolerances cannot see. At the
+end of ``test=vreset`` all four channels take the same signal from the same
+reset, and every stream word and channel register must agree across them. In
+``test=workload`` channel 0 has an ideal cable, so its equalizer taps must stay
+exactly at their reset values.
+
+Assertions in the RTL hold in every run: no bank is read and written in one
+cycle, ``A_MEN`` and ``A_BIST_MEN`` are low in the cycles around each change of
+``A_BIST_EN`` (in the channel collar and in each FIFO), the ``out_*`` outputs
+hold while ``out_valid`` is high and ``out_ready`` low, the hub has at most one
+``cfg`` request outstanding, and the equalizer's coefficient loop is at most
+8 cycles. The bench itself checks that every line on the stream is 960 words.
 
 The benches must catch 26 of 30 mutants drawn over all modules and 14 of 20
 drawn in control logic, from the first landing whose testbench passes. From

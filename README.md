@@ -35,12 +35,14 @@ Figures name the run that made them; the runs are in `runs/`.
 | partition cells (planned 28,000) | 56,000 | 25,269 at `EQ_TAPS` = 8 | R2 synthesis |
 | testbench | ten runs pass | 10 of 10 at both levels | bench |
 | coverage | 90% lines, 90% branches | 98.3%, 95.1% (partition run) | R2 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | top 67% and 75%, partition 53% and 85% (open) | bench mutant runs |
+| mutants caught | 85% of 30, 70% of 20 in control | top 87% and 75%; partition 60% (open) and 85% | bench mutant runs after R2 |
 
 The RTL is frozen at commit e89c2a8 with the outline above (the Flensburg-VDEC
 design plan, section Sizing). The partition's whole sign-off is open only on
-mutants and on the recorded figures; the top's whole run and the single
-rebudget from the flat run are still to be done.
+its mutant draw and on the recorded figures, and the top's levels check
+follows it. The top region stays far under 62% because its height is set by
+`u_chan0`'s column over the PLL keep-out. The single rebudget from the flat
+run is not done yet.
 
 ## Building and checking
 

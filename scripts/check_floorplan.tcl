@@ -66,11 +66,11 @@ foreach row [$block getRows] {
 }
 # The rows are planned for the routed cell area at 62%, so the floorplan starts at 62% less the
 # growth through tree and repair, and placement may take the cells up to the routed figure but not
-# past it. The top's rows are set by the column of u_chan0, so only its upper bound applies.
+# past it. The top's rows are set by the column of u_chan0, so the top misses the lower bound.
 set percent [expr {100.0 * $cell_area / $free}]
 set planned [expr {100.0 * $utilization}]
 set routed [expr {100.0 * $routed_utilization}]
-set lowest [expr {$level eq "vdec_channel" ? $planned - 1.0 : 0.0}]
+set lowest [expr {$planned - 1.0}]
 result [expr {$percent >= $lowest && $percent <= $routed}] \
   [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), planned %.1f%% at the floorplan for %.0f%% routed" \
     $percent $cell_area $free $planned $routed]

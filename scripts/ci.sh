@@ -37,7 +37,8 @@ run check-route make check-route
 
 # constraints and taps on the placed designs, floorplan and scan targets
 run early make early
-run check-floorplan make check-floorplan
+run check-floorplan-vdec_channel make check-floorplan-vdec_channel
+run check-floorplan-vdec make check-floorplan-vdec
 
 # the last netlist of the flow against the RTL
 run equiv-last make equiv-last

@@ -20,3 +20,6 @@ Records
   channels it needed and the sizing that followed (R1).
 * ``r2_closure_8_taps.rst``: closure at 8 taps, the outline at RTL freeze,
   the top's clock trunk and the first whole sign-off (R2).
+* ``r2_signoff_vdec_channel.txt`` and ``r2_signoff_vdec.txt``: excerpts of the
+  whole sign-off reports of R2, one line per check, written by
+  ``scripts/report_excerpt.py``.

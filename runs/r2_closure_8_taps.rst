@@ -52,8 +52,12 @@ corner.
 The partition's whole sign-off is SIGNOFF OPEN: 27 checks pass, among them
 DRC, LVS, antenna, IR drop, power (30.9 mW on the workload), gate-level
 simulation, equivalence, coverage (98.3% lines, 95.1% branches) and every
-timing check; mutants (16 of 30 caught) and record stay open. The top's whole
-run failed on bench, coverage and gate-level simulation of run test=vreset,
-because that run was changed in the testbench while the sign-off was going;
-a later bench-only run passes it. Its DRC, LVS, routing, timing, clocks, IR
-drop and goals passed. The rebudget from the flat run is not done yet.
+timing check; mutants (16 of 30 caught) and record stay open. The top's
+first whole run failed on bench, coverage and gate-level simulation of run
+test=vreset, because that run was changed in the testbench while the sign-off
+was going. A second whole run of the top, from a clean clone of commit d90264d
+with the same layouts, is SIGNOFF OPEN: 28 checks pass, among them DRC (no
+marker), LVS, IR drop (0.105%), power (136 mW on the workload), gate-level
+simulation, crossings and every timing check; open are mutants (20 of 30 with
+that commit's bench), levels (the partition's run is OPEN) and record. The
+rebudget from the flat run is not done yet.

@@ -5,4 +5,4 @@ P1,7303e5e,vdec,placement,-0.08,-0.08,--,0,--,6.53
 R1,0439ee9,vdec_channel,route,+0.08,0,+0.06,0,0,--
 R1,0439ee9,vdec,route,+0.19,0,+0.06,0,0,6.74
 R2,ff224ab,vdec_channel,whole sign-off,+0.088,0,+0.073,3,0,--
-R2,ff224ab,vdec,route and sign-off timing,+0.449,0,+0.136,0,0,6.90
+R2,ff224ab,vdec,whole sign-off,+0.449,0,+0.136,0,0,6.90

@@ -28,9 +28,9 @@ Figures name the run that made them; the runs are in `runs/`.
 | partition insertion delay | 2.0 ns planned | 1.29 .. 1.80 ns | R2 |
 | die area, keep-out included | 7.0 mm2 | 6.90 mm2 (3,588.00 x 1,924.02 um) | R2 |
 | utilization | 62% | partition 61.8% routed; top region 37.8% (open) | R2 |
-| static IR drop | 1.5% each level | partition 0.077%; top passed | R2 sign-off |
+| static IR drop | 1.5% each level | partition 0.077%, top 0.105% | R2 sign-off |
 | router violations, antennas | 0 | 0 at both levels | R2 |
-| DRC, LVS | clean | partition clean; top DRC clean, LVS clean | R2 sign-off |
+| DRC, LVS | clean | clean at both levels | R2 sign-off |
 | throughput, `line_cycles` | at most 4,480 | 4,480 | bench test=workload |
 | partition cells (planned 28,000) | 56,000 | 25,269 at `EQ_TAPS` = 8 | R2 synthesis |
 | testbench | ten runs pass | 10 of 10 at both levels | bench |
@@ -38,9 +38,10 @@ Figures name the run that made them; the runs are in `runs/`.
 | mutants caught | 85% of 30, 70% of 20 in control | top 87% and 75%; partition 60% (open) and 85% | bench mutant runs after R2 |
 
 The RTL is frozen at commit e89c2a8 with the outline above (the Flensburg-VDEC
-design plan, section Sizing). The partition's whole sign-off is open only on
-its mutant draw and on the recorded figures, and the top's levels check
-follows it. The top region stays far under 62% because its height is set by
+design plan, section Sizing). Both whole sign-off runs of R2 end SIGNOFF OPEN
+(excerpts in `runs/`): the partition's only on its mutant draw and on the
+recorded figures, the top's on mutants (since caught by the updated bench),
+its levels check, which follows the partition, and the recorded figures. The top region stays far under 62% because its height is set by
 `u_chan0`'s column over the PLL keep-out. The single rebudget from the flat
 run is not done yet.
 

@@ -629,6 +629,25 @@ RTL freeze on, the runs together must reach 90% of the RTL's lines and
 branches. Every run also passes on the synthesized and the final netlist of
 each level, from three random start states and from all ones.
 
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+These were found by probes outside the bench's ten runs and are not fixed yet:
+
+* With ``+seed=4`` the run test=rate fails on channel 0's chroma (Cb 81
+  against 90, 12 intervals after enable at +200 ppm). The plan gives no
+  acquisition time for the burst-locked chroma loop, while the bench expects
+  chroma to settle 10 intervals after enable. Sign-off's default seed passes.
+* The equalizer adapts only on syncs that follow a blanking interval, so it
+  trains during vertical blanking only.
+* The sync separator has no way back if its levels are corrupted by a
+  spurious pulse that comes exactly one line period after another.
+* The bench cannot see the SRAM guard cycles around ``A_BIST_EN``; only the RTL
+  assertions check them, and a collar without the guard passed the bench's
+  BIST run in a probe.
+* One caught top-level mutant (the burst sine magnitude) is caught with the
+  default seed but not with ``+seed=2``.
+
 The rest is checked outside the testbench:
 
 =======================================  ====================================================

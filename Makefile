@@ -16,6 +16,7 @@ VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 NETLIST_vdec_channel ?= build/vdec_channel/synth.v
 NETLIST_vdec ?= build/vdec/synth.v
 SDC_vdec_channel ?= constraints/vdec_channel.func.sdc
+SDC_INPUTS_vdec_channel := constraints/budget.tcl
 SDC_vdec ?= constraints/vdec.func.sdc
 IMAGE_WIDTH_vdec_channel := 320
 IMAGE_WIDTH_vdec := 800
@@ -52,7 +53,7 @@ run_stage = mkdir -p $(PNR_BUILD)/$(1) && start=$$(date +%s) && \
 define level_rules
 $(1)_SETTINGS := flow/settings/$(1).tcl $(FLOW_COMMON)
 
-$(PNR_BUILD)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) flow/floorplan/floorplan.tcl flow/floorplan/$(1).tcl \
+$(PNR_BUILD)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(SDC_INPUTS_$(1)) flow/floorplan/floorplan.tcl flow/floorplan/$(1).tcl \
   flow/scan/cells.tcl $$($(1)_SETTINGS) $(2)
 	$$(call run_stage,$(1),floorplan/floorplan,1_floorplan)
 

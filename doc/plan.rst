@@ -420,42 +420,50 @@ Port budgets
 
 A port budget is the part of the ``vclk`` period that the top takes outside a
 partition port, counted from the mean arrival of ``vclk`` at the port
-registers. One budget serves all four instances. The first budget is:
+registers. One budget serves all four instances. The table gives the first
+budget and the one set once from the flat run of R2:
 
-======  ==================================================  ====  ==========================
-group   ports                                               dir   top's share
-======  ==================================================  ====  ==========================
-pix     ``pix_valid``, ``pix_data``, ``pix_sol``,           out   3.3 ns
+======  ==================================================  ====  ============  ============
+group   ports                                               dir   first         rebudgeted
+======  ==================================================  ====  ============  ============
+pix     ``pix_valid``, ``pix_data``, ``pix_sol``,           out   3.3 ns        3.3 ns
         ``pix_eol``, ``pix_sof``
-cfg     ``cfg_valid``, ``cfg_write``, ``cfg_addr``,         in    3.3 ns
+cfg     ``cfg_valid``, ``cfg_write``, ``cfg_addr``,         in    3.3 ns        4.2 ns
         ``cfg_wdata``
-cfg     ``cfg_ack``, ``cfg_rdata``                          out   3.3 ns
-bist    ``bist_mode``, ``bist_valid``, ``bist_write``,      in    3.3 ns
+cfg     ``cfg_ack``, ``cfg_rdata``                          out   3.3 ns        4.4 ns
+bist    ``bist_mode``, ``bist_valid``, ``bist_write``,      in    3.3 ns        4.2 ns
         ``bist_addr``, ``bist_data``
-bist    ``bist_fail``, ``bist_ready``                       out   3.3 ns
-reset   ``rst_n``                                           in    3.3 ns
-adc     ``adc_data``                                        in    3.2 ns (2.4 ns outside the
-                                                                  decoder and 0.8 ns of top
-                                                                  route)
-scan    ``scan_in``, ``scan_out``                           both  40% of the period
-======  ==================================================  ====  ==========================
+bist    ``bist_fail``, ``bist_ready``                       out   3.3 ns        3.3 ns
+reset   ``rst_n``                                           in    3.3 ns        2.5 ns
+adc     ``adc_data``                                        in    3.2 ns        3.2 ns
+scan    ``scan_in``, ``scan_out``                           both  40% of the    40% of the
+                                                                  period        period
+======  ==================================================  ====  ============  ============
 
-Minimum delays are 0 ns. After 0.2 ns of setup uncertainty, the partition
-keeps about 3.1 ns of each cycle on a 3.3-ns port, which is ample for one
-register and its buffers at the pin. The top's share has to carry the longest
-route, which is ``u_chan0``'s bus along the strip to the top region. The
-budgets of the top's own ports are the specification's limits and are listed
-in the Flensburg-VDEC integration notes, section Ports and budgets.
+Minimum delays are 0 ns. The ADC's 3.2 ns are 2.4 ns outside the decoder and
+0.8 ns of top route. After 0.2 ns of setup uncertainty, the partition kept
+about 3.1 ns of each cycle on a 3.3-ns port in the first budget, which is
+ample for one register and its buffers at the pin. The top's share has to
+carry the longest route, which is ``u_chan0``'s bus along the strip to the top
+region. The budgets of the top's own ports are the specification's limits and
+are listed in the Flensburg-VDEC integration notes, section Ports and budgets.
 
 The flat timing run (see section Verification plan) times both levels
 together with their extracted parasitics, each instance in its own context,
-and reports the worst setup and hold slack for each instance and port group. The budget
-is then moved once. Each port group's split between top and partition is set
-from the worst of the four contexts, the partition is closed again with that
-single constraint set, the top is closed against the new partition views, and
-the flat run is repeated. The rebudgeted figures then replace those in the
-table above, and the run record keeps the slack of each instance and port
-group before and after.
+and reports the worst setup and hold slack for each instance and port group.
+It also measures the time that the top takes on every partition port in each
+context, counted as the budget counts it. The budget is moved once from that
+run. Each port's share is set from the worst of the four contexts with about
+0.2 ns to spare, the partition is closed again with that single constraint
+set, the top is closed against the new partition views, and the flat run is
+repeated.
+
+In R2 the ``cfg`` and ``bist`` buses of ``u_chan0`` and ``u_chan1``, which
+run from the hub and the BIST controller at the east end across most of the
+die, took up to 4.13 ns, over the first 3.3 ns. ``rst_n`` took 2.14 ns at
+most, and it carried the partition's worst path (0.088 ns of slack), so its
+budget gives 0.8 ns back to the partition. The run record of R3 keeps the
+slack of each instance and port group before and after.
 
 Sizing
 ------

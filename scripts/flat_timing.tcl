@@ -188,6 +188,44 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
     set outside_mean [expr {[tcl::mathop::+ {*}$outside] / [llength $outside]}]
     puts $out [list skew $instance $skew inside [lindex $inside 0] [lindex $inside end] $inside_mean \
       outside [lindex $outside 0] [lindex $outside end] $outside_mean]
+    dict set reference $instance $inside_mean
+  }
+}
+
+# Budget use: the time that the top takes on each partition port in each context, counted from the
+# mean clock arrival at that instance's port registers, as the budget table counts it. An input's
+# time ends at the first cell pin inside the instance, an output's starts at the last one, and the
+# most that any endpoint beyond the pin asks counts, whatever its slack.
+if {$::env(FLAT_CLOCKS) eq "propagated" && $corner eq "slow" && $mode eq "func"} {
+  source constraints/budget.tcl
+  set period [get_property [get_clocks vclk] period]
+  # the specification's vclk setup uncertainty, which the partition's own check of its budget takes too
+  set setup_uncertainty 0.2
+  foreach instance $instances {
+    set mean [dict get $reference $instance]
+    foreach {port direction budget} $partition_budget {
+      set used none
+      foreach pin [get_pins -quiet "$instance/${port}*"] {
+        if {![regexp "^$instance/$port\\\[?\[0-9\]*\\\]?\$" [get_full_name $pin]]} continue
+        if {[get_property $pin direction] ne $direction} { stop "$instance/$port is not an $direction" }
+        # An input's arrival at its first pin is the same on every path, so one path serves.
+        set paths [expr {$direction eq "input" ? 1 : 50}]
+        foreach end [find_timing_paths -path_delay max -through $pin -group_path_count $paths -endpoint_path_count 1] {
+          set inside {}
+          foreach point [get_property $end points] {
+            if {[string match "$instance/*" [get_full_name [get_property $point pin]]]} { lappend inside $point }
+          }
+          if {![llength $inside]} { stop "no point of the path through [get_full_name $pin] inside $instance" }
+          if {$direction eq "input"} {
+            set time [expr {[get_property [lindex $inside 0] arrival] - $mean}]
+          } else {
+            set time [expr {$period - $setup_uncertainty + $mean - [get_property [lindex $inside end] required]}]
+          }
+          if {$used eq "none" || $time > $used} { set used $time }
+        }
+      }
+      puts $out [list budget $instance $port $direction $budget $used]
+    }
   }
 }
 

@@ -29,7 +29,7 @@ def read_result(path):
     if not lines or lines[0][0] != "run":
         raise ResultError(f"{path}: no run line")
     run = dict(zip(lines[0][1::2], lines[0][2::2]))
-    result = {"run": run, "slack": {}, "skew": {}, "insertion": None, "annotation": None}
+    result = {"run": run, "slack": {}, "skew": {}, "insertion": None, "annotation": None, "budget": {}}
     for line in lines[1:]:
         kind = line[0]
         if kind == "slack" and len(line) == 5:
@@ -39,6 +39,9 @@ def read_result(path):
             result["annotation"] = (int(line[2]), int(line[4]), int(line[6]))
         elif kind == "insertion" and len(line) == 5:
             result["insertion"] = (float(line[2]), line[4])
+        elif kind == "budget" and len(line) == 6:
+            instance, port, direction, budget, used = line[1:]
+            result["budget"][(instance, port)] = (direction, float(budget), None if used == "none" else float(used))
         elif kind == "skew" and len(line) == 11:
             result["skew"][line[1]] = [float(value) for value in (line[2], line[4], line[5], line[6], line[8], line[9], line[10])]
         else:
@@ -164,6 +167,43 @@ def main():
     if ideal:
         text.append(f"{'insertion delay and port register skew':<48} {'not measured, no clock tree':>28}")
         misses.append("insertion delay and port register skew not measured: no clock tree")
+
+    # budget use, from the functional run at the slow corner
+    budget_run = runs.get(("func", "slow"))
+    if budget_run is not None and not ideal:
+        uses = budget_run["budget"]
+        ports = []
+        for instance, port in uses:
+            if port not in ports:
+                ports.append(port)
+        if not ports:
+            print("FLAT TIMING ERROR: no budget use in func at slow")
+            return 2
+        text.append("")
+        text.append("Time the top takes on each partition port, func at slow, ns from the mean clock arrival at the")
+        text.append("instance's port registers, against the partition budget table")
+        text.append("")
+        header = f"{'port':<12} {'dir':<7} {'budget':>7}" + "".join(f" {instance:>8}" for instance in INSTANCES) + f" {'margin':>8}"
+        text.append(header)
+        text.append("-" * len(header))
+        for port in ports:
+            row = ""
+            least = None
+            for instance in INSTANCES:
+                if (instance, port) not in uses:
+                    print(f"FLAT TIMING ERROR: no budget use of {instance} {port}")
+                    return 2
+                direction, budget, used = uses[(instance, port)]
+                if not row:
+                    row = f"{port:<12} {direction:<7} {budget:7.2f}"
+                row += f" {cell(used)}"
+                if used is not None:
+                    margin = budget - used
+                    least = margin if least is None else min(least, margin)
+                    if margin < 0:
+                        misses.append(f"the top takes {used:.3f} ns on {instance} {port}, over its budget of {budget:.2f} ns")
+            row += f" {cell(least)}"
+            text.append(row)
 
     text.append("")
     if misses:

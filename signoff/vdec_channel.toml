@@ -60,7 +60,7 @@ what = "unread_input"
 names = ["cfg_wdata"]
 reason = "the cfg bus is 32 bits wide for every channel, and the channel's writable fields use bits 2:0 only"
 
-# port budgets from the partition budget table, the top's share of each vclk cycle
+# port budgets from the partition budget table (rebudgeted once from the flat run), the top's share of each vclk cycle
 [[timing.port]]
 name = "adc_data*"
 modes = ["func"]
@@ -71,15 +71,15 @@ load_ff = 20
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 3.3]
+input_ns = [0.0, 2.5]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
 [[timing.port]]
 name = "cfg_*"
 modes = ["func"]
-input_ns = [0.0, 3.3]
-output_ns = [0.0, 3.3]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.4]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
@@ -93,7 +93,7 @@ load_ff = 20
 [[timing.port]]
 name = "bist_*"
 modes = ["func"]
-input_ns = [0.0, 3.3]
+input_ns = [0.0, 4.2]
 output_ns = [0.0, 3.3]
 driver = "sg13g2_buf_4"
 load_ff = 20

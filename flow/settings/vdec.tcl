@@ -65,9 +65,9 @@ set cts_max_skew 0.4
 # keeps to by default, which came out about 0.4 ns later here.
 set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 # Flat timing counts the port budgets from a mean clock arrival that takes in the partitions'
-# registers, about 70 ps earlier at the fast corner than the top alone, so the top's hold repair
-# keeps that much more in hand.
-set hold_margin 0.2
+# ADC registers, up to about 0.15 ns away from the top's own at the fast corner, so the top's hold
+# repair keeps that much more in hand.
+set hold_margin 0.3
 
 # route
 # Metal2 and Metal3 are crowded by pin access, so their guides are kept well inside their tracks.
@@ -76,9 +76,10 @@ set clock_layers Metal4-Metal5
 # Extraction at the slow corner reads long nets slower than the global routes, so repair on the
 # routes keeps a fifth of the slew limit in hand.
 set slew_margin 20
-# Sign-off's extraction has read setup up to 30 ps worse than the flow's own, so repair on the
-# routes aims a little past zero.
-set setup_margin 0.05
+# Repair on the routes aims 0.3 ns past zero. The partition closes its cfg ports against their
+# budgets with little to spare, and the global routes read the millimetre buses to u_chan0 and
+# u_chan1 about 0.4 ns faster than extraction does.
+set setup_margin 0.3
 set antenna_margin 10
 
 # finish

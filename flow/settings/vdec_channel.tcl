@@ -41,7 +41,9 @@ set cts_max_skew 0.25
 # Larger buffers and inverters make a shallower tree than the single family that the tree builder
 # keeps to by default, which came out about 0.4 ns later here.
 set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
-set hold_margin 0.1
+# Hold at the fast corner read up to 0.1 ns worse in sign-off than on the global routes, on the
+# cfg inputs that the rebudget leaves with short wires to their registers.
+set hold_margin 0.15
 
 # route
 # Metal2 and Metal3 are crowded by pin access, so their guides are kept well inside their tracks.

@@ -159,7 +159,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_RESULT=$(3) FLAT_SDC=constra
 
 define flat_rules
 $(FLAT)/$(1)_$(2).txt: $(CHECK_NETLISTS)/vdec.v $(CHECK_NETLISTS)/vdec_channel.v $(FLAT_SPEF_vdec_$(2)) \
-  $(FLAT_SPEF_vdec_channel_$(2)) constraints/vdec.$(1).sdc scripts/flat_timing.tcl
+  $(FLAT_SPEF_vdec_channel_$(2)) constraints/vdec.$(1).sdc constraints/budget.tcl scripts/flat_timing.tcl
 	@mkdir -p $$(@D)
 	@start=$$$$(date +%s); env -u SDC_SCAN_FREE $$(call flat_session,$(1),$(2),$$@.part) > $(FLAT)/$(1)_$(2).log 2>&1; status=$$$$?; \
 	  echo "flat timing $(1) $(2): exit $$$$status after $$$$(( $$$$(date +%s) - start )) s" | tee -a $(FLAT)/$(1)_$(2).log; \

@@ -73,6 +73,12 @@ set_output_delay {*}$video -max 3.3 $stream
 set_output_delay {*}$video -min 0.0 $stream
 set_input_delay {*}$video -max 3.3 [get_ports out_ready]
 set_input_delay {*}$video -min 0.0 [get_ports out_ready]
+# Flat timing takes the mean clock arrival over the ADC registers inside the partitions too, which
+# put out_ready 3 ps short of hold at the fast corner (R3). Layout repairs its hold against a
+# change 0.15 ns earlier; sign-off keeps the specification's 0.
+if {[info exists ::env(SDC_SCAN_FREE)]} {
+    set_input_delay {*}$video -min -0.15 [get_ports out_ready]
+}
 
 # register port, east edge
 set request [get_ports {reg_req reg_write reg_addr reg_wdata}]

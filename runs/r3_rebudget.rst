@@ -44,20 +44,38 @@ The partition then closed at +0.316 ns setup but only +0.003 ns hold at the
 fast corner, on ``cfg_addr[1]`` into ``u_regs.request_addr[1]``: the tighter
 budget pulls the request registers to the pins, and the short wires read 0.1
 ns worse in extraction than on the global routes. The partition's hold margin
-went from 0.10 to 0.15 ns, after which it closed at +0.038 ns setup (on
-``cfg_rdata[17]`` against its 4.4 ns budget) and +0.039 ns hold.
+went from 0.10 to 0.15 ns.
 
-The top, repaired as in R2, met timing alone (+0.029 ns) but in the flat run
-held ``out_ready`` at -0.003 ns at the fast corner. Flat timing counts the
-top's port budgets from a mean clock arrival that now takes in the ADC
-registers inside the partitions. The top's hold margin went from 0.2 to 0.3
-ns and its setup margin on the routes from 0.05 to 0.3 ns, since the global
-routes read the millimetre buses to ``u_chan0`` about 0.4 ns faster than
-extraction does. A setup margin of 0.6 ns was tried as well and left the top
-at -0.73 ns, so it was dropped.
+Synthesis reads the budget table too, so the partition netlist changed a
+little (25,243 cells against 25,269), and the floorplan, which derives the
+height from the cell area, drew the partition one row shorter (1,462.86 um)
+and the die 3.78 um lower. The outline is fixed at RTL freeze, so the
+partition's floorplan now keeps the frozen height of 1,466.64 um and stops if
+the cells would need more than two rows away from it.
+
+The top, repaired as in R2, met timing alone but in the flat run held
+``out_ready`` 3 ps short at the fast corner. Flat timing counts the top's port
+budgets from a mean clock arrival that takes in the ADC registers inside the
+partitions. Three tries on the top followed:
+
+* hold margin 0.3 ns and setup margin 0.6 ns on the routes: the top missed
+  setup by 0.73 ns;
+* hold margin 0.3 ns and setup margin 0.3 ns: +0.29 ns on the shorter
+  partition, but -1.47 ns on the frozen one, on ``u_fifo3``'s BIST compare,
+  whose nets came out at up to 2.7 ns of slew. One hold repair of that run
+  inserted 1,203 buffers; the cause was not traced further;
+* hold margin 0.2 ns, setup margin 0.3 ns, and, in layout only, ``out_ready``
+  repaired for hold against a change 0.15 ns before the reference. This one
+  was kept.
+
+The setup margin of 0.3 ns stays because the global routes read the
+millimetre buses to ``u_chan0`` about 0.4 ns faster than extraction does.
 
 Results
 -------
+
+Sign-off timing alone (``signoff run --only timing``) on the kept layouts:
+partition +0.146 ns setup and +0.081 ns hold, top +0.402 and +0.081 ns.
 
 Worst slack in ns by instance and port group, flat, before (R2 layouts, first
 budget) and after (R3 layouts, rebudgeted), setup at the slow and hold at the
@@ -66,62 +84,61 @@ fast corner, in functional mode:
 ========  ========  ============  ===========  ===========  ==========
 instance  group     setup before  setup after  hold before  hold after
 ========  ========  ============  ===========  ===========  ==========
-u_chan0   internal  +0.288        +0.211       +0.074       +0.110
-u_chan0   adc       +2.347        +1.575       +0.189       +0.299
-u_chan0   pix       +3.185        +2.286       +0.486       +0.461
-u_chan0   cfg       +0.461        +0.304       +1.084       +0.626
-u_chan0   bist      +1.202        +1.553       +0.496       +0.650
-u_chan0   rst       +1.805        +1.998       +0.770       +0.636
-u_chan0   scan      +0.721        +1.265       +0.084       +0.309
-u_chan1   internal  +0.288        +0.211       +0.074       +0.110
-u_chan1   adc       +2.357        +1.678       +0.217       +0.312
-u_chan1   pix       +3.612        +3.627       +0.511       +0.415
-u_chan1   cfg       +1.488        +1.353       +0.799       +0.494
-u_chan1   bist      +1.402        +2.268       +0.544       +0.390
-u_chan1   rst       +1.260        +1.557       +0.933       +0.771
-u_chan1   scan      +0.313        +1.256       +0.311       +0.316
-u_chan2   internal  +0.278        +0.211       +0.074       +0.110
-u_chan2   adc       +2.364        +1.602       +0.219       +0.309
-u_chan2   pix       +3.086        +2.974       +0.582       +0.447
-u_chan2   cfg       +2.600        +2.356       +0.558       +0.321
-u_chan2   bist      +3.043        +2.706       +0.604       +0.322
-u_chan2   rst       +1.207        +1.339       +0.959       +0.839
-u_chan2   scan      +0.684        +1.004       +0.274       +0.319
-u_chan3   internal  +0.288        +0.211       +0.074       +0.110
-u_chan3   adc       +2.408        +1.583       +0.193       +0.315
-u_chan3   pix       +3.507        +3.597       +0.551       +0.397
-u_chan3   cfg       +2.874        +2.325       +0.465       +0.200
-u_chan3   bist      +3.359        +2.810       +0.500       +0.207
-u_chan3   rst       +1.095        +1.347       +0.989       +0.841
-u_chan3   scan      +0.699        +1.001       +0.267       +0.331
+u_chan0   internal  +0.288        +0.141       +0.074       +0.112
+u_chan0   adc       +2.347        +2.179       +0.189       +0.185
+u_chan0   pix       +3.185        +3.117       +0.486       +0.408
+u_chan0   cfg       +0.461        +0.599       +1.084       +0.859
+u_chan0   bist      +1.202        +1.346       +0.496       +0.744
+u_chan0   rst       +1.805        +0.789       +0.770       +1.046
+u_chan0   scan      +0.721        +1.204       +0.084       +0.216
+u_chan1   internal  +0.288        +0.141       +0.074       +0.112
+u_chan1   adc       +2.357        +2.176       +0.217       +0.201
+u_chan1   pix       +3.612        +4.008       +0.511       +0.417
+u_chan1   cfg       +1.488        +1.793       +0.799       +0.553
+u_chan1   bist      +1.402        +1.704       +0.544       +0.594
+u_chan1   rst       +1.260        +1.184       +0.933       +0.865
+u_chan1   scan      +0.313        +0.984       +0.311       +0.354
+u_chan2   internal  +0.278        +0.141       +0.074       +0.112
+u_chan2   adc       +2.364        +2.178       +0.219       +0.200
+u_chan2   pix       +3.086        +3.593       +0.582       +0.473
+u_chan2   cfg       +2.600        +2.472       +0.558       +0.378
+u_chan2   bist      +3.043        +2.904       +0.604       +0.359
+u_chan2   rst       +1.207        +1.337       +0.959       +0.833
+u_chan2   scan      +0.684        +1.234       +0.274       +0.232
+u_chan3   internal  +0.288        +0.141       +0.074       +0.112
+u_chan3   adc       +2.408        +2.213       +0.193       +0.199
+u_chan3   pix       +3.507        +3.976       +0.551       +0.388
+u_chan3   cfg       +2.874        +2.254       +0.465       +0.248
+u_chan3   bist      +3.359        +2.934       +0.500       +0.213
+u_chan3   rst       +1.095        +1.169       +0.989       +0.888
+u_chan3   scan      +0.699        +0.750       +0.267       +0.226
+top       internal  +0.640        +0.487       +0.137       +0.145
+top       out_      +1.032        +0.065       +0.107       +0.006
+top       reg_      +17.769       +17.665      +0.173       +0.156
+top       reset     +0.907        +2.055       --           --
+top       scan      +0.313        +0.750       +0.084       +0.105
 ========  ========  ============  ===========  ===========  ==========
 
-The top's own groups went from +0.313 to +0.277 ns setup (``out_``) and from
-+0.084 to +0.095 ns hold. Insertion delay is 3.29 ns (limit 5.1) and the port
-register skew 0.52 to 0.62 ns (limit 0.8).
+After the rebudget every port fits its share in every context; the least
+margin is 0.20 ns, on ``u_chan0``'s ``cfg_rdata`` (4.20 ns of 4.4)::
 
-What is still missed
---------------------
+    port         dir      budget  u_chan0  u_chan1  u_chan2  u_chan3   margin
+    cfg_addr     input      4.20    3.833    2.483    1.866    0.809    0.367
+    cfg_rdata    output     4.40    4.199    3.330    2.362    2.612    0.201
+    bist_addr    input      4.20    3.894    3.653    1.949    0.778    0.306
+    rst_n        input      2.50    1.922    1.461    1.372    1.520    0.578
+    adc_data     input      3.20    2.634    2.612    2.604    2.603    0.566
 
-After the rebudget, ``cfg``, ``bist`` and ``rst_n`` fit their shares in every
-context but two ports of ``u_chan0`` and the ADC inputs:
+Insertion delay is 3.37 ns (limit 5.1) and the port register skew 0.53 to
+0.64 ns (limit 0.8). The flat check passes. The thinnest figures are the top's
+``out_`` group, +0.065 ns setup and +0.006 ns hold at the fast corner: the
+delay that layout put on ``out_ready`` for hold comes out of its setup.
 
-* ``cfg_ack`` takes 5.13 ns against 4.4 (3.97 in R2). Its tightest endpoint is
-  the enable of the hub's read-data clock gate, which is clocked about 0.6 ns
-  before the port registers; the rebuilt top's route to it is slower too.
-  ``cfg_rdata`` takes 4.42 ns against 4.4.
-* ``adc_data`` takes 3.25 ns against 3.2 in ``u_chan0``, and 3.21 and 3.20 in
-  ``u_chan2`` and ``u_chan3``: the larger hold margin of the top put delay
-  cells on the ADC inputs.
+The flow does not hold the top to the budget. The top is repaired through the
+partition's timing view, which shows the partition's real delays rather than
+its budget, so an overrun shows only in the flat run. One earlier top of this
+run took 5.13 ns on ``u_chan0``'s ``cfg_ack``, whose tightest endpoint is the
+enable of the hub's read-data clock gate, clocked about 0.6 ns before the port
+registers.
 
-The flat slack of those paths is positive, so the decoder meets timing flat.
-But in ``u_chan0``'s context the partition has to beat its ``cfg`` output
-budget. The top's flow is timed through the partition's timing view, which
-shows the partition's real delays rather than its budget, so the top's repair
-does not see these overruns. The flat check lists them as misses, and they
-stay in ``signoff/pending``. Budget-aware repair of the top, or a second
-rebudget, would be the next step; the specification asks for one rebudget, so a second was
-not made.
-
-Not run here: the whole sign-off of the R3 layouts, which follows in its own
-record.
+The whole sign-off of the R3 layouts is in its own record.

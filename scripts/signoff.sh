@@ -4,10 +4,12 @@
 set -u
 cd "$(dirname "$0")/.."
 cores=${SIGNOFF_CORES:-8}
+# SIGNOFF_RECORD=1 writes the run's figures into runs/signoff.csv, to be committed after the run.
+record=${SIGNOFF_RECORD:+--record}
 status=0
 
 for level in vdec_channel vdec; do
-  signoff run signoff/$level.toml -j "$cores" --out build/signoff/$level 2>&1 | tee build/signoff-$level.log
+  signoff run signoff/$level.toml -j "$cores" $record --out build/signoff/$level 2>&1 | tee build/signoff-$level.log
   verdict=$(tail -1 build/signoff-$level.log)
   echo "$level: $verdict"
   case "$verdict" in

@@ -65,9 +65,9 @@ set cts_max_skew 0.4
 # keeps to by default, which came out about 0.4 ns later here.
 set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 # Flat timing counts the port budgets from a mean clock arrival that takes in the partitions'
-# ADC registers, up to about 0.15 ns away from the top's own at the fast corner, so the top's hold
-# repair keeps that much more in hand.
-set hold_margin 0.3
+# registers, about 70 ps earlier at the fast corner than the top alone, so the top's hold repair
+# keeps that much more in hand. A margin of 0.3 ns once left u_fifo3's nets at 2.7 ns of slew (R3).
+set hold_margin 0.2
 
 # route
 # Metal2 and Metal3 are crowded by pin access, so their guides are kept well inside their tracks.

@@ -8,6 +8,8 @@ set routed_utilization 0.62
 set routed_growth 0.101
 set utilization [expr {$routed_utilization / (1.0 + $routed_growth)}]
 set stack_channel 90.24
+# outline at RTL freeze (e89c2a8), in um
+set frozen_height 1466.64
 set core_x_margin 0.96
 set core_y_margin 3.78
 set north_band 15.12

@@ -20,6 +20,9 @@ Records
   channels it needed and the sizing that followed (R1).
 * ``r2_closure_8_taps.rst``: closure at 8 taps, the outline at RTL freeze,
   the top's clock trunk and the first whole sign-off (R2).
+* ``r3_rebudget.rst``: the single rebudget from the flat run, the partition
+  and the top closed again, and the flat slack of each instance and port group
+  before and after (R3).
 * ``r2_signoff_vdec_channel.txt`` and ``r2_signoff_vdec.txt``: excerpts of the
   whole sign-off reports of R2, one line per check, written by
   ``scripts/report_excerpt.py``.

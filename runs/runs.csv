@@ -6,7 +6,7 @@ R1,0439ee9,vdec_channel,route,+0.08,0,+0.06,0,0,--
 R1,0439ee9,vdec,route,+0.19,0,+0.06,0,0,6.74
 R2,ff224ab,vdec_channel,whole sign-off,+0.088,0,+0.073,3,0,--
 R2,ff224ab,vdec,whole sign-off,+0.449,0,+0.136,0,0,6.90
-R3,346e2c6,vdec,"route, hold 0.3 and setup 0.6 margins",-0.73,--,--,0,0,6.90
-R3,346e2c6,vdec,"route, hold 0.3 and setup 0.3 margins",-1.47,--,+0.139,0,0,6.90
+R3,uncommitted,vdec,"route, hold 0.3 and setup 0.6 margins",-0.73,--,--,0,0,6.90
+R3,uncommitted,vdec,"route, hold 0.3 and setup 0.3 margins",-1.47,--,+0.139,0,0,6.90
 R3,346e2c6,vdec_channel,route and sign-off timing,+0.146,0,+0.081,0,0,--
 R3,346e2c6,vdec,route and sign-off timing,+0.402,0,+0.081,0,0,6.90

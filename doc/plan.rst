@@ -566,7 +566,7 @@ interface specification, not from the RTL. It drives the top ``vdec`` with
 four modelled cable signals in the line format above, a register master on
 ``rclk`` and a packetizer that can stall, and compares every line on the
 stream with the reference model. Frames are short (a testbench may use a few
-active lines), so that all ten runs together finish within 40 seconds, as the
+active lines), so that all eleven runs together finish within 40 seconds, as the
 gate-level and mutant runs repeat them many times.
 
 =================  ================================================================  ===========
@@ -612,6 +612,12 @@ run                what it checks                                               
 ``test=seam``      Half B at gain 0.9, and in a separate case at offset -10 ADC      DR-5, SR-5
                    codes. Output is checked against the model away from the seam
                    and across the blend, and ``SEAM`` reports gain and offset.
+``test=exact``     Grey staircases whose half-A luma and ``SYNC_HEIGHT`` must
+                   decode exactly from the ``EQ_COEF`` values read back in the
+                   same frame, coefficients that hold between the training sync
+                   and the next vertical sync, ``PHASE_INC`` within 2 LSB of
+                   0xFAE148 for exact line periods, and a saturated colour whose
+                   clipped components are exactly 0 or 255.
 ``test=disable``   When ``ENABLE`` is cleared in mid-line, the line is completed,
                    no new line starts and ``BIST_READY`` rises. Setting and
                    clearing ``OUT_ENABLE`` takes effect at a line start, and lines
@@ -623,6 +629,36 @@ end of ``test=vreset`` all four channels take the same signal from the same
 reset, and every stream word and channel register must agree across them. In
 ``test=workload`` channel 0 has an ideal cable, so its equalizer taps must stay
 exactly at their reset values.
+
+A second bench drives one ``vdec_channel`` at its own ports, where every
+output is seen in every cycle. The partition's sign-off runs it beside the
+main bench. In every run, ``cfg_ack`` comes only for a request, 2 to 8 cycles
+after it, and never while ``rst_n`` is low, ``pix_valid`` is high in at most 7
+of any 8 cycles, and every line is 3,840 pixels from ``pix_sol`` to
+``pix_eol``.
+
+====================  ===========================================================
+run                   what it checks
+====================  ===========================================================
+``test=replay``       Every output is recorded for 30,000 cycles after the first
+                      reset. Six resets follow in mid-traffic, with ADC codes and
+                      requests changing while ``rst_n`` is low and a request cut
+                      by the reset, which is never acknowledged. After each, the
+                      same input is replayed and every output must repeat cycle
+                      by cycle, so that a reset leaves nothing of the traffic
+                      before it.
+``test=replay_slow``  The same at 12.5 frame/s with ``EQ_STEP`` = 3.
+``test=halfb``        A line whose half B is replaced by a blanking interval:
+                      pixels 0 .. 1,911 equal those of the same line sent whole,
+                      and pixels 1,928 .. 3,839 are fill.
+``test=cfg``          Reset values of every channel register and of unmapped
+                      offsets, read-back, 20 requests back to back, and writes
+                      cut by a reset that must not take effect.
+``test=bist``         A March run that passes, and faults that must fail (zeros
+                      read as ones, one word of ones, a single wrong read), with
+                      ``bist_fail`` cleared when ``bist_mode`` rises, no pixel
+                      in BIST mode and video resuming after it.
+====================  ===========================================================
 
 Assertions in the RTL hold in every run: no bank is read and written in one
 cycle, ``A_MEN`` and ``A_BIST_MEN`` are low in the cycles around each change of
@@ -640,7 +676,7 @@ each level, from three random start states and from all ones.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-These were found by probes outside the bench's ten runs and are not fixed yet:
+These were found by probes outside the benches' listed runs and are not fixed yet:
 
 * With ``+seed=4`` the run test=rate fails on channel 0's chroma (Cb 81
   against 90, 12 intervals after enable at +200 ppm). The plan gives no
@@ -655,6 +691,13 @@ These were found by probes outside the bench's ten runs and are not fixed yet:
   BIST run in a probe.
 * One caught top-level mutant (the burst sine magnitude) is caught with the
   default seed but not with ``+seed=2``.
+* When a half B is missing and the next line's half A comes in its place, line
+  assembly reads and writes bank 0 in one cycle, about 292 samples into that
+  half A, which its own assertion stops. Without assertions, the earlier
+  line's pixels from 248 on come out wrong. The partition bench keeps the case
+  as ``test=early_a``, which fails and is not among the sign-off's runs, since
+  every listed run must pass. The plan does not say whether a half A may
+  follow a half A.
 
 The rest is checked outside the testbench:
 
@@ -741,6 +784,11 @@ cycle  register
 5      coefficients, each moved by the step and saturated
 =====  ===========================================================
 
+In full, the equalized sample is ``(2 * sum(c * x_high) + sum(floor(c *
+x_low / 16)) + 128) >> 8``, saturated to 11 bits, where ``c`` is a tap in
+units of 1/4,096, ``x_high`` the signed upper six bits of its sample
+(``x[10:5]``) and ``x_low`` the lower five (``x[4:0]``).
+
 A coefficient therefore reaches its own update in five cycles
 (``LOOP_CYCLES``, held to at most 8 by an assertion). A sample reaches the
 equalized output six cycles after the clamped sample for the cursor tap. The
@@ -816,7 +864,9 @@ of 0.98 T must be taken out as well, or half B would sit 0.2 pixel off.
 The position error at each tagged edge, minus the error left after the
 previous one, is the pixel error of one interval, ``inc * T_measured - 0.98
 T``. The increment is steered by that error divided by 4,096, a loop gain of
-about 0.55 at 15 frame/s and 0.66 at 12.5 frame/s. Steering stops while the
+about 0.55 at 15 frame/s and 0.66 at 12.5 frame/s. For an input whose line
+period is exactly T, ``PHASE_INC`` therefore settles within 2 LSB of 0xFAE148
+(0.98 in units of 2^-24) within eight intervals of the last change of a tap. Steering stops while the
 period is more than 8 samples off. The period itself is counted between
 confirmations to 1/16 sample for the lock rules.
 
@@ -858,6 +908,8 @@ gain for seam matching.
 The low-pass ``(1, 4, 8, 12, 14, 12, 8, 4, 1) / 64`` has a near null at twice
 the subcarrier (0.255 cycles a pixel, gain 0.0002). Then ``Y = 16 + L * 1281 /
 4096``, ``Cb = 128 + LPF(c sin)`` and ``Cr = 128 + LPF(c cos)``, rounded.
+The gain-scaled chroma ``c`` saturates at -1,024 and 1,023 before it is
+demodulated, and the codes at 0 and 255.
 Each pixel carries the chroma filtered at its own place: Cb on even pixels of
 the half, Cr on odd ones.
 

@@ -58,9 +58,33 @@ PATTERNS += [
     [(170, 166, 16), (145, 54, 34), (106, 202, 222), (128, 128, 128),
      (81, 90, 240), (41, 240, 110), (65, 200, 60)],
 ]
+# Chroma past the 8-bit range, for a channel whose burst is sent at half level
+# and its active chroma at twice the level: the decoder's burst-locked gain then
+# scales chroma by four. Every coloured field drives one of Cb and Cr to its
+# clip while the other stays 116 codes off 128, and its scaled chroma samples
+# peak at about 864 codes, inside the 11-bit range. The middle field of each
+# half is the outer two mirrored about the axis of the unclipped part, so that
+# a carrier phase error, and a steady drift of it, move that part equally both
+# ways. The field across the seam stays well inside the range, and its chroma
+# magnitude, which no phase error moves, gives the chroma gain of each half.
+PATTERNS += [
+    [(97, 232, 157), (97, 24, 157), (97, 232, 157), (97, 138, 138),
+     (97, 157, 232), (97, 157, 24), (97, 157, 232)],
+]
+SATURATION_PATTERN = 6
+SATURATION_BURST = 0.5
+SATURATION_CHROMA = 2.0
 SEAM_PATTERNS = (0, 1, 2)
 PLAIN_PATTERNS = (3, 1, 4, 5)
 TAGS = 16
+
+# Grey staircases between the tag blocks, in 64 steps of 52 pixels, with their
+# levels in ADC codes above blanking spread over 20 .. 679, a different order on
+# each line. Flat steps give every equalizer input level its own exact output.
+STAIRS = 3
+STAIR_STEPS = 64
+STAIR_FIRST = 256
+STAIR_WIDTH = 52
 SINE_ENTRIES = 1024
 SINE_SCALE = 1 << 14
 
@@ -80,13 +104,41 @@ def tag_luma(tag):
 
 
 def line_content(pattern, tag):
-    """Per-pixel (Y, Cb, Cr) of one line."""
+    """Per-pixel (Y, Cb, Cr) of one line; patterns past the list are the staircases."""
+    if pattern >= len(PATTERNS):
+        return stair_content(pattern - len(PATTERNS), tag)
     grey = (tag_luma(tag), 128, 128)
     fields = [grey] + PATTERNS[pattern] + [grey]
     pixels = []
     for (first, end), field in zip(SEGMENTS, fields):
         pixels.extend([field] * (end - first))
     return pixels
+
+
+def stair_codes(stair):
+    return [20 + (step * 263 + stair * 97) % 660 for step in range(STAIR_STEPS)]
+
+
+def stair_content(stair, tag):
+    grey = (tag_luma(tag), 128, 128)
+    pixels = [grey] * STAIR_FIRST
+    for code in stair_codes(stair):
+        pixels.extend([(decoded_luma(code), 128, 128)] * STAIR_WIDTH)
+    pixels.extend([grey] * (LINE_PIXELS - len(pixels)))
+    return pixels
+
+
+def equalized(coefficients, sample):
+    """Equalizer output for a flat input: each tap's product split at bit 5 of the sample, the
+    low product without its 4 LSBs, the sum rounded to whole codes and saturated."""
+    high = sum(c * (sample >> 5) for c in coefficients)
+    low = sum((c * (sample & 31)) >> 4 for c in coefficients)
+    return min(1023, max(-1024, (2 * high + low + 128) >> 8))
+
+
+def scaled_luma(level):
+    """8-bit Y of an equalized level, Y = 16 + L * 1281 / 4096, rounded and clipped."""
+    return min(255, max(0, (16 * 4096 + level * 1281 + 2048) >> 12))
 
 
 def sine_table():
@@ -123,11 +175,13 @@ class Cable:
 class Source:
     """One channel's line format, interval by interval, with its subcarrier running on."""
 
-    def __init__(self, rate=15.0, subcarrier_ppm=0.0, phase=0.0, cable=None):
+    def __init__(self, rate=15.0, subcarrier_ppm=0.0, phase=0.0, cable=None, burst=1.0, chroma=1.0):
         self.interval = INTERVAL[rate]
         self.step_phase = 2 * math.pi / 8 * (1 + subcarrier_ppm * 1e-6)
         self.phase = phase
         self.cable = cable or Cable()
+        self.burst = burst
+        self.chroma = chroma
 
     def interval_samples(self, kind, pixels=None, gain=1.0, offset=0.0, glitch_at=None):
         """kind is 'vsync', 'blank', 'a', 'b' or 'lost' (no signal, blanking level); pixels the
@@ -141,13 +195,13 @@ class Source:
             elif n < SYNC_END:
                 level = SYNC_TIP
             elif BURST[0] <= n < BURST[1]:
-                level = BLANK + BURST_AMPLITUDE * math.sin(self.phase)
+                level = BLANK + self.burst * BURST_AMPLITUDE * math.sin(self.phase)
             elif TAG[0] <= n < TAG[1]:
                 level = BLANK + TAG_LEVEL[kind]
             elif ACTIVE[0] <= n < ACTIVE[1] and kind in ("a", "b"):
                 y, cb, cr = pixels[line_pixel(kind, n)]
                 chroma = 2 * (cb - 128) * math.sin(self.phase) + 2 * (cr - 128) * math.cos(self.phase)
-                level = BLANK + luma_code(y) + chroma
+                level = BLANK + luma_code(y) + self.chroma * chroma
             else:
                 level = BLANK
             if glitch_at is not None and glitch_at <= n < glitch_at + SYNC_END and kind != "lost":
@@ -159,11 +213,14 @@ class Source:
         return samples
 
 
-def expected_pixels(pattern, tag, b_gain=1.0):
+def expected_pixels(pattern, tag, b_gain=1.0, chroma_gain=1.0):
     """Decoded 16-bit pixels of a line. Seam matching corrects the luma of half B only, so the
-    chroma of half B keeps its gain."""
+    chroma of half B keeps its gain. chroma_gain is the active chroma over the burst, both
+    relative to the line format, which the burst-locked gain passes on to Cb and Cr."""
     out = []
     for p, (y, cb, cr) in enumerate(line_content(pattern, tag)):
+        cb = min(255, max(0, round(128 + chroma_gain * (cb - 128))))
+        cr = min(255, max(0, round(128 + chroma_gain * (cr - 128))))
         if p >= HALF_PIXELS:
             cb = round(128 + b_gain * (cb - 128))
             cr = round(128 + b_gain * (cr - 128))
@@ -285,7 +342,8 @@ def write_cases(folder):
     folder.mkdir(parents=True, exist_ok=True)
     lines = ["// Generated by model/vdec_model.py (python3 model/vdec_model.py cases); do not edit.",
              "// Per segment: [63:52] first pixel, [51:40] end pixel, [39:30] ADC code above",
-             f"// blanking, [23:16] Y, [15:8] Cb, [7:0] Cr. {len(PATTERNS)} patterns of 7 segments, then the 16 line tags."]
+             f"// blanking, [23:16] Y, [15:8] Cb, [7:0] Cr. {len(PATTERNS)} patterns of 7 segments, the 16 line tags,",
+             f"// then {STAIRS} staircases of {STAIR_STEPS} steps."]
     for pattern in range(len(PATTERNS)):
         for (first, end), (y, cb, cr) in zip(SEGMENTS[1:-1], PATTERNS[pattern]):
             code = luma_code(y)
@@ -296,6 +354,11 @@ def write_cases(folder):
         first, end = SEGMENTS[0]
         word = first << 52 | end << 40 | code << 30 | decoded_luma(code) << 16 | 128 << 8 | 128
         lines.append(f"{word:016x}")
+    for stair in range(STAIRS):
+        for step, code in enumerate(stair_codes(stair)):
+            first = STAIR_FIRST + step * STAIR_WIDTH
+            word = first << 52 | (first + STAIR_WIDTH) << 40 | code << 30 | decoded_luma(code) << 16 | 128 << 8 | 128
+            lines.append(f"{word:016x}")
     (folder / "patterns.hex").write_text("\n".join(lines) + "\n")
 
     sine = ["// Generated by model/vdec_model.py (python3 model/vdec_model.py cases); do not edit.",
@@ -330,6 +393,14 @@ def main(argv):
         # channel 0 alone from the fourth line before a frame gap of two line periods,
         # out_ready low until just past the next frame's first line start
         report_stall(2300 + 230, 28000, 0, 1, [2300, 10 ** 9, 10 ** 9, 10 ** 9], gaps=(4, 5))
+    elif len(argv) > 1 and argv[1] == "saturation":
+        # expected Cb and Cr of each field, and the peak of the scaled chroma samples
+        gain = SATURATION_CHROMA / SATURATION_BURST
+        pixels = expected_pixels(SATURATION_PATTERN, 0, chroma_gain=gain)
+        for (first, end), (y, cb, cr) in zip(SEGMENTS[1:-1], PATTERNS[SATURATION_PATTERN]):
+            peak = 2 * gain * math.hypot(cb - 128, cr - 128)
+            print(f"pixels {first} .. {end - 1}: Cb {pixels[first] >> 8}, Cr {pixels[first + 1] >> 8}, "
+                  f"scaled chroma peak {peak:.0f}")
     elif len(argv) > 1 and argv[1] == "line":
         source = Source(cable=Cable(0.96, 1, 14))
         pixels = line_content(0, 3)
@@ -337,7 +408,7 @@ def main(argv):
             samples = source.interval_samples(kind, pixels)
             print(kind, samples[:8], samples[ACTIVE[0]:ACTIVE[0] + 16], samples[1000:1008])
     else:
-        print("usage: vdec_model.py cases | stall | line")
+        print("usage: vdec_model.py cases | stall | saturation | line")
         return 1
     return 0
 

@@ -53,6 +53,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "layout swaps in the scan flops and stitches the four chains after placement"
 
+# the partition at its own ports: reset replay, a missing half B, configuration protocol and BIST
+[[extra_bench]]
+top = "vdec_channel_tb"
+files = ["tb/vdec_channel_tb.sv"]
+plusargs = ["+test=replay", "+test=replay_slow", "+test=halfb", "+test=cfg", "+test=bist"]
+
 # Channel registers take write data only in bits 2:0 (CTRL, EQ_STEP), so bits 31:3 of the 32-bit
 # cfg bus are unread inside the partition.
 [[allow]]

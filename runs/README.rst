@@ -23,6 +23,8 @@ Records
 * ``r3_rebudget.rst``: the single rebudget from the flat run, the partition
   and the top closed again, and the flat slack of each instance and port group
   before and after (R3).
+* ``r3_signoff_vdec_channel.txt`` and ``r3_signoff_vdec.txt``: excerpts of
+  R3's whole sign-off, from one ``make signoff`` on a clean checkout.
 * ``r2_signoff_vdec_channel.txt`` and ``r2_signoff_vdec.txt``: excerpts of the
   whole sign-off reports of R2, one line per check, written by
   ``scripts/report_excerpt.py``.

@@ -141,4 +141,32 @@ run took 5.13 ns on ``u_chan0``'s ``cfg_ack``, whose tightest endpoint is the
 enable of the hub's read-data clock gate, clocked about 0.6 ns before the port
 registers.
 
-The whole sign-off of the R3 layouts is in its own record.
+Whole sign-off
+--------------
+
+``SIGNOFF_RECORD=1 make signoff`` was run on a clean clone of commit 38d5897.
+It rebuilt both levels from the RTL to GDS (the layouts came out as above,
+since every stage runs with a fixed thread count), ran the whole sign-off of
+each level with ``--record``, which wrote ``runs/signoff.csv``, and then the
+four-state, scan shift and flat timing checks, which all passed. The flow
+took under ten minutes and the two sign-off runs about an hour.
+
+==========================  ======================  ======================
+figure                      partition               top
+==========================  ======================  ======================
+verdict                     SIGNOFF OPEN            SIGNOFF OPEN
+checks passed               27                      29
+open                        mutants (23 of 30)      levels
+setup, slow                 +0.146 ns               +0.402 ns
+hold, worst corner          +0.081 ns               +0.081 ns
+clock latency (mean), skew  1.83 ns, 0.257 ns       2.60 ns, 0.420 ns
+port register skew          0.164 ns                0.351 ns
+static IR drop              0.098%                  0.107%
+power, workload             31.4 mW                 138.0 mW
+DRC, LVS                    clean                   clean
+coverage, lines, branches   98.4%, 96.1%            98.6%, 96.4%
+mutants, all and control    77%, 85%                87%, 75%
+==========================  ======================  ======================
+
+The excerpts are ``r3_signoff_vdec_channel.txt`` and ``r3_signoff_vdec.txt``.
+The partition's mutant survivors and their reasons are in ``signoff/pending``.

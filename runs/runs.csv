@@ -10,3 +10,5 @@ R3,uncommitted,vdec,"route, hold 0.3 and setup 0.6 margins",-0.73,--,--,0,0,6.90
 R3,uncommitted,vdec,"route, hold 0.3 and setup 0.3 margins",-1.47,--,+0.139,0,0,6.90
 R3,346e2c6,vdec_channel,route and sign-off timing,+0.146,0,+0.081,0,0,--
 R3,346e2c6,vdec,route and sign-off timing,+0.402,0,+0.081,0,0,6.90
+R3,38d5897,vdec_channel,whole sign-off,+0.146,0,+0.081,0,0,--
+R3,38d5897,vdec,whole sign-off,+0.402,0,+0.081,0,0,6.90

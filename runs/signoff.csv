@@ -1,0 +1,28 @@
+name,figure,value
+vdec,bench_line_cycles,4480
+vdec,cell_area_um2,277609
+vdec,core_area_um2,6.87258e+06
+vdec,die_area_um2,6.90338e+06
+vdec,excepted_endpoints,362
+vdec,exceptions,16
+vdec,hold_slack_ns,0.081082
+vdec,max_delays_ns,6.6138
+vdec,period_ns,6.6138
+vdec,power_mw,138.008
+vdec,setup_slack_ns,0.402367
+vdec,synth_cells,7226
+vdec,timed_endpoints,14125
+vdec,wire_length_um,1.26173e+06
+vdec_channel,bench_line_cycles,4480
+vdec_channel,cell_area_um2,491191
+vdec_channel,core_area_um2,1.27675e+06
+vdec_channel,die_area_um2,1.28618e+06
+vdec_channel,excepted_endpoints,0
+vdec_channel,exceptions,4
+vdec_channel,hold_slack_ns,0.080545
+vdec_channel,period_ns,6.6138
+vdec_channel,power_mw,31.431
+vdec_channel,setup_slack_ns,0.146414
+vdec_channel,synth_cells,25243
+vdec_channel,timed_endpoints,23039
+vdec_channel,wire_length_um,1.3814e+06

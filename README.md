@@ -11,9 +11,10 @@ onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
 
 ![The routed top: four partition instances around the PLL keep-out, the top region along the north edge](doc/images/vdec_routed.png)
 
-**Status: not signed off.** Both levels route clean, meet timing with
-extracted parasitics and stream to GDS, but the whole sign-off has open items
-at both levels, listed with their figures in `signoff/pending`.
+**Status: not signed off.** One `make signoff` from a clean checkout (run R3)
+rebuilds both levels, routes them clean, meets timing alone and flat, and
+streams them to GDS. Its whole sign-off ends SIGNOFF OPEN at both levels, on
+the items listed with their figures in `signoff/pending`.
 
 ## Targets and results
 
@@ -21,29 +22,32 @@ Figures name the run that made them; the runs are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.088 ns, top +0.449 ns, flat +0.278 ns | R2 |
-| hold, slow and fast corners | 0 | partition +0.073 ns, top +0.136 ns, flat +0.074 ns (fast) | R2 |
-| insertion delay, flat | 5.1 ns | 3.24 ns | R2 flat timing |
-| partition-to-top port register skew | 0.8 ns | 0.28 .. 0.45 ns | R2 flat timing |
-| partition insertion delay | 2.0 ns planned | 1.29 .. 1.80 ns | R2 |
-| die area, keep-out included | 7.0 mm2 | 6.90 mm2 (3,588.00 x 1,924.02 um) | R2 |
-| utilization | 62% | partition 61.8% routed; top region 37.8% (open) | R2 |
-| static IR drop | 1.5% each level | partition 0.077%, top 0.105% | R2 sign-off |
-| router violations, antennas | 0 | 0 at both levels | R2 |
-| DRC, LVS | clean | clean at both levels | R2 sign-off |
+| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.146 ns, top +0.402 ns, flat +0.065 ns | R3 |
+| hold, slow and fast corners | 0 | partition +0.081 ns, top +0.081 ns, flat +0.006 ns (fast) | R3 |
+| partition ports within their budget, every context | budget table | all, least margin 0.20 ns | R3 flat timing |
+| insertion delay, flat | 5.1 ns | 3.37 ns | R3 flat timing |
+| partition-to-top port register skew | 0.8 ns | 0.53 .. 0.64 ns | R3 flat timing |
+| partition insertion delay | 2.0 ns planned | 1.83 ns mean | R3 sign-off |
+| die area, keep-out included | 7.0 mm2 | 6.90 mm2 (3,588.00 x 1,924.02 um) | R3 |
+| utilization | 62% | partition 62.3% routed; top region 34.1% placed (open) | R3 |
+| static IR drop | 1.5% each level | partition 0.098%, top 0.107% | R3 sign-off |
+| router violations, antennas | 0 | 0 at both levels | R3 |
+| DRC, LVS | clean | clean at both levels | R3 sign-off |
 | throughput, `line_cycles` | at most 4,480 | 4,480 | bench test=workload |
-| partition cells (planned 28,000) | 56,000 | 25,269 at `EQ_TAPS` = 8 | R2 synthesis |
-| testbench | ten runs pass | 10 of 10 at both levels | bench |
-| coverage | 90% lines, 90% branches | 98.3%, 95.1% (partition run) | R2 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | top 87% and 75%; partition 60% (open) and 85% | bench mutant runs after R2 |
+| partition cells (planned 28,000) | 56,000 | 25,243 at `EQ_TAPS` = 8 | R3 synthesis |
+| testbench | every run passes | 11 of 11 at both levels, 5 of 5 partition runs | R3 sign-off |
+| coverage | 90% lines, 90% branches | 98.4%, 96.1% (partition run) | R3 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | top 87% and 75%; partition 77% (open) and 85% | R3 sign-off |
 
 The RTL is frozen at commit e89c2a8 with the outline above (the Flensburg-VDEC
-design plan, section Sizing). Both whole sign-off runs of R2 end SIGNOFF OPEN
-(excerpts in `runs/`): the partition's only on its mutant draw and on the
-recorded figures, the top's on mutants (since caught by the updated bench),
-its levels check, which follows the partition, and the recorded figures. The top region stays far under 62% because its height is set by
-`u_chan0`'s column over the PLL keep-out. The single rebudget from the flat
-run is not done yet.
+design plan, section Sizing), which the partition's floorplan keeps fixed. The
+partition port budgets were moved once from the flat run of R2 (the plan,
+section Port budgets, and `runs/r3_rebudget.rst` with the slack of every
+instance and port group before and after). R3's whole sign-off (excerpts in
+`runs/`) leaves open the partition's mutant draw, 23 of 30 caught, whose
+survivors are listed with their reasons, and the top's levels check, which
+follows the partition. The top region stays far under 62% because its height
+is set by `u_chan0`'s column over the PLL keep-out.
 
 ## Building and checking
 

@@ -11,6 +11,10 @@ this table give the paths, the diagnosis and the fix.
    :file: runs.csv
    :header-rows: 1
 
+``signoff.csv`` holds the main figures of R3's whole sign-off at both levels.
+The sign-off command wrote it (``make signoff`` with ``SIGNOFF_RECORD=1``), and
+its record check holds later runs to within 2% of it.
+
 Records
 -------
 

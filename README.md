@@ -49,6 +49,25 @@ survivors are listed with their reasons, and the top's levels check, which
 follows the partition. The top region stays far under 62% because its height
 is set by `u_chan0`'s column over the PLL keep-out.
 
+Flat timing before the rebudget (R2 layouts, first budget) and after it (R3),
+worst slack in ns over the four instances at the slow (setup) and fast (hold)
+corners, with the instance that sets it. Every instance and group is in
+`runs/r3_rebudget.rst`.
+
+| port group | setup before | setup after | hold before | hold after |
+|---|---|---|---|---|
+| internal | +0.278 (u_chan2) | +0.141 (u_chan0) | +0.074 (u_chan0) | +0.112 (u_chan0) |
+| adc | +2.347 (u_chan0) | +2.176 (u_chan1) | +0.189 (u_chan0) | +0.185 (u_chan0) |
+| pix | +3.086 (u_chan2) | +3.117 (u_chan0) | +0.486 (u_chan0) | +0.388 (u_chan3) |
+| cfg | +0.461 (u_chan0) | +0.599 (u_chan0) | +0.465 (u_chan3) | +0.248 (u_chan3) |
+| bist | +1.202 (u_chan0) | +1.346 (u_chan0) | +0.496 (u_chan0) | +0.213 (u_chan3) |
+| rst | +1.095 (u_chan3) | +0.789 (u_chan0) | +0.770 (u_chan0) | +0.833 (u_chan2) |
+| scan | +0.313 (u_chan1) | +0.750 (u_chan3) | +0.084 (u_chan0) | +0.216 (u_chan0) |
+
+Before the rebudget the top took up to 4.14 ns of the 3.3 ns budget on
+`u_chan0`'s `cfg` and `bist` buses; after it every port fits its budget in
+every context.
+
 ## Building and checking
 
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off

@@ -460,7 +460,7 @@ repeated.
 
 In R2 the ``cfg`` and ``bist`` buses of ``u_chan0`` and ``u_chan1``, which
 run from the hub and the BIST controller at the east end across most of the
-die, took up to 4.13 ns, over the first 3.3 ns. ``rst_n`` took 2.14 ns at
+die, took up to 4.14 ns, over the first 3.3 ns. ``rst_n`` took 2.13 ns at
 most, and it carried the partition's worst path (0.088 ns of slack), so its
 budget gives 0.8 ns back to the partition. The run record of R3 keeps the
 slack of each instance and port group before and after.

@@ -11,14 +11,14 @@ onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
 
 ![The routed top: four partition instances around the PLL keep-out, the top region along the north edge](doc/images/vdec_routed.png)
 
-**Status: not signed off.** One `make signoff` from a clean checkout (run R3)
+**Status: not signed off.** One `make signoff` from a clean checkout of commit 38d5897 (run R3)
 rebuilds both levels, routes them clean, meets timing alone and flat, and
 streams them to GDS. Its whole sign-off ends SIGNOFF OPEN at both levels, on
 the items listed with their figures in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run that made them; the runs are in `runs/`.
+Figures name the run that made them; R3 figures come from commit 38d5897, and the runs are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|

@@ -698,6 +698,14 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   as ``test=early_a``, which fails and is not among the sign-off's runs, since
   every listed run must pass. The plan does not say whether a half A may
   follow a half A.
+* The saturation check of ``test=exact`` has little margin with ``+seed=3``:
+  the design's own error reaches -2.73 codes against the tolerance of 3.0, and
+  the mutant it is aimed at shows 3.15. With the default seed the margins are
+  wide.
+* The layout flow times the top through the partition's timing view, which
+  gives the partition's real delays rather than its budget, so a port on which
+  the top takes more than its share shows only in the flat run. One top of R3
+  took 5.13 ns of 4.4 on ``u_chan0``'s ``cfg_ack``; the kept one fits.
 
 The rest is checked outside the testbench:
 

@@ -200,3 +200,17 @@ the same way, and its findings are added here.
        stall of ``S`` cycles needs about ``7 S`` ready cycles before the full
        allowance is back.
      - ``test=stall``, with repeated stalls
+   * - FP-1
+     - serious
+     - The frozen die is 3,588.00 x 1,924.02 um, which is 1.86:1, against
+       the landscape rectangle of about 3:2 that the specification fixes,
+       and neither a check nor an open item said so. The top region is at
+       34.1% placed against 62%, and only one floorplan had been tried.
+     - The floorplan check holds the ratio to 1.35 .. 1.65 and fails on the
+       frozen die. No arrangement of the frozen partition reaches 3:2 within
+       7.0 mm2, and the only one that plans 62% at the top misses setup and
+       widens the die to 2.3:1 (the design plan, section Floorplan, Aspect
+       ratio and top utilization). Both misses stay in ``signoff/pending``
+       with their figures.
+     - Floorplan check script, seen failing on the frozen die and passing
+       on a 3:2 stand-in; runs F1a .. F1e

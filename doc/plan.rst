@@ -377,6 +377,75 @@ area replaces the first one and ``EQ_TAPS`` is chosen as section Sizing says.
 The partition height, die height and outline are then derived again in the
 same way and fixed at RTL freeze.
 
+Aspect ratio and top utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification asks for a landscape die of about 3:2. The floorplan check
+takes this as a width-to-height ratio of 1.35 to 1.65, within 10% of 1.5,
+which admits the first outline above (1.58). The outline fixed at RTL freeze
+(section Sizing) is 3,588.00 x 1,924.02 um, which is 1.86:1, and its top region
+is at 34.1% placed against 62%. Both misses are listed in ``signoff/pending``.
+We looked for arrangements of the frozen partition (876.96 x 1,466.64 um, R0
+or MY only) that reach either target within 7.0 mm2, with the keep-out and
+with channels of 30 um or less.
+
+No arrangement reaches 3:2. Since no partition may be turned, any two of them
+stand either side by side or one above the other. With all four side by side
+the die is at least 4 x 876.96 + 2 x 10 = 3,528 um wide, even with abutted
+partitions, and a height of 3,528 / 1.65 = 2,138 um then takes 7.54 mm2. At
+the cap the squarest such die is 3,528 x 1,984 um (1.78:1), or 1.84:1 with the
+20-um channels of the frozen outline. With two partitions in one column the die
+is at least 2 x 1,466.64 + 30 = 2,963 um tall, and a landscape die of 1.35:1
+would take 11.9 mm2. Two columns of two also fail on their wiring. The
+north-edge pins of a lower partition (124 signals) face the partition above it,
+so the buses of both lower partitions would have to leave through one 30-um
+channel. That channel has 62 tracks on each of Metal2 and Metal4, or about 74
+after the router's layer adjustments, against 248 signals. A die of 3:2 within
+the cap would need partitions no wider than about 790 um in one row, which is
+narrower than the bank stack with its routing channel, so it needs a new
+partition outline.
+
+The top region's height is set by ``u_chan0``. The top needs 366,300 um2 of
+rows for its 206,274 um2 of cells (scan flops counted) at 56.3%, which becomes
+62% after the growth through clock tree and repair. The FIFO SRAMs with their halos take
+464,400 um2 as a 2 x 2 cluster, or 428,300 um2 in one row. Over ``u_chan1`` ..
+``u_chan3`` the region is 420 um tall because ``u_chan0`` stands on the
+keep-out (400 + 20 + 1,466.64 um), while the cells need only 330 um. Every
+arrangement that keeps ``u_chan0`` over the keep-out keeps that height. With
+``u_chan0`` 30 um east of the keep-out the die is 4,008 um wide and the region
+can shrink to what the top needs, but a 2 x 2 cluster still takes 381 um of
+it, which makes the die 7.54 mm2. Only the FIFOs in one row along the north
+edge, with their pins facing south, give a region low enough: 4,008 x 1,716 um,
+6.88 mm2 and 2.34:1, with 54.8% at the floorplan because the outline grows by
+whole rows past the planned 56.3%.
+
+We took the frozen outline and the one-row arrangement at four region heights
+through the layout flow to detailed routing, on the routed partition abstract.
+Utilization is the check's placed figure, overflow counts the gcell edges with
+more wires than free tracks after global routing, and setup slack is taken on
+the global routes. The wire is the longest routed path, through repair buffers,
+from the hub to a partition's own ``cfg`` pins (``u_chan0`` in every run).
+
+===  ==========================  ===================  =====  ===========  ========  =========  ==========  ========
+run  arrangement                 die, um              ratio  utilization  overflow  setup WNS  violations  cfg wire
+===  ==========================  ===================  =====  ===========  ========  =========  ==========  ========
+F1a  frozen outline              3,588.00 x 1,924.02  1.86   34.4%        0         +0.40 ns   0           2,691 um
+F1b  one row, region as planned  4,008.00 x 1,716.12  2.34   64.5%        54        -0.70 ns   0           2,331 um
+F1c  one row, 45 um more         4,008.00 x 1,727.46  2.32   56.1%        10        -0.49 ns   0           1,945 um
+F1d  one row, 60 um more         4,008.00 x 1,742.58  2.30   49.1%        0         +0.22 ns   0           1,456 um
+F1e  one row, 75 um more         4,008.00 x 1,757.70  2.28   43.0%        0         +0.48 ns   0           1,998 um
+===  ==========================  ===================  =====  ===========  ========  =========  ==========  ========
+
+The one-row arrangement reaches the planned utilization (F1c) but misses setup
+by 0.49 ns on the global routes, from ``u_fifo3`` to the interleaver across the
+3,258-um row of FIFOs. It meets timing from 49.1% (F1d), and F1e is over the
+cap. Every version widens the die to about 2.3:1, further from 3:2, and none
+meets 62% with timing met, so none meets more of the specification's targets
+than the frozen outline, which stays. The best figures are therefore 1.86:1
+for the aspect ratio, limited by the width of four partitions and the cap, and
+34.1% at the top in the frozen outline, or 49.1% at 2.30:1 if the die may be
+widened.
+
 Clock and power
 ---------------
 
@@ -706,6 +775,12 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   gives the partition's real delays rather than its budget, so a port on which
   the top takes more than its share shows only in the flat run. One top of R3
   took 5.13 ns of 4.4 on ``u_chan0``'s ``cfg_ack``; the kept one fits.
+
+* The die is 1.86:1 against the specification's landscape 3:2, and the top
+  region is at 34.1% placed against 62%. No arrangement of the frozen
+  partition meets either target within 7.0 mm2 with timing met (section
+  Floorplan, Aspect ratio and top utilization), so both stay in
+  ``signoff/pending`` and the floorplan check fails on them.
 
 The rest is checked outside the testbench:
 

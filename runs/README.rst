@@ -27,6 +27,9 @@ Records
 * ``r3_rebudget.rst``: the single rebudget from the flat run, the partition
   and the top closed again, and the flat slack of each instance and port group
   before and after (R3).
+* ``f1_floorplan_study.rst``: the aspect ratio item of the floorplan check,
+  seen both ways, and the top arrangements tried for 3:2 or 62% at the top
+  (F1a .. F1e). Slack there is taken on the global routes.
 * ``r3_signoff_vdec_channel.txt`` and ``r3_signoff_vdec.txt``: excerpts of
   R3's whole sign-off, from one ``make signoff`` on a clean checkout.
 * ``r2_signoff_vdec_channel.txt`` and ``r2_signoff_vdec.txt``: excerpts of the

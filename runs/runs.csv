@@ -12,3 +12,8 @@ R3,346e2c6,vdec_channel,route and sign-off timing,+0.146,0,+0.081,0,0,--
 R3,346e2c6,vdec,route and sign-off timing,+0.402,0,+0.081,0,0,6.90
 R3,38d5897,vdec_channel,whole sign-off,+0.146,0,+0.081,0,0,--
 R3,38d5897,vdec,whole sign-off,+0.402,0,+0.081,0,0,6.90
+F1a,uncommitted,vdec,"detailed route, frozen outline (study)",+0.40,0,+0.20,0,0,6.90
+F1b,uncommitted,vdec,"detailed route, u_chan0 east of the keep-out, FIFOs in a row",-0.70,-2.42,+0.15,54,0,6.88
+F1c,uncommitted,vdec,"detailed route, as F1b with 45 um more rows",-0.49,-5.13,+0.20,10,0,6.92
+F1d,uncommitted,vdec,"detailed route, as F1b with 60 um more rows",+0.22,0,+0.20,0,0,6.98
+F1e,uncommitted,vdec,"detailed route, as F1b with 75 um more rows",+0.48,0,+0.19,0,0,7.04

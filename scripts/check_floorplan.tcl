@@ -173,6 +173,13 @@ if {$level eq "vdec_channel"} {
     [format "channels between the partitions %.2f, %.2f and %.2f um, 30 um at most" {*}$gaps]
   result [expr {$die_width * $die_height <= 7.0e6}] [format "die %.2f x %.2f um, %.4f mm2, 7.0 mm2 at most" \
     $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
+
+  # The die must be a landscape rectangle of about 3:2. We read "about" as within 10% of 1.5,
+  # which admits the first planned outline of 3,320 x 2,100 um (1.58).
+  set aspect [expr {$die_width / $die_height}]
+  result [expr {$aspect >= 1.35 && $aspect <= 1.65}] \
+    [format "die aspect ratio %.3f, landscape 3:2 within 10%% (1.35 .. 1.65)" $aspect]
+
   result [expr {[llength $srams] == 4 && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 0 1]] \
     && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 2 3]] \
     && [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] yMin]}]] 0] >= $c1y1}] \

@@ -50,9 +50,13 @@ the same way, and its findings are added here.
        ``A_BIST_MEN`` low for one cycle around each change of ``A_BIST_EN``,
        ``A_BIST_CLK`` is tied to ``A_CLK``, and line assembly and FIFOs
        restart empty after a session.
-     - ``test=bist``, with an assertion on the SRAM pins around each change of
-       ``A_BIST_EN``, a start with video enabled that must be refused, and a
-       check of the first line after the session
+     - ``test=bist``, with a start with video enabled that must be refused
+       and a check of the first line after the session. Assertions in the
+       SRAM wrapper check the guard cycles at the pins of every SRAM, and the
+       partition bench's ``test=bist`` issues BIST operations in every cycle
+       around both changes of ``bist_mode``. A collar without the guard
+       passed the old benches and now fails that run at the first rise of
+       ``A_BIST_EN``
    * - DR-3
      - serious
      - A short ``rrst_n`` pulse arrives while the video side waits for

@@ -600,10 +600,10 @@ run                what it checks                                               
                    correctly, ``OVERFLOW`` and ``LOST_WORDS``. A line that finds
                    the record queue full is dropped, counted in ``DROPPED``, and
                    its frame start moves to the next line.
-``test=bist``      Every group, with an assertion on the SRAM pins around each       DR-2
-                   change of ``A_BIST_EN``. Starts with video enabled, while
-                   ``BUSY`` and with an unknown group are refused or ignored, a
-                   channel ``CTRL`` write during a session takes effect after it,
+``test=bist``      Every group, with the guard assertions at the pins of every SRAM  DR-2
+                   around each change of ``A_BIST_EN``. Starts with video enabled,
+                   while ``BUSY`` and with an unknown group are refused or ignored,
+                   a channel ``CTRL`` write during a session takes effect after it,
                    and the first line after a session is clean.
 ``test=lock``      Lock lost in mid-line during half A and during half B. No joined  DR-4, SR-1
                    or short line is sent, every started line has 3,840 pixels with
@@ -686,9 +686,23 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   trains during vertical blanking only.
 * The sync separator has no way back if its levels are corrupted by a
   spurious pulse that comes exactly one line period after another.
-* The bench cannot see the SRAM guard cycles around ``A_BIST_EN``; only the RTL
-  assertions check them, and a collar without the guard passed the bench's
-  BIST run in a probe.
+* The lost reset of ``u_adc.sample``, a sign-off mutant, survives every run.
+  The partition's reset comes from the reset synchronizer and always spans at
+  least two ``vclk`` edges, in which the register loads the cleared pin
+  register less the reset blanking level. The mutant therefore starts from
+  -256 (ADC code 0) instead of 0 after every reset and never carries a value
+  from before it. The difference reaches an output only when ``rst_n`` ends in
+  about the first 16 samples of a sync pulse. The extra low sample then
+  confirms the partial pulse one cycle earlier, and the line lock steers
+  ``PHASE_INC`` from a different false edge. In a probe with the partition
+  bench, released at ``n`` = 4 of a half-A sync, ``PHASE_INC`` read 0xFB0E5D
+  with the design and 0xFAFCB9 with the mutant about 3,000 cycles later. Both
+  were within 3 LSB of 0xFAE148 about 13 intervals after the reset, and pixels
+  of the lines in between differed by at most 2 codes. Releases at ``n`` = 20
+  and later of that pulse gave the same outputs. The specification sets no
+  value for the line lock while it settles after a reset, so only a comparison
+  with the design's own trajectory would catch this mutant, and the benches
+  have none.
 * One caught top-level mutant (the burst sine magnitude) is caught with the
   default seed but not with ``+seed=2``.
 * When a half B is missing and the next line's half A comes in its place, line

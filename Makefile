@@ -146,3 +146,6 @@ ci:
 .PHONY: signoff
 signoff: gds views
 	scripts/signoff.sh
+
+# the top outline study of run F1
+include tools/study.mk

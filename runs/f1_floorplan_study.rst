@@ -41,7 +41,9 @@ a file beside it in place of the floorplan stage, then the flow's own stages
 from scan to detailed routing in a results folder of its own, on four threads,
 with the routed partition abstract and the top's synthesized netlist of the
 present build. ``flow/floorplan/study/wires.tcl`` then measured the longest
-routed path from the hub to each partition's own ``cfg`` pins.
+routed path from the hub to each partition's own ``cfg`` pins. ``make
+study-NAME`` repeats one run (for example ``make study-east_row_60`` for F1d,
+which gave the same die, utilization and wire lengths again).
 
 The frozen outline came out as in R3 (34.4% placed against 34.1%, no
 overflow, no router violation). The one-row arrangement congests where the

@@ -24,6 +24,9 @@ IMAGE_WIDTH_vdec := 800
 FLOW_COMMON := flow/common/load.tcl flow/common/save.tcl
 PARTITION_VIEWS := $(PNR_BUILD)/vdec_channel/vdec_channel.lef $(PNR_BUILD)/vdec_channel/vdec_channel_slow.lib
 CORNER_VIEWS := $(PNR_BUILD)/vdec_channel/vdec_channel_typ.lib $(PNR_BUILD)/vdec_channel/vdec_channel_fast.lib
+# The top is laid out against budget views of the partition. The routed-layout check and
+# sign-off read the views above, and the flat run holds the top to the budget.
+BUDGET_VIEWS := $(PNR_BUILD)/vdec/budget/vdec_channel_slow.lib $(PNR_BUILD)/vdec/budget/vdec_channel_fast.lib
 
 .PHONY: place floorplan partition-views images check-floorplan early ci-pnr clean-pnr
 .PHONY: route gds views check-route
@@ -46,7 +49,7 @@ ci-pnr: place
 # stage runs, one session and one checkpoint each
 run_stage = mkdir -p $(PNR_BUILD)/$(1) && start=$$(date +%s) && \
 	$(4) SDC_SCAN_FREE=1 LEVEL=$(1) RESULTS=$(PNR_BUILD)/$(1) NETLIST=$(NETLIST_$(1)) SDC=$(SDC_$(1)) \
-	PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) PARTITION_LIB=$(word 2,$(PARTITION_VIEWS)) \
+	PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) PARTITION_LIB=$(word 1,$(BUDGET_VIEWS)) \
 	$(PNR) flow/$(2).tcl 2>&1 | tee $(PNR_BUILD)/$(1)/$(3).log; status=$${PIPESTATUS[0]}; \
 	echo "$(1) $(3): $$(( $$(date +%s) - start )) s" | tee -a $(PNR_BUILD)/$(1)/$(3).log; test $$status -eq 0
 
@@ -117,7 +120,7 @@ KIT_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/s
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 $(eval $(call level_rules,vdec_channel,))
-$(eval $(call level_rules,vdec,$(PARTITION_VIEWS) $(CORNER_VIEWS),build/vdec_channel/final.gds,$(word 1,$(PARTITION_VIEWS))))
+$(eval $(call level_rules,vdec,$(PARTITION_VIEWS) $(CORNER_VIEWS) $(BUDGET_VIEWS),build/vdec_channel/final.gds,$(word 1,$(PARTITION_VIEWS))))
 
 # the top's own clock trunk
 $(PNR_BUILD)/vdec/5_cts.odb: flow/cts/trunk.tcl
@@ -128,6 +131,14 @@ $(PARTITION_VIEWS) &: $(PNR_BUILD)/vdec_channel/8_finish.odb flow/abstract/parti
 
 $(PNR_BUILD)/vdec_channel/vdec_channel_%.lib: $(PNR_BUILD)/vdec_channel/8_finish.odb flow/abstract/partition.tcl
 	$(call run_stage,vdec_channel,abstract/partition,9_views_$*,CORNER=$*)
+
+# budget views: the partition's timing model with every budgeted port held to its share
+$(PNR_BUILD)/vdec/budget/vdec_channel_%.lib: $(PNR_BUILD)/vdec_channel/vdec_channel_%.lib $(PNR_BUILD)/vdec_channel/8_finish.odb \
+  flow/abstract/budget.tcl $(SDC_vdec_channel) $(SDC_INPUTS_vdec_channel)
+	@mkdir -p $(@D)
+	SDC_SCAN_FREE=1 LEVEL=vdec_channel RESULTS=$(PNR_BUILD)/vdec_channel SDC=$(SDC_vdec_channel) CORNER=$* VIEW=$< BUDGET_VIEW=$@ \
+	$(PNR) flow/abstract/budget.tcl > $(@D)/budget_$*.log 2>&1 || { tail -20 $(@D)/budget_$*.log; exit 1; }
+	@grep -E '^budget: [0-9]+ (port registers|port bits)' $(@D)/budget_$*.log
 
 clean-pnr:
 	rm -rf $(PNR_BUILD)

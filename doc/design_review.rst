@@ -200,3 +200,28 @@ the same way, and its findings are added here.
        stall of ``S`` cycles needs about ``7 S`` ready cycles before the full
        allowance is back.
      - ``test=stall``, with repeated stalls
+   * - L-1
+     - serious
+     - The top was laid out against the partition's timing model, which
+       gives the partition's real delays. Wherever the partition beats its
+       budget, the top's repair could spend the difference, and only the flat
+       run showed it. One R3 top took 5.13 ns of 4.4 on ``u_chan0``'s
+       ``cfg_ack``.
+     - The top's layout reads budget views of the partition, whose port arcs
+       give the top exactly its share of the budget table, counted from the
+       mean clock arrival at the partition's port registers. Sign-off still
+       reads the real views. See the design plan, section Port budgets.
+     - Flat timing run of R4, in which every port of every instance fits its
+       budget
+   * - L-2
+     - minor
+     - A hold margin of 0.3 ns at the top is more than the hold slack of two
+       registers wired straight together, about 0.1 to 0.25 ns at the fast
+       corner. Repair then pads every scan hop and short register pair: one
+       repair on the global routes of R3 added 1,223 hold cells although no
+       endpoint missed hold, and left nets of ``u_fifo3`` with up to 2.7 ns
+       of slew.
+     - The top keeps a hold margin of 0.2 ns, repairs hold on the global
+       routes only, and its hold repair may spend setup slack only down to
+       0.1 ns.
+     - R4 run record, trace of the hold cells of R3's discarded run

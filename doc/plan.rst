@@ -407,6 +407,12 @@ path is the longest in the partition (5.2 ns of clock-to-output), so the SRAM
 clock may be tapped early if placing the read register at the pins is not
 enough.
 
+The hub's registers that take ``cfg_ack`` and ``cfg_rdata`` back from the
+partitions sit behind a delay cell (``sg13g2_dlygate4sd1_1``, about 0.2 ns at
+the slow corner) in front of their clock pins. Without it they hung about
+0.65 ns ahead of the partitions' port registers, and the budget counts that
+lead against the top's share of the longest return path, from ``u_chan0``.
+
 The partition routes signals on Metal1 to Metal5 and has its grid on Metal5
 and TopMetal1, with Metal5 straps over its SRAMs to meet their supply pins,
 which run upright on Metal4. The top routes signals on Metal1 to Metal5 and
@@ -457,6 +463,39 @@ run. Each port's share is set from the worst of the four contexts with about
 0.2 ns to spare, the partition is closed again with that single constraint
 set, the top is closed against the new partition views, and the flat run is
 repeated.
+
+The partition's timing view gives its real delays, so a top laid out against
+it could spend whatever the partition leaves of its own share. The top is
+therefore placed, repaired and routed against a budget view of the partition,
+one for each of the slow and fast corners. It is the partition's view with
+every arc of a budgeted port shifted as a whole, so that at the slews and load
+of the partition's own constraints the top sees exactly its share, counted
+from the mean clock arrival at the partition's port registers as the flat run
+counts it:
+
+=======  ==========================  ==================================================
+port     arc                         time from the partition's clock pin
+=======  ==========================  ==================================================
+input    setup                       period - 0.2 ns - (late mean + budget - wire to
+                                     the first cell)
+input    hold                        early mean - 0.05 ns, so that nothing changes at
+                                     the pin before the early mean
+output   clock to output, latest     late mean + period - 0.2 ns - budget + wire from
+                                     the last cell
+output   clock to output, earliest   late mean + 0.05 ns, where the partition's own
+                                     hold check puts its earliest change
+=======  ==========================  ==================================================
+
+The output arcs are divided by the layout's 5% derate, since a budget is a
+fixed share of the cycle. For example, at the slow corner the mean arrival at
+the port registers is 1.973 ns after the partition's clock pin, and
+``cfg_rdata[29]`` has 0.046 ns of wire after its last cell, so its latest
+clock-to-output arc is (1.973 + 6.614 - 0.2 - 4.4 + 0.046) / 1.05 = 3.84 ns,
+where the partition's own view gives 3.31 ns. The scan ports keep the view's
+own arcs, because their functional share only stands in for the shift mode's,
+and a chain end that runs straight to a top scan port would get 40% of the
+cycle at both levels. Sign-off of the top reads the real views, and the flat
+run confirms the budget in every context.
 
 In R2 the ``cfg`` and ``bist`` buses of ``u_chan0`` and ``u_chan1``, which
 run from the hub and the BIST controller at the east end across most of the
@@ -702,10 +741,16 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   the design's own error reaches -2.73 codes against the tolerance of 3.0, and
   the mutant it is aimed at shows 3.15. With the default seed the margins are
   wide.
-* The layout flow times the top through the partition's timing view, which
-  gives the partition's real delays rather than its budget, so a port on which
-  the top takes more than its share shows only in the flat run. One top of R3
-  took 5.13 ns of 4.4 on ``u_chan0``'s ``cfg_ack``; the kept one fits.
+* The top's own constraints count its ADC input delay from the mean clock
+  arrival at the top's registers, which hang ahead of the partitions'
+  registers that take the samples. Against the budget view the top therefore
+  misses hold by 0.09 ns on some ADC inputs (R4), while the flat run, which
+  counts both from one mean, and sign-off against the partition's real views
+  pass there. The ADC port buffers stand in
+  the south strip, where no hold cell may be placed.
+* ``u_chan0``'s ``cfg_rdata`` keeps only 0.062 ns of its 4.4-ns budget in the
+  flat run of R4. Its return path crosses the die to the hub through the read
+  mux.
 
 The rest is checked outside the testbench:
 

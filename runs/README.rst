@@ -27,6 +27,9 @@ Records
 * ``r3_rebudget.rst``: the single rebudget from the flat run, the partition
   and the top closed again, and the flat slack of each instance and port group
   before and after (R3).
+* ``r4_budget_flow.rst``: the top laid out against budget views of the
+  partition, the runs that closed it down to one port, and the trace of the
+  hold buffers of R3's discarded run (R4).
 * ``r3_signoff_vdec_channel.txt`` and ``r3_signoff_vdec.txt``: excerpts of
   R3's whole sign-off, from one ``make signoff`` on a clean checkout.
 * ``r2_signoff_vdec_channel.txt`` and ``r2_signoff_vdec.txt``: excerpts of the

@@ -12,3 +12,21 @@ R3,346e2c6,vdec_channel,route and sign-off timing,+0.146,0,+0.081,0,0,--
 R3,346e2c6,vdec,route and sign-off timing,+0.402,0,+0.081,0,0,6.90
 R3,38d5897,vdec_channel,whole sign-off,+0.146,0,+0.081,0,0,--
 R3,38d5897,vdec,whole sign-off,+0.402,0,+0.081,0,0,6.90
+R4-base,uncommitted,vdec,"route, partition views, R3 flow",+0.33,0,+0.10,--,0,6.90
+R4-a,uncommitted,vdec,"route, budget views with scan ports",-1.35,-32.06,-0.07,--,0,6.90
+R4-b,uncommitted,vdec,"route, budget views",-0.49,-4.80,+0.07,--,0,6.90
+R4-c,uncommitted,vdec,"route, output hold arc at the partition's own check",-0.15,-0.20,+0.08,--,0,6.90
+R4-d,uncommitted,vdec,"route, hold repair keeps the setup margin",-0.21,-0.29,-0.05,--,0,6.90
+R4-e,uncommitted,vdec,"route, later clock at the hub's read-data registers",-0.09,-0.09,+0.06,--,0,6.90
+R4-f,uncommitted,vdec,"route, estimates scaled by the corner spread",-0.41,-0.58,-0.05,--,0,6.90
+R4-g,uncommitted,vdec,"route, R4-d and R4-e together",-0.36,-1.28,-0.04,--,0,6.90
+R4-h,uncommitted,vdec,"route, estimates on the routes scaled 1.35 and 0.88",-0.20,-0.24,-0.06,--,0,6.90
+R4-i,uncommitted,vdec,"route, longer delay cell at the hub's registers",-0.45,-1.62,-0.11,--,0,6.90
+R4-j,uncommitted,vdec,"route, estimates scaled from placement on",-0.25,-0.31,-0.04,--,0,6.90
+R4-k,uncommitted,vdec,"route, R4-h with hold margin 0.1",-0.76,-2.50,-0.09,--,0,6.90
+R4-l,uncommitted,vdec,"route, hold repaired on the routes only",+0.01,0,-0.09,--,0,6.90
+R4-m,uncommitted,vdec,"route, hold may spend setup down to 0.1",+0.04,0,-0.10,--,0,6.90
+R4-n,uncommitted,vdec,"route, arrival on the reset pins in layout",+0.04,0,-0.10,--,0,6.90
+R4-o,uncommitted,vdec,"route, strong buffers behind tie cells, kept",+0.03,0,-0.09,--,0,6.90
+R4-o,uncommitted,vdec,"sign-off timing group, partition views",+0.572,0,+0.123,--,0,6.90
+R4-trace,uncommitted,vdec,"global route, R3 flow with hold margin 0.3",+0.17,0,+0.29,--,--,6.90

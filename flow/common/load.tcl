@@ -53,11 +53,16 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # wire figures of the kit's place-and-route set-up for Metal1 to Metal5
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
-set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
-set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
-set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+set layer_rc {
+  Metal1 8.54576E-03 1e-10
+  Metal2 2.53519E-03 1.69121E-04
+  Metal3 1.54329E-03 1.82832E-04
+  Metal4 6.31424E-04 1.66454E-04
+  Metal5 6.84051E-04 8.57431E-05
+}
+foreach {layer resistance capacitance} $layer_rc {
+  set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+}
 set_wire_rc -signal -layers {Metal2 Metal3}
 set_wire_rc -clock -layers {Metal4 Metal5}
 

@@ -17,6 +17,14 @@ estimate_parasitics -placement
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
   -max_skew $cts_max_skew -buf_list $cts_cells
 
+if {[info exists late_clock_pins]} {
+  set k 0
+  foreach pin [get_pins $late_clock_pins] {
+    insert_buffer -buffer_cell $late_clock_cell -load_pins $pin -buffer_name late_clock_$k -net_name late_clock_net_$k
+    incr k
+  }
+}
+
 # The port budgets count from the mean arrival at the registers, which is known only now.
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -24,7 +32,10 @@ read_sdc $::env(SDC)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+set hold_options [expr {[info exists hold_setup_margin] ? [list -setup_margin $hold_setup_margin] : {}}]
+if {![info exists hold_after_routes] || !$hold_after_routes} {
+  repair_timing -hold -hold_margin $hold_margin {*}$hold_options
+}
 detailed_placement
 check_placement
 

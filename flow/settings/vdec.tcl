@@ -58,6 +58,14 @@ set tap_rise 4.0
 set pocket_branch u_chan0
 # about the partition's own insertion delay, 1.4 ns at the slow corner
 set pocket_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
+# The hub's registers that take cfg_ack and cfg_rdata back from the partitions hang from the tree
+# about 0.65 ns ahead of the partitions' port registers, and the budget counts that lead against
+# the top's share of those ports. A delay cell in front of their clock pins gives a third of it back.
+set late_clock_pins {u_hub.u_chan_rdata_gate.u_cell/CLK u_hub.chan_ack*/CLK}
+set late_clock_cell sg13g2_dlygate4sd1_1
+# Hold is repaired on the global routes only. The placement estimates read u_chan0's buses too
+# short, and hold cells placed on them at this stage stayed on its setup-critical read-data paths.
+set hold_after_routes 1
 set cts_cluster_size 8
 set cts_buffer_distance 300.0
 set cts_max_skew 0.4
@@ -66,7 +74,8 @@ set cts_max_skew 0.4
 set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 # Flat timing counts the port budgets from a mean clock arrival that takes in the partitions'
 # registers, about 70 ps earlier at the fast corner than the top alone, so the top's hold repair
-# keeps that much more in hand. A margin of 0.3 ns once left u_fifo3's nets at 2.7 ns of slew (R3).
+# keeps that much more in hand. A margin of 0.3 ns is more than the hold slack of two registers
+# wired straight together, so it padded every scan hop and short register pair (R3, traced in R4).
 set hold_margin 0.2
 
 # route
@@ -76,11 +85,17 @@ set clock_layers Metal4-Metal5
 # Extraction at the slow corner reads long nets slower than the global routes, so repair on the
 # routes keeps a fifth of the slew limit in hand.
 set slew_margin 20
-# Repair on the routes aims 0.3 ns past zero. The partition closes its cfg ports against their
-# budgets with little to spare, and the global routes read the millimetre buses to u_chan0 and
-# u_chan1 about 0.4 ns faster than extraction does.
+# Repair on the routes aims 0.3 ns past zero, for what the scaled estimates still miss on the
+# millimetre buses to u_chan0 and u_chan1.
 set setup_margin 0.3
+# Hold repair may spend setup slack only down to this. Otherwise it padded short paths into the
+# hub's read-data registers right at their inputs, which u_chan0's cfg_rdata paths share.
+set hold_setup_margin 0.1
 set antenna_margin 10
+set tie_buffer_cell sg13g2_buf_4
+# Against extraction, the estimates on the routes left the top's millimetre buses up to 1 ns fast
+# at the slow corner (R4), several times the corners' own 12% spread.
+set estimate_capacitance {slow 1.35 fast 0.88}
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -30,6 +30,9 @@ Records
 * ``f1_floorplan_study.rst``: the aspect ratio item of the floorplan check,
   seen both ways, and the top arrangements tried for 3:2 or 62% at the top
   (F1a .. F1e). Slack there is taken on the global routes.
+* ``r4_budget_flow.rst``: the top laid out against budget views of the
+  partition, the runs that closed it down to one port, and the trace of the
+  hold buffers of R3's discarded run (R4).
 * ``r3_signoff_vdec_channel.txt`` and ``r3_signoff_vdec.txt``: excerpts of
   R3's whole sign-off, from one ``make signoff`` on a clean checkout.
 * ``r2_signoff_vdec_channel.txt`` and ``r2_signoff_vdec.txt``: excerpts of the

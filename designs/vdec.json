@@ -56,7 +56,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 25,
-    "plusargs": ["+test=workload", "+test=rate", "+test=vreset", "+test=rreset", "+test=regs", "+test=stall", "+test=bist", "+test=lock", "+test=seam", "+test=disable", "+test=exact"]
+    "plusargs": ["+test=workload", "+test=rate", "+test=vreset", "+test=rreset", "+test=regs", "+test=stall", "+test=bist", "+test=lock", "+test=seam", "+test=disable", "+test=exact", "+test=resync"]
   },
   "spec": "doc/plan.rst",
   "model": "model",

@@ -38,7 +38,7 @@
     "data": ["tests/cases"],
     "seconds": 25,
     "instance": "dut.u_chan0",
-    "plusargs": ["+test=workload", "+test=rate", "+test=vreset", "+test=rreset", "+test=regs", "+test=stall", "+test=bist", "+test=lock", "+test=seam", "+test=disable", "+test=exact"]
+    "plusargs": ["+test=workload", "+test=rate", "+test=vreset", "+test=rreset", "+test=regs", "+test=stall", "+test=bist", "+test=lock", "+test=seam", "+test=disable", "+test=exact", "+test=resync"]
   },
   "spec": "doc/plan.rst",
   "model": "model",

@@ -200,3 +200,40 @@ the same way, and its findings are added here.
        stall of ``S`` cycles needs about ``7 S`` ready cycles before the full
        allowance is back.
      - ``test=stall``, with repeated stalls
+   * - LF-1
+     - serious
+     - Two pulses that pass for horizontal syncs come one line period apart
+       in active video, and the real sync between them is lost. The second
+       pulse passes the one-period check, so its video sets the blanking
+       level and the clamp. In ``test=resync`` on the earlier separator they
+       reached 477 codes and 748 ADC codes on channel 0, against 0 and 256.
+       No later sync rises before ``n`` = 72, so the levels are never taken
+       again, lock does not return and the channel sends no more lines. The
+       video after the pulses also trained the equalizer, whose taps then
+       summed to 11% less on channel 0 and 12% more on channel 1.
+     - The separator drops its levels after 16,384 samples without an
+       update. It declares a missing sync, takes the lowest sample of the
+       next line period as the tip (or the reset levels where that period
+       holds no sync), and lets the next horizontal sync set clamp and levels
+       without the period check. Lock returns within 18 line intervals of the
+       last update (design plan, section Sync separator). The equalizer
+       trains only when the blanking interval's sync and the training sync
+       both came on time.
+     - ``test=resync``, at 15 and 12.5 frame/s, and with a signal loss
+       longer than the separator's wait
+   * - LF-2
+     - minor
+     - Mutant 29 of the partition's draw takes the reset off ``u_sync.run``,
+       the count of samples below the slice, and every run of both benches
+       passes with it.
+     - None is possible, because the mutant is equivalent under the design's
+       reset. Every reader of ``run`` is gated by the slicer output ``low``.
+       While ``rst_n`` is low, ``equalized`` is held at 0 and the slice at
+       -112, so ``low`` is 0, and the first clock edge in or after any reset
+       loads ``run`` with 0, as the reset would. A stale or unknown value is
+       therefore never read, also for a reset shorter than a clock period or
+       one that comes in a sync tip.
+     - None. It is to be listed as equivalent with the mutant check.
+
+LF-1 and LF-2 were found after freeze, by a probe outside the listed runs and
+by the mutant draw, and not by a review.

@@ -108,7 +108,8 @@ The channel runs at one ADC sample per cycle and has no backpressure.
   sync that comes one line period (within 8 samples) after the previous one,
   so that a spurious pulse in active video cannot move them. Such a pulse
   still reaches the line lock, which loses lock as it should and regains it
-  after four good intervals.
+  after four good intervals. Levels that have not been taken for too long
+  are dropped and measured afresh (section Sync separator).
 
 ``line_lock``
   A digital loop locked to the horizontal sync. It measures the distance
@@ -566,7 +567,7 @@ interface specification, not from the RTL. It drives the top ``vdec`` with
 four modelled cable signals in the line format above, a register master on
 ``rclk`` and a packetizer that can stall, and compares every line on the
 stream with the reference model. Frames are short (a testbench may use a few
-active lines), so that all eleven runs together finish within 40 seconds, as the
+active lines), so that all twelve runs together finish within 40 seconds, as the
 gate-level and mutant runs repeat them many times.
 
 =================  ================================================================  ===========
@@ -622,6 +623,14 @@ run                what it checks                                               
                    no new line starts and ``BIST_READY`` rises. Setting and
                    clearing ``OUT_ENABLE`` takes effect at a line start, and lines
                    already in the FIFO are still sent.
+``test=resync``    Two pulses that pass for syncs, one line period apart in the      LF-1
+                   middle of a line, with the sync between them lost, on channel 0
+                   at 15 frame/s and on channel 1 at 12.5 frame/s. ``LOCKED``
+                   falls and is back within the stated 18 line intervals, every
+                   later line is whole and matches the model, and
+                   ``SYNC_HEIGHT`` reads 224 again. Channel 2 loses its signal
+                   for ten intervals, and a line whose half A starts five
+                   intervals after the signal returns must come out.
 =================  ================================================================  ===========
 
 Two checks aim at small datapath faults that tolerances cannot see. At the
@@ -684,8 +693,6 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   chroma to settle 10 intervals after enable. Sign-off's default seed passes.
 * The equalizer adapts only on syncs that follow a blanking interval, so it
   trains during vertical blanking only.
-* The sync separator has no way back if its levels are corrupted by a
-  spurious pulse that comes exactly one line period after another.
 * The bench cannot see the SRAM guard cycles around ``A_BIST_EN``; only the RTL
   assertions check them, and a collar without the guard passed the bench's
   BIST run in a probe.
@@ -811,8 +818,10 @@ across the next falling edge where it is expected: the last 8 samples of the
 front porch (0) and the first 32 samples of the next sync (-224). A sync is
 clamped with the previous interval's blanking, so only the syncs that follow
 a blanking interval train, and the predicted edge only at the end of a
-blanking interval. Half B never trains, which leaves its gain and offset for
-seam matching.
+blanking interval. A spurious pulse in active video reads as a blanking
+interval, so the sync of that interval and the training sync must each come
+one line period after the sync before them. Half B never trains, which leaves
+its gain and offset for seam matching.
 
 With the cursor at tap 2 the update uses the input signs four samples back
 from the error. ``EQ_STEP`` sets 1, 2, 4 or 8 LSBs. Each tip sample moves the
@@ -852,6 +861,46 @@ A pulse longer than 512 samples is a vertical sync, and only the first in a
 row gives ``vid_vsync``. A missing sync is declared 48 samples after the
 expected edge. The tag is read against the blanking mean, so a tag sum under
 4,800 is blanking, under 14,400 half A, and above half B.
+
+Two spurious pulses one line period apart, with the real sync between them
+lost, get past the one-period check. The second pulse sets blanking and the
+clamp to a video level. The slice then lies above the real blanking, no later
+sync rises before ``n`` = 72, and no sync ever qualifies again. To recover,
+the separator watches how long ago its levels were taken. After 16,384 samples
+without a level update it acts as follows:
+
+1. It declares a missing sync, so the line lock drops lock at once.
+2. Over the next line period it finds the lowest equalized sample and takes
+   it as the tip, with blanking 224 codes above it. This finds the syncs again
+   even where a wrong clamp has moved the whole signal. If the period holds no
+   dip of at least 112 codes, there is no sync to find (the signal is lost),
+   and the reset levels are taken instead.
+3. The next horizontal sync sets the clamp and the levels without the
+   one-period check. The new clamp brings blanking to 0 from ``n`` = 96, so
+   the levels are stored as they will stand after it: blanking 0 and the tip
+   at minus the measured sync height.
+
+Levels are then taken as usual from the following sync. If the search finds
+no sync, the watchdog runs out again and the search is repeated. In normal
+operation the levels are at most four intervals old (across the vertical
+sync), while 16,384 samples are 7.3 intervals at 15 frame/s and 6.1 at
+12.5 frame/s.
+
+The edge of the fresh sync is placed under the old clamp and may be wrong, so
+the line lock counts its four good intervals from the sync after it. Waiting
+for a horizontal sync can take up to four intervals, if the search ends just
+before a vertical sync. Lock therefore returns at most 18 line intervals
+after the last level update:
+
+============  ===========================================  =================
+rate          watchdog + search + wait + relock, samples    line intervals
+============  ===========================================  =================
+15 frame/s    16,384 + 2,240 + 4 x 2,240 + 5 x 2,240        17.3
+12.5 frame/s  16,384 + 2,688 + 4 x 2,688 + 5 x 2,688        16.1
+============  ===========================================  =================
+
+Every line whose half A starts after that is output whole and right. The
+pulses do not disturb the equalizer, because neither of them may train it.
 
 Line lock
 ~~~~~~~~~

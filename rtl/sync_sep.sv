@@ -1,8 +1,10 @@
 // Sync separator on the equalized signal.
 // We slice half-way between the measured sync tip and blanking, confirm a sync once the signal
 // has stayed below the slice for 32 samples, and place its falling edge to a sixteenth of a
-// sample from the area under the edge, by a serial division. The edge is reported at n = 100. A sample count n from that edge places the measurement windows,
-// the clamp window and the equalizer's training gates.
+// sample from the area under the edge, by a serial division. A sample count n from that edge
+// places the measurement windows, the clamp window and the equalizer's training gates, and the
+// edge is reported at n = 100. If no sync has set the levels for 16,384 samples we drop lock and
+// take the levels afresh from the lowest sample of one line period.
 module sync_sep #(
   parameter int ADC_LEAD = 7
 ) (
@@ -253,10 +255,13 @@ module sync_sep #(
   logic after_blanking;
   logic on_time;
   logic on_time_next;
+  logic fresh;
 
   // Levels and clamp are taken only from a sync one line period after the last, within the lock's
   // loss limit. A spurious pulse in active video would otherwise set blanking to a video level, and
   // the slice above the real blanking would then keep every later sync from counting as horizontal.
+  // Two such pulses one period apart, with the sync between them lost, still get through, and the
+  // level watchdog below undoes that.
   assign on_time_next = count >= nominal + 12'(CONFIRM_RUN - 1 - PERIOD_SLACK)
                         && count <= nominal + 12'(CONFIRM_RUN - 1 + PERIOD_SLACK);
 
@@ -271,7 +276,7 @@ module sync_sep #(
       on_time             <= 1'b0;
     end else if (confirm) begin
       after_half_a        <= interval_half == 2'd1;
-      after_blanking      <= interval_half == 2'd0 && horizontal;
+      after_blanking      <= interval_half == 2'd0 && horizontal && on_time && on_time_next && !fresh;
       horizontal          <= 1'b0;
       vertical            <= 1'b0;
       vertical_previous   <= vertical;
@@ -290,34 +295,104 @@ module sync_sep #(
     end
   end
 
+  // level watchdog and search
+  // The lowest sample of a line period is the sync tip even where a bad clamp has moved the whole
+  // signal, so we put blanking a nominal sync height above it. A period without a dip of half that
+  // height holds no sync, and then the reset levels serve better when the signal comes back.
+  localparam int LEVEL_TIMEOUT = 16384;
+  localparam int SEARCH_HEIGHT = 224;
+  localparam logic signed [10:0] TIP_NOMINAL = -11'sd224;
+
+  logic [13:0]        level_age;
+  logic               level_lost;
+  logic               searching;
+  logic               search_done;
+  logic [11:0]        search_count;
+  logic signed [10:0] search_minimum;
+  logic signed [10:0] search_maximum;
+  logic signed [11:0] search_blank;
+  logic               search_found;
+  logic               qualified;
+  logic               level_update;
+
+  assign level_lost   = level_age == 14'(LEVEL_TIMEOUT - 1);
+  assign search_done  = searching && search_count >= nominal - 12'd1;
+  assign search_blank = 12'(search_minimum) + 12'(SEARCH_HEIGHT);
+  assign search_found = 12'(search_maximum) - 12'(search_minimum) >= 12'(SEARCH_HEIGHT / 2);
+  assign qualified    = horizontal && (on_time || fresh);
+  assign level_update = count == 12'(BLANK_LAST + 1) && qualified;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      level_age      <= '0;
+      searching      <= 1'b0;
+      search_count   <= '0;
+      search_minimum <= '0;
+      search_maximum <= '0;
+      fresh          <= 1'b0;
+    end else begin
+      level_age <= level_update || level_lost ? 14'd0 : level_age + 14'd1;
+      if (level_update) begin
+        searching <= 1'b0;
+        fresh     <= 1'b0;
+      end else if (level_lost) begin
+        searching      <= 1'b1;
+        search_count   <= '0;
+        search_minimum <= equalized;
+        search_maximum <= equalized;
+        fresh          <= 1'b0;
+      end else if (searching) begin
+        search_count <= search_count + 12'd1;
+        if (equalized < search_minimum) begin
+          search_minimum <= equalized;
+        end
+        if (equalized > search_maximum) begin
+          search_maximum <= equalized;
+        end
+        if (search_done) begin
+          searching <= 1'b0;
+          fresh     <= 1'b1;
+        end
+      end
+    end
+  end
+
   // levels and sync height, once per horizontal sync
+  // A fresh sync also moves the clamp, which brings its blanking to 0 from n = 96 on, so we keep
+  // its levels as they will stand after that move.
   logic signed [10:0] tip_mean;
   logic signed [10:0] blank_mean;
   logic signed [11:0] height;
-  logic               level_update;
+  logic signed [10:0] fresh_tip;
   logic               level_clk;
 
-  assign tip_mean     = 11'(signed'(tip_sum) >>> 5);
-  assign blank_mean   = 11'(signed'(blank_sum) >>> 4);
-  assign height       = 12'(blank_mean) - 12'(tip_mean);
-  assign level_update = count == 12'(BLANK_LAST + 1) && horizontal && on_time;
+  assign tip_mean   = 11'(signed'(tip_sum) >>> 5);
+  assign blank_mean = 11'(signed'(blank_sum) >>> 4);
+  assign height     = 12'(blank_mean) - 12'(tip_mean);
+  assign fresh_tip  = height > 12'sd1024 ? -11'sd1024 : height < -12'sd1023 ? 11'sd1023 : 11'(-height);
 
   clock_gate u_level_gate (
     .clk     (clk),
-    .en      (level_update),
+    .en      (level_update | search_done),
     .test_en (scan_en),
     .gclk    (level_clk)
   );
 
   always_ff @(posedge level_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tip_level   <= -11'sd224;
+      tip_level   <= TIP_NOMINAL;
       blank_level <= '0;
       sync_height <= '0;
-    end else begin
-      tip_level   <= tip_mean;
-      blank_level <= blank_mean;
+    end else if (level_update) begin
+      tip_level   <= fresh ? fresh_tip : tip_mean;
+      blank_level <= fresh ? 11'sd0 : blank_mean;
       sync_height <= height < 0 ? 10'd0 : height > 12'sd1023 ? 10'd1023 : 10'(height);
+    end else if (search_found) begin
+      tip_level   <= search_minimum;
+      blank_level <= search_blank > 12'sd1023 ? 11'sd1023 : 11'(search_blank);
+    end else begin
+      tip_level   <= TIP_NOMINAL;
+      blank_level <= '0;
     end
   end
 
@@ -362,10 +437,10 @@ module sync_sep #(
       sync_seen     <= 1'b0;
     end else begin
       edge_valid   <= count == 12'(EDGE_REPORT - 1);
-      clamp_last   <= count != '1 && clamp_count == 12'(CLAMP_LAST) && horizontal && on_time;
+      clamp_last   <= count != '1 && clamp_count == 12'(CLAMP_LAST) && qualified;
       clamp_gate   <= count != '1 && clamp_count >= 12'(CLAMP_FIRST) && clamp_count <= 12'(CLAMP_LAST);
       vsync        <= low && run == 11'(VSYNC_RUN) && !vertical_previous;
-      sync_missing <= count == missing_count;
+      sync_missing <= count == missing_count || level_lost;
       if (count == 12'(EDGE_REPORT - 1)) begin
         edge_fraction <= fraction;
       end
@@ -380,6 +455,8 @@ module sync_sep #(
   // training gates for the current sample
   // A sync is clamped with the previous interval's blanking, so only syncs after a blanking
   // interval train, and half B never does: its gain and offset are left for seam matching.
+  // Both that interval's sync and this one must have come on time, because a spurious pulse in
+  // active video reads as blanking, and whatever follows it would then train on video.
   // While the edges are steady we also train across the expected next falling edge, because
   // the rising edge alone leaves the precursor taps free to drift.
   logic        predicted;

@@ -205,6 +205,12 @@ While ``ENABLE`` is clear the channel sends no pixels; clearing it takes effect
 at the end of the line being read. A write to ``CTRL`` during a BIST session of
 the channel is kept and takes effect when the session ends.
 
+``LOCKED`` also falls when the sync separator has taken no new levels for
+16,384 samples, for example after a spurious pulse one line period after
+another. The separator then measures the levels afresh, and ``LOCKED`` is set
+again at most 18 line intervals after the last level update (the design plan,
+section Sync separator).
+
 Partition ports
 ---------------
 

@@ -69,16 +69,19 @@ for {set attempt 0} {$attempt < 40} {incr attempt} {
   set core_height [expr {$core_height + $row_height * max(1.0, floor(($cell_area / $utilization - $free) / ($core_width * $row_height)))}]
 }
 
-# The outline is fixed at RTL freeze. A later netlist that is a little smaller or larger keeps it,
-# so that the top and its four placements stay as frozen.
+# The outline is fixed at RTL freeze. A later netlist that is a little smaller or larger keeps it
+# while the cells fill the frozen rows within a point of the planned utilization, so that the top
+# and its four placements stay as frozen.
 if {[info exists frozen_height]} {
-  if {abs($height - $frozen_height) > 2 * $row_height} {
-    puts "floorplan: ERROR the cells need a height of $height um, too far from the frozen $frozen_height um"
+  set needed_height $height
+  outline [expr {$frozen_height - 2 * $core_y_margin}]
+  set percent [expr {100.0 * $cell_area / [free_row_area [list [stack_channel_box]]]}]
+  puts [format "floorplan: frozen outline %.2f x %.2f um, %.1f%% of the free rows at the floorplan, %.1f%% planned" \
+    $width $frozen_height $percent [expr {100.0 * $utilization}]]
+  if {abs($percent - 100.0 * $utilization) > 1.0} {
+    puts "floorplan: ERROR the cells would need a height of $needed_height um, too far from the frozen $frozen_height um"
     exit 1
   }
-  outline [expr {$frozen_height - 2 * $core_y_margin}]
-  puts [format "floorplan: frozen outline %.2f x %.2f um, %.1f%% of the free rows at the floorplan" \
-    $width $height [expr {100.0 * $cell_area / [free_row_area [list [stack_channel_box]]]}]]
 }
 make_layer_tracks
 [odb::dbBlockage_create $block {*}[lmap value [stack_channel_box] {expr {round($value * $dbu)}}]] setSoft

@@ -12,6 +12,11 @@ from the plan's figures and the SRAM's LEF. A second reading of the corrected
 plan found six more cases, entered as SR-1 .. SR-6. Nothing was simulated or
 run at review time.
 
+Three more cases came up after RTL freeze, one from a partition bench run that
+was kept out of the sign-off list and two from the partition's mutant draw in
+sign-off. They are entered as RF-1 .. RF-3, and the first changed the RTL of
+``line_assembly``.
+
 The plan and the interface specification were corrected as the table says.
 Each row names the bench run (by its ``+test=`` name) or the physical check
 that shows the case handled. A later change to the architecture is reviewed
@@ -200,3 +205,46 @@ the same way, and its findings are added here.
        stall of ``S`` cycles needs about ``7 S`` ready cycles before the full
        allowance is back.
      - ``test=stall``, with repeated stalls
+   * - RF-1
+     - serious
+     - Half B of a line is lost and the next line's half A comes in its place,
+       as noise on the cable can cause. Line assembly writes the new half A
+       into banks 0 and 1 while it still reads them for the line before, and
+       reads and writes bank 0 in one cycle. The macro then writes through at
+       the read address, so that line's pixels from about 248 on are wrong
+       and the new half A lands at wrong addresses. With the collision
+       removed, the new line still waits for the read to end, meanwhile the
+       next half A overwrites it, and it is sent joined to the next half B.
+     - The plan, section Line assembly, now states what a half A after a half
+       A does. The line being read is finished with fill from pixel 1,928. A
+       half A that begins while that read still needs banks 0 and 1 is not
+       written, and is dropped and counted, because the next half A would
+       overwrite it before its read could start. The half A after it starts a
+       line as usual. The RTL of ``line_assembly`` was changed to match.
+     - ``test=early_a`` of the partition bench, now in the sign-off list, and
+       the bank pin monitor of every partition bench run
+   * - RF-2
+     - minor
+     - A bank read enable held on (``bank_ren`` stuck at 1) or a half-B read
+       on every pixel instead of every word adds SRAM reads that no pixel
+       uses, so no bench saw them. The plan gave the bank schedule only in
+       approximate figures.
+     - The plan gives the read of every word exactly, nine cycles before its
+       first pixel leaves, and which pins may be high. A monitor on the pins
+       of each bank macro holds every access to it.
+     - Every partition bench run
+   * - RF-3
+     - minor
+     - The mutant that removes the reset of ``tag7`` in line assembly
+       survives. Synthesis splits ``tag7`` into its fields, and the drawn
+       register is its ``eol`` bit alone. That bit reaches ``pix_eol`` only
+       together with ``tag9.valid``, which keeps its reset, so no input shows
+       the mutant. A lost reset of the whole tag, or of its ``valid`` bit,
+       shows only after a reset pulse that holds no rising clock edge,
+       because during a longer reset the register takes the cleared value of
+       the stage before. The reset synchronizer of the top never makes such a
+       pulse, but the partition's ``rst_n`` is asynchronous.
+     - No RTL change. The mutant stays a survivor with this reason.
+     - ``test=replay`` and ``test=replay_slow``, with two resets shorter than
+       a cycle in mid-line
+

@@ -191,7 +191,17 @@ The bank schedule, at 15 frame/s, in cycles of the half-B interval (``n``):
 * the read reaches bank 3 at about ``n = 1,080`` of the next interval and ends
   at about ``n = 2,120``, before the next line's read starts.
 
-No bank is read and written in the same cycle.
+Behind these figures is an exact rule. Each word that a line needs is read
+once, nine cycles before its first pixel is on ``pix_data``. In that cycle
+``A_MEN`` and ``A_REN`` of its bank are high and ``A_ADDR`` holds the word's
+address. Word ``w`` of the line
+(pixels ``4w`` .. ``4w + 3``) is read from bank 0 at address ``w`` for ``w``
+below 256, and from bank 1 at ``w - 256`` up to word 481. Words 478 .. 959 are
+read from bank 2 at ``w - 478`` and from bank 3 at ``w - 734``, but only where
+half B was written under lock, because the rest are fill. Words 478 .. 481
+therefore read banks 1 and 2 in the same cycle. A bank is read at no other
+time, ``A_REN`` is high only for a read and ``A_MEN`` only for a read or a
+write, and no bank is read and written in the same cycle.
 
 A line is output only if its half A was written whole (all 1,928 pixels) while
 the line lock held. Reset, loss of lock and a BIST session clear that
@@ -203,6 +213,19 @@ counted, and any half-B pixel at or beyond that count is sent as the fill
 pixel (``0x8010``, black). A half B that never arrives gives a line whose
 second part is all fill. The first line output after a vertical sync carries
 ``pix_sof``.
+
+A half A may also follow a half A, when noise on the cable hides a sync or
+makes a tag read wrong. The line being read then goes on as a line without
+half B and is fill from pixel 1,928 on. The new half A begins while that read
+still needs banks 0 and 1, and it is not written. Its line could only start
+once the read of the line before has ended, about 4,400 cycles after it began,
+and by then the next half A would be overwriting banks 0 and 1. So a half A
+that begins while the line being read still needs banks 0 and 1 is dropped and
+counted, and the half A after it starts a line as usual. In normal operation
+the read leaves banks 0 and 1 about 1,340 cycles before the next half A
+begins. For example, with the intervals A0, A1, A1, B1, A2, B2, line 0 is
+sent with fill from pixel 1,928, the first A1 is dropped, and lines 1 and 2
+are sent whole.
 
 Disabling the channel (``CTRL.ENABLE`` = 0) takes effect at the end of the line
 being read: the line in progress is completed, no new line starts, and
@@ -635,7 +658,9 @@ output is seen in every cycle. The partition's sign-off runs it beside the
 main bench. In every run, ``cfg_ack`` comes only for a request, 2 to 8 cycles
 after it, and never while ``rst_n`` is low, ``pix_valid`` is high in at most 7
 of any 8 cycles, and every line is 3,840 pixels from ``pix_sol`` to
-``pix_eol``.
+``pix_eol``. A monitor on the pins of each bank macro also holds every access
+to the bank schedule of section Line assembly, so that a read out of turn, a
+read enable held on or a bank read and written in one cycle fails the run.
 
 ====================  ===========================================================
 run                   what it checks
@@ -646,11 +671,21 @@ run                   what it checks
                       by the reset, which is never acknowledged. After each, the
                       same input is replayed and every output must repeat cycle
                       by cycle, so that a reset leaves nothing of the traffic
-                      before it.
+                      before it. Two more resets are shorter than a cycle and
+                      hold no rising clock edge, in two successive cycles of a
+                      line's output, because ``rst_n`` is asynchronous and must
+                      clear every register without a clock.
 ``test=replay_slow``  The same at 12.5 frame/s with ``EQ_STEP`` = 3.
 ``test=halfb``        A line whose half B is replaced by a blanking interval:
                       pixels 0 .. 1,911 equal those of the same line sent whole,
-                      and pixels 1,928 .. 3,839 are fill.
+                      pixels 1,928 .. 3,839 are fill, the next two lines are
+                      sent whole and ``LINES`` counts three lines.
+``test=early_a``      A line whose half B is replaced by the next line's half A,
+                      which then comes twice. The first line is checked as in
+                      ``test=halfb``, the first copy of the next half A is
+                      dropped and counted in ``LINES``, and the next two lines
+                      are sent whole. Their luma must match the same lines of
+                      the reference exactly and their chroma within one code.
 ``test=cfg``          Reset values of every channel register and of unmapped
                       offsets, read-back, 20 requests back to back, and writes
                       cut by a reset that must not take effect.
@@ -691,13 +726,17 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   BIST run in a probe.
 * One caught top-level mutant (the burst sine magnitude) is caught with the
   default seed but not with ``+seed=2``.
-* When a half B is missing and the next line's half A comes in its place, line
-  assembly reads and writes bank 0 in one cycle, about 292 samples into that
-  half A, which its own assertion stops. Without assertions, the earlier
-  line's pixels from 248 on come out wrong. The partition bench keeps the case
-  as ``test=early_a``, which fails and is not among the sign-off's runs, since
-  every listed run must pass. The plan does not say whether a half A may
-  follow a half A.
+* A half A that comes in place of a half B gives the chroma gain loop one more
+  burst to steer on than the same lines sent normally, so ``test=early_a``
+  allows one code of Cb or Cr in the lines after it. The plan gives no bound
+  for that step.
+* The bank pin monitor is bound to the SRAM macro in the partition bench,
+  which sign-off runs on the RTL and its mutants but not on the netlists. It
+  finds each bank by its instance name (``u_bank0`` .. ``u_bank3``), and a run
+  in which it cannot fails.
+* The lost reset of the ``eol`` bit of ``tag7`` in line assembly, a sign-off
+  mutant, reaches no output, because every use of that bit is gated by the
+  tag's ``valid`` bit, which keeps its reset. It stays a survivor.
 * The saturation check of ``test=exact`` has little margin with ``+seed=3``:
   the design's own error reaches -2.73 codes against the tolerance of 3.0, and
   the mutant it is aimed at shows 3.15. With the default seed the margins are

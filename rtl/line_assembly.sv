@@ -5,7 +5,8 @@
 // cycles, so it stays behind the half-B writes and reaches the overlap long after bank 2 is complete,
 // reading banks 1 and 2 together there. Half-B luma is matched in gain and offset to half A, and the
 // 16 overlap pixels are blended. A line starts only from a half A written whole under lock, and once
-// started it always sends 3,840 pixels, with fill beyond the half-B pixels written under lock.
+// started it always sends 3,840 pixels, with fill beyond the half-B pixels written under lock. A half A
+// that begins while the line before still reads banks 0 and 1 is not written, and is dropped.
 module line_assembly (
   input  logic        clk,
   input  logic        rst_n,
@@ -97,6 +98,7 @@ module line_assembly (
   logic word_done;
   logic a_ends;
   logic a_complete;
+  logic a_banks_read;
 
   assign first_any = vid_valid & vid_first & ~bist_mode;
   assign first_a   = first_any & (vid_half == HALF_A);
@@ -105,7 +107,7 @@ module line_assembly (
 
   assign keep_a  = (capture == CAPTURE_A) & in_lock & enable & (vid_half == HALF_A) & ~first_any & ~bist_mode;
   assign keep_b  = (capture == CAPTURE_B) & in_lock & (vid_half == HALF_B) & ~first_any & ~bist_mode;
-  assign begin_a = first_a & in_lock & enable;
+  assign begin_a = first_a & in_lock & enable & ~a_banks_read;
   assign begin_b = first_b & in_lock & b_expected;
 
   assign take   = begin_a | begin_b | (vid_valid & (keep_a | keep_b));
@@ -162,6 +164,7 @@ module line_assembly (
   assign dropped_now = enable &
                        (((capture == CAPTURE_A) & ~keep_a) |
                         (first_a & ~in_lock) |
+                        (first_a & a_banks_read) |
                         (first_b & ~after_a & (capture != CAPTURE_A)));
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -411,6 +414,11 @@ module line_assembly (
   assign lane       = read_pixel[1:0];
   assign word       = read_pixel[11:2];
   assign has_a      = word < A_WORDS;
+
+  // Normally the read leaves banks 0 and 1 long before the next half A begins. It is still there
+  // only when a half A follows a half A, and we do not write that half A at all, because the half A
+  // after it would overwrite it before its read could start.
+  assign a_banks_read = reading & has_a;
   assign has_b      = word >= B_FIRST_WORD;
   assign b_written  = b_word < b_words;
   assign word_start = issue & (lane == 2'd0);

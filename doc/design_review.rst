@@ -200,3 +200,71 @@ the same way, and its findings are added here.
        stall of ``S`` cycles needs about ``7 S`` ready cycles before the full
        allowance is back.
      - ``test=stall``, with repeated stalls
+   * - CH-1
+     - serious
+     - With ``+seed=4``, ``test=rate`` fails on channel 0's chroma (Cb 81
+       against 90) in the line whose half A starts 11 intervals after the
+       enable, at +200 ppm and 12.5 frame/s. The plan gave the carrier loop no
+       acquisition time, and the bench judged chroma 10 intervals after an
+       enable. In that run the lock holds from the fifth interval, two
+       quarter turns follow, and the line's burst is only the second fine
+       correction, with the frequency at -97 of the 432 units it settles to.
+       The gain, steered from a sine sum shrunk by a 28-degree phase error,
+       also rose to 1.18 for the rest of the frame, where it settles at 1.06
+       later. At seeds 1 to 8 the
+       same cause failed four of the 88 runs (rate 4 and 7, lock 7, workload
+       7).
+     - The plan's section Demodulation and scaling now derives the loop's response and states
+       that chroma is acquired by the tenth burst under lock, within 2
+       degrees and 1% in gain. The reference model's loop needs at most 8
+       bursts at 200 ppm. The bench judges chroma from the half A whose burst
+       is the tenth after the lock's five intervals, and judges luma and
+       framing before that. The RTL meets the figure unchanged.
+     - ``make bench-seeds``, all eleven runs at seeds 1 to 8, 88 of 88 pass,
+       also in CI. With the frequency step cut to 1/16,384 (a loop four times
+       slower) it fails four runs (stall 1 and 5, bist 5 and 7) on chroma
+       means off by 5.1 to 5.5 codes
+   * - CH-2
+     - minor
+     - The saturation check of ``test=exact`` took the chroma gain from a seam
+       field only 40 codes off grey in each component after scaling. Rounding
+       those to whole codes moves the measured gain by up to 1.25%, which is
+       1.45 codes of the 116-code unclipped part, so at ``+seed=3`` the design
+       read -2.73 against the tolerance of 3.0 and the clip-level mutant only
+       3.15.
+     - The seam field of the saturation pattern is now Cb = Cr = 150, 88 codes
+       off grey after scaling, which bounds that error to 0.66 codes. Channel
+       0 sends eight lines a frame, so that the check sees four lines after
+       acquisition. At seeds 1 to 8 the design's worst reading is -1.78
+       (seed 3, with a steady carrier offset of 1.5 degrees that is not traced
+       further), and the saturation mutant (limit 767 for 1,023) fails at
+       every seed, by at least 4.0 codes in some field.
+     - ``test=exact`` at seeds 1 to 8, and the clip-level mutant applied by
+       hand in a copy of the RTL
+   * - CH-3
+     - open
+     - The partition mutant on bit 5 of the chroma low-pass sum, stuck at 0,
+       moves Cr by 1/8 code before rounding and survives every run.
+     - The plan now gives the chroma arithmetic in full. No run can expect Cb
+       and Cr to the code, since they follow from the exact carrier and
+       resampler phase of every pixel and so from the loops' whole history.
+       The mutant applied by hand still passes all eleven runs at seeds 1
+       to 8. It is listed in the plan's Known weaknesses.
+     - none
+   * - CH-4
+     - minor
+     - The top's mutant 5, bit 12 of the burst sine sum stuck at 1 at the
+       input of its negation in ``u_chan0``, takes 4,096 off the sine
+       magnitude when the sum lies between -8,192 and -4,096. A quarter turn
+       then replaces a half turn for errors of 204 to 225 degrees. Only
+       ``test=vreset`` catches it, through the identical channels, and only
+       at seeds 1, 3, 4 and 8 of 1 to 8. The run's first carrier step of -150
+       degrees came at most four bursts after the reset, and its nominal
+       landing at 210 degrees lies only 6 degrees inside that band, so the
+       loop's residual error at that point decided.
+     - The quarter-turn step (+130 degrees) now comes first, and the
+       half-turn step, now -145 degrees, comes in the frame's second line,
+       after five more bursts. It lands at 215 degrees, 10 degrees from either
+       edge of the band.
+     - ``test=vreset``: the mutant fails at each of seeds 1 to 16 and the
+       design passes at each

@@ -617,17 +617,27 @@ run                what it checks                                               
                    same frame, coefficients that hold between the training sync
                    and the next vertical sync, ``PHASE_INC`` within 2 LSB of
                    0xFAE148 for exact line periods, and a saturated colour whose
-                   clipped components are exactly 0 or 255.
+                   clipped components are exactly 0 or 255 and whose unclipped
+                   part is within 3 codes of the gain measured on the seam field.
+                   Channel 0 sends eight lines a frame, so that four of them
+                   come after its chroma acquisition.
 ``test=disable``   When ``ENABLE`` is cleared in mid-line, the line is completed,
                    no new line starts and ``BIST_READY`` rises. Setting and
                    clearing ``OUT_ENABLE`` takes effect at a line start, and lines
                    already in the FIFO are still sent.
 =================  ================================================================  ===========
 
+Every run must also pass with ``+seed=1`` to ``+seed=8``, which move the
+channels' start offsets and carrier phases. ``make bench-seeds`` runs all eleven
+at the eight seeds, and CI runs it on every landing.
+
 Two checks aim at small datapath faults that tolerances cannot see. At the
 end of ``test=vreset`` all four channels take the same signal from the same
-reset, and every stream word and channel register must agree across them. In
-``test=workload`` channel 0 has an ideal cable, so its equalizer taps must stay
+reset, and every stream word and channel register must agree across them. Two
+carrier steps in that part send the burst decisions through a quarter turn
+and then a half turn, the second to 215 degrees of error, the middle of the
+band from 204 to 225 degrees in which the half turn wins by less than 4,096 in
+the burst sums. In ``test=workload`` channel 0 has an ideal cable, so its equalizer taps must stay
 exactly at their reset values.
 
 A second bench drives one ``vdec_channel`` at its own ports, where every
@@ -678,10 +688,6 @@ Known weaknesses
 
 These were found by probes outside the benches' listed runs and are not fixed yet:
 
-* With ``+seed=4`` the run test=rate fails on channel 0's chroma (Cb 81
-  against 90, 12 intervals after enable at +200 ppm). The plan gives no
-  acquisition time for the burst-locked chroma loop, while the bench expects
-  chroma to settle 10 intervals after enable. Sign-off's default seed passes.
 * The equalizer adapts only on syncs that follow a blanking interval, so it
   trains during vertical blanking only.
 * The sync separator has no way back if its levels are corrupted by a
@@ -689,8 +695,12 @@ These were found by probes outside the benches' listed runs and are not fixed ye
 * The bench cannot see the SRAM guard cycles around ``A_BIST_EN``; only the RTL
   assertions check them, and a collar without the guard passed the bench's
   BIST run in a probe.
-* One caught top-level mutant (the burst sine magnitude) is caught with the
-  default seed but not with ``+seed=2``.
+* The partition mutant on bit 5 of the chroma low-pass sum (1/8 code before
+  rounding) survives every run at every seed. By its arithmetic it changes
+  about one Cr code in sixteen, by one. Cb and Cr depend on the exact carrier and resampler phase of
+  every pixel, which follow from the loops' whole history since reset, so no
+  run can expect them to the code from the ports. The exact checks (grey at
+  128, clipped at 0 and 255) meet only sums that the mutant leaves alone.
 * When a half B is missing and the next line's half A comes in its place, line
   assembly reads and writes bank 0 in one cycle, about 292 samples into that
   half A, which its own assertion stops. Without assertions, the earlier
@@ -698,10 +708,6 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   as ``test=early_a``, which fails and is not among the sign-off's runs, since
   every listed run must pass. The plan does not say whether a half A may
   follow a half A.
-* The saturation check of ``test=exact`` has little margin with ``+seed=3``:
-  the design's own error reaches -2.73 codes against the tolerance of 3.0, and
-  the mutant it is aimed at shows 3.15. With the default seed the margins are
-  wide.
 * The layout flow times the top through the partition's timing view, which
   gives the partition's real delays rather than its budget, so a port on which
   the top takes more than its share shows only in the flat run. One top of R3
@@ -920,6 +926,62 @@ The gain-scaled chroma ``c`` saturates at -1,024 and 1,023 before it is
 demodulated, and the codes at 0 and 255.
 Each pixel carries the chroma filtered at its own place: Cb on even pixels of
 the half, Cr on odd ones.
+
+In full, every shift below floors. The scaled chroma is ``c = (x * g + 512)
+>> 10`` for the band-pass output ``x`` and the gain ``g`` in units of 1/1,024,
+saturated to 11 bits. A product is ``(c * s) >> 6`` for the table's signed
+sine or cosine ``s`` (256 = 1.0), so it is in quarter codes. The low-pass sum
+``S`` of nine products with the integer taps above is exact, in units of 1/256
+code, and ``Cb = 128 + (((S >> 4) + 8) >> 4)`` from the sine products, saturated
+to 0 .. 255, with Cr the same from the cosine products. Luma is ``Y = ((L *
+1281 + 2048) >> 12) + 16``, saturated to 0 .. 255. The RTL adds the sum in two
+parts (taps 1, 4, 4, 1 and taps 8, 12, 14, 12, 8), which does not change it.
+
+Acquisition
+^^^^^^^^^^^
+
+The carrier loop starts with the first burst under lock, and a burst comes in
+every interval except the three vertical sync intervals of a frame. A fine
+correction of ``320 * S_cos`` takes out ``Kp`` = 0.98 of a small phase error,
+since ``S_cos`` is about ``8192 sin e``. The frequency step of 1/4,096 of it
+drifts the phase by ``Ki = Kp * T / 4096`` of that error over the next
+interval, 0.54 at 15 frame/s and 0.64 at 12.5 frame/s. The error from one burst
+to the next then follows ``z^2 - (2 - Kp - Ki) z + (1 - Kp)``, whose slower root
+is 0.44 at 15 frame/s and 0.32 at 12.5 frame/s. An error beyond 45 degrees
+takes a quarter or half turn instead, which corrects no frequency. At 200 ppm
+the phase moves by 20 degrees an interval at 15 frame/s and by 24 degrees at
+12.5 frame/s, and three intervals go by without a burst at each frame start.
+
+The chroma loop must be acquired by the tenth burst under lock. From the
+interval of that burst on, the carrier phase error stays within 2 degrees over
+all of the active video and the chroma gain within 1% of its final value, for
+any start phase, subcarrier offsets up to 200 ppm, both rates and frames of two
+or more active lines. A 2-degree error moves a chroma component by at most 4.2
+codes for the strongest colour of the test patterns (120 codes from grey).
+
+The reference model's ``acquisition`` command runs this loop burst by burst,
+with the decisions of the RTL, burst sums taken as exact sine and cosine at the
+nominal burst level, and a gain that starts at 1.0. Over 720 start phases it
+finds at most these bursts under lock whose intervals still miss a tolerance:
+
+===============  ==============
+offset           bursts
+===============  ==============
+0 .. 150 ppm     6
+200 ppm          8
+===============  ==============
+
+This leaves two bursts for the noise of the sums and the resampler's ripple.
+The gain is steered from the phase-reduced sine sum while the phase still
+moves, so during acquisition it can be off by up to 41% (1 / cos 45 degrees).
+Each update leaves ``1 - b cos e`` of the gain error for a burst at ``b`` times
+its nominal level, so at the nominal level the first reference burst with the
+phase within 2 degrees sets the gain within 0.1%.
+
+After an enable the lock needs its first sync and four good periods, so the
+testbench judges chroma from the half A whose own burst is the tenth counted
+from the sixth interval after the enable. It judges earlier lines on framing
+and luma only.
 
 Latency
 ~~~~~~~

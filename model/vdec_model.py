@@ -66,9 +66,11 @@ PATTERNS += [
 # half is the outer two mirrored about the axis of the unclipped part, so that
 # a carrier phase error, and a steady drift of it, move that part equally both
 # ways. The field across the seam stays well inside the range, and its chroma
-# magnitude, which no phase error moves, gives the chroma gain of each half.
+# magnitude, which no phase error moves, gives the chroma gain of each half. Its
+# components sit 88 codes off grey once scaled, so that their rounding moves the
+# gain by at most 0.6%.
 PATTERNS += [
-    [(97, 232, 157), (97, 24, 157), (97, 232, 157), (97, 138, 138),
+    [(97, 232, 157), (97, 24, 157), (97, 232, 157), (97, 150, 150),
      (97, 157, 232), (97, 157, 24), (97, 157, 232)],
 ]
 SATURATION_PATTERN = 6
@@ -367,6 +369,65 @@ def write_cases(folder):
     (folder / "sine.hex").write_text("\n".join(sine) + "\n")
 
 
+# Carrier loop, per burst: phase by 320 * S_cos units of 2^-24 cycle, frequency by 1/4,096 of
+# that, quarter and half turns for large errors, and the chroma gain on reference intervals
+BURST_NOMINAL = 8192
+BURST_PRESENT = 2048
+FINE_LIMIT = 7000
+PHASE_STEP = 320
+FREQUENCY_SHIFT = 12
+PHASE_TOLERANCE = 2.0
+GAIN_TOLERANCE = 0.01
+
+
+def acquisition_trace(interval, ppm, phase, kinds, burst=1.0):
+    """Carrier phase error (degrees, worst over the active pixels) and chroma gain in force over
+    each interval's active video. kinds holds 'v' (vertical sync, no burst), 'k' (blanking), 'a' and 'b' (halves);
+    the first interval's burst is the first under lock. phase is the start error in cycles."""
+    error = phase
+    drift = 0.125 * ppm * 1e-6
+    gain = 1024
+    trace = []
+    for kind in kinds:
+        if kind != "v":
+            scale = BURST_NOMINAL * burst * gain / 1024
+            sine_sum = round(scale * math.cos(2 * math.pi * error))
+            cosine_sum = round(scale * math.sin(2 * math.pi * error))
+            fine = sine_sum >= 0 and sine_sum >= abs(cosine_sum)
+            if abs(sine_sum) + abs(cosine_sum) >= BURST_PRESENT:
+                if fine:
+                    correction = PHASE_STEP * min(FINE_LIMIT, max(-FINE_LIMIT, cosine_sum))
+                    error -= correction / 2 ** 24
+                    drift -= (correction >> FREQUENCY_SHIFT) / 2 ** 24
+                    if kind in "ka":
+                        gain = min(4095, max(512, gain + ((BURST_NOMINAL - sine_sum) >> 3)))
+                elif abs(cosine_sum) > abs(sine_sum):
+                    error -= 0.25 if cosine_sum >= 0 else -0.25
+                else:
+                    error -= 0.5
+            error = (error + 0.5) % 1 - 0.5
+        # active video n = 232 .. 2215, measured from the burst's middle at n = 136
+        worst = max(abs(error + drift * (n - 136)) for n in (232, 2215)) * 360
+        trace.append((kind, worst, gain))
+        error = (error + drift * interval + 0.5) % 1 - 0.5
+    return trace
+
+
+def acquisition_bursts(interval, ppm, lines, steps=720):
+    """Most bursts under lock, over start phases, after which an interval's active video still
+    sees more than the phase or gain tolerance; 60 intervals of frames of `lines` lines."""
+    kinds = (("v" * 3 + "k" + "ab" * lines) * 30)[3:63]
+    most = 0
+    for sign in (1, -1):
+        for k in range(steps):
+            trace = acquisition_trace(interval, sign * ppm, k / steps, kinds)
+            late = [j for j, (kind, worst, gain) in enumerate(trace)
+                    if kind != "v" and (worst >= PHASE_TOLERANCE or abs(gain / 1024 - 1) >= GAIN_TOLERANCE)]
+            if late:
+                most = max(most, sum(1 for kind, _, _ in trace[:late[-1] + 1] if kind != "v"))
+    return most
+
+
 def report_stall(start, stall, recovery, repeats, offsets, gaps=()):
     def ready(t):
         for k in range(repeats):
@@ -401,6 +462,11 @@ def main(argv):
             peak = 2 * gain * math.hypot(cb - 128, cr - 128)
             print(f"pixels {first} .. {end - 1}: Cb {pixels[first] >> 8}, Cr {pixels[first + 1] >> 8}, "
                   f"scaled chroma peak {peak:.0f}")
+    elif len(argv) > 1 and argv[1] == "acquisition":
+        # bursts under lock until the carrier phase holds within the tolerance, worst case
+        for ppm in (0, 50, 100, 150, 200):
+            counts = [acquisition_bursts(interval, ppm, lines) for interval in INTERVAL.values() for lines in (2, 3, 4, 5, 30)]
+            print(f"{ppm:3d} ppm: at most {max(counts)} bursts")
     elif len(argv) > 1 and argv[1] == "line":
         source = Source(cable=Cable(0.96, 1, 14))
         pixels = line_content(0, 3)
@@ -408,7 +474,7 @@ def main(argv):
             samples = source.interval_samples(kind, pixels)
             print(kind, samples[:8], samples[ACTIVE[0]:ACTIVE[0] + 16], samples[1000:1008])
     else:
-        print("usage: vdec_model.py cases | stall | saturation | line")
+        print("usage: vdec_model.py cases | stall | saturation | acquisition | line")
         return 1
     return 0
 

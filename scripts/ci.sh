@@ -32,6 +32,9 @@ run() {
 run function-vdec signoff run signoff/vdec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function-vdec
 run function-vdec_channel signoff run signoff/vdec_channel.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function-vdec_channel
 
+# every bench run over seeds 1 .. 8, since sign-off runs seed 1 alone
+run bench-seeds make bench-seeds
+
 # the flow at full size through detailed routing at both levels, held to its own checks
 run check-route make check-route
 

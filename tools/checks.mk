@@ -1,4 +1,5 @@
-# Checks of our own beside the sign-off command: four-state reset runs, scan shift and flat timing
+# Checks of our own beside the sign-off command: four-state reset runs, scan shift, flat timing
+# and the main bench over seeds
 
 CHECKS := build/checks
 CHECKS_THREADS ?= 4
@@ -185,3 +186,31 @@ flat-timing-selftest: $(CHECK_NETLISTS)/vdec.v $(CHECK_NETLISTS)/vdec_channel.v 
 	  echo "flat-timing-selftest: FAIL, the run passed with no partition netlist to link"; exit 1; fi
 	@grep 'FLAT TIMING ERROR' $(FLAT_BAD)/link.log || { echo "flat-timing-selftest: FAIL, no error for the unlinked netlist"; exit 1; }
 	@echo "flat-timing-selftest: passed, a missing SPEF and an unlinked netlist both stop the run"
+
+# -----------------------------------------------------------------------------------------------
+# every run of the main bench over several seeds, on the RTL
+
+BENCH_SEEDS ?= 1 2 3 4 5 6 7 8
+BENCH_RUNS ?= $(shell python3 -c "import json; print(' '.join(a.split('=')[1] for a in json.load(open('designs/vdec_channel.json'))['bench']['plusargs']))")
+BENCH_JOBS ?= 4
+SEEDS := $(CHECKS)/seeds
+bench_files = +define+FUNCTIONAL $(KIT_CELL_MODELS) $(SRAM_MODELS) $(call check_rtl,vdec) tb/vdec_tb.sv
+
+# one simulator process per run, each on one thread; a run passes on BENCH PASS without BENCH FAIL
+.PHONY: bench-seeds
+bench-seeds:
+	@rm -rf $(SEEDS) && mkdir -p $(SEEDS) && printf '%s\n' $(bench_files) > $(SEEDS)/bench.f
+	@for seed in $(BENCH_SEEDS); do for run in $(BENCH_RUNS); do echo $$run $$seed; done; done | \
+	  xargs -P $(BENCH_JOBS) -n 2 sh -c 'log=$(SEEDS)/$$0.$$1.log; \
+	    timeout $(CHECK_TIMEOUT) poppy sim --threads 1 --build-threads 1 --seed 1 -nospecify --cache $(SEEDS)/cache \
+	      -f $(SEEDS)/bench.f --top vdec_tb +test=$$0 +seed=$$1 +period_ns=6.6138 > $$log 2>&1; \
+	    if grep -q "^BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then echo "$$0 $$1 pass"; \
+	    else echo "$$0 $$1 FAIL: $$(grep -m1 "BENCH FAIL" $$log || tail -1 $$log)"; fi' > $(SEEDS)/results.txt
+	@python3 -c "import sys; rows = [l.split(None, 2) for l in open('$(SEEDS)/results.txt')]; \
+	  seeds = sorted({int(r[1]) for r in rows}); runs = sorted({r[0] for r in rows}); \
+	  verdict = {(r[0], int(r[1])): r[2].strip() for r in rows}; \
+	  print('run'.ljust(10) + ''.join(f'{s:>6}' for s in seeds)); \
+	  [print(run.ljust(10) + ''.join(f'{verdict[run, s][:4]:>6}' for s in seeds)) for run in runs]" | tee $(SEEDS)/table.txt
+	@grep FAIL $(SEEDS)/results.txt | sort -k2,2n -k1,1; \
+	  total=$$(wc -l < $(SEEDS)/results.txt); failed=$$(grep -c FAIL $(SEEDS)/results.txt); \
+	  echo "bench-seeds: $$((total - failed)) passed, $$failed failed"; test $$failed -eq 0

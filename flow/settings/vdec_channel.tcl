@@ -57,6 +57,10 @@ set slew_margin 20
 # Sign-off's extraction has read setup up to 30 ps worse than the flow's own, so repair on the
 # routes aims a little past zero.
 set setup_margin 0.05
+# Against extraction, the estimates on the routes read the long nets from the register file to the
+# north pins at 0.65 to 0.8 of their capacitance (cfg_rdata[12], 0.2 ns of slack on the routes and
+# -0.19 ns extracted, R4), as they did on the top's buses.
+set estimate_capacitance {slow 1.35 fast 0.88}
 set antenna_margin 10
 
 # finish

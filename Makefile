@@ -87,7 +87,7 @@ early-$(1): $(PNR_BUILD)/$(1)/4_place.def $(2)
 	signoff run signoff/$(1).toml --early $$<
 
 $(PNR_BUILD)/$(1)/5_cts.odb $(PNR_BUILD)/$(1)/6_global.odb $(PNR_BUILD)/$(1)/7_route.odb \
-  $(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb build/$(1)/final.def check-route-$(1): PNR := $(PNR_LATE)
+  $(PNR_BUILD)/$(1)/7_eco.odb $(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb build/$(1)/final.def check-route-$(1): PNR := $(PNR_LATE)
 
 $(PNR_BUILD)/$(1)/5_cts.odb: $(PNR_BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),cts/cts,5_cts)
@@ -98,7 +98,10 @@ $(PNR_BUILD)/$(1)/6_global.odb: $(PNR_BUILD)/$(1)/5_cts.odb flow/route/global.tc
 $(PNR_BUILD)/$(1)/7_route.odb: $(PNR_BUILD)/$(1)/6_global.odb flow/route/detail.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),route/detail,7_route)
 
-$(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb build/$(1)/final.def &: $(PNR_BUILD)/$(1)/7_route.odb \
+$(PNR_BUILD)/$(1)/7_eco.odb: $(PNR_BUILD)/$(1)/7_route.odb flow/route/eco.tcl $$($(1)_SETTINGS)
+	$$(call run_stage,$(1),route/eco,7_eco)
+
+$(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb build/$(1)/final.def &: $(PNR_BUILD)/$(1)/7_eco.odb \
   flow/finish/finish.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),finish/finish,8_finish,FINAL=build/$(1))
 

@@ -1,5 +1,5 @@
 # Finish stage: fill cells, supplies, final database, and timing on extracted wires
-set stage_input 7_route
+set stage_input 7_eco
 set stage_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. common load.tcl]

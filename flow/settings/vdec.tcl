@@ -92,6 +92,12 @@ set setup_margin 0.3
 # hub's read-data registers right at their inputs, which u_chan0's cfg_rdata paths share.
 set hold_setup_margin 0.1
 set antenna_margin 10
+# The ECO on the routed database takes a hold cell off a failing setup path only where the hold
+# slack through it, less its delay, stays above this on the extracted wires,
+# and aims setup on the routed top 0.15 ns past zero, so that every partition port keeps that much
+# of its budget in the flat run.
+set eco_hold_margin 0.1
+set eco_setup_target 0.15
 set tie_buffer_cell sg13g2_buf_4
 # Against extraction, the estimates on the routes left the top's millimetre buses up to 1 ns fast
 # at the slow corner (R4), several times the corners' own 12% spread.

@@ -62,6 +62,11 @@ set setup_margin 0.05
 # -0.19 ns extracted, R4), as they did on the top's buses.
 set estimate_capacitance {slow 1.35 fast 0.88}
 set antenna_margin 10
+# The ECO on the routed database takes a hold cell off a failing setup path only where the hold
+# slack through it, less its delay, stays above this on the extracted wires,
+# and works only on paths that miss setup.
+set eco_hold_margin 0.1
+set eco_setup_target 0.0
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

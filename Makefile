@@ -1,5 +1,19 @@
 # Flensburg-VDEC implementation
 
+# Hand-off views of both levels. The top's layout, its sign-off and the project's own checks read
+# the partition only through these.
+VIEWS := build/views
+PARTITION_VIEWS := $(VIEWS)/vdec_channel/vdec_channel.lef $(VIEWS)/vdec_channel/vdec_channel_slow.lib
+CORNER_VIEWS := $(VIEWS)/vdec_channel/vdec_channel_typ.lib $(VIEWS)/vdec_channel/vdec_channel_fast.lib
+PARTITION_GDS := $(VIEWS)/vdec_channel/vdec_channel.gds
+CHECK_PARTITION_LEF := $(word 1,$(PARTITION_VIEWS))
+CHECK_PARTITION_LIB := $(word 2,$(PARTITION_VIEWS))
+VIEW_CORNERS := slow typ fast
+VIEW_MODES := func shift
+level_views = $(addprefix $(VIEWS)/$(1)/$(1),.gds .v $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=.%.sdc))
+VIEW_FILES := $(call level_views,vdec_channel) $(PARTITION_VIEWS) $(CORNER_VIEWS) \
+  $(VIEWS)/vdec_channel/vdec_channel.budget.csv $(call level_views,vdec)
+
 include tools/tools.mk
 include tools/pnr.mk
 # checks beside sign-off: fourstate, scan-shift, flat-timing and their self-tests (checks-selftest)
@@ -22,8 +36,6 @@ IMAGE_WIDTH_vdec_channel := 320
 IMAGE_WIDTH_vdec := 800
 
 FLOW_COMMON := flow/common/load.tcl flow/common/save.tcl
-PARTITION_VIEWS := $(PNR_BUILD)/vdec_channel/vdec_channel.lef $(PNR_BUILD)/vdec_channel/vdec_channel_slow.lib
-CORNER_VIEWS := $(PNR_BUILD)/vdec_channel/vdec_channel_typ.lib $(PNR_BUILD)/vdec_channel/vdec_channel_fast.lib
 
 .PHONY: place floorplan partition-views images check-floorplan early ci-pnr clean-pnr
 .PHONY: route gds views check-route
@@ -35,7 +47,7 @@ check-floorplan: check-floorplan-vdec_channel check-floorplan-vdec
 early: early-vdec_channel early-vdec
 route: $(PNR_BUILD)/vdec_channel/7_route.odb $(PNR_BUILD)/vdec/7_route.odb
 gds: build/vdec_channel/final.gds build/vdec/final.gds
-views: partition-views
+views: $(VIEW_FILES)
 check-route: check-route-vdec_channel check-route-vdec
 
 # layout part of continuous integration: both levels placed, held to the floorplan and scan
@@ -117,17 +129,82 @@ KIT_LEF := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/sg13g2_stdcell/lef/s
 KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds
 
 $(eval $(call level_rules,vdec_channel,))
-$(eval $(call level_rules,vdec,$(PARTITION_VIEWS) $(CORNER_VIEWS),build/vdec_channel/final.gds,$(word 1,$(PARTITION_VIEWS))))
+$(eval $(call level_rules,vdec,$(PARTITION_VIEWS) $(CORNER_VIEWS),$(PARTITION_GDS),$(word 1,$(PARTITION_VIEWS))))
 
 # the top's own clock trunk
 $(PNR_BUILD)/vdec/5_cts.odb: flow/cts/trunk.tcl
 
-# partition views for the top from the routed partition, each corner written in a session of its own
-$(PARTITION_VIEWS) &: $(PNR_BUILD)/vdec_channel/8_finish.odb flow/abstract/partition.tcl
-	$(call run_stage,vdec_channel,abstract/partition,9_views_slow)
+# hand-off views
+# Extraction runs in OpenROAD, as sign-off's does. The router's own extraction of the same DEF read
+# about 4% more capacitance in all.
+EXTRACTOR := openroad -no_init -no_splash -exit -threads $(PNR_THREADS)
 
-$(PNR_BUILD)/vdec_channel/vdec_channel_%.lib: $(PNR_BUILD)/vdec_channel/8_finish.odb flow/abstract/partition.tcl
-	$(call run_stage,vdec_channel,abstract/partition,9_views_$*,CORNER=$*)
+# view_step: LEVEL, TOOL, SCRIPT, LOG, ENVIRONMENT
+view_step = mkdir -p $(VIEWS)/$(1) && $(5) LEVEL=$(1) VIEWS=$(VIEWS)/$(1) RESULTS=$(PNR_BUILD)/$(1) \
+	PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) PARTITION_LIB=$(word 2,$(PARTITION_VIEWS)) \
+	$(2) flow/views/$(3).tcl > $(PNR_BUILD)/$(1)/$(4).log 2>&1 || { tail -20 $(PNR_BUILD)/$(1)/$(4).log; exit 1; }
+
+# view_rules: LEVEL, PARTITION VIEWS THAT THE LEVEL READS, HARD CELLS THAT ITS GDS PLACES
+define view_rules
+$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(1)_$(corner).spef) &: build/$(1)/final.def flow/views/extract.tcl \
+  flow/settings/$(1).tcl $(2)
+	$$(call view_step,$(1),$(EXTRACTOR),extract,10_extract,DEF=$$< LEF_FILES="$(KIT_LEF) $(word 1,$(2))")
+
+$(VIEWS)/$(1)/$(1).v: $(PNR_BUILD)/$(1)/8_finish.odb flow/views/netlist.tcl flow/settings/$(1).tcl $(2)
+	$$(call view_step,$(1),$(PNR),netlist,10_netlist)
+
+$(VIEWS)/$(1)/$(1).%.sdc: $(PNR_BUILD)/$(1)/8_finish.odb $(VIEWS)/$(1)/$(1)_slow.spef constraints/$(1).%.sdc \
+  $(SDC_INPUTS_$(1)) flow/views/constraints.tcl $(2)
+	$$(call view_step,$(1),$(PNR),constraints,10_constraints_$$*,env -u SDC_SCAN_FREE MODE=$$*)
+
+$(VIEWS)/$(1)/$(1).gds: build/$(1)/final.gds flow/views/gds.py
+	mkdir -p $$(@D) && LEVEL=$(1) GDS=$$< VIEW=$$@ PLACED="$(3)" $(PYTHON_EXE) flow/views/gds.py
+endef
+
+$(eval $(call view_rules,vdec_channel,,RM_IHPSG13_1P_256x64_c2_bm_bist=4))
+$(eval $(call view_rules,vdec,$(PARTITION_VIEWS) $(CORNER_VIEWS),vdec_channel=4 RM_IHPSG13_1P_256x64_c2_bm_bist=4))
+
+# The partition's abstract and timing views, each corner in a session of its own, timed on the
+# extraction of its hand-off.
+$(PARTITION_VIEWS) &: $(PNR_BUILD)/vdec_channel/8_finish.odb $(VIEWS)/vdec_channel/vdec_channel_slow.spef \
+  flow/abstract/partition.tcl
+	$(call run_stage,vdec_channel,abstract/partition,9_views_slow,VIEWS=$(VIEWS)/vdec_channel)
+
+$(VIEWS)/vdec_channel/vdec_channel_%.lib: $(PNR_BUILD)/vdec_channel/8_finish.odb $(VIEWS)/vdec_channel/vdec_channel_%.spef \
+  flow/abstract/partition.tcl
+	$(call run_stage,vdec_channel,abstract/partition,9_views_$*,CORNER=$* VIEWS=$(VIEWS)/vdec_channel)
+
+$(VIEWS)/vdec_channel/vdec_channel.budget.csv: $(VIEWS)/vdec_channel/vdec_channel.func.sdc constraints/budget.tcl \
+  flow/views/budget_table.tcl
+	tclsh flow/views/budget_table.tcl $< $@
+
+# The top timed alone through the partition's timing views, beside the flat run on the same
+# extraction, so that integrators can see how far the views can be trusted.
+.PHONY: model-timing
+MODEL := build/checks/model
+MODEL_RUNS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
+MODEL_FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+
+define model_rules
+$(MODEL)/$(1)_$(2).txt: $(VIEWS)/vdec/vdec.v $(VIEWS)/vdec/vdec_$(2).spef $(VIEWS)/vdec_channel/vdec_channel_$(2).lib \
+  constraints/vdec.$(1).sdc scripts/model_timing.tcl
+	@mkdir -p $$(@D)
+	env -u SDC_SCAN_FREE MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_RESULT=$$@.part MODEL_NETLIST=$(VIEWS)/vdec/vdec.v \
+	  MODEL_SPEF=$(VIEWS)/vdec/vdec_$(2).spef MODEL_PARTITION_LIB=$(VIEWS)/vdec_channel/vdec_channel_$(2).lib \
+	  MODEL_SDC=constraints/vdec.$(1).sdc $(PNR) scripts/model_timing.tcl > $(MODEL)/$(1)_$(2).log 2>&1 \
+	  || { tail -5 $(MODEL)/$(1)_$(2).log; exit 1; }
+	@mv $$@.part $$@
+endef
+
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rules,$(mode),$(corner)))))
+
+model-timing: $(MODEL_RUNS:%=$(MODEL)/%.txt) scripts/model_timing_table.py
+	$(MAKE) CHECK_STAGE=final FLAT=$(MODEL)/flat \
+	  $(foreach level,vdec vdec_channel,$(foreach corner,slow fast,FLAT_SPEF_$(level)_$(corner)=$(VIEWS)/$(level)/$(level)_$(corner).spef)) \
+	  $(MODEL_FLAT_RUNS:%=$(MODEL)/flat/%.txt)
+	python3 scripts/model_timing_table.py --table $(MODEL)/model_timing.txt \
+	  --view $(foreach run,$(MODEL_RUNS),$(subst _,:,$(run))=$(MODEL)/$(run).txt) \
+	  --flat $(foreach run,$(MODEL_FLAT_RUNS),$(subst _,:,$(run))=$(MODEL)/flat/$(run).txt)
 
 clean-pnr:
 	rm -rf $(PNR_BUILD)

@@ -10,116 +10,274 @@ channel partition ``vdec_channel`` is hardened once and placed four times
 (``u_chan0`` .. ``u_chan3``), and the top holds the register hub, the output
 FIFOs with their interleaver and the BIST controller.
 
-These notes give what the chip must provide around the block and what it
-gets back. Port behaviour and registers are specified in the Flensburg-VDEC
-interface specification, and the floorplan, clocking and budgets are derived
-in the Flensburg-VDEC design plan.
+Port behaviour and registers are specified in the Flensburg-VDEC interface
+specification. The floorplan, clocking and budgets are derived in the
+Flensburg-VDEC design plan.
 
-Outline and placement
----------------------
+Every figure below names the run that made it. R3 is the last run recorded
+in ``runs/``, and the release run will replace its figures.
 
-The block is a landscape rectangle of about 3,320 x 2,100 um (6.97 mm2), which
-includes the PLL keep-out and stays within the 7.0 mm2 that the die plan
-allows. These are first figures from the plan. The outline is fixed at RTL
-freeze, and the hand-off LEF gives the final size and pin positions.
+Outline and keep-out
+--------------------
 
-The keep-out is the square from (0, 0) to (400, 400) um in the block's own
-coordinates, at its south-west corner. The block puts no cells, routing or
-power straps there, and the video PLL with its guard ring is placed in it by
-the chip, beside the front end of ``u_chan0``. The block's abstract must show
-no obstruction in the keep-out, so that the chip's tools accept the PLL
-there.
+The outline was fixed at RTL freeze. The block is 3,588.00 x 1,924.02 um
+(6.90 mm2 with the keep-out), within the 7.0 mm2 that the die plan allows.
+The partition is 876.96 x 1,466.64 um. ``u_chan0`` sits directly above the
+keep-out, and ``u_chan1`` .. ``u_chan3`` sit 30 um above the south edge.
+``u_chan0`` and ``u_chan1`` are placed as drawn, ``u_chan2`` and ``u_chan3``
+mirrored about the vertical axis.
 
-======================  ===================================================
-edge                    pins
-======================  ===================================================
-south, next to the PLL  ``vclk``, ``vrst_n``, ``adc0_data``
-south, under channels   ``adc1_data`` .. ``adc3_data``, each under its own
-                        channel
-north                   output stream ``out_*`` and, west of it, the scan
-                        pins ``scan_en``, ``test_mode``, ``scan_in``,
-                        ``scan_out``
-east                    ``rclk``, ``rrst_n`` and the register port ``reg_*``
-======================  ===================================================
+The PLL keep-out is the square from (0, 0) to (400, 400) um in the block's
+own coordinates. The block puts no cells, no routing on any layer and no
+power straps there. The chip places the video PLL and its guard ring in it,
+and keeps its own wires and straps out of it too, except those of the PLL.
+
+Pins
+----
+
+Every port except the clocks and resets is registered inside the block. A
+budget is the time that the chip takes outside the block, counted from the
+mean arrival of the clock at the block's registers (see Clock alignment
+below). Minimum delays are 0 ns on every port. The budgets assume
+inputs driven by ``sg13g2_buf_4`` or stronger and outputs loaded with at most
+20 fF.
+
+=====  ============================================  =========  =================  ================================
+edge   pins                                          layer      place, um          budget outside the block
+=====  ============================================  =========  =================  ================================
+south  ``vclk``, ``vrst_n``, beside the keep-out     Metal4     x 438 .. 439       clock and reset
+south  ``adc0_data`` .. ``adc3_data``, each under    Metal4     x 449 .. 510,      input 2.4 ns on ``vclk``
+       its own channel                                          1,346 .. 1,408,
+                                                                2,181 .. 2,242,
+                                                                3,077 .. 3,139
+north  ``out_data``, ``out_chan``, ``out_sol``,      Metal4     x 1,791 .. 1,864   output 3.3 ns on ``vclk``
+       ``out_eol``, ``out_sof``, ``out_valid``
+north  ``out_ready``                                 Metal4     x 1,854            input 3.3 ns on ``vclk``
+north  ``scan_en``, ``test_mode``, ``scan_in``,      Metal4     x 401 .. 1,713     40% of the period, in both
+       ``scan_out``, west of the output stream                                     modes (16 ns in shift)
+east   ``rclk``, ``rrst_n``                          Metal3     y 1,574 .. 1,591   clock and reset
+east   ``reg_req``, ``reg_write``, ``reg_addr``,     Metal3     y 1,541 .. 1,608   input 16.7 ns on ``rclk``
+       ``reg_wdata``
+east   ``reg_ack``, ``reg_rdata``                    Metal3     y 1,533 .. 1,587   output 16.7 ns on ``rclk``
+top    ``VDD``, ``VSS``                              TopMetal2  straps             see Power
+=====  ============================================  =========  =================  ================================
+
+The places were read from the layouts rebuilt for the views trial. The
+floorplan script derives them from the outline, and the released GDS is the
+reference. Scan chain 19 runs on ``rclk`` and the
+others on ``vclk``.
 
 Clocks
 ------
 
-=========  ============  =====================  =========================
-clock      frequency     source                 shift mode
-=========  ============  =====================  =========================
-``vclk``   151.2 MHz     video PLL              25 MHz from the tester
-``rclk``   27 MHz        serial control block   25 MHz from the tester
-=========  ============  =====================  =========================
+``vclk`` (151.2 MHz) comes from the video PLL and enters on the south edge
+beside the keep-out. One trunk along the 30-um strip under ``u_chan1`` ..
+``u_chan3`` drives the four partition clock pins and, up a channel, the top
+region. ``rclk`` (27 MHz) comes from the serial control block and enters on
+the east edge at the register port. The two clocks are asynchronous, the
+block crosses between them only inside the register hub, and every register
+is clocked on the rising edge. In shift mode both clocks run at 25 MHz from
+the tester.
 
-Every register in the block is clocked on the rising edge. ``vclk`` also
-clocks the four ADCs, so ``adc0_data`` .. ``adc3_data`` are synchronous to it
-and are registered without a synchronizer. ``rclk`` is asynchronous to
-``vclk``, and the block crosses between them inside the register hub. No other
-clock is needed, and the block generates none.
+=====================================================  ======  ======  ===============  ================================
+figure                                                 corner  limit   value            run
+=====================================================  ======  ======  ===============  ================================
+insertion delay, ``vclk`` pin to any register or SRAM  slow    5.1 ns  3.37 ns          R3, flat timing
+skew between partition and top port registers          slow    0.8 ns  0.53 .. 0.64 ns  R3, flat timing
+mean clock latency of the top's registers              slow    \-      2.60 ns          R3, sign-off of ``vdec``
+mean latency inside the partition, from its clock pin  slow    2.0 ns  1.83 ns          R3, sign-off of ``vdec_channel``
+clock arrival at the top's port registers              slow    \-      2.79 .. 2.89 ns  trial layouts, flat timing
+clock arrival at the partitions' port registers        slow    \-      3.00 .. 3.32 ns  trial layouts, flat timing
+clock arrival at the top's port registers              fast    \-      1.22 .. 1.27 ns  trial layouts, flat timing
+clock arrival at the partitions' port registers        fast    \-      1.30 .. 1.44 ns  trial layouts, flat timing
+=====================================================  ======  ======  ===============  ================================
+
+The port registers in this table are those at both ends of the paths across
+the partition pins.
+
+Clock alignment
+~~~~~~~~~~~~~~~
+
+The chip's budgets are counted from the mean arrival of the clock at the
+block's registers, not from the clock pin. The chip's tree must therefore
+deliver the clock of the ADCs and of the packetizer about one mean latency
+later than it delivers ``vclk`` to the block's pin. For example, at the slow
+corner with the R3 latency of 2.60 ns, a packetizer clocked at the same time
+as the block's ``vclk`` pin would lose 2.6 ns of its 3.3 ns on ``out_data``,
+and ADCs clocked that way would change their data before the block samples
+it.
+
+Hold leaves little room either way, because the minimum delays are 0 ns. A
+packetizer clocked early makes ``out_ready`` change too soon after the
+block's edge, and one clocked late sees ``out_data`` change before its own
+edge. The top's ``out_`` group had only +0.006 ns of hold at the fast corner
+in R3's flat run. We publish the mean arrival at both corners with each
+release. Until then, plan the chip's tree against the figures above.
+
+Note that two means are in use. Sign-off of the top times the partitions
+through their timing views and takes the mean over the top's own registers,
+and the flat run takes it over every register, most of which are in the
+partitions. On the trial layouts these were 2.65 ns and 2.88 ns at the slow
+corner, so the ADC and scan ports read about 0.2 ns apart in setup and in
+hold between the two runs. Both runs pass, and the ADC inputs kept at least
++0.09 ns of hold at the fast corner and over 2.1 ns of setup in either. Until
+the release says which mean the chip aligns to, keep that difference as
+margin on the ADC and scan ports.
 
 Resets
 ------
 
 ``vrst_n`` resets everything on ``vclk`` and ``rrst_n`` the register port on
-``rclk``. Both are asserted low and asynchronously, and each is released inside
-the block through a two-flop synchronizer on its own clock, so the clock must
-run for two cycles before the release takes effect. The two resets are
-independent. The chip may pulse either one alone at any time, and the
-interface specification, section Resets, states what happens to a register
-access or a line in flight. After ``vrst_n`` every channel and every FIFO
-output is disabled (``ENABLE`` and ``OUT_ENABLE`` are 0), so software must
-enable them again.
+``rclk``. Both are asserted low and asynchronously. Each is released inside
+the block through a two-flop synchronizer on its own clock, so its clock must
+run for two cycles before the release takes effect. The partitions get the
+synchronized video reset from the top.
 
-Ports and budgets
------------------
+The two resets are independent and may be released in either order. The
+chip may also pulse either one alone at any time. The interface
+specification, section Resets, states what happens to a register access or a
+line in flight. A register access made while ``vrst_n`` is asserted is held
+without an acknowledge until the video side leaves reset. After ``vrst_n``
+every channel and every FIFO output is disabled (``ENABLE`` and
+``OUT_ENABLE`` are 0), so software enables them again. In shift mode the
+tester holds both resets released, because ``test_mode`` bypasses the
+synchronizers.
 
-Every port is registered inside the block, except the clocks and resets. A
-budget is the time that the chip takes outside the block, and it is counted
-from the mean arrival of the clock at the block's port registers, not from
-the clock pin. The budgets below are the specification's limits.
+Power
+-----
 
-================  ============================================  =====  ==============================
-group             ports                                         clock  budget outside the block
-================  ============================================  =====  ==============================
-ADC               ``adc0_data`` .. ``adc3_data``                vclk   input 2.4 ns
-output stream     ``out_data``, ``out_chan``, ``out_sol``,      vclk   output 3.3 ns
-                  ``out_eol``, ``out_sof``, ``out_valid``
-ready             ``out_ready``                                 vclk   input 3.3 ns
-register request  ``reg_req``, ``reg_write``, ``reg_addr``,     rclk   input 16.7 ns
-                  ``reg_wdata``
-register answer   ``reg_ack``, ``reg_rdata``                    rclk   output 16.7 ns
-scan              ``scan_in``, ``scan_out``                     both   40% of the shift period (16
-                                                                       ns), in shift mode
-================  ============================================  =====  ==============================
+The block has one supply (``VDD``) and one ground (``VSS``). The SRAMs'
+``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to
+``VSS`` inside the block.
 
-Minimum delays are 0 ns on every port. The budgets assume that each input is
-driven by ``sg13g2_buf_4`` or a stronger cell and that each output drives at
-most 20 fF.
+=========  ==================================  ===========================================
+level      grid layers                         supply pins
+=========  ==================================  ===========================================
+top        TopMetal1 and TopMetal2 straps,     TopMetal2 straps, 3.2 um wide at a pitch of
+           3.2 um wide at a pitch of 75.6 um   75.6 um, which the chip connects to
+partition  Metal5 and TopMetal1, with Metal5   TopMetal1 straps, joined from the top's
+           straps over the SRAMs               TopMetal2
+=========  ==================================  ===========================================
 
-Clock alignment
-~~~~~~~~~~~~~~~
+Signals use Metal1 to Metal5 at both levels. No strap enters the PLL
+keep-out.
 
-Inside the block, ``vclk`` reaches the port registers some nanoseconds after
-its pin. The Flensburg-VDEC design plan, section Clock and power, allows at
-most 5.1 ns of insertion delay to any register.
-Because the budgets are counted from that arrival, the chip's clock tree must
-deliver the ADCs' sampling clock and the packetizer's capture clock aligned
-with the mean arrival of ``vclk`` at the block's port registers. A packetizer
-clocked straight from the PLL would see the outputs late by the whole
-insertion delay and miss setup, and ADCs clocked that way would change their
-data before the block samples it and break hold. The same holds for
-``rclk`` and the serial control block, where the 16.7-ns budget leaves more
-room.
+The specification allows 3% of static IR drop on each rail. The partition is
+fed through the top's grid, so the two drops add, and the limit is shared out
+as 1.5% in the partition and 1.5% in the top, counted from the top's TopMetal2
+straps. The chip's own drop up to those straps is outside this figure.
 
-The figure to align to is the mean insertion delay of each clock from its pin
-to the port registers, at the slow and the fast corner, with the spread of the
-port registers about that mean. It is published with each release, from the
-flat timing run of the routed block. Until the first release, plan the chip's
-tree against the 5.1-ns limit.
+=================  =======  ========  ==========================================
+level              limit    drop      run
+=================  =======  ========  ==========================================
+``vdec_channel``   1.5%     0.098%    R3, sign-off of ``vdec_channel``
+``vdec``           1.5%     0.107%    R3, sign-off of ``vdec``
+=================  =======  ========  ==========================================
+
+On the sustained workload sign-off puts the block at 138.0 mW and each
+partition at 31.4 mW (R3, sign-off of each level).
+
+Partition constraints and budgets
+---------------------------------
+
+One constraint set serves all four partition instances. The partition is
+closed against one budget table, which gives the top's share of each
+``vclk`` cycle on every partition port, counted from the mean clock arrival
+at the partition's port registers. The table was moved once, from the flat
+run of R2, and the partition and top were closed again in R3.
+
+=======  ==================================================  ====  ===========  ===============
+group    ports                                               dir   top's share  partition's
+                                                                                share
+=======  ==================================================  ====  ===========  ===============
+adc      ``adc_data``                                        in    3.2 ns       3.41 ns
+rst      ``rst_n``                                           in    2.5 ns       4.11 ns
+cfg      ``cfg_valid``, ``cfg_write``, ``cfg_addr``,         in    4.2 ns       2.41 ns
+         ``cfg_wdata``
+cfg      ``cfg_ack``, ``cfg_rdata``                          out   4.4 ns       2.21 ns
+pix      ``pix_valid``, ``pix_data``, ``pix_sol``,           out   3.3 ns       3.31 ns
+         ``pix_eol``, ``pix_sof``
+bist     ``bist_mode``, ``bist_valid``, ``bist_write``,      in    4.2 ns       2.41 ns
+         ``bist_addr``, ``bist_data``
+bist     ``bist_fail``, ``bist_ready``                       out   3.3 ns       3.31 ns
+scan     ``scan_in``, ``scan_out``                           both  2.65 ns      3.97 ns
+=======  ==================================================  ====  ===========  ===============
+
+The partition's share is the period (6.6138 ns) less the top's, before the
+0.2 ns of setup uncertainty. The ADC's 3.2 ns are the chip's 2.4 ns plus
+0.8 ns of top route.
+
+The flat run confirms the single set in every context. It times the top and
+all four partition netlists together with their extracted parasitics, and it
+measures the time that the top takes on every partition port of every
+instance, counted as the budget counts it. In R3 every port fitted its share
+in every context, and the least margin was 0.20 ns, on ``u_chan0``'s
+``cfg_rdata`` (4.20 ns of 4.4). The worst flat slack was +0.065 ns of setup
+and +0.006 ns of hold (fast corner), both on the top's ``out_`` group. The
+run record of R3 gives the slack of every instance and port group before and
+after the rebudget.
+
+Hand-off views
+--------------
+
+``make views`` builds every view from the routed databases, and a view that
+cannot be built stops it. The files are placed under ``build/views/``, one folder
+for each level. The top's layout, its sign-off and the project's own checks
+read the partition only through these files, so the hand-off is exactly what
+the top was closed against.
+
+=============  ==================  ====================================================
+view           level               file under ``build/views/``
+=============  ==================  ====================================================
+GDS            partition           ``vdec_channel/vdec_channel.gds``
+GDS            top                 ``vdec/vdec.gds``, with the partition placed four
+                                   times and the SRAMs merged
+LEF            partition           ``vdec_channel/vdec_channel.lef``
+Liberty        partition           ``vdec_channel/vdec_channel_slow.lib``, ``_typ.lib``,
+                                   ``_fast.lib``
+netlist        partition, top      ``vdec_channel/vdec_channel.v``, ``vdec/vdec.v``
+SPEF           partition, top      ``vdec_channel/vdec_channel_slow.spef`` and so on,
+                                   ``vdec/vdec_slow.spef`` and so on, for ``slow``,
+                                   ``typ`` and ``fast``
+SDC            partition, top      ``vdec_channel/vdec_channel.func.sdc``,
+                                   ``vdec_channel/vdec_channel.shift.sdc``,
+                                   ``vdec/vdec.func.sdc``, ``vdec/vdec.shift.sdc``
+budget table   partition           ``vdec_channel/vdec_channel.budget.csv``
+=============  ==================  ====================================================
+
+The GDS of the top holds the partition's layout as a cell of its own, placed
+four times, and the chip's merge needs nothing else. Sign-off's LVS of the
+top takes the partition as a black box, and accepts it only because the
+partition's own sign-off passed LVS on the same GDS. The LEF abstract gives
+the partition's pins on Metal4, obstructions over the whole outline on Metal1
+to TopMetal1, and ``VDD`` and ``VSS`` as TopMetal1 straps, which is how the
+top joins them from TopMetal2.
+
+The netlists are the routed ones, with the scan chains and the clock tree,
+and without fill cells. The SPEF files come from the same extraction as
+sign-off, which is OpenROAD's extraction of the routed DEF with the kit's
+rules. These rules hold one nominal model, so the capacitance is taken 1.12
+times at the slow corner and 0.88 times at the fast corner, and the
+resistance is left as it is. A timing run with these files therefore repeats
+sign-off's parasitics. The SDC files are the
+committed constraints as sign-off reads them on the routed design, one for
+each mode, with every port budget bound to the register pin at the mean clock
+arrival. The reasons for the exceptions are given as comments in the
+committed constraint files under ``constraints/``. The budget table lists the
+top's and the partition's share of each partition port. ``make views`` checks
+every row of it against the functional SDC and stops on a difference.
+
+Each Liberty view is written in a session of its own, from the routed
+partition with its extracted parasitics at that corner. ``make model-timing``
+times the top alone through these views and sets the result beside the flat
+run of the same layouts. On the trial layouts, the views read the ``pix``,
+``cfg``, ``bist`` and ``rst`` groups of every instance at most 0.043 ns
+better and 0.069 ns worse than the flat run did. On ``adc`` and ``scan`` the
+two differ by about 0.2 ns, for the reason given in Clock alignment, and not
+because of the views.
 
 Output stream
-~~~~~~~~~~~~~
+-------------
 
 The packetizer sees one 64-bit valid/ready stream on which the four channels
 interleave word by word, each word tagged by ``out_chan``, and every line is
@@ -148,8 +306,9 @@ Memory test
 
 All 20 SRAMs are tested by the block's own BIST with March C-, one group of
 four at a time, under software control. The four banks of channel ``c`` form
-group ``c``, and the four FIFOs form group 4. A group is tested only while its video path
-is idle, otherwise the start is refused. To test the banks of channel ``c``:
+group ``c``, and the four FIFOs form group 4. A group is tested only while its
+video path is idle, otherwise the start is refused. To test the banks of
+channel ``c``:
 
 1. Clear ``ENABLE`` in the channel's ``CTRL`` (for example, write ``0x4``).
 2. Read the channel's ``STATUS`` until ``BIST_READY`` (bit 3) is set. The line
@@ -174,9 +333,8 @@ Scan
 The block is fully scanned. It has 20 chains of about 1,200 flops or fewer,
 four in each channel partition and four of the top's own, and each chain has
 its own ``scan_in`` and ``scan_out`` bit. Chain 19 is clocked by ``rclk`` and
-the others by ``vclk``. The assignment of the other chains to bits, and each
-chain's length, are given with each release. The SRAMs are not in the chains.
-They are tested by BIST.
+the others by ``vclk``. The SRAMs are not in the chains. They are tested by
+BIST.
 
 In shift mode the tester drives ``scan_en`` and ``test_mode`` high and both
 clocks at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so
@@ -185,46 +343,35 @@ functional mode the chip must hold ``scan_en`` and ``test_mode`` low. The
 block's constraints cover functional and shift mode only, so capture at speed
 is not timed.
 
-Power
------
+Open items
+----------
 
-The block has one supply (``VDD``) and one ground (``VSS``). The SRAMs'
-``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to
-``VSS`` inside the block. The top carries its power on TopMetal1 and
-TopMetal2, and the chip connects to the TopMetal2 straps. Each partition has
-its grid on Metal5 and TopMetal1, joined from the top's TopMetal2. Signals use
-Metal1 to Metal5 at both levels. No strap enters the PLL keep-out.
+The block is not signed off. These items stay open, each with its figure.
 
-The static IR drop inside the block is at most 3% on each rail, counted from
-the TopMetal2 straps, with 1.5% in the partitions and 1.5% in the top. The
-chip's own drop up to those straps is outside that figure. The block's power
-on the sustained workload is measured on the final netlist and published with
-each release.
-
-Hand-off
---------
-
-The Makefile builds every view from a clean checkout. The partition's views
-are built once and used for all four instances, and the top's GDS refers to
-the partition's layout by name, so the chip's merge needs both.
-
-==================  ===================  ==============================================
-view                levels               contents
-==================  ===================  ==============================================
-GDS                 partition, top       the partition's layout, and the top's layout
-                                         with four placements of it
-LEF                 partition, top       abstract with outline, pins and obstructions
-Liberty             partition, top       timing model at the slow, typical and fast
-                                         corners
-netlist             partition, top       final Verilog netlist with scan
-SPEF                partition, top       extracted parasitics at each corner
-SDC                 partition, top       final constraint set for functional and shift
-                                         mode
-budget table        partition            the partition's port budgets, in the plan,
-                                         section Port budgets
-clock arrival       top                  mean insertion delay at the port registers,
-                                         from the flat timing run
-==================  ===================  ==============================================
-
-Each release states whether every level has signed off, and lists any target
-still missed with its figure.
+===============================================================  =======================  ======================
+item                                                             figure                   run
+===============================================================  =======================  ======================
+The partition's benches catch too few mutants, so its sign-off   23 of 30 (77%), 85%      R3, sign-off of
+stays open.                                                      asked                    ``vdec_channel``
+The top's levels check follows the partition's verdict.          open                     R3, sign-off of ``vdec``
+The top region stays far under the planned utilization,          34.1% placed, 62%        R3
+because its height is set by ``u_chan0``'s column over the       planned
+keep-out.
+The top's output stream has the thinnest timing margins of the   +0.065 ns setup,         R3, flat timing
+block.                                                           +0.006 ns hold (fast)
+The mean clock arrival at the block's registers at both corners  not yet published        \-
+is published with the release.
+Sign-off of the top and the flat run count the chip's port       2.65 and 2.88 ns, slow   trial layouts
+budgets from different mean clock arrivals, which moves the
+ADC and scan groups by about 0.2 ns.
+The table of the timing views against the flat run is a trial.   view - flat at most      trial layouts
+The release run gives the final one.                             +0.043 ns on ``pix``,
+                                                                 ``cfg``, ``bist``,
+                                                                 ``rst``
+The assignment of scan chains to ``scan_in`` bits and the        not yet published        \-
+length of each chain are published with the release.
+``make views`` builds no LEF abstract and no Liberty view of     not built                \-
+``vdec`` itself. An abstract in the partition's style would
+block every layer over the keep-out, so the chip's abstract
+needs its obstructions cut back there.
+===============================================================  =======================  ======================

@@ -32,3 +32,12 @@ Records
 * ``r2_signoff_vdec_channel.txt`` and ``r2_signoff_vdec.txt``: excerpts of the
   whole sign-off reports of R2, one line per check, written by
   ``scripts/report_excerpt.py``.
+* ``views_timing_trial.txt``: the top timed alone through the partition's
+  timing views beside the flat run, by instance and port group, written by
+  ``make model-timing``. This is a trial on layouts rebuilt before the release
+  run, which will replace it. On ``pix``, ``cfg``, ``bist`` and ``rst`` the
+  views read at most 0.043 ns better and 0.069 ns worse than the flat run. On
+  ``adc`` and ``scan`` they differ by about 0.2 ns, because the top alone
+  counts its port budgets from a mean clock arrival over its own registers
+  (2.65 ns at the slow corner) and the flat run from one over all registers
+  (2.88 ns).

@@ -49,9 +49,9 @@ lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x
 
 [[macro]]
 name = "vdec_channel"
-lef = "build/pnr/vdec_channel/vdec_channel.lef"
-gds = "build/vdec_channel/final.gds"
-lib = { slow = "build/pnr/vdec_channel/vdec_channel_slow.lib", typical = "build/pnr/vdec_channel/vdec_channel_typ.lib", fast = "build/pnr/vdec_channel/vdec_channel_fast.lib" }
+lef = "build/views/vdec_channel/vdec_channel.lef"
+gds = "build/views/vdec_channel/vdec_channel.gds"
+lib = { slow = "build/views/vdec_channel/vdec_channel_slow.lib", typical = "build/views/vdec_channel/vdec_channel_typ.lib", fast = "build/views/vdec_channel/vdec_channel_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -15,20 +15,20 @@ set stage_input 8_finish
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. common load.tcl]
 
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/vdec_channel.lef
-}
-
-extract_parasitics -ext_model_file $extraction_rules
-set spef $results/views_$corner.spef
-write_spef $spef
-set file [open $spef]
-set text [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $capacitance_spread $corner] PF"] [read $file]]
-close $file
-set file [open $spef w]
-puts -nonewline $file $text
-close $file
-read_spef $spef
-
+# parasitics of the hand-off, from the same extraction as sign-off
+set views $::env(VIEWS)
+read_spef $views/vdec_channel_$corner.spef
 report_clock_latency
-write_timing_model -library_name vdec_channel_$corner $results/vdec_channel_$corner.lib
+
+set written {}
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/vdec_channel.lef.part
+  lappend written $views/vdec_channel.lef
+}
+write_timing_model -library_name vdec_channel_$corner $views/vdec_channel_$corner.lib.part
+lappend written $views/vdec_channel_$corner.lib
+
+foreach view $written {
+  file rename -force $view.part $view
+  puts "views: $view"
+}

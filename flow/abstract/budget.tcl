@@ -15,16 +15,8 @@ set stage_input 8_finish
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. common load.tcl]
 
-extract_parasitics -ext_model_file $extraction_rules
-set spef $budget_dir/vdec_channel_$corner.spef
-write_spef $spef
-set file [open $spef]
-set text [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $capacitance_spread $corner] PF"] [read $file]]
-close $file
-set file [open $spef w]
-puts -nonewline $file $text
-close $file
-read_spef $spef
+# parasitics of the hand-off, from the same extraction as sign-off
+read_spef $::env(VIEW_SPEF)
 set_propagated_clock [all_clocks]
 
 # shares of the cycle

@@ -77,8 +77,8 @@ check_results = build/$(1)
 check_checkpoint = final
 CHECK_PARASITICS := extracted
 CHECK_CLOCKS := propagated
-# the sign-off command's extraction where it has run, else the flow's own of the finish stage
-final_spef = $(or $(wildcard build/signoff/$(1)/parasitics/$(2).spef),build/pnr/$(1)/8_finish_$(3).spef)
+# the hand-off extraction, the same as the sign-off command's
+final_spef = $(VIEWS)/$(1)/$(1)_$(3).spef
 FLAT_SPEF_vdec_channel_slow ?= $(call final_spef,vdec_channel,slow_1p08V_125C,slow)
 FLAT_SPEF_vdec_channel_fast ?= $(call final_spef,vdec_channel,fast_1p32V_m40C,fast)
 FLAT_SPEF_vdec_slow ?= $(call final_spef,vdec,slow_1p08V_125C,slow)

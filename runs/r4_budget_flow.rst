@@ -223,3 +223,77 @@ What failed or went unchecked
   the four-state and scan shift checks, the GDS and the rest of sign-off were
   not run. The partition was not rebuilt, and no typical-corner budget view is
   written, since the layout times slow and fast only.
+
+Closure after the RTL changes
+-----------------------------
+
+Three RTL changes came after this point (the sync separator's recovery, the
+rule for a half A after a half A, and the guard assertions at the SRAM pins).
+The recovery added about 50 flops, three rows' worth of cells, and the old
+floorplan rule, which allowed two rows of difference from the frozen outline,
+stopped the partition's floorplan. The outline is now kept while the cells
+fill its rows within a point of the planned utilization (56.9% against
+56.3%).
+
+The partition then missed setup on its own register-file outputs (R4-p)::
+
+    fail output_setup/func/slow_1p08V_125C: -0.19318 ns (at least 0),
+         u_regs.cfg_rdata[12]$_DFF_PN0_/Q to cfg_rdata[12]; 6 of 62 endpoints miss
+
+The register stands 530 um from its north pin. The estimates on the routes gave
+its three nets 48, 148 and 145 fF, and extraction 76, 204 and 184 fF, so the
+repair on the routes saw +0.21 ns. The partition now scales the estimates'
+wire capacitance as the top does (1.35 at the slow corner, 0.88 at the fast
+one), and its timing group passes with +0.254 ns of setup and +0.075 ns of
+hold (R4-q).
+
+The top laid out on that partition passed sign-off's timing on slack but
+broke the slew limit on four pins (1.148 ns at most), and the flat run found
+``u_chan0``'s ``cfg_rdata`` over its budget (R4-r)::
+
+    FLAT TIMING FAIL: 1 misses
+      the top takes 4.624 ns on u_chan0 cfg_rdata, over its budget of 4.40 ns
+
+Three hold cells (``hold4817``, ``hold4818`` and ``hold4906``, 0.63 ns at the
+fast corner) sat at the D pin of ``u_hub.chan_rdata[18]``, which all four
+returns share, and the hold slack through them was 1.01 ns after extraction.
+Before the global route stage's hold repair, the worst hold slack there read
+-0.47 ns and 2,828 endpoints lay under the 0.2 ns margin, so the repair put in
+2,250 cells, its limit, and 467 more after the antenna diodes. On the routes
+the estimates put the top region's clock leaves 0.34 ns later behind a
+partition's clock pin than extraction does (2.35 against 2.01 ns from
+``u_chan2``'s pin to that register at the slow corner), and most of that
+padding is not needed on the routed top. The slow pins were nets of 0.18 pF
+driven by delay cells that the hold repair had sized.
+
+The flow now has an ECO stage on the routed database (``flow/route/eco.tcl``,
+stage ``7_eco``). On the extracted wires of both corners it takes hold cells
+off every path under a setup target, in path order, as long as the hold slack
+through each, less the delay already taken off that path, stays 0.1 ns above
+zero. It then repairs slew and capacitance, legalizes, and routes again every
+net whose cells changed. With a target of zero it took the three cells off
+(R4-s), and ``cfg_rdata`` came to 4.366 ns with ``pix_data`` at 0.034 ns of
+margin. With the target at 0.15 ns at the top (R4-t) it took 14 cells off, and
+the least margin of any port in the flat run rose to 0.194 ns. The partition
+runs the stage with a target of zero, and it has found nothing to do there.
+
+With the hand-off views (R4-u) the partition's timing views and the budget
+views are timed on sign-off's extraction, and the ECO took 7 cells off:
+
+=================================  ==========  ==========  ==========  ==========
+figure                             R4-r        R4-s        R4-t        R4-u
+=================================  ==========  ==========  ==========  ==========
+top setup, sign-off timing         +0.356      +0.457      +0.457      +0.729
+top hold, sign-off timing          +0.033      +0.033      +0.033      +0.128
+top slew                           4 over      pass        pass        pass
+flat setup, all paths              --          --          +0.376      +0.401
+flat hold, all paths               --          --          +0.035      +0.075
+least port margin, flat            -0.224      +0.034      +0.194      +0.184
+worst port                         cfg_rdata   cfg_rdata   pix_data    cfg_rdata
+=================================  ==========  ==========  ==========  ==========
+
+Slack is in ns; the flat runs of R4-r to R4-t used the flow's own extraction
+at both levels, and R4-u the hand-off extraction, which is sign-off's. The
+cause, a clock tree estimate on the routes that runs late in the top region,
+is not mended; the ECO stage removes its effect on the paths that need the
+time. The whole sign-off of these layouts was not run here.

@@ -35,3 +35,10 @@ R4-n,uncommitted,vdec,"route, arrival on the reset pins in layout",+0.04,0,-0.10
 R4-o,uncommitted,vdec,"route, strong buffers behind tie cells, kept",+0.03,0,-0.09,--,0,6.90
 R4-o,uncommitted,vdec,"sign-off timing group, partition views",+0.572,0,+0.123,--,0,6.90
 R4-trace,uncommitted,vdec,"global route, R3 flow with hold margin 0.3",+0.17,0,+0.29,--,--,6.90
+R4-p,e11feee,vdec_channel,"sign-off timing group, RTL after the recovery and line assembly changes",-0.193,-0.683,+0.056,--,0,1.29
+R4-q,b0acb04,vdec_channel,"sign-off timing group, estimates on the routes scaled",+0.254,0,+0.075,--,0,1.29
+R4-r,b0acb04,vdec,"sign-off timing group, top on the R4-q partition",+0.356,0,+0.033,--,0,6.90
+R4-s,uncommitted,vdec,"sign-off timing group, ECO stage on paths that miss setup",+0.457,0,+0.033,--,0,6.90
+R4-t,d76594b,vdec,"sign-off timing group, ECO stage aiming 0.15 ns past zero",+0.457,0,+0.033,--,0,6.90
+R4-u,ce22aa6,vdec_channel,"sign-off timing group, hand-off views",+0.254,0,+0.075,--,0,1.29
+R4-u,ce22aa6,vdec,"sign-off timing group, hand-off views",+0.729,0,+0.128,--,0,6.90

@@ -248,6 +248,21 @@ the same way, and its findings are added here.
        routes only, and its hold repair may spend setup slack only down to
        0.1 ns.
      - R4 run record, trace of the hold cells of R3's discarded run
+   * - L-3
+     - serious
+     - The top's hold repair on the global routes reads the top region's
+       clock leaves about 0.34 ns later behind a partition's clock pin than
+       extraction does, so it pads paths that the routed top does not need.
+       With the partition rebuilt after the RTL changes, 0.63 ns of such cells
+       sat at the D pin of ``u_hub.chan_rdata[18]``, which every channel's
+       return shares, and ``u_chan0``'s ``cfg_rdata`` took 4.62 ns of its
+       4.4 ns in the flat run, with four pins over the slew limit.
+     - An ECO stage on the routed database takes hold cells off the paths
+       under a setup target on the extracted wires, where the hold slack
+       allows, repairs slew and routes the touched nets again. The estimate
+       itself is not mended.
+     - R4 run record, section Closure after the RTL changes; flat timing run
+       of R4-u
    * - LF-1
      - serious
      - Two pulses that pass for horizontal syncs come one line period apart

@@ -690,6 +690,12 @@ and 37.8% routed, because its height is set by ``u_chan0`` over the keep-out
 and not by the top's 7,000 cells. After freeze an RTL change needs a reason
 from a report, a review or a failing test, and its commit names it.
 
+A later netlist keeps the outline as long as its cells fill the frozen rows
+within one point of the planned 56.3% at the floorplan, the lower edge of the
+floorplan check's window. The changes after freeze (the sync separator's
+recovery, the rule for a half A after a half A and the guard assertions at
+the SRAM pins) took the partition to 56.9% at the floorplan and 60.1% placed.
+
 Verification plan
 -----------------
 
@@ -876,16 +882,11 @@ These were found by probes outside the benches' listed runs and are not fixed ye
 * The lost reset of the ``eol`` bit of ``tag7`` in line assembly, a sign-off
   mutant, reaches no output, because every use of that bit is gated by the
   tag's ``valid`` bit, which keeps its reset. It stays a survivor.
-* The top's own constraints count its ADC input delay from the mean clock
-  arrival at the top's registers, which hang ahead of the partitions'
-  registers that take the samples. Against the budget view the top therefore
-  misses hold by 0.09 ns on some ADC inputs (R4), while the flat run, which
-  counts both from one mean, and sign-off against the partition's real views
-  pass there. The ADC port buffers stand in
-  the south strip, where no hold cell may be placed.
-* ``u_chan0``'s ``cfg_rdata`` keeps only 0.062 ns of its 4.4-ns budget in the
-  flat run of R4. Its return path crosses the die to the hub through the read
-  mux.
+* The top's hold repair on the global routes reads the top region's clock
+  leaves about 0.34 ns later behind a partition's clock pin than extraction
+  does, and pads paths that the routed top does not need. The ECO stage takes
+  such cells off every path under its setup target, but the estimate is not
+  mended, and the top carries more hold cells than it needs.
 * The die is 1.86:1 against the specification's landscape 3:2, and the top
   region is at 34.1% placed against 62%. No arrangement of the frozen
   partition meets either target within 7.0 mm2 with timing met (section

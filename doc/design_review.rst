@@ -12,9 +12,9 @@ from the plan's figures and the SRAM's LEF. A second reading of the corrected
 plan found six more cases, entered as SR-1 .. SR-6. Nothing was simulated or
 run at review time.
 
-Three more cases came up after RTL freeze, one from a partition bench run that
-was kept out of the sign-off list and two from the partition's mutant draw in
-sign-off. They are entered as RF-1 .. RF-3, and the first changed the RTL of
+Four more cases came up after RTL freeze, one from a partition bench run that
+was kept out of the sign-off list and three from the partition's mutant draw in
+sign-off. They are entered as RF-1 .. RF-4, and the first changed the RTL of
 ``line_assembly``.
 
 The plan and the interface specification were corrected as the table says.
@@ -325,6 +325,24 @@ the same way, and its findings are added here.
      - No RTL change. The mutant stays a survivor with this reason.
      - ``test=replay`` and ``test=replay_slow``, with two resets shorter than
        a cycle in mid-line
+   * - RF-4
+     - minor
+     - The mutant that removes the reset of ``u_adc.sample`` survives every
+       run. During a reset that spans clock edges it loads the cleared pin
+       register less the reset blanking level, -256, where the design holds
+       0, so after the release the slicer sees one more sample below the
+       slice. When ``rst_n`` ends with 30 tip samples of a sync pulse to come,
+       the design sees 31 and confirms no sync, while the mutant sees 32,
+       sets ``STATUS.SYNC`` and passes a false edge to the line lock. The plan
+       said neither what the first sample after a reset is nor when
+       ``STATUS.SYNC`` rises, so no run could expect the outcome.
+     - No RTL change. The plan, section Sync separator, now states the first
+       clamped sample after a reset, that the rest of a pulse is a sync only
+       if it gives 32 samples below the slice, and when ``STATUS.SYNC`` rises
+       and falls.
+     - ``test=tip_reset`` of the partition bench, in the sign-off list. The
+       mutant applied by hand fails it at the release with 30 tip samples
+       left, and so does sign-off's mutant 5 on its mutated netlist
 
    * - CH-1
      - serious

@@ -816,6 +816,13 @@ run                   what it checks
 ``test=cfg``          Reset values of every channel register and of unmapped
                       offsets, read-back, 20 requests back to back, and writes
                       cut by a reset that must not take effect.
+``test=tip_reset``    Six resets end in the sync pulse of a blanking interval,
+                      with 28 to 33 tip samples still to come. ``STATUS.SYNC``
+                      is read every 100 cycles until the next pulse and must be
+                      0 in every read after the releases with 30 or fewer tip
+                      samples left and 1 in every read after the others
+                      (section Sync separator). After the next whole pulse
+                      ``STATUS`` reads 0xA.
 ``test=bist``         A March run that passes, and faults that must fail (zeros
                       read as ones, one word of ones, a single wrong read), with
                       ``bist_fail`` cleared when ``bist_mode`` rises, no pixel
@@ -842,23 +849,6 @@ These were found by probes outside the benches' listed runs and are not fixed ye
 
 * The equalizer adapts only on syncs that follow a blanking interval, so it
   trains during vertical blanking only.
-* The lost reset of ``u_adc.sample``, a sign-off mutant, survives every run.
-  The partition's reset comes from the reset synchronizer and always spans at
-  least two ``vclk`` edges, in which the register loads the cleared pin
-  register less the reset blanking level. The mutant therefore starts from
-  -256 (ADC code 0) instead of 0 after every reset and never carries a value
-  from before it. The difference reaches an output only when ``rst_n`` ends in
-  about the first 16 samples of a sync pulse. The extra low sample then
-  confirms the partial pulse one cycle earlier, and the line lock steers
-  ``PHASE_INC`` from a different false edge. In a probe with the partition
-  bench, released at ``n`` = 4 of a half-A sync, ``PHASE_INC`` read 0xFB0E5D
-  with the design and 0xFAFCB9 with the mutant about 3,000 cycles later. Both
-  were within 3 LSB of 0xFAE148 about 13 intervals after the reset, and pixels
-  of the lines in between differed by at most 2 codes. Releases at ``n`` = 20
-  and later of that pulse gave the same outputs. The specification sets no
-  value for the line lock while it settles after a reset, so only a comparison
-  with the design's own trajectory would catch this mutant, and the benches
-  have none.
 * The partition mutant on bit 5 of the chroma low-pass sum (1/8 code before
   rounding) survives every run at every seed. By its arithmetic it changes
   about one Cr code in sixteen, by one. Cb and Cr depend on the exact carrier and resampler phase of
@@ -1039,6 +1029,20 @@ A pulse longer than 512 samples is a vertical sync, and only the first in a
 row gives ``vid_vsync``. A missing sync is declared 48 samples after the
 expected edge. The tag is read against the blanking mean, so a tag sum under
 4,800 is blanking, under 14,400 half A, and above half B.
+
+``STATUS.SYNC`` rises in the cycle after a sync is confirmed and falls when a
+missing sync is declared 48 samples after the expected edge. It is 0 after a
+reset until the first sync is confirmed.
+
+A reset may end inside a sync pulse. While ``rst_n`` is low the clamped sample
+holds 0 and the pin register is cleared, so the first clamped sample after the
+reset is ADC code 0 less the reset blanking level of 256. That is -256, below
+the slice. With ``k`` tip samples of the pulse still to come, the slicer sees
+``k + 1`` samples in a row below it, and the rest of the pulse is a sync only
+if ``k + 1`` reaches 32. For example, when the first ADC sample after the
+reset is ``n`` = 34, 30 tip samples remain and the slicer sees 31 below it, so
+no sync is confirmed. ``STATUS.SYNC`` then stays 0, and the line lock gets no
+edge until the next pulse.
 
 Two spurious pulses one line period apart, with the real sync between them
 lost, get past the one-period check. The second pulse sets blanking and the

@@ -57,7 +57,7 @@ reason = "layout swaps in the scan flops and stitches the four chains after plac
 [[extra_bench]]
 top = "vdec_channel_tb"
 files = ["tb/vdec_channel_tb.sv"]
-plusargs = ["+test=replay", "+test=replay_slow", "+test=halfb", "+test=early_a", "+test=cfg", "+test=bist"]
+plusargs = ["+test=replay", "+test=replay_slow", "+test=halfb", "+test=early_a", "+test=cfg", "+test=tip_reset", "+test=bist"]
 
 # Channel registers take write data only in bits 2:0 (CTRL, EQ_STEP), so bits 31:3 of the 32-bit
 # cfg bus are unread inside the partition.

@@ -56,11 +56,11 @@ the same way, and its findings are added here.
        ``A_BIST_CLK`` is tied to ``A_CLK``, and line assembly and FIFOs
        restart empty after a session.
      - ``test=bist``, with a start with video enabled that must be refused
-       and a check of the first line after the session. Assertions in the
-       SRAM wrapper check the guard cycles at the pins of every SRAM, and the
-       partition bench's ``test=bist`` issues BIST operations in every cycle
-       around both changes of ``bist_mode``. A collar without the guard
-       passed the old benches and now fails that run at the first rise of
+       and a check of the first line after the session. The partition bench's
+       ``test=bist`` issues BIST operations in every cycle around both
+       changes of ``bist_mode``, and a monitor bound to every bank macro
+       checks the guard cycles at its pins. A collar without the guard passed
+       the old benches and now fails that run at the first rise of
        ``A_BIST_EN``
    * - DR-3
      - serious

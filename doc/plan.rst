@@ -693,8 +693,7 @@ from a report, a review or a failing test, and its commit names it.
 A later netlist keeps the outline as long as its cells fill the frozen rows
 within one point of the planned 56.3% at the floorplan, the lower edge of the
 floorplan check's window. The changes after freeze (the sync separator's
-recovery, the rule for a half A after a half A and the guard assertions at
-the SRAM pins) took the partition to 56.9% at the floorplan and 60.1% placed.
+recovery and the rule for a half A after a half A) took the partition to 56.9% at the floorplan and 60.1% placed.
 
 Verification plan
 -----------------
@@ -738,7 +737,7 @@ run                what it checks                                               
                    correctly, ``OVERFLOW`` and ``LOST_WORDS``. A line that finds
                    the record queue full is dropped, counted in ``DROPPED``, and
                    its frame start moves to the next line.
-``test=bist``      Every group, with the guard assertions at the pins of every SRAM  DR-2
+``test=bist``      Every group, with the guard assertions of the collar and FIFOs    DR-2
                    around each change of ``A_BIST_EN``. Starts with video enabled,
                    while ``BUSY`` and with an unknown group are refused or ignored,
                    a channel ``CTRL`` write during a session takes effect after it,
@@ -832,7 +831,11 @@ run                   what it checks
 ``test=bist``         A March run that passes, and faults that must fail (zeros
                       read as ones, one word of ones, a single wrong read), with
                       ``bist_fail`` cleared when ``bist_mode`` rises, no pixel
-                      in BIST mode and video resuming after it.
+                      in BIST mode and video resuming after it. BIST operations
+                      are issued in every cycle around both changes of
+                      ``bist_mode``, and a monitor at the pins of every bank
+                      macro fails the run on an access in the cycle before or
+                      after a change of ``A_BIST_EN``.
 ====================  ===========================================================
 
 Assertions in the RTL hold in every run: no bank is read and written in one

@@ -38,8 +38,4 @@ module sram_256x64 (
     .A_BIST_BM   (bist_bm)
   );
 
-  // no access in the cycle before or after A_BIST_EN changes
-  guard_before : assert property (@(posedge clk) (men || bist_men) |=> bist_en == $past(bist_en));
-  guard_after : assert property (@(posedge clk) bist_en != $past(bist_en) |-> !men && !bist_men);
-
 endmodule

@@ -227,8 +227,8 @@ What failed or went unchecked
 Closure after the RTL changes
 -----------------------------
 
-Three RTL changes came after this point (the sync separator's recovery, the
-rule for a half A after a half A, and the guard assertions at the SRAM pins).
+Two RTL changes came after this point (the sync separator's recovery and the
+rule for a half A after a half A).
 The recovery added about 50 flops, three rows' worth of cells, and the old
 floorplan rule, which allowed two rows of difference from the frozen outline,
 stopped the partition's floorplan. The outline is now kept while the cells

@@ -737,7 +737,10 @@ run                what it checks                                               
                    first lost word, ``out_eol`` on word 959, later lines framed
                    correctly, ``OVERFLOW`` and ``LOST_WORDS``. A line that finds
                    the record queue full is dropped, counted in ``DROPPED``, and
-                   its frame start moves to the next line.
+                   its frame start moves to the next line. As that queue drains,
+                   a held record of channel 0 is retired in the cycle in which
+                   the next line is taken, and every later line must still be
+                   kept whole.
 ``test=bist``      Every group, with the guard assertions at the pins of every SRAM  DR-2
                    around each change of ``A_BIST_EN``. Starts with video enabled,
                    while ``BUSY`` and with an unknown group are refused or ignored,
@@ -765,12 +768,13 @@ run                what it checks                                               
                    already in the FIFO are still sent.
 ``test=resync``    Two pulses that pass for syncs, one line period apart in the      LF-1
                    middle of a line, with the sync between them lost, on channel 0
-                   at 15 frame/s and on channel 1 at 12.5 frame/s. ``LOCKED``
-                   falls and is back within the stated 18 line intervals, every
-                   later line is whole and matches the model, and
-                   ``SYNC_HEIGHT`` reads 224 again. Channel 2 loses its signal
-                   for ten intervals, and a line whose half A starts five
-                   intervals after the signal returns must come out.
+                   at 15 frame/s, on channel 1 at 12.5 frame/s and on channel 3
+                   at 15 frame/s in another line. ``LOCKED`` falls and is back
+                   within the stated 18 line intervals, every later line is
+                   whole and matches the model, and ``SYNC_HEIGHT`` reads 224
+                   again. Channel 2 loses its signal for ten intervals, and a
+                   line whose half A starts five intervals after the signal
+                   returns must come out.
 =================  ================================================================  ===========
 
 Every run must also pass with ``+seed=1`` to ``+seed=8``, which move the

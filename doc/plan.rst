@@ -884,6 +884,24 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   does, and pads paths that the routed top does not need. The ECO stage takes
   such cells off every path under its setup target, but the estimate is not
   mended, and the top carries more hold cells than it needs.
+* The record-count check of ``test=stall`` rests on a coincidence: a stall of
+  28,081 cycles makes a held record of FIFO 0 retire in the cycle in which the
+  next line is taken, which a probe inside the FIFO showed at seeds 1 to 8.
+  Nothing at the ports shows that the coincidence happened, so a change to the
+  FIFO or interleaver latency can remove the check without a failure. The
+  stall length must be measured again after such a change.
+* A probe with ``EQ_STEP`` = 3 in the identical-channel part of
+  ``test=vreset`` failed: set from the start, seed 6 gave an unreadable half-B
+  tag in the first line after reset on every channel, and switched to 3 after
+  two lines, seven of eight seeds lost a half-A tag in frame 1. Whether the
+  equalizer at its largest step or the bench's tolerance while it settles is
+  at fault was not traced. The listed runs use the reset step.
+* Three top-level mutants survive every run: bit 1 of the BIST collar's
+  sticky fail inverted (it toggles on each March read and ends at 0), the
+  BIST read enable held on (the macro model writes through, so a write with
+  the read enable returns the written data) and one bank's BIST clock
+  inverted (the access moves by half a cycle). With sound SRAMs none of them
+  reaches a port.
 * The die is 1.86:1 against the specification's landscape 3:2, and the top
   region is at 34.1% placed against 62%. No arrangement of the frozen
   partition meets either target within 7.0 mm2 with timing met (section

@@ -42,3 +42,6 @@ R4-s,uncommitted,vdec,"sign-off timing group, ECO stage on paths that miss setup
 R4-t,d76594b,vdec,"sign-off timing group, ECO stage aiming 0.15 ns past zero",+0.457,0,+0.033,--,0,6.90
 R4-u,ce22aa6,vdec_channel,"sign-off timing group, hand-off views",+0.254,0,+0.075,--,0,1.29
 R4-u,ce22aa6,vdec,"sign-off timing group, hand-off views",+0.729,0,+0.128,--,0,6.90
+R5,0891e2b,vdec_channel,"whole sign-off, release 1.0, clean checkout",+0.254,0,+0.075,1,0,1.29
+R5,0891e2b,vdec,"whole sign-off, release 1.0, clean checkout",+0.729,0,+0.128,0,0,6.90
+R5,0891e2b,flat,"flat timing, four instances, release 1.0",+0.401,0,+0.075,--,--,6.90

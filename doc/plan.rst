@@ -408,7 +408,7 @@ The specification asks for a landscape die of about 3:2. The floorplan check
 takes this as a width-to-height ratio of 1.35 to 1.65, within 10% of 1.5,
 which admits the first outline above (1.58). The outline fixed at RTL freeze
 (section Sizing) is 3,588.00 x 1,924.02 um, which is 1.86:1, and its top region
-is at 34.1% placed against 62%. Both misses are listed in ``signoff/pending``.
+is at 34.1% placed against 62% (R3; 33.9% in R5). Both misses are listed in ``signoff/pending``.
 We looked for arrangements of the frozen partition (876.96 x 1,466.64 um, R0
 or MY only) that reach either target within 7.0 mm2, with the keep-out and
 with channels of 30 um or less.
@@ -467,7 +467,7 @@ cap. Every version widens the die to about 2.3:1, further from 3:2, and none
 meets 62% with timing met, so none meets more of the specification's targets
 than the frozen outline, which stays. The best figures are therefore 1.86:1
 for the aspect ratio, limited by the width of four partitions and the cap, and
-34.1% at the top in the frozen outline, or 49.1% at 2.30:1 if the die may be
+34.1% at the top in the frozen outline (33.9% in R5), or 49.1% at 2.30:1 if the die may be
 widened.
 
 Clock and power
@@ -903,7 +903,7 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   inverted (the access moves by half a cycle). With sound SRAMs none of them
   reaches a port.
 * The die is 1.86:1 against the specification's landscape 3:2, and the top
-  region is at 34.1% placed against 62%. No arrangement of the frozen
+  region is at 33.9% placed against 62% (R5). No arrangement of the frozen
   partition meets either target within 7.0 mm2 with timing met (section
   Floorplan, Aspect ratio and top utilization), so both stay in
   ``signoff/pending`` and the floorplan check fails on them.

@@ -11,7 +11,7 @@ this table give the paths, the diagnosis and the fix.
    :file: runs.csv
    :header-rows: 1
 
-``signoff.csv`` holds the main figures of R3's whole sign-off at both levels.
+``signoff.csv`` holds the main figures of R5's whole sign-off at both levels.
 The sign-off command wrote it (``make signoff`` with ``SIGNOFF_RECORD=1``), and
 its record check holds later runs to within 2% of it.
 
@@ -38,12 +38,13 @@ Records
 * ``r2_signoff_vdec_channel.txt`` and ``r2_signoff_vdec.txt``: excerpts of the
   whole sign-off reports of R2, one line per check, written by
   ``scripts/report_excerpt.py``.
-* ``views_timing_trial.txt``: the top timed alone through the partition's
-  timing views beside the flat run, by instance and port group, written by
-  ``make model-timing``. This is a trial on layouts rebuilt before the release
-  run, which will replace it. On ``pix``, ``cfg``, ``bist`` and ``rst`` the
-  views read at most 0.043 ns better and 0.069 ns worse than the flat run. On
-  ``adc`` and ``scan`` they differ by about 0.2 ns, because the top alone
-  counts its port budgets from a mean clock arrival over its own registers
-  (2.65 ns at the slow corner) and the flat run from one over all registers
-  (2.88 ns).
+* ``r5_release.rst``: release 1.0, one ``make signoff`` and ``make views`` from
+  a clean checkout, both levels SIGNOFF PASS (R5).
+* ``r5_signoff_vdec_channel.txt`` and ``r5_signoff_vdec.txt``: excerpts of
+  R5's whole sign-off, written by ``scripts/report_excerpt.py``.
+* ``r5_flat_timing.txt``: R5's flat timing table, every instance and port
+  group, the clock figures and the time the top takes on every partition port,
+  as ``make flat-timing`` writes it.
+* ``r5_views_timing.txt``: the top timed alone through the partition's timing
+  views beside the flat run, by instance and port group, written by
+  ``make model-timing`` on R5's build.

@@ -159,7 +159,7 @@ u_chan3   cfg       +2.226        +1.718       +0.244       +0.283
 u_chan3   bist      +2.924        +2.502       +0.212       +0.287
 any       internal  +0.106        +0.106       +0.104       +0.104
 top       internal  +0.425        +0.751       +0.145       +0.123
-top       out_      +0.062        +0.773       +0.002       +0.075
+top       ``out_``  +0.062        +0.773       +0.002       +0.075
 any       all       +0.062        +0.106       +0.002       +0.075
 ========  ========  ============  ===========  ===========  ==========
 

@@ -14,8 +14,9 @@ Port behaviour and registers are specified in the Flensburg-VDEC interface
 specification. The floorplan, clocking and budgets are derived in the
 Flensburg-VDEC design plan.
 
-Every figure below names the run that made it. R3 is the last run recorded
-in ``runs/``, and the release run will replace its figures.
+Every figure below names the run that made it. The figures come from the
+release run R5 (release 1.0, commit 0891e2b), which passed sign-off at both
+levels.
 
 Outline and keep-out
 --------------------
@@ -46,26 +47,25 @@ inputs driven by ``sg13g2_buf_4`` or stronger and outputs loaded with at most
 edge   pins                                          layer      place, um          budget outside the block
 =====  ============================================  =========  =================  ================================
 south  ``vclk``, ``vrst_n``, beside the keep-out     Metal4     x 438 .. 439       clock and reset
-south  ``adc0_data`` .. ``adc3_data``, each under    Metal4     x 449 .. 510,      input 2.4 ns on ``vclk``
-       its own channel                                          1,346 .. 1,408,
-                                                                2,181 .. 2,242,
-                                                                3,077 .. 3,139
-north  ``out_data``, ``out_chan``, ``out_sol``,      Metal4     x 1,791 .. 1,864   output 3.3 ns on ``vclk``
+south  ``adc0_data`` .. ``adc3_data``, each under    Metal4     x 449 .. 457,      input 2.4 ns on ``vclk``
+       its own channel                                          1,346 .. 1,355,
+                                                                2,233 .. 2,242,
+                                                                3,130 .. 3,139
+north  ``out_data``, ``out_chan``, ``out_sol``,      Metal4     x 1,790 .. 1,864   output 3.3 ns on ``vclk``
        ``out_eol``, ``out_sof``, ``out_valid``
-north  ``out_ready``                                 Metal4     x 1,854            input 3.3 ns on ``vclk``
+north  ``out_ready``                                 Metal4     x 1,838            input 3.3 ns on ``vclk``
 north  ``scan_en``, ``test_mode``, ``scan_in``,      Metal4     x 401 .. 1,713     40% of the period, in both
        ``scan_out``, west of the output stream                                     modes (16 ns in shift)
-east   ``rclk``, ``rrst_n``                          Metal3     y 1,574 .. 1,591   clock and reset
-east   ``reg_req``, ``reg_write``, ``reg_addr``,     Metal3     y 1,541 .. 1,608   input 16.7 ns on ``rclk``
+east   ``rclk``, ``rrst_n``                          Metal3     y 1,582 .. 1,587   clock and reset
+east   ``reg_req``, ``reg_write``, ``reg_addr``,     Metal3     y 1,544 .. 1,612   input 16.7 ns on ``rclk``
        ``reg_wdata``
-east   ``reg_ack``, ``reg_rdata``                    Metal3     y 1,533 .. 1,587   output 16.7 ns on ``rclk``
+east   ``reg_ack``, ``reg_rdata``                    Metal3     y 1,535 .. 1,588   output 16.7 ns on ``rclk``
 top    ``VDD``, ``VSS``                              TopMetal2  straps             see Power
 =====  ============================================  =========  =================  ================================
 
-The places were read from the layouts rebuilt for the views trial. The
-floorplan script derives them from the outline, and the released GDS is the
-reference. Scan chain 19 runs on ``rclk`` and the
-others on ``vclk``.
+The places are those of the R5 layout, rounded to the micron. The floorplan
+script derives them from the outline, and the released GDS is the reference.
+Scan chain 19 runs on ``rclk`` and the others on ``vclk``.
 
 Clocks
 ------
@@ -79,21 +79,36 @@ block crosses between them only inside the register hub, and every register
 is clocked on the rising edge. In shift mode both clocks run at 25 MHz from
 the tester.
 
-=====================================================  ======  ======  ===============  ================================
-figure                                                 corner  limit   value            run
-=====================================================  ======  ======  ===============  ================================
-insertion delay, ``vclk`` pin to any register or SRAM  slow    5.1 ns  3.37 ns          R3, flat timing
-skew between partition and top port registers          slow    0.8 ns  0.53 .. 0.64 ns  R3, flat timing
-mean clock latency of the top's registers              slow    \-      2.60 ns          R3, sign-off of ``vdec``
-mean latency inside the partition, from its clock pin  slow    2.0 ns  1.83 ns          R3, sign-off of ``vdec_channel``
-clock arrival at the top's port registers              slow    \-      2.79 .. 2.89 ns  trial layouts, flat timing
-clock arrival at the partitions' port registers        slow    \-      3.00 .. 3.32 ns  trial layouts, flat timing
-clock arrival at the top's port registers              fast    \-      1.22 .. 1.27 ns  trial layouts, flat timing
-clock arrival at the partitions' port registers        fast    \-      1.30 .. 1.44 ns  trial layouts, flat timing
-=====================================================  ======  ======  ===============  ================================
+=====================================================  ======  ======  =================  ================================
+figure                                                 corner  limit   value              run
+=====================================================  ======  ======  =================  ================================
+insertion delay, ``vclk`` pin to any register or SRAM  slow    5.1 ns  3.124 ns           R5, flat timing
+insertion delay, ``vclk`` pin to any register or SRAM  fast    5.1 ns  1.376 ns           R5, flat timing
+skew between partition and top port registers          slow    0.8 ns  0.184 .. 0.242 ns  R5, flat timing
+skew between partition and top port registers          fast    0.8 ns  0.074 .. 0.127 ns  R5, flat timing
+mean clock latency of the top's registers              slow    \-      2.547 ns           R5, sign-off of ``vdec``
+mean clock latency of the top's registers              fast    \-      1.102 ns           R5, sign-off of ``vdec``
+mean latency inside the partition, from its clock pin  slow    2.0 ns  1.427 ns           R5, sign-off of ``vdec_channel``
+mean latency inside the partition, from its clock pin  fast    \-      0.612 ns           R5, sign-off of ``vdec_channel``
+=====================================================  ======  ======  =================  ================================
 
-The port registers in this table are those at both ends of the paths across
-the partition pins.
+The clock reaches the port registers at both ends of the paths across the
+partition pins as follows, in ns from the ``vclk`` pin (R5, flat timing). The
+functional and shift modes give the same figures.
+
+===========  ======  ==========================  ======================  =====
+instance     corner  partition's port registers  top's port registers    skew
+                     (mean)                      (mean)
+===========  ======  ==========================  ======================  =====
+``u_chan0``  slow    2.812 .. 2.864 (2.842)      2.652 .. 2.960 (2.804)  0.212
+``u_chan1``  slow    2.718 .. 2.770 (2.748)      2.678 .. 2.960 (2.815)  0.242
+``u_chan2``  slow    2.720 .. 2.772 (2.750)      2.662 .. 2.960 (2.821)  0.240
+``u_chan3``  slow    2.776 .. 2.828 (2.806)      2.668 .. 2.960 (2.807)  0.184
+``u_chan0``  fast    1.250 .. 1.275 (1.266)      1.148 .. 1.276 (1.215)  0.127
+``u_chan1``  fast    1.202 .. 1.227 (1.218)      1.169 .. 1.276 (1.222)  0.074
+``u_chan2``  fast    1.203 .. 1.228 (1.219)      1.153 .. 1.276 (1.220)  0.075
+``u_chan3``  fast    1.232 .. 1.257 (1.248)      1.156 .. 1.276 (1.215)  0.101
+===========  ======  ==========================  ======================  =====
 
 Clock alignment
 ~~~~~~~~~~~~~~~
@@ -102,27 +117,30 @@ The chip's budgets are counted from the mean arrival of the clock at the
 block's registers, not from the clock pin. The chip's tree must therefore
 deliver the clock of the ADCs and of the packetizer about one mean latency
 later than it delivers ``vclk`` to the block's pin. For example, at the slow
-corner with the R3 latency of 2.60 ns, a packetizer clocked at the same time
-as the block's ``vclk`` pin would lose 2.6 ns of its 3.3 ns on ``out_data``,
-and ADCs clocked that way would change their data before the block samples
-it.
+corner with the R5 latency of 2.547 ns, a packetizer clocked at the same
+time as the block's ``vclk`` pin would lose about 2.5 ns of its 3.3 ns on
+``out_data``, and ADCs clocked that way would change their data before the
+block samples it.
 
 Hold leaves little room either way, because the minimum delays are 0 ns. A
 packetizer clocked early makes ``out_ready`` change too soon after the
 block's edge, and one clocked late sees ``out_data`` change before its own
-edge. The top's ``out_`` group had only +0.006 ns of hold at the fast corner
-in R3's flat run. We publish the mean arrival at both corners with each
-release. Until then, plan the chip's tree against the figures above.
+edge. The top's ``out_`` group has +0.237 ns of hold at the fast corner and
++0.769 ns of setup at the slow corner (R5, flat timing). The mean arrival at
+the top's registers is 2.547 ns at the slow corner and 1.102 ns at the fast
+corner (R5, sign-off of ``vdec``), and the chip's tree should be planned
+against these two figures.
 
 Note that two means are in use. Sign-off of the top times the partitions
 through their timing views and takes the mean over the top's own registers,
 and the flat run takes it over every register, most of which are in the
-partitions. On the trial layouts these were 2.65 ns and 2.88 ns at the slow
-corner, so the ADC and scan ports read about 0.2 ns apart in setup and in
-hold between the two runs. Both runs pass, and the ADC inputs kept at least
-+0.09 ns of hold at the fast corner and over 2.1 ns of setup in either. Until
-the release says which mean the chip aligns to, keep that difference as
-margin on the ADC and scan ports.
+partitions. In R5 the top timed through the views, as sign-off times it,
+and the flat run read the ADC group at most 0.037 ns apart and the scan
+group at most 0.033 ns apart (R5, ``make model-timing``). Both pass, and the
+ADC inputs kept at least +0.174 ns of hold at the fast corner and over
+2.27 ns of setup in either.
+The release does not say which mean the chip aligns to, so keep that
+difference as margin on the ADC and scan ports.
 
 Resets
 ------
@@ -170,12 +188,12 @@ straps. The chip's own drop up to those straps is outside this figure.
 =================  =======  ========  ==========================================
 level              limit    drop      run
 =================  =======  ========  ==========================================
-``vdec_channel``   1.5%     0.098%    R3, sign-off of ``vdec_channel``
-``vdec``           1.5%     0.107%    R3, sign-off of ``vdec``
+``vdec_channel``   1.5%     0.073%    R5, sign-off of ``vdec_channel``
+``vdec``           1.5%     0.108%    R5, sign-off of ``vdec``
 =================  =======  ========  ==========================================
 
-On the sustained workload sign-off puts the block at 138.0 mW and each
-partition at 31.4 mW (R3, sign-off of each level).
+On the sustained workload sign-off puts the block at 139.3 mW and each
+partition at 31.8 mW (R5, sign-off of each level).
 
 Partition constraints and budgets
 ---------------------------------
@@ -183,8 +201,8 @@ Partition constraints and budgets
 One constraint set serves all four partition instances. The partition is
 closed against one budget table, which gives the top's share of each
 ``vclk`` cycle on every partition port, counted from the mean clock arrival
-at the partition's port registers. The table was moved once, from the flat
-run of R2, and the partition and top were closed again in R3.
+at the partition's port registers. The table was moved once, after the flat
+run of R2, and R5 closed both levels against it.
 
 =======  ==================================================  ====  ===========  ===============
 group    ports                                               dir   top's share  partition's
@@ -210,12 +228,13 @@ The partition's share is the period (6.6138 ns) less the top's, before the
 The flat run confirms the single set in every context. It times the top and
 all four partition netlists together with their extracted parasitics, and it
 measures the time that the top takes on every partition port of every
-instance, counted as the budget counts it. In R3 every port fitted its share
-in every context, and the least margin was 0.20 ns, on ``u_chan0``'s
-``cfg_rdata`` (4.20 ns of 4.4). The worst flat slack was +0.065 ns of setup
-and +0.006 ns of hold (fast corner), both on the top's ``out_`` group. The
-run record of R3 gives the slack of every instance and port group before and
-after the rebudget.
+instance, counted as the budget counts it. In R5 every port fitted its share
+in every context, and the least margin was 0.184 ns, on ``u_chan0``'s
+``cfg_rdata`` (4.216 ns of 4.4). The worst flat slack was +0.401 ns of setup
+at the slow corner and +0.075 ns of hold at the fast corner, both on paths
+inside the partitions. The top's ``out_`` group kept +0.769 ns of setup and
++0.237 ns of hold (R5, flat timing). The run record of R3 gives the slack of
+every instance and port group before and after the rebudget.
 
 Hand-off views
 --------------
@@ -270,11 +289,17 @@ every row of it against the functional SDC and stops on a difference.
 Each Liberty view is written in a session of its own, from the routed
 partition with its extracted parasitics at that corner. ``make model-timing``
 times the top alone through these views and sets the result beside the flat
-run of the same layouts. On the trial layouts, the views read the ``pix``,
-``cfg``, ``bist`` and ``rst`` groups of every instance at most 0.043 ns
-better and 0.069 ns worse than the flat run did. On ``adc`` and ``scan`` the
-two differ by about 0.2 ns, for the reason given in Clock alignment, and not
-because of the views.
+run of the same layouts. In R5 the views read the ``pix``, ``cfg``,
+``bist`` and ``rst`` groups of every instance at most 0.050 ns better and
+0.007 ns worse than the flat run did (R5, ``make model-timing``). The ``adc``
+group reads 0.037 ns less setup through the views on every instance, and the
+``scan`` group at most 0.033 ns more hold. On these two groups the two runs
+also count the chip's budgets from different means, as Clock alignment
+explains.
+
+``make views`` builds no LEF abstract and no Liberty view of ``vdec`` itself
+(R5). An abstract in the partition's style would block every layer over the
+keep-out, so the chip's abstract needs its obstructions cut back there.
 
 Output stream
 -------------
@@ -330,11 +355,24 @@ each of the 256 words, so it takes at least 2,560 ``vclk`` cycles (about
 Scan
 ----
 
-The block is fully scanned. It has 20 chains of about 1,200 flops or fewer,
-four in each channel partition and four of the top's own, and each chain has
-its own ``scan_in`` and ``scan_out`` bit. Chain 19 is clocked by ``rclk`` and
-the others by ``vclk``. The SRAMs are not in the chains. They are tested by
-BIST.
+The block is fully scanned. It has 20 chains, four in each channel partition
+and four of the top's own, and chain ``n`` runs from ``scan_in[n]`` to
+``scan_out[n]``. Chain 19 is clocked by ``rclk`` and the others by ``vclk``.
+The SRAMs are not in the chains. They are tested by BIST.
+
+=========  ===========  ========  ========================
+chains     level        clock     flops in each chain
+=========  ===========  ========  ========================
+0 .. 3     ``u_chan0``  ``vclk``  939, 939, 939, 936
+4 .. 7     ``u_chan1``  ``vclk``  939, 939, 939, 936
+8 .. 11    ``u_chan2``  ``vclk``  939, 939, 939, 936
+12 .. 15   ``u_chan3``  ``vclk``  939, 939, 939, 936
+16 .. 18   top          ``vclk``  829, 829, 829
+19         top          ``rclk``  96
+=========  ===========  ========  ========================
+
+The chains hold 17,595 flops in all (R5, scan shift check). The check shifts
+1,195 cycles through every chain and passes.
 
 In shift mode the tester drives ``scan_en`` and ``test_mode`` high and both
 clocks at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so
@@ -346,32 +384,32 @@ is not timed.
 Open items
 ----------
 
-The block is not signed off. These items stay open, each with its figure.
+Both levels pass sign-off in R5. These items stay open, each with its figure.
 
-===============================================================  =======================  ======================
-item                                                             figure                   run
-===============================================================  =======================  ======================
-The partition's benches catch too few mutants, so its sign-off   23 of 30 (77%), 85%      R3, sign-off of
-stays open.                                                      asked                    ``vdec_channel``
-The top's levels check follows the partition's verdict.          open                     R3, sign-off of ``vdec``
-The top region stays far under the planned utilization,          34.1% placed, 62%        R3
-because its height is set by ``u_chan0``'s column over the       planned
-keep-out.
-The top's output stream has the thinnest timing margins of the   +0.065 ns setup,         R3, flat timing
-block.                                                           +0.006 ns hold (fast)
-The mean clock arrival at the block's registers at both corners  not yet published        \-
-is published with the release.
-Sign-off of the top and the flat run count the chip's port       2.65 and 2.88 ns, slow   trial layouts
-budgets from different mean clock arrivals, which moves the
-ADC and scan groups by about 0.2 ns.
-The table of the timing views against the flat run is a trial.   view - flat at most      trial layouts
-The release run gives the final one.                             +0.043 ns on ``pix``,
-                                                                 ``cfg``, ``bist``,
-                                                                 ``rst``
-The assignment of scan chains to ``scan_in`` bits and the        not yet published        \-
-length of each chain are published with the release.
-``make views`` builds no LEF abstract and no Liberty view of     not built                \-
-``vdec`` itself. An abstract in the partition's style would
-block every layer over the keep-out, so the chip's abstract
-needs its obstructions cut back there.
-===============================================================  =======================  ======================
++----------------------------------------------------------------+------------------------+----------------------+
+| item                                                           | figure                 | run                  |
++================================================================+========================+======================+
+| The top region stays far under the planned utilization,        | 33.9% placed, 62%      | R5                   |
+| because its height is set by ``u_chan0``'s column over the     | planned                |                      |
+| keep-out.                                                      |                        |                      |
++----------------------------------------------------------------+------------------------+----------------------+
+| The die is wider than the landscape rectangle of about 3:2     | 1.86:1, 1.35 to 1.65   | R5                   |
+| that the specification asks for. Four partitions side by side  | asked                  |                      |
+| within 7.0 mm2 allow nothing squarer than 1.78:1.              |                        |                      |
++----------------------------------------------------------------+------------------------+----------------------+
+| The partition is routed above the planned utilization, because | 64.8% routed, 60.1%    | R5                   |
+| the RTL changes after freeze added cells inside the frozen     | placed, 62% planned    |                      |
+| outline. Its placement is within the floorplan check's window. |                        |                      |
++----------------------------------------------------------------+------------------------+----------------------+
+| Some mutants survive, although both draws pass. At the         | partition 26 of 30,    | R5, sign-off of each |
+| partition these are 1, 19, 29 and 32, and at the top 0, 16 and | top 27 of 30           | level                |
+| 30. Mutant 32 of the partition is equivalent, and the top's    |                        |                      |
+| three could only be shown by a faulty SRAM or a fault inside   |                        |                      |
+| the design.                                                    |                        |                      |
++----------------------------------------------------------------+------------------------+----------------------+
+| The weaknesses that probes found are listed in the design      | listed there           | \-                   |
+| plan, section Known weaknesses.                                |                        |                      |
++----------------------------------------------------------------+------------------------+----------------------+
+| ``make views`` builds no LEF abstract and no Liberty view of   | not built              | R5                   |
+| ``vdec`` itself (see Hand-off views).                          |                        |                      |
++----------------------------------------------------------------+------------------------+----------------------+

@@ -64,5 +64,9 @@ The partition's routed cell area is 511,000 um2, 64.8% of its rows, over the
 added cells inside the frozen outline. It is 60.1% placed, within the
 floorplan check's window. The partition's global routing left one gcell edge
 with more wires than free tracks, which detailed routing resolved without a
-violation. CI (``make ci``) was run on a clean clone of the same commit beside
-this run.
+violation.
+
+CI (``.ci/run``, which calls ``make ci``) ran on another clean clone of the
+same commit, beside this run and with an empty ``HOME``: 10 steps passed, one
+was open (``check-floorplan-vdec``, listed in ``signoff/pending``) and none
+failed, in 1,209 s.

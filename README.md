@@ -9,7 +9,7 @@ is hardened once and placed four times (`u_chan0` .. `u_chan3`) in the top
 `vdec`, which holds the register hub, four output FIFOs with their interleaver
 onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
 
-![The routed top of release run R5: four partition instances along the south edge, u_chan0 over the PLL keep-out, the top region along the north edge](doc/images/vdec_routed.png)
+![The routed top of release run R5: u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the top region along the north edge](doc/images/vdec_routed.png)
 
 **Status: signed off at both levels.** Release 1.0 is commit 0891e2b (tag `v1.0`). One `make
 signoff` and one `make views` from a clean checkout of that commit (run R5)

@@ -777,7 +777,7 @@ run                what it checks                                               
 =================  ================================================================  ===========
 
 Every run must also pass with ``+seed=1`` to ``+seed=8``, which move the
-channels' start offsets and carrier phases. ``make bench-seeds`` runs all eleven
+channels' start offsets and carrier phases. ``make bench-seeds`` runs all twelve
 at the eight seeds, and CI runs it on every landing.
 
 Two checks aim at small datapath faults that tolerances cannot see. At the

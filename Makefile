@@ -79,7 +79,7 @@ $(PNR_BUILD)/$(1)/3_power.odb: $(PNR_BUILD)/$(1)/2_scan.odb flow/power/grid.tcl 
 	$$(call run_stage,$(1),power/grid,3_power)
 
 $(PNR_BUILD)/$(1)/4_place.odb $(PNR_BUILD)/$(1)/4_place.def &: $(PNR_BUILD)/$(1)/3_power.odb flow/place/place.tcl \
-  flow/place/read_registers.tcl flow/scan/stitch.tcl $$($(1)_SETTINGS)
+  flow/place/read_registers.tcl flow/place/pin_distance.tcl flow/scan/stitch.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),place/place,4_place)
 
 doc/images/$(1)_placed.png: $(PNR_BUILD)/$(1)/4_place.def flow/image/placed.tcl
@@ -114,7 +114,7 @@ $(PNR_BUILD)/$(1)/7_eco.odb: $(PNR_BUILD)/$(1)/7_route.odb flow/route/eco.tcl $$
 	$$(call run_stage,$(1),route/eco,7_eco)
 
 $(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb build/$(1)/final.def &: $(PNR_BUILD)/$(1)/7_eco.odb \
-  flow/finish/finish.tcl $$($(1)_SETTINGS)
+  flow/finish/finish.tcl flow/place/pin_distance.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),finish/finish,8_finish,FINAL=build/$(1))
 
 build/$(1)/final.gds: build/$(1)/final.def flow/finish/stream.py $(3)

@@ -9,6 +9,8 @@ source $flow_dir/common/save.tcl
 filler_placement $fill_cells
 global_connect
 check_placement
+source $flow_dir/place/pin_distance.tcl
+report_read_registers finish
 
 save_stage 8_finish 1
 set final $::env(FINAL)

@@ -24,6 +24,13 @@ repair_timing -setup
 detailed_placement
 check_placement
 
+# grid with the cells in place: every cell and strip reached, and the static drop
+global_connect
+foreach supply {VDD VSS} {
+  check_power_grid -net $supply
+  analyze_power_grid -net $supply -error_file $results/4_place.ir_$supply.rpt
+}
+
 save_stage 4_place 1
 
 # read-out

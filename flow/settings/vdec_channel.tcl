@@ -7,9 +7,11 @@
 set routed_utilization 0.62
 set routed_growth 0.101
 set utilization [expr {$routed_utilization / (1.0 + $routed_growth)}]
-set stack_channel 90.24
-# outline at RTL freeze (e89c2a8), in um
-set frozen_height 1466.64
+# corridor beside the turned bank stack, bank halo included
+set corridor 90.24
+# outline at RTL freeze of the turned-bank outline, in um; the cells alone would ask for 1,682.10,
+# over the partition's area goal
+set frozen_height 1663.20
 set core_x_margin 0.96
 set core_y_margin 3.78
 set north_band 15.12
@@ -26,8 +28,10 @@ set signal_layers Metal2-Metal5
 # power
 set supply_pin_layers TopMetal1
 set rail_width 0.44
-set strap_topmetal1 {width 3.2 pitch 75.6 offset 37.8}
-set bank_strap_metal5 {width 1.6 pitch 18.9 offset 5.0}
+set strap_topmetal1 {width 3.2}
+# TopMetal1 straps in the rows beside the banks, about this far apart
+set strap_spacing 37.8
+set strap_clearance 5.0
 
 # place
 set place_density 0.68

@@ -125,7 +125,7 @@ proc macros_of {pattern} {
   return $found
 }
 
-# two facing pairs, R0 over MX with a channel between them, pins into the channel
+# top FIFO SRAMs: two facing pairs, R0 over MX with a channel between them, pins into the channel
 proc facing_pairs {srams} {
   set by_y [lsort -decreasing -integer -index 1 [lmap inst $srams {list $inst [[$inst getBBox] yMin]}]]
   set good 1
@@ -139,6 +139,55 @@ proc facing_pairs {srams} {
   return $good
 }
 
+# partition banks: two pairs side by side, R90 west of MXR90, level, with a channel between them.
+# The pin sides are read from the A_DOUT iterm boxes, not inferred from the names. Every bit of a
+# pair must lie on the channel side of both banks at one height, which an R270 or MYR90 partner
+# breaks by reversing the bit order.
+proc turned_pairs {banks} {
+  global macro_halo row_min_width
+  set faults {}
+  set channels {}
+  set by_x [lsort -integer -index 1 [lmap inst $banks {list $inst [[$inst getBBox] xMin]}]]
+  foreach {west east} [lmap item $by_x {lindex $item 0}] {
+    set wb [$west getBBox]
+    set eb [$east getBBox]
+    set pair "[$west getName] [$west getOrient] and [$east getName] [$east getOrient]"
+    if {[$west getOrient] ne "R90" || [$east getOrient] ne "MXR90"} {
+      lappend faults "$pair, planned R90 and MXR90"
+    }
+    if {[$wb yMin] != [$eb yMin] || [$wb yMax] != [$eb yMax]} {
+      lappend faults "$pair not level"
+    }
+
+    # The channel holds the read registers, so it needs a row past both halos.
+    set channel [um [expr {[$eb xMin] - [$wb xMax]}]]
+    lappend channels [format %.2f $channel]
+    if {$channel < 2 * $macro_halo + $row_min_width} {
+      lappend faults [format "%s %.2f um apart" $pair $channel]
+    }
+
+    set x0 [expr {[um [$wb xMax]] - 1.0}]
+    set x1 [expr {[um [$eb xMin]] + 1.0}]
+    set outside 0
+    set shifted 0
+    set bits 0
+    foreach iterm [$west getITerms] {
+      set name [[$iterm getMTerm] getName]
+      if {![string match {A_DOUT\[*\]} $name]} continue
+      incr bits
+      set wp [$iterm getBBox]
+      set ep [[$east findITerm $name] getBBox]
+      foreach pin [list $wp $ep] {
+        if {[um [$pin xMin]] < $x0 || [um [$pin xMax]] > $x1} { incr outside }
+      }
+      if {[$wp yMin] + [$wp yMax] != [$ep yMin] + [$ep yMax]} { incr shifted }
+    }
+    if {$bits == 0 || $outside} { lappend faults "$pair, $outside of [expr {2 * $bits}] A_DOUT pins outside the channel" }
+    if {$shifted} { lappend faults "$pair, $shifted of $bits A_DOUT bits at different heights" }
+  }
+  list $faults $channels
+}
+
 set srams [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 if {$level eq "vdec_channel"} {
   set half [expr {$die_width / 2}]
@@ -148,10 +197,17 @@ if {$level eq "vdec_channel"} {
   result [expr {[llength [pins_matching *]] == [llength [pins_matching {vclk rst_n adc_data*}]] + [llength [pins_matching $north]]}] \
     "every pin is a south or a north pin"
 
-  set ok [expr {[llength $srams] == 4 && [facing_pairs $srams]}]
-  set highest [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] yMax]}]] end]
-  result [expr {$ok && $die_height - $highest < 0.05 * $die_height}] \
-    "four banks at the north edge as two pairs, R0 over MX, pins facing"
+  set faults [list "[llength $srams] banks"]
+  set channels {}
+  if {[llength $srams] == 4} {
+    lassign [turned_pairs $srams] faults channels
+    set lowest_top [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] yMax]}]] 0]
+    if {$die_height - $lowest_top >= 0.05 * $die_height} {
+      lappend faults [format "a bank top %.2f um below the north edge" [expr {$die_height - $lowest_top}]]
+    }
+  }
+  result [expr {![llength $faults]}] \
+    "four banks at the north edge as two pairs, R90 west of MXR90, channels [join $channels { and }] um, A_DOUT pins facing in one bit order[expr {[llength $faults] ? ", not so: [join [lrange $faults 0 3] {; }]" : ""}]"
 } else {
   lassign $keepout kx0 ky0 kx1 ky1
   set parts [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macros_of $partition_cell]]
@@ -184,6 +240,11 @@ if {$level eq "vdec_channel"} {
     && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 2 3]] \
     && [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] yMin]}]] 0] >= $c1y1}] \
     "FIFO SRAMs as a 2x2 cluster in the top region, R0 over MX, pins facing the shared channel"
+  set cluster_x0 [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] xMin]}]] 0]
+  set cluster_x1 [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] xMax]}]] end]
+  result [expr {[llength $srams] && $cluster_x0 >= $c1x0 && $cluster_x1 <= $c3x1}] \
+    [format "FIFO cluster at x %.2f .. %.2f um, within u_chan1 .. u_chan3 at %.2f .. %.2f um, clear of u_chan0" \
+      $cluster_x0 $cluster_x1 $c1x0 $c3x1]
 
   # keep-out: no cell, row, pin, strap or unblocked routing layer
   set intruders {}
@@ -227,8 +288,6 @@ if {$level eq "vdec_channel"} {
   }
   pins_on {vclk vrst_n} bottom $kx1 [expr {$kx1 + 50.0}]
   pins_on {rclk rrst_n reg_*} right $c1y1 $die_height
-  set cluster_x0 [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] xMin]}]] 0]
-  set cluster_x1 [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] xMax]}]] end]
   pins_on {out_*} top $cluster_x0 $cluster_x1
   set out_west [lindex [lsort -real [lmap name [pins_matching out_*] {lindex [pin_box $name] 0}]] 0]
   pins_on {scan_* test_mode} top 0 $out_west

@@ -45,11 +45,12 @@ result [expr {![llength $::empty_queries]}] \
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# macros: placed and fixed, on the manufacturing grid, inside the core, upright, apart
+# macros: placed and fixed, on the manufacturing grid, inside the core, upright or turned banks, apart
 set core [$block getCoreArea]
 set grid [expr {round(0.005 * $dbu)}]
 set macros {}
 set bad_macros {}
+set turned {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lappend macros $inst
@@ -61,9 +62,29 @@ foreach inst [$block getInsts] {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend faults "outside the core"
   }
-  if {[$inst getOrient] ni {R0 MX MY R180}} { lappend faults "orientation [$inst getOrient]" }
+  set orients {R0 MX MY R180}
+  if {[info exists bank_pattern] && [string match $bank_pattern [$inst getName]]} {
+    lappend orients R90 MXR90
+    if {[$inst getOrient] in {R90 MXR90}} { lappend turned [list $inst [$box yMin] [$box xMin]] }
+  }
+  if {[$inst getOrient] ni $orients} { lappend faults "orientation [$inst getOrient]" }
   if {[llength $faults]} { lappend bad_macros "[$inst getName] ([join $faults {, }])" }
 }
+
+# Turned banks go in pairs, an R90 bank with an MXR90 bank east of it at the same height, so that
+# both face the channel between them with the same bit order.
+set turned [lmap item [lsort -integer -index 1 [lsort -integer -index 2 $turned]] {lindex $item 0}]
+for {set i 0} {$i < [llength $turned]} {incr i} {
+  set west [lindex $turned $i]
+  set east [lindex $turned [expr {$i + 1}]]
+  if {$east ne "" && [$west getOrient] eq "R90" && [$east getOrient] eq "MXR90" && [[$west getBBox] yMin] == [[$east getBBox] yMin]
+      && [[$west getBBox] yMax] == [[$east getBBox] yMax] && [[$east getBBox] xMin] > [[$west getBBox] xMax]} {
+    incr i
+    continue
+  }
+  lappend bad_macros "[$west getName] ([$west getOrient] without [expr {[$west getOrient] eq "R90" ? "an MXR90 bank east" : "an R90 bank west"}] of it)"
+}
+
 for {set i 0} {$i < [llength $macros]} {incr i} {
   for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
     set a [[lindex $macros $i] getBBox]

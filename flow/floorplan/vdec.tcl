@@ -55,6 +55,13 @@ set height [expr {[snap_up [expr {$region_y0 + $region_height - $core_y_margin}]
 
 proc um {value} { expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])} }
 
+# The FIFO cluster and the output pins over it are centred on u_chan1 .. u_chan3, since centred on
+# the die the cluster would reach over u_chan0's column.
+proc cluster_centre {} {
+  global part_x part_width
+  expr {([lindex $part_x 1] + [lindex $part_x 3] + $part_width) / 2}
+}
+
 # rows for an outline of the given height; the FIFO cluster hangs from its north edge
 proc outline {height} {
   global width core_x_margin core_y_margin partitions part_x part_y partition_orient fifos north_band
@@ -70,7 +77,7 @@ proc outline {height} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
   }
-  set cluster_x [snap_down [expr {($width - $cluster_width) / 2}] $site_width]
+  set cluster_x [snap_down [expr {[cluster_centre] - $cluster_width / 2}] $site_width]
   set east_x [expr {$cluster_x + $bank_width + $fifo_column_gap}]
   set upper_y [expr {$height - $core_y_margin - $north_band - $bank_height}]
   set lower_y [expr {$upper_y - $fifo_channel - $bank_height}]
@@ -173,7 +180,7 @@ foreach inst $partitions {
 }
 set_io_pin_constraint -pin_names [matching {vclk vrst_n}] -region bottom:$keep_x1-[expr {$keep_x1 + $clock_reset_span}]
 set_io_pin_constraint -pin_names [matching {rclk rrst_n reg_*}] -region right:$region_y0-$height
-set center [expr {$width / 2}]
+set center [cluster_centre]
 set out_low [expr {$center - $output_span / 2}]
 set_io_pin_constraint -pin_names [matching out_*] -region top:$out_low-[expr {$center + $output_span / 2}]
 set_io_pin_constraint -pin_names [matching {scan_* test_mode}] -region top:$keep_x1-[expr {$out_low - 10}]

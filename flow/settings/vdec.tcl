@@ -37,7 +37,6 @@ set supply_pin_layers TopMetal2
 set rail_width 0.44
 set strap_topmetal1 {width 3.2 pitch 75.6 offset 37.8}
 set strap_topmetal2 {width 3.2 pitch 75.6 offset 18.9}
-set fifo_strap_metal5 {width 1.6 pitch 18.9 offset 5.0}
 
 # place
 set place_density 0.68

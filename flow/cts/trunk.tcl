@@ -174,12 +174,21 @@ if {[llength $pocket_sinks]} {
   }
 }
 
-# top region: up the middle channel to the tap
+# top region: up the middle channel, then along the region's lowest rows to the tap under the
+# middle of the region's sinks. With the FIFO cluster off the die's centre, a tap at the channel
+# left the tree builder a long detour round the cluster and four more levels (0.35 ns, R6).
 set net $centre
 for {set k 0} {$k < $trunk_top_stages - 1} {incr k} {
   set net [stage "clock_rise_$k" $trunk_master $net $middle_x $strip_y]
 }
-set tap [stage clock_tap $trunk_master $net $middle_x $tap_y]
+set sinks_x 0.0
+foreach iterm $region_sinks {
+  set sinks_x [expr {$sinks_x + [lindex [center_of [[$iterm getInst] getBBox]] 0] / [llength $region_sinks]}]
+}
+if {abs($sinks_x - $middle_x) > $cts_buffer_distance / 2} {
+  set net [stage clock_rise_top $trunk_master $net $middle_x $tap_y]
+}
+set tap [stage clock_tap $trunk_master $net $sinks_x $tap_y]
 foreach iterm $region_sinks {
   $iterm disconnect
   $iterm connect $tap

@@ -75,6 +75,29 @@ foreach name [dict keys $chosen] {
 }
 puts "eco: $removed hold cells removed"
 
+# Hold misses on the extracted wires at the level's own registers and SRAM pins, which the repair
+# on the global routes left short (u_fifo0's BIST address into its SRAM by 0.05 ns, R6), each get one
+# delay cell in front of the pin where setup has room for it. Partition pins are held to their
+# budget views and left alone here.
+set added 0
+foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin is_port]} continue
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {[[$inst getMaster] getName] eq [expr {[info exists partition_cell] ? $partition_cell : ""}]} continue
+  set setup [get_property $pin slack_max]
+  if {$setup < $eco_hold_setup_room} {
+    puts [format "eco: hold %.3f ns at %s left, setup slack %.3f" [get_property $path slack] [get_full_name $pin] $setup]
+    continue
+  }
+  set cell [insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net]
+  lappend touched_nets [[[$block findInst [get_full_name $cell]] findITerm A] getNet] getName]
+  incr added
+  puts [format "eco: %s before %s, hold %.3f ns, setup slack %.3f" [get_full_name $cell] [get_full_name $pin] \
+    [get_property $path slack] $setup]
+}
+puts "eco: $added hold cells added"
+
 # slew and capacitance on the extracted wires
 repair_design -slew_margin 0
 

@@ -57,11 +57,10 @@ set tap_rise 4.0
 set pocket_branch u_chan0
 # about the partition's own insertion delay, 1.4 ns at the slow corner
 set pocket_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1}
-# The hub's registers that take cfg_ack and cfg_rdata back from the partitions hang from the tree
-# about 0.65 ns ahead of the partitions' port registers, and the budget counts that lead against
-# the top's share of those ports. A delay cell in front of their clock pins gives a third of it back.
-set late_clock_pins {u_hub.u_chan_rdata_gate.u_cell/CLK u_hub.chan_ack*/CLK}
-set late_clock_cell sg13g2_dlygate4sd1_1
+# The hub's registers that take cfg_ack and cfg_rdata back from the partitions get no delay cell
+# in front of their clocks. On this tree they are among the latest sinks (3.46 ns with the cell,
+# 0.4 ns after the partitions' port registers), and the hold cells that the later clock asked for
+# took u_chan0's cfg_rdata over its budget in the flat run (R6).
 # Hold is repaired on the global routes only. The placement estimates read u_chan0's buses too
 # short, and hold cells placed on them at this stage stayed on its setup-critical read-data paths.
 set hold_after_routes 1
@@ -96,6 +95,10 @@ set antenna_margin 10
 # and aims setup on the routed top 0.15 ns past zero, so that every partition port keeps that much
 # of its budget in the flat run.
 set eco_hold_margin 0.1
+# A hold miss left on the extracted wires gets this delay cell where the endpoint's setup slack
+# is at least the room given.
+set eco_hold_cell sg13g2_dlygate4sd1_1
+set eco_hold_setup_room 1.0
 set eco_setup_target 0.15
 set tie_buffer_cell sg13g2_buf_4
 # Against extraction, the estimates on the routes left the top's millimetre buses up to 1 ns fast

@@ -70,6 +70,10 @@ set antenna_margin 10
 # slack through it, less its delay, stays above this on the extracted wires,
 # and works only on paths that miss setup.
 set eco_hold_margin 0.1
+# A hold miss left on the extracted wires gets this delay cell where the endpoint's setup slack
+# is at least the room given.
+set eco_hold_cell sg13g2_dlygate4sd1_1
+set eco_hold_setup_room 1.0
 set eco_setup_target 0.0
 
 # finish

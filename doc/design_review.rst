@@ -430,3 +430,123 @@ the same way, and its findings are added here.
 
 LF-1, LF-2 and CH-1 .. CH-4 were found after freeze, by probes outside the listed
 runs and by the mutant draws.
+
+Derivative outline
+------------------
+
+Release 1.0 misses the specification's aspect ratio and the top's
+utilization, and the design plan, section Derivative outline, gives the
+partition a new shape for them. That plan was reviewed in the same way, by
+reading it against the requirements, the plan and release 1.0's scripts and
+run records. The first pass took two rows of two landscape partitions around
+a central pocket, and its findings DV-1 .. DV-4 led to a row of four narrower
+partitions with turned banks. The second pass reviewed that plan and found
+DV-5 .. DV-9, and DV-4 holds for it as well. Each row names the stage, check
+or run of the project that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 34 18
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DV-1
+     - high
+     - Pocket plan. Four turned FIFO SRAMs in a pocket of 585 um leave 49
+       to 70 um beside them, and the SRAMs block Metal1 to Metal4 under
+       them. At least 458 wires must cross that band: the ``cfg`` and
+       ``bist`` buses of two partitions, scan, and 4 x 64 bits of FIFO read
+       data.
+     - The pocket plan is dropped. A pocket wide enough for two facing pairs
+       of turned SRAMs with 100-um channels is about 690 um, and with the
+       column under it the top region is about 1.0 mm2 and 36% full.
+     - The plan's derivation of the rejected arrangement (design plan,
+       section Derivative outline, Rejected arrangement)
+   * - DV-2
+     - high
+     - Pocket plan. The register port (85 pins with ``rclk`` and ``rrst_n``)
+       reaches the hub only through a 20-um channel between the two rows,
+       with about 64 usable horizontal tracks on Metal3 and Metal5, and
+       ``u_chan3``'s ADC bus needs the same channel.
+     - The pocket plan is dropped.
+     - As DV-1
+   * - DV-3
+     - medium
+     - Pocket plan. ``u_chan2`` stands in the upper row, and its ADC bus runs
+       1.45 to 2.08 mm from the south edge, 3.23 to 3.54 ns with the 2.4 ns
+       outside the decoder, against the 3.2-ns budget of ``adc_data``.
+     - The pocket plan is dropped. In the row of four every partition stands
+       over its own ADC pins.
+     - As DV-1
+   * - DV-4
+     - low
+     - Pocket plan and release 1.0. The top's FIFO SRAMs are joined to the
+       grid by Metal5 straps, which is power on a layer that the
+       specification gives to the top's signals.
+     - The top either reaches the SRAMs' supply pins from TopMetal2 by via
+       stacks or lists the Metal5 straps as a deviation with its reason.
+     - Top grid check, pending, see run record
+   * - DV-5
+     - high
+     - Turned banks. The read-register placement knew only R0 and MX banks
+       and put all 256 read registers into two rows above the stack, up to
+       about 1.3 mm from their ``A_DOUT`` pins. Release 1.0 keeps them within
+       20 um, because after the 5.2-ns clock-to-output the read leaves only
+       about 1.4 ns.
+     - For R90 and MXR90 banks, each read register is placed in the row at
+       its own pin's height, right past the halo on the channel side, and
+       held there through timing-driven placement.
+     - The placement stage's line ``pin to register .. um at most``, and
+       sign-off timing
+   * - DV-6
+     - medium
+     - The top's FIFO cluster, centred on the narrower die, lies about 58 um
+       over ``u_chan0``.
+     - The cluster and the output stream pins are centred over ``u_chan1``
+       .. ``u_chan3``.
+     - Route check of the top (overlaps), and the cluster rule of the
+       floorplan check
+   * - DV-7
+     - medium
+     - A first outline of 772 x 1,666 um lay off the site and row grid, and
+       with 90-um pair channels its rows fell short of the floorplan stage's
+       window. The stage's own outline then needed 1,306,600 um2, over the
+       locked 1,286,200 um2.
+     - The outline is 771.84 x 1,663.20 um (1,283,723 um2) on the grid, with
+       release 1.0's 98.28-um pair channels and a corridor of 90.24 um, halo
+       included. Its rows give 786,731 um2 to the cells, 57.2% at the
+       floorplan against the planned 56.3%, within the one point that a
+       frozen outline allows.
+     - The partition's floorplan stage, which stops when the frozen outline
+       is more than a point off the plan, and the outline goal in sign-off
+   * - DV-8
+     - medium
+     - Turned banks. VDD! covers only the 38.8 um next to the pin edge, so
+       TopMetal1 straps at one pitch miss the VDD! strips of two banks, and
+       Metal5 straps, being horizontal, would run along the strips instead
+       of across them.
+     - Each bank gets TopMetal1 straps of its own over its VDD! and
+       VDDARRAY! strips and two for VSS!, placed from its pin shapes and
+       joined to the strips by via stacks from Metal4. The partition has no
+       Metal5 straps.
+     - The power stage's strip check, which prints ``strips reached`` for
+       each bank and supply pin and stops on a strip without a via.
+       ``check_power_grid`` and the static IR map at placement. Sign-off's
+       power grid and IR checks
+   * - DV-9
+     - low
+     - Turned banks. Four R90 banks would all face one way, and an R270
+       partner faces its pair's channel with the bits in reverse order. The
+       floorplan and route checks took only R0, MX, MY and R180.
+     - Each pair is an R90 bank west of an MXR90 bank, and both checks
+       accept these orientations only as such pairs.
+     - The floorplan and route checks, seen failing on an R270 bank (run
+       record DV9, turned banks in the floorplan and route checks)
+
+Review of the derivative plan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TBD: findings of the plan review

@@ -413,8 +413,8 @@ We looked for arrangements of the frozen partition (876.96 x 1,466.64 um, R0
 or MY only) that reach either target within 7.0 mm2, with the keep-out and
 with channels of 30 um or less.
 
-No arrangement reaches 3:2. Since no partition may be turned, any two of them
-stand either side by side or one above the other. With all four side by side
+No arrangement of the frozen partition reaches 3:2. Since no partition may be
+turned, any two of them stand either side by side or one above the other. With all four side by side
 the die is at least 4 x 876.96 + 2 x 10 = 3,528 um wide, even with abutted
 partitions, and a height of 3,528 / 1.65 = 2,138 um then takes 7.54 mm2. At
 the cap the squarest such die is 3,528 x 1,984 um (1.78:1), or 1.84:1 with the
@@ -427,7 +427,8 @@ channel. That channel has 62 tracks on each of Metal2 and Metal4, or about 74
 after the router's layer adjustments, against 248 signals. A die of 3:2 within
 the cap would need partitions no wider than about 790 um in one row, which is
 narrower than the bank stack with its routing channel, so it needs a new
-partition outline.
+partition outline. Section Derivative outline derives one, 771.84 um wide
+with its banks turned, which gives a die of 1.49:1.
 
 The top region's height is set by ``u_chan0``. The top needs 366,300 um2 of
 rows for its 206,274 um2 of cells (scan flops counted) at 56.3%, which becomes
@@ -465,8 +466,8 @@ by 0.49 ns on the global routes, from ``u_fifo3`` to the interleaver across the
 3,258-um row of FIFOs. It meets timing from 49.1% (F1d), and F1e is over the
 cap. Every version widens the die to about 2.3:1, further from 3:2, and none
 meets 62% with timing met, so none meets more of the specification's targets
-than the frozen outline, which stays. The best figures are therefore 1.86:1
-for the aspect ratio, limited by the width of four partitions and the cap, and
+than the frozen outline, which stays. The best figures of release 1.0 are
+therefore 1.86:1 for the aspect ratio, limited by the width of four partitions and the cap, and
 34.1% at the top in the frozen outline (33.9% in R5), or 49.1% at 2.30:1 if the die may be
 widened.
 
@@ -506,11 +507,15 @@ the slow corner) in front of their clock pins. Without it they hung about
 0.65 ns ahead of the partitions' port registers, and the budget counts that
 lead against the top's share of the longest return path, from ``u_chan0``.
 
-The partition routes signals on Metal1 to Metal5 and has its grid on Metal5
-and TopMetal1, with Metal5 straps over its SRAMs to meet their supply pins,
-which run upright on Metal4. The top routes signals on Metal1 to Metal5 and
-power on TopMetal1 and TopMetal2, and joins the partitions' TopMetal1 pins from
-TopMetal2. No strap enters the keep-out. The partition's grid is fed from the
+The partition routes signals on Metal1 to Metal5 and may have its grid on
+Metal5 and TopMetal1. In release 1.0 its banks stand upright, with their
+supply pins running north-south on Metal4, and Metal5 straps over the banks
+meet them. The derivative turns the banks, so their supply strips run
+east-west. Its grid is Metal1 rails and TopMetal1 straps. Each bank has
+straps of its own over its strips, which reach them by via stacks from
+Metal4, and there are no Metal5 straps (section Derivative outline, Bank
+supplies). The top routes signals on Metal1 to Metal5 and power on TopMetal1
+and TopMetal2, and joins the partitions' TopMetal1 pins from TopMetal2. No strap enters the keep-out. The partition's grid is fed from the
 top's, so their drops add, and the limit of 3% on each rail is shared out
 equally between the two levels.
 
@@ -694,6 +699,308 @@ A later netlist keeps the outline as long as its cells fill the frozen rows
 within one point of the planned 56.3% at the floorplan, the lower edge of the
 floorplan check's window. The changes after freeze (the sync separator's
 recovery and the rule for a half A after a half A) took the partition to 56.9% at the floorplan and 60.1% placed.
+
+Derivative outline
+------------------
+
+Release 1.0 (R5) is built as the sections Floorplan and Sizing describe, and it
+misses two floorplan targets. The die is 1.86:1 against about 3:2, and the top
+region is at 33.9% placed against 62%. The ratio comes from the partition's
+shape. Its upright bank stack blocks vertical routing, so the partition needs a
+routing channel beside the stack and is 876.96 um wide, and four such
+partitions in a row leave the cap no room for a taller die (section Aspect
+ratio and top utilization).
+
+The derivative keeps the RTL, the testbench, the targets, the partition's
+area goal of 1,286,200 um2, the row of four partitions with ``u_chan0`` over
+the keep-out, and the pin plans of both levels. It changes only the
+partition's shape and the place of its banks. The flow builds the derivative,
+and release 1.0 stays buildable from its tag. The derivative becomes release
+1.1 only if it signs off at both levels and meets more of the specification's
+targets than release 1.0.
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The four banks are turned and stand side by side at the north of the
+partition as two facing pairs. In each pair an R90 bank, whose pins are on its
+east side, stands west of an MXR90 bank, whose pins are on its west side. Both
+pin edges then face the channel between them, with bit 0 at the south end of
+each. The LEF allows the turn (``SYMMETRY X Y R90``). An R270 partner would
+face the channel too, but with its bits in reverse order. A turned bank is
+118.78 um wide and 784.48 um tall. The pair channels keep release 1.0's
+98.28 um and hold the bank logic and the read registers. The backs of the two
+pairs stand one halo (7.56 um) apart, and a corridor along the east side of
+the stack carries the nets between the north pins and the logic south of the
+stack.
+
+=====================  ===========================================  =========
+part                   derivation                                   width, um
+=====================  ===========================================  =========
+core margins           2 x 0.96                                     1.92
+banks                  4 x 118.78                                   475.12
+pair channels          2 x 98.28                                    196.56
+gap between the pairs  one halo                                     7.56
+corridor               halo of 7.56 included, see section Corridor  90.24
+sum                                                                 771.40
+partition              1,608 sites of 0.48 um                       771.84
+=====================  ===========================================  =========
+
+The banks stand at x 0.96, 218.02, 344.36 and 561.42 um, and the 0.44 um that
+the site grid adds goes to the corridor.
+
+The height is the largest on the 3.78-um row grid that keeps the area within
+the goal. 1,286,200 / 771.84 = 1,666.41 um holds 438 rows of core between the
+two 3.78-um margins, which gives 1,663.20 um and 1,283,723 um2. One more row
+would add 2,918 um2 and pass the goal by 441 um2. The banks hang 15.12 um
+(four rows) below the core's north edge, so they span y 859.82 .. 1,644.30 um,
+and with the halo the stack reaches down to 852.26 um.
+
+=================  ==============================================  ===========
+region             rows                                            area, um2
+=================  ==============================================  ===========
+south region       224 whole rows of 1,604 sites, up to y 850.50   651,907
+pair channels      214 rows of 172 sites in each of the two        133,569
+corridor           214 rows of 173 sites, 210 of them under a      1,256
+                   soft blockage (67,173 um2 in all)
+free for cells                                                     786,731
+=================  ==============================================  ===========
+
+The corridor's rows up to the foot of the north band are under a soft
+blockage. Global placement leaves them to the wires, and repair can still put
+its buffers for the long nets there. The north band has rows over the pair
+channels and the corridor, up to the core's edge, and they take the port
+buffers of the north pins. Over the banks it has none. The halo takes 7.56 um
+of the band, and the row cut removes the rest with it (the floorplan's 866 rows
+are 224 whole rows and 214 cut into three).
+
+The cells, with the flops counted as scan flops, take 449,753 um2, which
+is 57.2% of the free rows at the floorplan against the planned 56.3%. For
+56.3% the floorplan stage would need 798,681 um2 of rows, which it reaches at
+a height of 1,682.10 um, five rows more and 1,298,312 um2, over the goal. The
+outline is therefore frozen at 1,663.20 um under the rule of section Outline
+at RTL freeze (within one point of the planned utilization), and the stage
+stops on a netlist that needs more. At this height the width has about 2 um to
+spare. Each site column less takes 406 um2 from the south region, and five
+columns less would put the floorplan at 57.32%, outside the window. With
+release 1.0's growth of 10.1% through tree and repair, the routed cells would
+fill about 63% of the rows, a point over the 62% that the rows are planned
+for. Placement, at about 61%, stays within the floorplan check's window of
+55.3 to 62%.
+
+Pins
+~~~~
+
+The 12 south pins (``adc_data``, ``vclk`` and ``rst_n``) stay on the east half
+of the south edge. The 122 north pins stay on the east half of the north edge
+(x 385.92 .. 771.84 um), but not over a bank or its halo, because the band has
+no rows there for their buffers. They stand over pair 1's channel (x 470.70 ..
+553.86 um) and over the corridor (x 687.76 .. 771.84 um), 167.24 um in all. At
+one pin every two Metal4 tracks (0.96 um) that is about 173 places for 122
+pins.
+
+Corridor
+~~~~~~~~
+
+The banks obstruct Metal1 to Metal4, so no vertical wire crosses the stack.
+Metal5, which is horizontal, crosses it freely (1,867 tracks at 0.42 um over
+the stack's height, about 1,590 after the router's adjustment of 0.15), and
+carries the nets between the two pair channels. A net between a north pin and
+the south region therefore runs down a pair channel or the corridor.
+
+We counted the nets from the synthesized partition netlist. Every cell name
+there begins with the instance name of its unit (``u_eq``, ``u_assembly`` and
+so on), so each net was classed by the units of the cells on it and by whether
+it reaches a pin. Line assembly, the BIST collar and the bank wrappers are the
+bank logic in the pair channels, the units from ``adc_input`` to
+``chroma_demod`` the south logic, and ``chan_regs`` was counted apart, because
+where it is placed decides which nets pass. Clock and reset were left out, and
+so were nets through the 81 cells outside the units, which may hide a few
+more.
+
+=====  ======================================================================
+count  nets
+=====  ======================================================================
+122    north pins in all (75 ``cfg``, 20 ``pix``, 17 ``bist``, and 10 scan
+       and test pins)
+47     north pins of ``chan_regs`` (``cfg`` and ``bist_ready``)
+37     north pins of the bank logic (``pix``, ``bist`` and ``test_mode``)
+9      north pins of the scan chains (``scan_en``, and ``scan_in`` and
+       ``scan_out`` once the chains are stitched)
+29     north pins with no load, the ``cfg_wdata`` bits that no register takes
+       (the channel writes three bits)
+141    between ``chan_regs`` and the south logic, mostly the equalizer's
+       coefficients and the line lock's increment for read-back
+57     between ``chan_regs`` and the bank logic
+33     between the bank logic and the south logic
+=====  ======================================================================
+
+We expect placement to put ``chan_regs`` south of the stack, beside its 141
+nets, because that gives the shorter wires. The corridor then carries the 47 register pins and the 9
+scan nets, 56 in all. The 37 pins of the bank logic stand over pair 1's
+channel, and the 90 nets between the pair channels and the logic south of the
+stack leave through the channels' south ends, each 204 tracks wide on Metal2
+and on Metal4. The worst case for the corridor is ``chan_regs`` at the north
+edge, which sends its 141 nets down beside the 9 scan nets.
+
+==================  ============================================  =====
+figure              derivation                                    value
+==================  ============================================  =====
+tracks              90.24 / 0.48, each of Metal2 and Metal4       188
+under the straps    two TopMetal1 straps, about 8 tracks of each  16
+                    layer under each strap's via stacks
+Metal2              (188 - 16) x (1 - 0.65)                       60
+Metal4              (188 - 16) x (1 - 0.15)                       146
+usable              Metal2 and Metal4                             206
+nets, expected      47 register pins and 9 scan nets              56
+nets, worst case    141 from ``chan_regs`` and 9 scan nets        150
+==================  ============================================  =====
+
+At 2.5 usable tracks per um (0.35 / 0.48 + 0.85 / 0.48), the 150 nets of the
+worst case need 60 um. With the halo and the two straps that is about 76 um,
+which was our first estimate of the corridor (75.6 um). The corridor takes the
+rest of the 771.84-um width, so it keeps room over the worst case, and its
+rows hold the repair buffers of nets that run 800 um or more from the north
+band to the south region. How full the corridor and the channels route is
+R6: TBD.
+
+Read registers
+~~~~~~~~~~~~~~
+
+A turned bank has its 64 ``A_DOUT`` pins along its 784-um pin edge, 11.24 um
+apart (about three rows) with one gap of 66.1 um in the middle, so no two
+pins share a row. Each read register is placed in the row at its own pin's
+height, right past the halo on the channel side, and is fixed while timing
+placement runs. The scan flop is 16.8 um wide with its data input near its
+west end. A register east of its pins (an R90 bank) therefore has its data
+input about 10 um from the pin, and one west of its pins (an MXR90 bank)
+about 22 to 25 um, against the 20 um that release 1.0 keeps. Upright banks
+keep release 1.0's rule, two rows in front of the pins, filled in pin order.
+The placement stage prints the longest and the median distance from pin to
+register (R6: TBD), and the read paths are timed at sign-off (R6: TBD).
+
+Bank supplies
+~~~~~~~~~~~~~
+
+A bank's supply pins are strips on Metal4 across its short side, which run
+east-west in a turned bank. VDD! has 64 strips that cover only the 38.8 um
+next to the pin edge and four that cross the whole bank. VDDARRAY! has 64
+strips over the 73.3 um beyond a gap of 6.6 um, and VSS! has 68 strips across
+the whole bank. Straps at one pitch would lie over the VDD! span of some banks
+and miss it on others, so each bank gets four TopMetal1 straps (3.2 um wide)
+of its own, placed from its pin shapes:
+
+=====  ==================================================  ================
+strap  over                                                from the pin
+                                                           edge
+=====  ==================================================  ================
+VDD    the middle of the VDD! span                         19.4 um
+VSS    the gap between the two spans                       42.1 um
+VDD    the middle of the VDDARRAY! span                    82.1 um
+VSS    a quarter of the VDDARRAY! span from the back edge  100.4 um
+=====  ==================================================  ================
+
+A strap reaches the strips of its net that it crosses by via stacks from
+Metal4 through Metal5, and the partition has no Metal5 straps. Each pair
+channel and the corridor also get a VSS and a VDD strap, so that their
+short rows reach both supplies, and the 7.56-um gap between the pairs gets
+none. All 22 straps run the height of the core, and the Metal1 rails join
+them by via stacks. The power stage counts, for each bank and supply pin,
+the strips that carry a via to a strap of their net, prints them as ``strips
+reached`` (68 VDD!, 64 VDDARRAY! and 68 VSS! strips a bank) and stops on a
+strip without one. Placement then runs ``check_power_grid`` and a static IR
+map on each supply. The partition's static drop is R6: TBD.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The top keeps release 1.0's arrangement. The partitions stand in a row over
+the 30-um south strip with 20-um channels between them, and ``u_chan0``
+stands on the keep-out at y 420 um. The top region's height is still set by
+``u_chan0``'s column (section Aspect ratio and top utilization).
+
+==============  ======================================================  ============
+figure          derivation                                              value
+==============  ======================================================  ============
+die width       2 x 10 + 4 x 771.84 + 3 x 20 = 3,167.36, on the site    3,167.52 um
+                grid
+die height      420 + 1,663.20 + 30 (strip above ``u_chan0``),          2,120.58 um
+                rounded up to whole rows
+die area        keep-out included, limit 7.0 mm2                        6.72 mm2
+aspect ratio    3,167.52 / 2,120.58                                     1.49
+top region      2,365.68 x 427.38 um over ``u_chan1`` .. ``u_chan3``    1.04 mm2
+                and 801.84 x 37.38 um above ``u_chan0``
+==============  ======================================================  ============
+
+The die is within the floorplan check's window of 1.35 to 1.65. The top
+region is smaller than release 1.0's (1.18 mm2), because the die is narrower
+and the FIFO SRAMs are not. The top's 7,226 cells take 206,274 um2 with scan
+flops and need 366,300 um2 of rows at 56.3%. Spread over the die's width,
+with the FIFO cluster and its halos (464,400 um2) and the 801.84 x 390 um that
+``u_chan0``'s column takes from that band (312,700 um2), they would need a
+region 361 um tall, but ``u_chan0`` holds it at 420 um. After the halos, the channels and
+the cluster, about 560,000 um2 of rows remain, so the floorplan stands at
+about 37% and placement at about 42% (release 1.0 went from 30.0% to 33.9%).
+The top's utilization therefore still misses 62% and stays in
+``signoff/pending`` with its figure (R6: TBD).
+
+The FIFO cluster (2 x 784.48 + 150 = 1,718.96 um wide and 350.96 um tall with
+the north band) no longer fits centred on the die. Centred at 1,583.76 um it
+would start at x 724.28 um, 57.56 um over ``u_chan0``, whose top (2,083.20 um)
+is above the lower FIFOs (from 1,765.84 um). It is centred over ``u_chan1`` ..
+``u_chan3`` instead, at (801.84 + 3,157.36) / 2 = 1,979.60 um, from x 1,119.84
+to 2,838.80 um. The output stream pins move with it to x 1,909.60 .. 2,049.60
+um, and the scan pins take the north edge from 400 to 1,899.60 um.
+
+Rejected arrangement
+~~~~~~~~~~~~~~~~~~~~
+
+We first worked through two rows of two landscape partitions (about 1,250 x
+1,030 um, the same area) around a central pocket, with the lower row shifted
+east of the keep-out. That die also reaches about 3:2, but the top fails on
+its region and its wiring:
+
+* The pocket must hold two facing pairs of turned FIFO SRAMs with 100-um
+  channels, 4 x 118.78 + 2 x 100 + 2 x 7.56 = 690 um wide at least. A first
+  pocket of 585 um left 49 to 70 um beside the SRAMs, which block Metal1 to
+  Metal4, for at least 458 wires (the ``cfg`` and ``bist`` buses of two
+  partitions, scan, and the FIFOs' 4 x 64 read-data bits).
+* With a 690-um pocket, the pocket and the column under it give a region of
+  about 1.0 mm2. The four SRAMs with their halos take 4 x 133.90 x 799.60 =
+  428,300 um2, and the 206,274 um2 of cells fill about 36% of the 572,000 um2
+  left.
+* Each partition's 122 north pins and the register port must leave through
+  channels of 20 to 30 um between partitions. A 30-um channel has 62 vertical
+  tracks on each of Metal2 and Metal4, about 74 after the adjustments. The
+  register port (85 pins with ``rclk`` and ``rrst_n``) reaches the hub only
+  through a 20-um channel, with 47 tracks at 0.42 um on each of Metal3 and
+  Metal5, 47 x 0.5 + 47 x 0.85 = 64 usable, which ``u_chan3``'s ADC bus also
+  needs.
+* ``u_chan2`` stands in the upper row, so its ADC bus runs 1.45 to 2.08 mm
+  from the south edge. That is 3.23 to 3.54 ns with the 2.4 ns outside the
+  decoder, against the 3.2-ns budget of ``adc_data``.
+
+The row of four keeps each partition over its ADC pins and the top
+region in one piece, so we kept it.
+
+Results
+~~~~~~~
+
+The figures below come from R6, the first run of the derivative.
+
+====================================  ====================  ==========
+figure                                planned               R6
+====================================  ====================  ==========
+partition utilization, placed         about 61%             R6: TBD
+partition utilization, routed         about 63%             R6: TBD
+pin to read register, longest         about 25 um           R6: TBD
+bank strips reached                   all                   R6: TBD
+static IR drop in the partition       1.5% at most          R6: TBD
+partition setup and hold slack        0 ns or more          R6: TBD
+top utilization, placed               about 42%             R6: TBD
+die                                   3,167.52 x 2,120.58   R6: TBD
+flat timing, worst slack              0 ns or more          R6: TBD
+====================================  ====================  ==========
 
 Verification plan
 -----------------
@@ -906,7 +1213,9 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   region is at 33.9% placed against 62% (R5). No arrangement of the frozen
   partition meets either target within 7.0 mm2 with timing met (section
   Floorplan, Aspect ratio and top utilization), so both stay in
-  ``signoff/pending`` and the floorplan check fails on them.
+  ``signoff/pending`` and the floorplan check fails on them. The derivative
+  outline reaches 1.49:1, and its top region stays under 62% at about 42%
+  placed (section Derivative outline).
 
 The rest is checked outside the testbench:
 

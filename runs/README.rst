@@ -11,7 +11,7 @@ this table give the paths, the diagnosis and the fix.
    :file: runs.csv
    :header-rows: 1
 
-``signoff.csv`` holds the main figures of R5's whole sign-off at both levels.
+``signoff.csv`` holds the main figures of R6's whole sign-off at both levels.
 The sign-off command wrote it (``make signoff`` with ``SIGNOFF_RECORD=1``), and
 its record check holds later runs to within 2% of it.
 
@@ -48,3 +48,11 @@ Records
 * ``r5_views_timing.txt``: the top timed alone through the partition's timing
   views beside the flat run, by instance and port group, written by
   ``make model-timing`` on R5's build.
+* ``dv4_top_supply.rst`` and ``dv9_orientation_checks.rst``: the top's FIFO
+  SRAMs joined from TopMetal2, and the floorplan and route checks on turned
+  banks, each seen failing on a bad input.
+* ``r6_release.rst``: the derivative outline, one ``make signoff`` from a
+  clean checkout, both levels SIGNOFF PASS, with R5 beside it (R6).
+* ``r6_signoff_vdec_channel.txt``, ``r6_signoff_vdec.txt``,
+  ``r6_flat_timing.txt`` and ``r6_views_timing.txt``: R6's sign-off excerpts,
+  flat timing table and views-against-flat table, made as for R5.

@@ -45,3 +45,6 @@ R4-u,ce22aa6,vdec,"sign-off timing group, hand-off views",+0.729,0,+0.128,--,0,6
 R5,0891e2b,vdec_channel,"whole sign-off, release 1.0, clean checkout",+0.254,0,+0.075,1,0,1.29
 R5,0891e2b,vdec,"whole sign-off, release 1.0, clean checkout",+0.729,0,+0.128,0,0,6.90
 R5,0891e2b,flat,"flat timing, four instances, release 1.0",+0.401,0,+0.075,--,--,6.90
+R6,9551364,vdec_channel,"whole sign-off, derivative outline, clean checkout",+0.557,0,+0.100,1,0,1.28
+R6,9551364,vdec,"whole sign-off, derivative outline, clean checkout",+0.397,0,+0.103,"2,109",0,6.72
+R6,9551364,flat,"flat timing, four instances, derivative outline",+0.110,0,+0.100,--,--,6.72

@@ -486,9 +486,11 @@ or run of the project that covers it.
      - Pocket plan and release 1.0. The top's FIFO SRAMs are joined to the
        grid by Metal5 straps, which is power on a layer that the
        specification gives to the top's signals.
-     - The top either reaches the SRAMs' supply pins from TopMetal2 by via
-       stacks or lists the Metal5 straps as a deviation with its reason.
-     - Top grid check, pending, see run record
+     - The top reaches the SRAMs' supply pins from TopMetal2 by via stacks
+       and has no Metal5 straps, so no deviation is listed. Release 1.0's
+       README row for the layers is corrected to name its Metal5 straps.
+     - The power stage's stripe count (run record DV4), and the top's
+       grid and IR checks at sign-off (R6)
    * - DV-5
      - high
      - Turned banks. The read-register placement knew only R0 and MX banks
@@ -549,4 +551,144 @@ or run of the project that covers it.
 Review of the derivative plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-TBD: findings of the plan review
+Two reviewers who had no part in the derivative read the requirements, the
+architecture, the locked sign-off limits and the design plan (its section
+Derivative outline and the sections it relies on), and nothing else of the
+project. They worked their figures again from the plan and the SRAM's LEF,
+before R6's results were in the plan, and marked the findings that the design review above
+already held. Their findings are entered as RA-1 .. RA-12 and RB-1 .. RB-12.
+Where both found the same case, the row names both. Each row gives the
+response and the run or check that answers it. A first pair of reviews of an
+earlier draft of the plan was lost before it was recorded, and these two
+replace it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 7 33 33 17
+
+   * - id
+     - severity
+     - finding
+     - response
+     - covered by
+   * - RA-1, RB-1
+     - high
+     - The plan did not say how the top's upright FIFO SRAMs reach a grid
+       on TopMetal1 and TopMetal2 only. TopMetal1 runs along their Metal4
+       strips and one strap pitch misses a supply (DV-4).
+     - Done as DV-4. TopMetal2 straps drop via stacks onto every strip of
+       their net, an added strap serves strips that no regular strap
+       crosses, and the power stage stops on a strip without a stack. The
+       plan now says so (section Top floorplan).
+     - DV-4 record, R6 power stage (800 of 800 stacked), sign-off grid and
+       IR checks of ``vdec``
+   * - RA-2, RB-5
+     - medium
+     - Metal5 over the turned stack is not free. The via stacks' pads on the
+       strips leave about 640 to 710 usable tracks, not 1,590.
+     - Figure corrected in the plan. R6's global routing left no edge over
+       capacity over the stack.
+     - R6 global routing of ``vdec_channel``
+   * - RA-3, RB-6
+     - medium
+     - Along a turned pair channel the wires run on Metal2 and Metal4, about
+       190 to 226 usable tracks against about 270 to 316 before, and the
+       demand was not counted.
+     - Figure added to the plan. R6 left no edge over capacity in either pair
+       channel.
+     - R6 global routing of ``vdec_channel``
+   * - RA-4, RB-4
+     - medium
+     - Pin access of 1,384 turned Metal2 pins a partition, some 0.51 um
+       apart, was assumed.
+     - R6's detailed router found an access point for every pin and ended
+       with no violation. The kit's DRC of the partition is clean.
+     - R6 detailed routing and sign-off DRC of ``vdec_channel``
+   * - RA-5, RB-8
+     - medium
+     - The 2.0-ns clock budget inside the partition was not derived again for
+       a partition 196.56 um taller; about 2.05 to 2.1 ns was expected.
+     - R6's tree reaches the registers 1.78 to 1.98 ns after the clock pin
+       (slow, no derates), and sign-off gives 1.734 ns. The budget holds with
+       little room. Flat insertion is 3.226 ns and port register skew 0.115
+       to 0.274 ns.
+     - R6 tree stage, sign-off ``clocks``, flat timing run
+   * - RA-6, RB-3
+     - medium
+     - The utilization figure leaves out the soft-blocked corridor rows
+       without saying so; counted in, the floorplan is 52.7%. Routed, about
+       63% was expected.
+     - The plan now states the denominator (rows free for cells, the
+       soft-blocked corridor left out). R6 is 59.6% placed and 63.9% routed,
+       a miss that release 1.0 had too (64.8%), listed in the plan's Known
+       weaknesses.
+     - Floorplan check, R6 record
+   * - RB-2
+     - high
+     - The floorplan stands at 57.17%, 0.13 point under the window's edge,
+       so a small netlist change stops the stage. A partition of 757.44 x
+       1,697.22 um would give 56.2%.
+     - Kept. The corridor was sized from the north-pin nets (DV-7), and R6
+       routed it clean. The narrow margin is listed in the plan's Known
+       weaknesses.
+     - Partition floorplan stage
+   * - RA-7
+     - medium
+     - Moved east, the FIFO cluster also covers ``u_chan3``'s north pins, and
+       the 65-um band under it was not counted.
+     - R6's global routing left 2,109 gcell edges over the adjusted capacity,
+       most in that band, all within the free tracks, and detailed routing
+       ended clean. Listed in the plan's Known weaknesses.
+     - R6 global and detailed routing of ``vdec``, top route check
+   * - RB-7
+     - medium
+     - The 47 registered ``cfg`` ports cannot stand at their pins, because
+       the corridor's north band is too small; the paths grow by about 0.85
+       mm.
+     - No change. Every port keeps within its budget in every context in R6,
+       ``cfg_rdata`` of ``u_chan0`` the tightest at 4.114 of 4.4 ns, and the
+       partition closes at +0.557 ns.
+     - R6 flat timing run, sign-off slack of ``vdec_channel``
+   * - RA-8, RB-11
+     - low
+     - Two reasons against two rows of two do not hold: the ADC budget could
+       be changed, and a 30-um channel would carry the register port.
+     - The plan's Rejected arrangement now rests on the pocket, the region
+       and the 96 usable tracks between the rows, and says where the other two
+       would yield.
+     - Arithmetic in the plan
+   * - RA-9
+     - low
+     - The MXR90 read registers face away from their pins (22 to 25 um);
+       mirrored they would be about 10 um away.
+     - Not taken. R6 gives 24.7 um at most after placement and 28.5 um after
+       repair, and the read paths pass sign-off. Listed in the plan's Known
+       weaknesses.
+     - Placement and finish stages' pin-to-register line
+   * - RA-10, RB-9
+     - low
+     - The die height's derivation did not give its value.
+     - Corrected: 559 rows of 3.78 um reach 2,113.20 um, plus the two core
+       margins, give 2,120.58 um, and the strip above ``u_chan0`` is 37.38
+       um.
+     - Top floorplan stage's outline
+   * - RA-11, RB-12
+     - low
+     - The plan moved the output stream and scan pins while saying that the
+       pin plans are kept, and the locked notes name release 1.0's outlines.
+     - The plan now keeps each pin's edge and says which pins move along it.
+       The integration notes give the new places. The locked area goals hold
+       for both outlines.
+     - Floorplan check (pins by edge), integration notes
+   * - RA-12
+     - low
+     - The corridor's pin places under the two straps may be too few.
+     - R6 placed all 122 north pins and routed them clean.
+     - Floorplan check, R6 routing
+   * - RB-10
+     - low
+     - The partitions' origins lie off the 0.48-um track grid, so pin access
+       differs between instances.
+     - As in release 1.0. R6's top routed with no violation at any
+       instance.
+     - R6 detailed routing of ``vdec``

@@ -713,8 +713,10 @@ ratio and top utilization).
 
 The derivative keeps the RTL, the testbench, the targets, the partition's
 area goal of 1,286,200 um2, the row of four partitions with ``u_chan0`` over
-the keep-out, and the pin plans of both levels. It changes only the
-partition's shape and the place of its banks. The flow builds the derivative,
+the keep-out, and the edge of every pin at both levels. It changes the
+partition's shape and the place of its banks, and at the top the place of the
+FIFO cluster, with the output stream pins, and the FIFO SRAMs' supply hookup
+(section Top floorplan). The flow builds the derivative,
 and release 1.0 stays buildable from its tag. The derivative becomes release
 1.1 only if it signs off at both levels and meets more of the specification's
 targets than release 1.0.
@@ -768,7 +770,10 @@ free for cells                                                     786,731
 
 The corridor's rows up to the foot of the north band are under a soft
 blockage. Global placement leaves them to the wires, and repair can still put
-its buffers for the long nets there. The north band has rows over the pair
+its buffers for the long nets there. Utilization counts only the rows free
+for cells, so these corridor rows (65,917 um2) are left out of the
+denominator, while any buffer that repair puts there counts among the cells.
+Counted in, they would put the floorplan at 52.7%. The north band has rows over the pair
 channels and the corridor, up to the core's edge, and they take the port
 buffers of the north pins. Over the banks it has none. The halo takes 7.56 um
 of the band, and the row cut removes the rest with it (the floorplan's 866 rows
@@ -803,9 +808,13 @@ Corridor
 ~~~~~~~~
 
 The banks obstruct Metal1 to Metal4, so no vertical wire crosses the stack.
-Metal5, which is horizontal, crosses it freely (1,867 tracks at 0.42 um over
-the stack's height, about 1,590 after the router's adjustment of 0.15), and
-carries the nets between the two pair channels. A net between a north pin and
+Metal5, which is horizontal, crosses it and carries the nets between the two
+pair channels. Of its 1,867 tracks at 0.42 um over the stack's height, the
+pads of the via stacks from the banks' strips to their straps take a good
+part. A wire that crosses all four straps of a bank must pass between the
+pads, which leaves about 700 usable tracks after the router's adjustment
+(finding RB-5 of the derivative's review), not the 1,590 that a free layer
+would give. A net between a north pin and
 the south region therefore runs down a pair channel or the corridor.
 
 We counted the nets from the synthesized partition netlist. Every cell name
@@ -861,8 +870,17 @@ worst case need 60 um. With the halo and the two straps that is about 76 um,
 which was our first estimate of the corridor (75.6 um). The corridor takes the
 rest of the 771.84-um width, so it keeps room over the worst case, and its
 rows hold the repair buffers of nets that run 800 um or more from the north
-band to the south region. How full the corridor and the channels route is
-R6: TBD.
+band to the south region.
+
+Along a pair channel the wires now run north-south on Metal2 and Metal4,
+where release 1.0's channels ran on Metal3 and Metal5. Its 204 tracks on each
+layer, less about 16 under the channel's two straps, give about 226 usable
+tracks, against about 316 before (finding RB-6 of the derivative's review).
+They carry the write data to pins spread over 763 um, the 128 read
+registers' outputs and the 90 nets that leave the channel at its south end.
+In R6 global routing left one gcell edge over its
+adjusted capacity, by one track, among the equalizer's nets in the south
+region, and none in the corridor, the pair channels or over the stack.
 
 Read registers
 ~~~~~~~~~~~~~~
@@ -877,7 +895,9 @@ input about 10 um from the pin, and one west of its pins (an MXR90 bank)
 about 22 to 25 um, against the 20 um that release 1.0 keeps. Upright banks
 keep release 1.0's rule, two rows in front of the pins, filled in pin order.
 The placement stage prints the longest and the median distance from pin to
-register (R6: TBD), and the read paths are timed at sign-off (R6: TBD).
+register, 24.7 and 22.4 um in R6 (28.5 um at most once the tree and repair
+have moved some), and the read paths are timed at sign-off, which R6 passed
+with +0.557 ns of setup on the partition.
 
 Bank supplies
 ~~~~~~~~~~~~~
@@ -909,7 +929,10 @@ them by via stacks. The power stage counts, for each bank and supply pin,
 the strips that carry a via to a strap of their net, prints them as ``strips
 reached`` (68 VDD!, 64 VDDARRAY! and 68 VSS! strips a bank) and stops on a
 strip without one. Placement then runs ``check_power_grid`` and a static IR
-map on each supply. The partition's static drop is R6: TBD.
+map on each supply. The partition's static drop at sign-off is 0.101% (R6).
+The placement stage's own map reads 4.93%, with the timer's default activity
+(108 mW against the workload's 31.4 mW), at the ADC input logic between the
+``VDD`` straps at x 643.5 and 748.2 um (section Known weaknesses).
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -924,8 +947,10 @@ figure          derivation                                              value
 ==============  ======================================================  ============
 die width       2 x 10 + 4 x 771.84 + 3 x 20 = 3,167.36, on the site    3,167.52 um
                 grid
-die height      420 + 1,663.20 + 30 (strip above ``u_chan0``),          2,120.58 um
-                rounded up to whole rows
+die height      559 rows of 3.78 um, the fewest that reach from the     2,120.58 um
+                core's south edge to 420 + 1,663.20 + 30 = 2,113.20 um
+                (the strip above ``u_chan0``), plus the two core
+                margins of 3.78 um
 die area        keep-out included, limit 7.0 mm2                        6.72 mm2
 aspect ratio    3,167.52 / 2,120.58                                     1.49
 top region      2,365.68 x 427.38 um over ``u_chan1`` .. ``u_chan3``    1.04 mm2
@@ -938,11 +963,12 @@ and the FIFO SRAMs are not. The top's 7,226 cells take 206,274 um2 with scan
 flops and need 366,300 um2 of rows at 56.3%. Spread over the die's width,
 with the FIFO cluster and its halos (464,400 um2) and the 801.84 x 390 um that
 ``u_chan0``'s column takes from that band (312,700 um2), they would need a
-region 361 um tall, but ``u_chan0`` holds it at 420 um. After the halos, the channels and
+region 361 um tall, but ``u_chan0`` holds it at 420 um, 427.38 um once the
+die is rounded to whole rows. After the halos, the channels and
 the cluster, about 560,000 um2 of rows remain, so the floorplan stands at
 about 37% and placement at about 42% (release 1.0 went from 30.0% to 33.9%).
 The top's utilization therefore still misses 62% and stays in
-``signoff/pending`` with its figure (R6: TBD).
+``signoff/pending`` with its figure, 42.5% placed in R6.
 
 The FIFO cluster (2 x 784.48 + 150 = 1,718.96 um wide and 350.96 um tall with
 the north band) no longer fits centred on the die. Centred at 1,583.76 um it
@@ -952,13 +978,41 @@ is above the lower FIFOs (from 1,765.84 um). It is centred over ``u_chan1`` ..
 to 2,838.80 um. The output stream pins move with it to x 1,909.60 .. 2,049.60
 um, and the scan pins take the north edge from 400 to 1,899.60 um.
 
+Between the partitions' north edges (y 1,693.20 um) and the lower FIFOs'
+halo lies a band of about 65 um. With the cluster moved east, ``u_chan3``'s
+north pins lie under it as well as ``u_chan1``'s and ``u_chan2``'s, so the
+band carries the ``cfg`` and ``bist`` buses of all four partitions beside the
+top's cells there. In R6 global routing left 2,109 gcell edges over their
+adjusted capacity, most of them in this band east of x 2,000 um, and all
+within the free tracks (finding RA-7 of the derivative's review). Detailed
+routing ended clean.
+
+The top's grid is on TopMetal1 and TopMetal2 only. The FIFO SRAMs' supply
+pins are upright Metal4 strips, which TopMetal1 runs along and TopMetal2
+crosses. Each TopMetal2 strap that crosses a strip of its own net drops a via
+stack onto it, and where no regular strap crosses a strip whole, the power
+stage adds a TopMetal2 strap for it. The stage counts the stacked strips of
+each SRAM and supply pin and stops on a strip without a stack (800 of 800 in
+R6). Release 1.0 joined these pins with Metal5 straps instead.
+
+The clock has further to go in the taller partition. In R6 the tree stage
+reaches the partition's registers 1.78 to 1.98 ns after its clock pin at the
+slow corner, without derates, and sign-off gives an arrival of 1.734 ns, so
+the 2.0 ns that section Clock and power allows holds with little room. The
+flat run puts the port registers of the four instances at 2.95 to 3.09 ns
+and their skew to the top's registers at 0.205 to 0.274 ns, against the
+0.8-ns limit (findings RA-5 and RB-8 of the derivative's review).
+
 Rejected arrangement
 ~~~~~~~~~~~~~~~~~~~~
 
 We first worked through two rows of two landscape partitions (about 1,250 x
 1,030 um, the same area) around a central pocket, with the lower row shifted
-east of the keep-out. That die also reaches about 3:2, but the top fails on
-its region and its wiring:
+east of the keep-out. That die also reaches about 3:2. It gains nothing on
+the top region's utilization, and its wiring has no room. The first three
+points below decide it. The last two were first given as reasons too, but
+they would yield to a wider channel or a changed budget (findings RA-8 and
+RB-11 of the derivative's review):
 
 * The pocket must hold two facing pairs of turned FIFO SRAMs with 100-um
   channels, 4 x 118.78 + 2 x 100 + 2 x 7.56 = 690 um wide at least. A first
@@ -969,16 +1023,18 @@ its region and its wiring:
   about 1.0 mm2. The four SRAMs with their halos take 4 x 133.90 x 799.60 =
   428,300 um2, and the 206,274 um2 of cells fill about 36% of the 572,000 um2
   left.
-* Each partition's 122 north pins and the register port must leave through
-  channels of 20 to 30 um between partitions. A 30-um channel has 62 vertical
-  tracks on each of Metal2 and Metal4, about 74 after the adjustments. The
-  register port (85 pins with ``rclk`` and ``rrst_n``) reaches the hub only
-  through a 20-um channel, with 47 tracks at 0.42 um on each of Metal3 and
-  Metal5, 47 x 0.5 + 47 x 0.85 = 64 usable, which ``u_chan3``'s ADC bus also
-  needs.
+* Each lower partition's 122 north pins must run along the channel of at
+  most 30 um between the two rows. Such a channel has 71 horizontal tracks
+  at 0.42 um on each of Metal3 and Metal5, about 96 usable after the
+  adjustments, shared with the register port and the other lower partition.
+* The register port (85 pins with ``rclk`` and ``rrst_n``) reaches the hub
+  through a channel between partitions. At 20 um that is 47 tracks on each
+  of Metal3 and Metal5, 47 x 0.5 + 47 x 0.85 = 63 usable, which ``u_chan3``'s
+  ADC bus also needs. A 30-um channel would just carry the port alone.
 * ``u_chan2`` stands in the upper row, so its ADC bus runs 1.45 to 2.08 mm
   from the south edge. That is 3.23 to 3.54 ns with the 2.4 ns outside the
-  decoder, against the 3.2-ns budget of ``adc_data``.
+  decoder, against the 3.2-ns budget of ``adc_data``. A rebudget to about
+  3.8 ns would cover it and leave the partition about 2.6 ns.
 
 The row of four keeps each partition over its ADC pins and the top
 region in one piece, so we kept it.
@@ -991,15 +1047,16 @@ The figures below come from R6, the first run of the derivative.
 ====================================  ====================  ==========
 figure                                planned               R6
 ====================================  ====================  ==========
-partition utilization, placed         about 61%             R6: TBD
-partition utilization, routed         about 63%             R6: TBD
-pin to read register, longest         about 25 um           R6: TBD
-bank strips reached                   all                   R6: TBD
-static IR drop in the partition       1.5% at most          R6: TBD
-partition setup and hold slack        0 ns or more          R6: TBD
-top utilization, placed               about 42%             R6: TBD
-die                                   3,167.52 x 2,120.58   R6: TBD
-flat timing, worst slack              0 ns or more          R6: TBD
+partition utilization, placed         about 61%             59.6%
+partition utilization, routed         about 63%             63.9%
+pin to read register, longest         about 25 um           24.7 um placed,
+                                                            28.5 um routed
+bank strips reached                   all                   all (200 a bank)
+static IR drop in the partition       1.5% at most          0.101%
+partition setup and hold slack        0 ns or more          +0.557, +0.100
+top utilization, placed               about 42%             42.5%
+die                                   3,167.52 x 2,120.58   3,167.52 x 2,120.58
+flat timing, worst slack              0 ns or more          +0.110, +0.100
 ====================================  ====================  ==========
 
 Verification plan
@@ -1209,13 +1266,32 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   the read enable returns the written data) and one bank's BIST clock
   inverted (the access moves by half a cycle). With sound SRAMs none of them
   reaches a port.
-* The die is 1.86:1 against the specification's landscape 3:2, and the top
-  region is at 33.9% placed against 62% (R5). No arrangement of the frozen
-  partition meets either target within 7.0 mm2 with timing met (section
-  Floorplan, Aspect ratio and top utilization), so both stay in
-  ``signoff/pending`` and the floorplan check fails on them. The derivative
-  outline reaches 1.49:1, and its top region stays under 62% at about 42%
-  placed (section Derivative outline).
+* The top region is at 42.5% placed against 62% (R6), because ``u_chan0``'s
+  column over the keep-out sets its height. It stays in ``signoff/pending``,
+  and the floorplan check fails on it. Release 1.0's frozen outline gave
+  33.9% at 1.86:1 (R5), and no arrangement of that partition met either
+  target (section Aspect ratio and top utilization). The derivative meets the
+  aspect ratio at 1.494:1 (section Derivative outline).
+* The partition's routed cells fill 63.9% of its rows (R6), over the 62% that
+  they were planned for. The floorplan stands at 57.2%, 0.1 point under the
+  upper edge of the stage's window, so a netlist that grows by about 1,000
+  um2 stops the floorplan stage.
+* The placement stage's own static map of the partition reads a worst drop
+  of 4.93% on ``VDD`` and 3.78% on ``VSS`` (R6), with the timer's default
+  activity (108 mW). The worst point is the ADC input logic at x 709, y 106
+  um, which reaches the ``VDD`` straps at x 643.5 and 748.2 um over Metal1
+  rails only. At the workload's 31.4 mW that is near 1.4%, against the 1.5%
+  budget. Sign-off's static analysis reads 0.101%. The stage does not stop on
+  its map.
+* The MXR90 banks' read registers stand west of their pins with the scan
+  flop's data input at its far end, so the longest pin-to-register distance
+  is 28.5 um after repair (R6) against the 20 um of release 1.0. Placing them
+  mirrored would bring it to about 10 um. The read paths pass sign-off as
+  they are.
+* The top's global routing leaves 2,109 gcell edges over their adjusted
+  capacity (R6), most in the band under the FIFO cluster east of x 2,000 um.
+  All are within the free tracks, and detailed routing ends clean, but a top
+  with more wires there has little room.
 
 The rest is checked outside the testbench:
 

@@ -14,24 +14,113 @@ Port behaviour and registers are specified in the Flensburg-VDEC interface
 specification. The floorplan, clocking and budgets are derived in the
 Flensburg-VDEC design plan.
 
-Every figure below names the run that made it. The figures come from the
-release run R5 (release 1.0, commit 0891e2b), which passed sign-off at both
-levels.
+Every figure below names the run that made it and the report it comes from.
+The figures come from run R6 (release 1.1, commit 9551364), one clean build
+of both levels, which passed sign-off at both levels together with the
+project's own four-state, scan shift and flat timing checks. Release 1.1 keeps
+release 1.0's ports, registers, budgets and arrangement, and changes the
+partition's shape and the place of its banks. The outline and most pin places
+therefore differ from release 1.0's, and the chip's floorplan must take the
+new ones.
 
 Outline and keep-out
 --------------------
 
-The outline was fixed at RTL freeze. The block is 3,588.00 x 1,924.02 um
-(6.90 mm2 with the keep-out), within the 7.0 mm2 that the die plan allows.
-The partition is 876.96 x 1,466.64 um. ``u_chan0`` sits directly above the
-keep-out, and ``u_chan1`` .. ``u_chan3`` sit 30 um above the south edge.
-``u_chan0`` and ``u_chan1`` are placed as drawn, ``u_chan2`` and ``u_chan3``
-mirrored about the vertical axis.
+The block is 3,167.52 x 2,120.58 um (6.717 mm2 with the keep-out, R6,
+sign-off of ``vdec``), within the 7.0 mm2 that the die plan allows. Its
+aspect ratio is 1.494:1, within the landscape window of 1.35 to 1.65 (R6,
+floorplan check). The partition is 771.84 x 1,663.20 um (R6, sign-off of
+``vdec_channel``). The four instances stand in a row with 20-um channels
+between them. ``u_chan0`` stands above the keep-out at y 420 um, and
+``u_chan1`` .. ``u_chan3`` sit 30 um above the south edge. ``u_chan0`` and
+``u_chan1`` are placed as drawn, ``u_chan2`` and ``u_chan3`` mirrored about
+the vertical axis (R6 layout).
+
+===========  ===========  =======================  =====================
+instance     orientation  x, um                    y, um
+===========  ===========  =======================  =====================
+``u_chan0``  R0           10.00 .. 781.84          420.00 .. 2,083.20
+``u_chan1``  R0           801.84 .. 1,573.68       30.00 .. 1,693.20
+``u_chan2``  MY           1,593.68 .. 2,365.52     30.00 .. 1,693.20
+``u_chan3``  MY           2,385.52 .. 3,157.36     30.00 .. 1,693.20
+===========  ===========  =======================  =====================
 
 The PLL keep-out is the square from (0, 0) to (400, 400) um in the block's
 own coordinates. The block puts no cells, no routing on any layer and no
-power straps there. The chip places the video PLL and its guard ring in it,
-and keeps its own wires and straps out of it too, except those of the PLL.
+power straps there, which the R6 floorplan check confirms. The chip places
+the video PLL and its guard ring in it, and keeps its own wires and straps out
+of it too, except those of the PLL.
+
+Partition
+~~~~~~~~~
+
+The partition's four SRAM banks are turned and stand side by side at its
+north end as two facing pairs. In each pair an R90 bank stands west of an
+MXR90 bank, so both pin edges face the 98.28-um channel between them with the
+same bit order. Pair 0 is ``u_bank0`` and ``u_bank1``, pair 1 is ``u_bank2``
+and ``u_bank3``. The two pairs stand 7.56 um apart, and a corridor of
+90.24 um (bank halo included) along the east side of the stack carries the
+nets between the north pins and the logic in the south. The banks obstruct
+Metal1 to Metal4, so no vertical wire crosses the stack. Places are in the
+partition's own coordinates (R6 layout).
+
+===========  ===========  =====  ===================  ====================
+bank         orientation  pair   x, um                y, um
+===========  ===========  =====  ===================  ====================
+``u_bank0``  R90          0      0.96 .. 119.74       859.82 .. 1,644.30
+``u_bank1``  MXR90        0      218.02 .. 336.80     859.82 .. 1,644.30
+``u_bank2``  R90          1      344.36 .. 463.14     859.82 .. 1,644.30
+``u_bank3``  MXR90        1      561.42 .. 680.20     859.82 .. 1,644.30
+===========  ===========  =====  ===================  ====================
+
+Each read register stands in the row at the height of its own ``A_DOUT`` pin,
+just past the halo. The longest distance from pin to register is 24.7 um
+after placement, with a median of 22.4 um (R6, placement log), and 28.5 um
+once the clock tree and repair have moved some (R6, finish log).
+
+All partition pins are on the east half of its edges (x 385.92 um and up).
+The south edge takes the clock, the reset and the ADC bus. The 122 north pins
+stand only over pair 1's channel and over the corridor, never over a bank or
+its halo, because the north band has rows for their port buffers only there.
+The places below are those of the R6 layout and of the partition's LEF,
+rounded to the micron. In the mirrored ``u_chan2`` and ``u_chan3`` they are
+counted from the instance's east edge.
+
+=====  ===========================================  =========  ========================
+edge   pins                                         layer      place, um
+=====  ===========================================  =========  ========================
+south  ``vclk``                                     Metal4     x 446
+south  ``rst_n``                                    Metal4     x 542
+south  ``adc_data``                                 Metal4     x 586 .. 637
+north  87 of the ``pix_``, ``cfg_``, ``bist_``,     Metal4     x 471 .. 553, over
+       scan and test pins                                      pair 1's channel
+north  the other 35                                 Metal4     x 688 .. 769, over the
+                                                               corridor
+top    ``VDD``, ``VSS``                             TopMetal1  11 straps each, see
+                                                               Power
+=====  ===========================================  =========  ========================
+
+Top region and FIFO cluster
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own logic sits mainly in the top region above ``u_chan1`` .. ``u_chan3``
+(from y 1,693.20 um to the north edge) and in the strip above ``u_chan0``.
+The region's height is held at 420 um by ``u_chan0``'s column and the FIFO
+cluster, where the top's cells alone would need 361.2 um (R6, floorplan log).
+The four FIFO SRAMs form a 2x2 cluster under the north edge, R0 over MX, with
+their pins facing a shared 98.28-um channel. The cluster is centred over
+``u_chan1`` .. ``u_chan3``, not on the die, because centred on the die it
+would reach over ``u_chan0``'s column. The output stream pins stand over the
+cluster (R6 layout).
+
+===========  ===========  =======================  =======================
+FIFO         orientation  x, um                    y, um
+===========  ===========  =======================  =======================
+``u_fifo0``  R0           1,119.84 .. 1,904.32     1,982.90 .. 2,101.68
+``u_fifo1``  MX           1,119.84 .. 1,904.32     1,765.84 .. 1,884.62
+``u_fifo2``  R0           2,054.32 .. 2,838.80     1,982.90 .. 2,101.68
+``u_fifo3``  MX           2,054.32 .. 2,838.80     1,765.84 .. 1,884.62
+===========  ===========  =======================  =======================
 
 Pins
 ----
@@ -47,25 +136,27 @@ inputs driven by ``sg13g2_buf_4`` or stronger and outputs loaded with at most
 edge   pins                                          layer      place, um          budget outside the block
 =====  ============================================  =========  =================  ================================
 south  ``vclk``, ``vrst_n``, beside the keep-out     Metal4     x 438 .. 439       clock and reset
-south  ``adc0_data`` .. ``adc3_data``, each under    Metal4     x 449 .. 457,      input 2.4 ns on ``vclk``
-       its own channel                                          1,346 .. 1,355,
-                                                                2,233 .. 2,242,
-                                                                3,130 .. 3,139
-north  ``out_data``, ``out_chan``, ``out_sol``,      Metal4     x 1,790 .. 1,864   output 3.3 ns on ``vclk``
+south  ``adc0_data`` .. ``adc3_data``, each under    Metal4     x 596 .. 647,      input 2.4 ns on ``vclk``
+       its own channel                                          1,388 .. 1,439,
+                                                                1,728 .. 1,779,
+                                                                2,520 .. 2,571
+north  ``out_data``, ``out_chan``, ``out_sol``,      Metal4     x 1,920 .. 1,998   output 3.3 ns on ``vclk``
        ``out_eol``, ``out_sof``, ``out_valid``
-north  ``out_ready``                                 Metal4     x 1,838            input 3.3 ns on ``vclk``
-north  ``scan_en``, ``test_mode``, ``scan_in``,      Metal4     x 401 .. 1,713     40% of the period, in both
+north  ``out_ready``                                 Metal4     x 1,930            input 3.3 ns on ``vclk``
+north  ``scan_en``, ``test_mode``, ``scan_in``,      Metal4     x 401 .. 1,899     40% of the period, in both
        ``scan_out``, west of the output stream                                     modes (16 ns in shift)
-east   ``rclk``, ``rrst_n``                          Metal3     y 1,582 .. 1,587   clock and reset
-east   ``reg_req``, ``reg_write``, ``reg_addr``,     Metal3     y 1,544 .. 1,612   input 16.7 ns on ``rclk``
+east   ``rclk``, ``rrst_n``                          Metal3     y 1,698 .. 1,717   clock and reset
+east   ``reg_req``, ``reg_write``, ``reg_addr``,     Metal3     y 1,699 .. 1,769   input 16.7 ns on ``rclk``
        ``reg_wdata``
-east   ``reg_ack``, ``reg_rdata``                    Metal3     y 1,535 .. 1,588   output 16.7 ns on ``rclk``
+east   ``reg_ack``, ``reg_rdata``                    Metal3     y 1,712 .. 1,756   output 16.7 ns on ``rclk``
 top    ``VDD``, ``VSS``                              TopMetal2  straps             see Power
 =====  ============================================  =========  =================  ================================
 
-The places are those of the R5 layout, rounded to the micron. The floorplan
+The places are those of the R6 layout, rounded to the micron. The floorplan
 script derives them from the outline, and the released GDS is the reference.
-Scan chain 19 runs on ``rclk`` and the others on ``vclk``.
+Note that the output stream pins moved east with the FIFO cluster and are not
+centred on the die. Scan chain 19 runs on ``rclk`` and the others on
+``vclk``.
 
 Clocks
 ------
@@ -82,32 +173,32 @@ the tester.
 =====================================================  ======  ======  =================  ================================
 figure                                                 corner  limit   value              run
 =====================================================  ======  ======  =================  ================================
-insertion delay, ``vclk`` pin to any register or SRAM  slow    5.1 ns  3.124 ns           R5, flat timing
-insertion delay, ``vclk`` pin to any register or SRAM  fast    5.1 ns  1.376 ns           R5, flat timing
-skew between partition and top port registers          slow    0.8 ns  0.184 .. 0.242 ns  R5, flat timing
-skew between partition and top port registers          fast    0.8 ns  0.074 .. 0.127 ns  R5, flat timing
-mean clock latency of the top's registers              slow    \-      2.547 ns           R5, sign-off of ``vdec``
-mean clock latency of the top's registers              fast    \-      1.102 ns           R5, sign-off of ``vdec``
-mean latency inside the partition, from its clock pin  slow    2.0 ns  1.427 ns           R5, sign-off of ``vdec_channel``
-mean latency inside the partition, from its clock pin  fast    \-      0.612 ns           R5, sign-off of ``vdec_channel``
+insertion delay, ``vclk`` pin to any register or SRAM  slow    5.1 ns  3.226 ns           R6, flat timing
+insertion delay, ``vclk`` pin to any register or SRAM  fast    5.1 ns  1.485 ns           R6, flat timing
+skew between partition and top port registers          slow    0.8 ns  0.205 .. 0.274 ns  R6, flat timing
+skew between partition and top port registers          fast    0.8 ns  0.115 .. 0.151 ns  R6, flat timing
+mean clock latency of the top's registers              slow    \-      2.884 ns           R6, sign-off of ``vdec``
+mean clock latency of the top's registers              fast    \-      1.263 ns           R6, sign-off of ``vdec``
+mean latency inside the partition, from its clock pin  slow    2.0 ns  1.734 ns           R6, sign-off of ``vdec_channel``
+mean latency inside the partition, from its clock pin  fast    \-      0.746 ns           R6, sign-off of ``vdec_channel``
 =====================================================  ======  ======  =================  ================================
 
 The clock reaches the port registers at both ends of the paths across the
-partition pins as follows, in ns from the ``vclk`` pin (R5, flat timing). The
+partition pins as follows, in ns from the ``vclk`` pin (R6, flat timing). The
 functional and shift modes give the same figures.
 
 ===========  ======  ==========================  ======================  =====
 instance     corner  partition's port registers  top's port registers    skew
                      (mean)                      (mean)
 ===========  ======  ==========================  ======================  =====
-``u_chan0``  slow    2.812 .. 2.864 (2.842)      2.652 .. 2.960 (2.804)  0.212
-``u_chan1``  slow    2.718 .. 2.770 (2.748)      2.678 .. 2.960 (2.815)  0.242
-``u_chan2``  slow    2.720 .. 2.772 (2.750)      2.662 .. 2.960 (2.821)  0.240
-``u_chan3``  slow    2.776 .. 2.828 (2.806)      2.668 .. 2.960 (2.807)  0.184
-``u_chan0``  fast    1.250 .. 1.275 (1.266)      1.148 .. 1.276 (1.215)  0.127
-``u_chan1``  fast    1.202 .. 1.227 (1.218)      1.169 .. 1.276 (1.222)  0.074
-``u_chan2``  fast    1.203 .. 1.228 (1.219)      1.153 .. 1.276 (1.220)  0.075
-``u_chan3``  fast    1.232 .. 1.257 (1.248)      1.156 .. 1.276 (1.215)  0.101
+``u_chan0``  slow    3.022 .. 3.094 (3.055)      3.018 .. 3.226 (3.116)  0.205
+``u_chan1``  slow    2.953 .. 3.025 (2.986)      3.018 .. 3.226 (3.121)  0.274
+``u_chan2``  slow    2.955 .. 3.027 (2.988)      3.018 .. 3.226 (3.139)  0.272
+``u_chan3``  slow    2.998 .. 3.070 (3.031)      3.004 .. 3.226 (3.123)  0.229
+``u_chan0``  fast    1.332 .. 1.352 (1.338)      1.289 .. 1.447 (1.382)  0.115
+``u_chan1``  fast    1.296 .. 1.316 (1.302)      1.289 .. 1.447 (1.385)  0.151
+``u_chan2``  fast    1.297 .. 1.317 (1.303)      1.289 .. 1.447 (1.388)  0.150
+``u_chan3``  fast    1.320 .. 1.340 (1.326)      1.285 .. 1.447 (1.378)  0.127
 ===========  ======  ==========================  ======================  =====
 
 Clock alignment
@@ -117,28 +208,28 @@ The chip's budgets are counted from the mean arrival of the clock at the
 block's registers, not from the clock pin. The chip's tree must therefore
 deliver the clock of the ADCs and of the packetizer about one mean latency
 later than it delivers ``vclk`` to the block's pin. For example, at the slow
-corner with the R5 latency of 2.547 ns, a packetizer clocked at the same
-time as the block's ``vclk`` pin would lose about 2.5 ns of its 3.3 ns on
+corner with the R6 latency of 2.884 ns, a packetizer clocked at the same
+time as the block's ``vclk`` pin would lose about 2.9 ns of its 3.3 ns on
 ``out_data``, and ADCs clocked that way would change their data before the
 block samples it.
 
 Hold leaves little room either way, because the minimum delays are 0 ns. A
 packetizer clocked early makes ``out_ready`` change too soon after the
 block's edge, and one clocked late sees ``out_data`` change before its own
-edge. The top's ``out_`` group has +0.237 ns of hold at the fast corner and
-+0.769 ns of setup at the slow corner (R5, flat timing). The mean arrival at
-the top's registers is 2.547 ns at the slow corner and 1.102 ns at the fast
-corner (R5, sign-off of ``vdec``), and the chip's tree should be planned
+edge. The top's ``out_`` group has +0.189 ns of hold at the fast corner and
++0.552 ns of setup at the slow corner (R6, flat timing). The mean arrival at
+the top's registers is 2.884 ns at the slow corner and 1.263 ns at the fast
+corner (R6, sign-off of ``vdec``), and the chip's tree should be planned
 against these two figures.
 
 Note that two means are in use. Sign-off of the top times the partitions
 through their timing views and takes the mean over the top's own registers,
 and the flat run takes it over every register, most of which are in the
-partitions. In R5 the top timed through the views, as sign-off times it,
-and the flat run read the ADC group at most 0.037 ns apart and the scan
-group at most 0.033 ns apart (R5, ``make model-timing``). Both pass, and the
-ADC inputs kept at least +0.174 ns of hold at the fast corner and over
-2.27 ns of setup in either.
+partitions. In R6 the top timed through the views, as sign-off times it,
+and the flat run read the ADC group at most 0.099 ns apart and the scan
+group at most 0.106 ns apart (R6, ``make model-timing``). Both pass, and the
+ADC inputs kept at least +0.172 ns of hold at the fast corner and over
+2.14 ns of setup in either.
 The release does not say which mean the chip aligns to, so keep that
 difference as margin on the ADC and scan ports.
 
@@ -166,16 +257,47 @@ Power
 
 The block has one supply (``VDD``) and one ground (``VSS``). The SRAMs'
 ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to
-``VSS`` inside the block.
+``VSS`` inside the block. Neither level has Metal5 straps. The table gives
+the grids of the R6 layouts, and the supply pin shapes are those that the
+static IR check of each level's sign-off counted in R6.
 
-=========  ==================================  ===========================================
-level      grid layers                         supply pins
-=========  ==================================  ===========================================
-top        TopMetal1 and TopMetal2 straps,     TopMetal2 straps, 3.2 um wide at a pitch of
-           3.2 um wide at a pitch of 75.6 um   75.6 um, which the chip connects to
-partition  Metal5 and TopMetal1, with Metal5   TopMetal1 straps, joined from the top's
-           straps over the SRAMs               TopMetal2
-=========  ==================================  ===========================================
+=========  ==========================================  ===========================================
+level      grid layers                                 supply pins
+=========  ==========================================  ===========================================
+top        Metal1 rails, TopMetal1 and TopMetal2       TopMetal2 straps (32 ``VDD`` and 30 ``VSS``
+           straps, 3.2 um wide at a pitch of 75.6 um,  pin shapes), which the chip connects to
+           and via stacks from TopMetal2 down to the
+           FIFO SRAMs
+partition  Metal1 rails and 22 TopMetal1 straps,       11 ``VDD`` and 11 ``VSS`` TopMetal1 straps,
+           3.2 um wide, four over each bank and a      joined from the top's TopMetal2
+           pair in each pair channel and in the
+           corridor
+=========  ==========================================  ===========================================
+
+The turned banks carry their Metal4 supply strips east-west. By the SRAM's
+LEF, ``VDD!`` covers only the 38.8 um next to the pin edge and ``VDDARRAY!``
+the 73.3 um beyond a gap, so straps at one pitch would miss the strips of
+some banks. Each bank therefore gets four TopMetal1 straps of its own, which
+the power script places from the bank's pin shapes. A ``VDD`` strap lies over
+the ``VDD!`` span, a ``VSS`` strap over the gap, a ``VDD`` strap over the
+``VDDARRAY!`` span and a ``VSS`` strap near the back edge, 19.4, 42.1, 82.1
+and 100.4 um from the pin edge. Each pair channel and the corridor get one
+``VDD`` and one ``VSS`` strap as well, and every strap runs the height of the
+core (R6 layout). The straps reach the strips by via stacks from Metal4. The
+power stage found every strip of every bank joined to a strap of its net,
+68 ``VDD!``, 64 ``VDDARRAY!`` and 68 ``VSS!`` strips a bank (R6, power stage
+log).
+
+The top's TopMetal2 straps cross the partition's TopMetal1 straps and join
+them by one TopVia2 at each crossing, 484 on each of ``u_chan1`` ..
+``u_chan3`` and 506 on ``u_chan0`` (R6 layout). The top's own TopMetal1
+straps stay outside the partitions, whose abstract obstructs Metal1 to
+TopMetal1. The FIFO SRAMs take their supply from TopMetal2 too. Each TopMetal2
+strap drops a via stack (Via4, TopVia1 and TopVia2) onto every Metal4 supply
+stripe of its net that it crosses. Two more ``VDD`` straps, at y 1,997.73 and
+2,073.33 um, serve the ``VDD!`` and ``VDDARRAY!`` strips of the upper SRAMs,
+which the regular pitch misses. All 800 supply stripes of the four SRAMs have
+a stack (R6, power stage log), 960 stacks in all (R6 layout).
 
 Signals use Metal1 to Metal5 at both levels. No strap enters the PLL
 keep-out.
@@ -188,12 +310,12 @@ straps. The chip's own drop up to those straps is outside this figure.
 =================  =======  ========  ==========================================
 level              limit    drop      run
 =================  =======  ========  ==========================================
-``vdec_channel``   1.5%     0.073%    R5, sign-off of ``vdec_channel``
-``vdec``           1.5%     0.108%    R5, sign-off of ``vdec``
+``vdec_channel``   1.5%     0.101%    R6, sign-off of ``vdec_channel``
+``vdec``           1.5%     0.106%    R6, sign-off of ``vdec``
 =================  =======  ========  ==========================================
 
-On the sustained workload sign-off puts the block at 139.3 mW and each
-partition at 31.8 mW (R5, sign-off of each level).
+On the sustained workload sign-off puts the block at 137.8 mW and each
+partition at 31.4 mW (R6, sign-off of each level).
 
 Partition constraints and budgets
 ---------------------------------
@@ -202,7 +324,8 @@ One constraint set serves all four partition instances. The partition is
 closed against one budget table, which gives the top's share of each
 ``vclk`` cycle on every partition port, counted from the mean clock arrival
 at the partition's port registers. The table was moved once, after the flat
-run of R2, and R5 closed both levels against it.
+run of R2, and R6 closed both levels against it unchanged. The table below
+is the one in R6's hand-off views.
 
 =======  ==================================================  ====  ===========  ===============
 group    ports                                               dir   top's share  partition's
@@ -228,12 +351,13 @@ The partition's share is the period (6.6138 ns) less the top's, before the
 The flat run confirms the single set in every context. It times the top and
 all four partition netlists together with their extracted parasitics, and it
 measures the time that the top takes on every partition port of every
-instance, counted as the budget counts it. In R5 every port fitted its share
-in every context, and the least margin was 0.184 ns, on ``u_chan0``'s
-``cfg_rdata`` (4.216 ns of 4.4). The worst flat slack was +0.401 ns of setup
-at the slow corner and +0.075 ns of hold at the fast corner, both on paths
-inside the partitions. The top's ``out_`` group kept +0.769 ns of setup and
-+0.237 ns of hold (R5, flat timing). The run record of R3 gives the slack of
+instance, counted as the budget counts it. In R6 every port fitted its share
+in every context, and the least margin was 0.286 ns, on ``u_chan0``'s
+``cfg_rdata`` (4.114 ns of 4.4). The worst flat slack was +0.110 ns of setup
+at the slow corner, on the ``scan`` group of ``u_chan3``, which the top's
+``scan`` group shares, and +0.100 ns of hold at the fast corner, on paths
+inside the partitions. The top's ``out_`` group kept +0.552 ns of setup and
++0.189 ns of hold (R6, flat timing). The run record of R3 gives the slack of
 every instance and port group before and after the rebudget.
 
 Hand-off views
@@ -268,9 +392,10 @@ The GDS of the top holds the partition's layout as a cell of its own, placed
 four times, and the chip's merge needs nothing else. Sign-off's LVS of the
 top takes the partition as a black box, and accepts it only because the
 partition's own sign-off passed LVS on the same GDS. The LEF abstract gives
-the partition's pins on Metal4, obstructions over the whole outline on Metal1
-to TopMetal1, and ``VDD`` and ``VSS`` as TopMetal1 straps, which is how the
-top joins them from TopMetal2.
+the partition's size (771.84 x 1,663.2 um), its 134 signal pins on Metal4,
+obstructions over the whole outline on Metal1 to TopMetal1, and ``VDD`` and
+``VSS`` as 11 TopMetal1 straps each, which is how the top joins them from
+TopMetal2 (R6, partition LEF).
 
 The netlists are the routed ones, with the scan chains and the clock tree,
 and without fill cells. The SPEF files come from the same extraction as
@@ -289,16 +414,17 @@ every row of it against the functional SDC and stops on a difference.
 Each Liberty view is written in a session of its own, from the routed
 partition with its extracted parasitics at that corner. ``make model-timing``
 times the top alone through these views and sets the result beside the flat
-run of the same layouts. In R5 the views read the ``pix``, ``cfg``,
-``bist`` and ``rst`` groups of every instance at most 0.050 ns better and
-0.007 ns worse than the flat run did (R5, ``make model-timing``). The ``adc``
-group reads 0.037 ns less setup through the views on every instance, and the
-``scan`` group at most 0.033 ns more hold. On these two groups the two runs
-also count the chip's budgets from different means, as Clock alignment
-explains.
+run of the same layouts. In R6 the views read the ``pix``, ``cfg``,
+``bist`` and ``rst`` groups of every instance at most 0.004 ns better and
+0.006 ns worse than the flat run did (R6, ``make model-timing``). The ``adc``
+group reads 0.099 ns less setup and up to 0.080 ns more hold through the
+views on every instance. The ``scan`` group reads up to 0.081 ns more hold,
+and its setup reads 0.106 ns less on ``u_chan0`` and about 0.08 ns more on the
+other three. On these two groups the two runs also count the chip's budgets
+from different means, as Clock alignment explains.
 
 ``make views`` builds no LEF abstract and no Liberty view of ``vdec`` itself
-(R5). An abstract in the partition's style would block every layer over the
+(R6). An abstract in the partition's style would block every layer over the
 keep-out, so the chip's abstract needs its obstructions cut back there.
 
 Output stream
@@ -371,7 +497,7 @@ chains     level        clock     flops in each chain
 19         top          ``rclk``  96
 =========  ===========  ========  ========================
 
-The chains hold 17,595 flops in all (R5, scan shift check). The check shifts
+The chains hold 17,595 flops in all (R6, scan shift check). The check shifts
 1,195 cycles through every chain and passes.
 
 In shift mode the tester drives ``scan_en`` and ``test_mode`` high and both
@@ -384,24 +510,26 @@ is not timed.
 Open items
 ----------
 
-Both levels pass sign-off in R5. These items stay open, each with its figure.
+Both levels pass sign-off in R6. The die's aspect ratio, which release 1.0
+missed, is now within the specification's window (1.494:1, R6, floorplan
+check). These items stay open, each with its figure.
 
 +----------------------------------------------------------------+------------------------+----------------------+
 | item                                                           | figure                 | run                  |
 +================================================================+========================+======================+
-| The top region stays far under the planned utilization,        | 33.9% placed, 62%      | R5                   |
+| The top region stays far under the planned utilization,        | 42.5% placed, 62%      | R6, floorplan check  |
 | because its height is set by ``u_chan0``'s column over the     | planned                |                      |
-| keep-out.                                                      |                        |                      |
+| keep-out and by the FIFO cluster, not by the top's cells.      |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The die is wider than the landscape rectangle of about 3:2     | 1.86:1, 1.35 to 1.65   | R5                   |
-| that the specification asks for. Four partitions side by side  | asked                  |                      |
-| within 7.0 mm2 allow nothing squarer than 1.78:1.              |                        |                      |
+| The partition is routed above the planned utilization. Its     | 63.9% routed, 59.6%    | R6, sign-off of      |
+| outline is held to the partition's area goal, and the cells    | placed, 62% planned    | ``vdec_channel`` and |
+| at the planned floorplan utilization would need a height of    |                        | floorplan check      |
+| 1,682.10 um (R6, floorplan log). The routed figure is the      |                        |                      |
+| sign-off's 503,082 um2 of cells over the floorplan check's     |                        |                      |
+| 786,731 um2 of rows. Placement is within the floorplan check's |                        |                      |
+| window.                                                        |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The partition is routed above the planned utilization, because | 64.8% routed, 60.1%    | R5                   |
-| the RTL changes after freeze added cells inside the frozen     | placed, 62% planned    |                      |
-| outline. Its placement is within the floorplan check's window. |                        |                      |
-+----------------------------------------------------------------+------------------------+----------------------+
-| Some mutants survive, although both draws pass. At the         | partition 26 of 30,    | R5, sign-off of each |
+| Some mutants survive, although both draws pass. At the         | partition 26 of 30,    | R6, sign-off of each |
 | partition these are 1, 19, 29 and 32, and at the top 0, 16 and | top 27 of 30           | level                |
 | 30. Mutant 32 of the partition is equivalent, and the top's    |                        |                      |
 | three could only be shown by a faulty SRAM or a fault inside   |                        |                      |
@@ -410,6 +538,6 @@ Both levels pass sign-off in R5. These items stay open, each with its figure.
 | The weaknesses that probes found are listed in the design      | listed there           | \-                   |
 | plan, section Known weaknesses.                                |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| ``make views`` builds no LEF abstract and no Liberty view of   | not built              | R5                   |
+| ``make views`` builds no LEF abstract and no Liberty view of   | not built              | R6                   |
 | ``vdec`` itself (see Hand-off views).                          |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+

@@ -28,9 +28,24 @@ run() {
   tail -25 "$log" | sed 's/^/    /'
 }
 
-# function: lock, design description, testbench, coverage and mutants on the RTL
-run function-vdec signoff run signoff/vdec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function-vdec
-run function-vdec_channel signoff run signoff/vdec_channel.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/function-vdec_channel
+# function: lock, design description, testbench, coverage and mutants on the RTL.
+# The two levels run side by side, seven jobs each, and are judged once both have ended.
+finished() {
+  cat "build/ci/$1.out"
+  return "$(cat "build/ci/$1.rc")"
+}
+start=$SECONDS
+for level in vdec vdec_channel; do
+  (
+    signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 7 --out build/ci/function-$level \
+      >build/ci/function-$level.out 2>&1
+    echo $? >build/ci/function-$level.rc
+  ) &
+done
+wait
+echo "function checks of both levels side by side: $((SECONDS - start)) s"
+run function-vdec finished function-vdec
+run function-vdec_channel finished function-vdec_channel
 
 # every bench run over seeds 1 .. 8, since sign-off runs seed 1 alone
 run bench-seeds make bench-seeds

@@ -129,5 +129,10 @@ utilization (63.9% against 62%) are misses, as in release 1.0. The
 placement stage's static map at the ADC input logic is noted above. Nothing
 in this run was skipped, and no check failed.
 
-CI (``.ci/run``, which calls ``make ci``) ran on another clean clone of the
-same design with an empty ``HOME``: see the README's status for its result.
+CI (``.ci/run``, which calls ``make ci``) ran twice with an empty ``HOME``,
+on a clean clone of commit 9551364 and on one of commit 5cf0d2d, whose
+design, constraint and flow files are those of 9551364. Both runs passed 10 steps with one open
+(``check-floorplan-vdec``, listed in ``signoff/pending``) and none failed.
+The first took 1,596 s, of which 1,174 s went to the two levels' function
+checks, one after the other. The second, with those two side by side, took
+1,108 s.

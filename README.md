@@ -71,9 +71,15 @@ with the partition's banks turned as two facing pairs; the read registers at
 their own pins' height; each bank's strips reached by straps of its own; the
 floorplan and route checks taught the turned orientations; the FIFO cluster
 centred over `u_chan1` .. `u_chan3`; and the top's grid on TopMetal1 and
-TopMetal2 only. Everything closed in release 1.0 stays closed: the one
-partition constraint set holds all four contexts, and the top's layout holds
-every partition port to its budget by construction (budget views, run R4).
+TopMetal2 only. What release 1.0 closed stays closed: the one partition
+constraint set holds all four contexts, and the top's layout holds every
+partition port to its budget by construction (budget views, run R4); line
+assembly's rule for a half A after a half A (`test=early_a`); the sync
+separator's recovery from corrupted levels (`test=resync`); the chroma loop's
+acquisition time, with every main run passing at seeds 1 to 8; a bank pin
+monitor and a guard-cycle monitor at the SRAM pins in the partition bench; an
+ECO stage on the routed database; and the hand-off views with the integration
+notes.
 
 Open, listed in `signoff/pending` with its figures: the top region is at
 42.5% placed against 62%, because its height is set by `u_chan0`'s column

@@ -551,16 +551,16 @@ or run of the project that covers it.
 Review of the derivative plan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Two reviewers who had no part in the derivative read the requirements, the
-architecture, the locked sign-off limits and the design plan (its section
-Derivative outline and the sections it relies on), and nothing else of the
-project. They worked their figures again from the plan and the SRAM's LEF,
-before R6's results were in the plan, and marked the findings that the design review above
-already held. Their findings are entered as RA-1 .. RA-12 and RB-1 .. RB-12.
-Where both found the same case, the row names both. Each row gives the
-response and the run or check that answers it. A first pair of reviews of an
-earlier draft of the plan was lost before it was recorded, and these two
-replace it.
+The derivative's plan had two independent reviews, A and B, made apart from
+the work on it. Each was given the requirements, the architecture, the locked
+sign-off limits and the design plan (its section Derivative outline and the
+sections it relies on), and nothing else of the project. Each worked the
+figures again from the plan and the SRAM's LEF, before R6's results were in
+the plan, and marked the findings that the design review above already held.
+The findings are entered as RA-1 .. RA-12 and RB-1 .. RB-12, and where both
+reviews found the same case the row names both. Each row gives the response
+and the run or check that answers it. A first pair of reviews of an earlier
+draft of the plan was lost before it was recorded, and these two replace it.
 
 .. list-table::
    :header-rows: 1

@@ -1,27 +1,31 @@
-# ECO stage on the routed database: hold cells off failing setup paths, slew repair, and the
-# touched nets routed again
-set stage_input 7_route
+# ECO stage on the routed and filled database: hold cells off failing setup paths, slew repair, and
+# the touched nets routed again through fill taken out around them and laid again after
+set stage_input 7_fill
 set stage_corners {slow fast}
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. common load.tcl]
 source $flow_dir/common/save.tcl
+source $flow_dir/fill/metal.tcl
 
 set block [ord::get_db_block]
 
-# extracted wires, as the finish stage reads them
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $results/7_eco_before.spef
-set spef [read [set file [open $results/7_eco_before.spef]]]
-close $file
-foreach name $corners {
-  set scaled $results/7_eco_before_$name.spef
-  set file [open $scaled w]
-  puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $capacitance_spread $name] PF"] $spef]
+# extracted wires, fill included, as the finish stage reads them
+proc eco_extract {tag} {
+  global extraction_rules results corners capacitance_spread
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $results/7_eco_$tag.spef
+  set spef [read [set file [open $results/7_eco_$tag.spef]]]
   close $file
-  read_spef -corner $name $scaled
+  foreach name $corners {
+    set scaled $results/7_eco_${tag}_$name.spef
+    set file [open $scaled w]
+    puts -nonewline $file [string map [list "*C_UNIT 1 PF" "*C_UNIT [dict get $capacitance_spread $name] PF"] $spef]
+    close $file
+    read_spef -corner $name $scaled
+  }
+  report_worst_slack -max
+  report_worst_slack -min
 }
-report_worst_slack -max
-report_worst_slack -min
 
 # what every instance is and where it stands, to find the nets that the edits touch
 proc placement_snapshot {} {
@@ -31,6 +35,81 @@ proc placement_snapshot {} {
   }
   return $snapshot
 }
+# Places and routes what a round changed: row fill gives way to new and resized cells, every net of
+# a new, resized, moved or rewired instance is routed again, and the fill taken out round the
+# touched nets is laid again after. Fill goes on the routing layers and Metal1, where cells moved,
+# and comes back on the routing layers; Metal1 stays open for the fill cells.
+proc eco_apply {tag before touched_nets} {
+  global eco_row_fill_clearance eco_fill_clearance results fill_layers
+  set block [ord::get_db_block]
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
+    lappend changed [$inst getBBox]
+  }
+  set grow [expr {round($eco_row_fill_clearance * [$block getDbUnitsPerMicron])}]
+  set freed 0
+  foreach inst [$block getInsts] {
+    if {![string match ROWFILL_* [$inst getName]]} continue
+    set box [$inst getBBox]
+    foreach other $changed {
+      if {[$box xMax] > [$other xMin] - $grow && [$box xMin] < [$other xMax] + $grow &&
+          [$box yMax] > [$other yMin] - $grow && [$box yMin] < [$other yMax] + $grow} {
+        odb::dbInst_destroy $inst
+        incr freed
+        break
+      }
+    }
+  }
+  puts "eco $tag: $freed row fill cells taken out beside [llength $changed] new or resized cells"
+
+  detailed_placement
+  check_placement
+
+  set after [placement_snapshot]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { lappend touched_nets [$net getName] }
+    }
+  }
+  set touched_nets [lsort -unique $touched_nets]
+  puts "eco $tag: [llength $touched_nets] nets routed again"
+  # each touched net's reach: its pins and its old wire
+  set reach {}
+  foreach name $touched_nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    set boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+    if {$wire ne "NULL"} {
+      lappend boxes [$wire getBBox]
+      odb::dbWire_destroy $wire
+    }
+    if {$boxes ne {}} {
+      set xs [concat {*}[lmap box $boxes {list [$box xMin] [$box xMax]}]]
+      set ys [concat {*}[lmap box $boxes {list [$box yMin] [$box yMax]}]]
+      lappend reach [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+    }
+  }
+  set routing_layers [lrange [lmap layer [[ord::get_db_tech] getLayers] {
+    expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}}] 0 4]
+  set cleared [fill_clear $reach $eco_fill_clearance $routing_layers]
+  global_route -end_incremental
+  detailed_route -output_drc $results/7_eco_$tag.drc.rpt -verbose 1
+  if {$cleared ne {}} {
+    set kept $fill_layers
+    set fill_layers [lrange $routing_layers 1 end]
+    fill_metal $results/eco_fill_$tag $cleared
+    set fill_layers $kept
+  }
+}
+
+# Round 1, hold cells: off paths that miss setup, and onto hold misses
+eco_extract before
 set before [placement_snapshot]
 set touched_nets {}
 
@@ -54,6 +133,14 @@ foreach path [find_timing_paths -path_delay max -slack_max $eco_setup_target -gr
     set delay [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise], \
       [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
     set hold [get_property $output slack_min]
+    # A hold cell that drives a long wire also buffers it: without it the joined net broke the slew
+    # limit, and the slew repair's buffers cost more than the cell.
+    set driven [[$block findNet [get_full_name [get_nets -of_objects $output]]] getWire]
+    set length [expr {$driven eq "NULL" ? 0.0 : [$driven getLength] / double([$block getDbUnitsPerMicron])}]
+    if {$length > $eco_hold_max_wire} {
+      puts [format "eco: kept %s, drives %.0f um of wire" $name $length]
+      continue
+    }
     if {$hold - $taken - $delay < $eco_hold_margin} {
       puts [format "eco: kept %s, %.3f ns, hold slack %.3f less %.3f taken" $name $delay $hold $taken]
       continue
@@ -98,31 +185,21 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
 }
 puts "eco: $added hold cells added"
 
-# slew and capacitance on the extracted wires
-repair_design -slew_margin 0
+eco_apply hold $before $touched_nets
 
-detailed_placement
-check_placement
-
-# every net of a new, resized, moved or rewired instance loses its wires and is routed again
-set after [placement_snapshot]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} { lappend touched_nets [$net getName] }
-  }
+# Round 2, on the wires of round 1 extracted again: slew and capacitance, then setup by sizing alone,
+# where the joined nets and the fill left it short
+eco_extract hold
+set before [placement_snapshot]
+global_route -start_incremental
+# Slew and load repair only where a limit is broken: on nets that break none it buffered reset nets
+# against crosstalk, and those buffers cost the top's reset recovery 1.35 ns.
+set broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco: $broken slew and capacitance violations"
+if {$broken > 0} {
+  repair_design -slew_margin 0
 }
-set touched_nets [lsort -unique $touched_nets]
-puts "eco: [llength $touched_nets] nets routed again"
-foreach name $touched_nets {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental
-detailed_route -output_drc $results/7_eco.drc.rpt -verbose 1
+repair_timing -setup -setup_margin $eco_setup_target -sequence size
+eco_apply repair $before {}
 
 save_stage 7_eco

@@ -99,11 +99,44 @@ set eco_hold_margin 0.1
 # is at least the room given.
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_hold_setup_room 1.0
+# New and resized cells take the place of the row fill this close, and touched nets route through
+# fill taken out this far round their pins and old wires.
+set eco_row_fill_clearance 5.0
+# hold cells that drive more wire than this stay (um)
+set eco_hold_max_wire 150.0
+set eco_fill_clearance 2.0
 set eco_setup_target 0.15
 set tie_buffer_cell sg13g2_buf_4
 # Against extraction, the estimates on the routes left the top's millimetre buses up to 1 ns fast
 # at the slow corner (R4), several times the corners' own 12% spread.
 set estimate_capacitance {slow 1.35 fast 0.88}
+
+# decaps in the free rows ahead of the router, which then keeps clear of their Metal1 (rule M1.b);
+# they raise Activ and Metal1 where the fill cells would not. The narrow fill cells close the gaps
+# that no decap fits.
+set row_fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# metal fill
+# Design plan, section Metal fill. The top fills its region, the channels and the south strip on
+# every layer, and TopMetal2 over the partitions, whose outlines count as drawn metal below it.
+set fill_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+# Pieces: least width, largest size and space, from the layout rules (Rev 0.4, section 5.18:
+# MFil.a1 1.0, a2 5.0, b 0.42; sections 5.23 and 5.26: TMxFil.a 5.0, a1 10.0, b 3.0) with margin
+# on the least width and space. Metal5 is nearly empty and takes wider pieces further apart, or it
+# would reach about 60%.
+set fill_tile {Metal {1.2 5.0 0.5} Metal5 {2.0 5.0 1.6} TopMetal {5.0 10.0 3.0}}
+set fill_space {
+  Metal2 {drawn 0.5 outline 0.6 signal 0.5 critical 1.5 fill 0.5}
+  Metal3 {drawn 0.5 outline 0.6 signal 0.5 critical 1.5 fill 0.5}
+  Metal5 {drawn 0.5 outline 0.6 signal 0.8 critical 1.5 fill 1.6}
+  Metal {drawn 0.5 outline 0.6 signal 0.8 critical 1.5 fill 0.5}
+  TopMetal {drawn 3.2 outline 3.2 signal 3.2 critical 3.2 fill 3.0}
+}
+set fill_edge {Metal 3.0 TopMetal 3.0}
+set fill_beside 1.0
+# the millimetre buses between the partitions, the hub and the FIFOs
+set fill_long_net 500.0
+set fill_halo 3.0
 
 # finish
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -18,6 +18,12 @@ LAYERS = [name for pair in zip(METALS, CUTS + [None]) for name in pair if name]
 OVERLAP = "OVERLAP"
 # how far from the keep-out the nearest shape of each layer is reported
 KEEPOUT_SEARCH_UM = 10
+# Fill keeps this far from the keep-out, the strap-end strips and the die's edge, because the
+# chip's own shapes there may lie at their minimum space, which is below the fill's (TM1Fil.c and
+# TM2Fil.c 3 um). The halo is square at its corners.
+FILL_LAYERS = ["Activ"] + METALS
+FILL_HALO_UM = 3
+FILL_ZONES = {"keep-out": "the keep-out", "strips": "a strap-end strip", "edge": "the die's edge"}
 # failures of one kind printed in full, the rest counted
 SHOWN = 10
 
@@ -404,6 +410,14 @@ def layer_numbers(path):
     return numbers, purposes
 
 
+def fill_sources(purposes, path):
+    sources = {layer: [key for key, name in purposes.items() if name == f"{layer}.filler"] for layer in FILL_LAYERS}
+    missing = [layer for layer, keys in sources.items() if not keys]
+    if missing:
+        raise Unreadable(f"{path}: no filler layer for {' '.join(missing)}")
+    return sources
+
+
 # -----------------------------------------------------------------------------------------------
 # check
 
@@ -417,6 +431,27 @@ def region(boxes):
 
 def um(box, dbu):
     return f"({box.left / dbu:g}, {box.bottom / dbu:g}; {box.right / dbu:g}, {box.top / dbu:g}) um"
+
+
+def corners(box, dbu):
+    return f"({box.left / dbu:g} {box.bottom / dbu:g} {box.right / dbu:g} {box.top / dbu:g})"
+
+
+def space(box, other):
+    """Space between two boxes along x or y, zero where they touch or overlap."""
+    return max(other.left - box.right, box.left - other.right, other.bottom - box.top, box.bottom - other.top, 0)
+
+
+def edge_space(box, outline):
+    return max(min(box.left - outline.left, outline.right - box.right, box.bottom - outline.bottom, outline.top - box.top), 0)
+
+
+def layout_region(layout, top, store, region):
+    """REGION as a deep region of its own layer in TOP."""
+    # A flat operand made the deep boolean some twenty times slower.
+    scratch = layout.insert_layer(db.LayerInfo())
+    top.shapes(scratch).insert(region)
+    return db.Region(db.RecursiveShapeIterator(layout, top, scratch), store)
 
 
 def main():
@@ -442,6 +477,7 @@ def main():
         lef = read_lef(arguments.lef)
         routed = read_def(arguments.def_file, strap_layer)
         numbers, purposes = layer_numbers(arguments.layer_properties)
+        fills = fill_sources(purposes, arguments.layer_properties)
     except (Unreadable, ValueError, IndexError) as error:
         print(f"ABSTRACT FAIL: unreadable: {error}")
         return 1
@@ -591,22 +627,57 @@ def main():
                 counts.append((purposes.get((info.layer, info.datatype), str(info)), count))
         judged[layer] = counts
         shapes = db.Region(db.RecursiveShapeIterator(layout, top, indexes), store)
-        # The open area goes into the layout as a layer of its own, since a flat operand made the
-        # deep boolean some twenty times slower.
         open_area = world - obstructions.get(layer, db.Region()) - pin_shapes.get(layer, db.Region())
-        scratch = layout.insert_layer(db.LayerInfo())
-        top.shapes(scratch).insert(open_area)
         near = shapes & db.Region(keepout.enlarged(KEEPOUT_SEARCH_UM * dbu, KEEPOUT_SEARCH_UM * dbu))
         clearance[layer] = None
         for polygon in near.each():
-            box = polygon.bbox()
-            gap = max(keepout.left - box.right, box.left - keepout.right, keepout.bottom - box.top, box.bottom - keepout.top, 0)
-            clearance[layer] = gap if clearance[layer] is None else min(clearance[layer], gap)
-        uncovered = shapes & db.Region(db.RecursiveShapeIterator(layout, top, scratch), store)
+            distance = space(polygon.bbox(), keepout)
+            clearance[layer] = distance if clearance[layer] is None else min(clearance[layer], distance)
+        uncovered = shapes & layout_region(layout, top, store, open_area)
         if not uncovered.is_empty():
             first = next(uncovered.each()).bbox()
             fail("uncovered layout", f"{uncovered.count()} pieces of {layer} under no obstruction or pin, "
                  f"one at {um(first, dbu)}, all within {um(uncovered.bbox(), dbu)}")
+
+    # fill: clear of the keep-out, the strap-end strips and the die's edge by the halo
+    halo = FILL_HALO_UM * dbu
+    search = KEEPOUT_SEARCH_UM * dbu
+    strips = [polygon.bbox() for polygon in channels.each()]
+    zones = {
+        "keep-out": (db.Region(keepout.enlarged(search, search)), lambda box: space(box, keepout)),
+        "strips": (channels.sized(search), lambda box: min(space(box, strip) for strip in strips)),
+        "edge": (world - db.Region(outline.enlarged(-search, -search)), lambda box: edge_space(box, outline)),
+    }
+    windows = {zone: layout_region(layout, top, store, window) for zone, (window, _) in zones.items()}
+    fill_report = {}
+    for layer in FILL_LAYERS:
+        indexes = [index for index in layout.layer_indexes()
+                   if (layout.get_info(index).layer, layout.get_info(index).datatype) in fills[layer]]
+        if not indexes:
+            continue
+        fill = db.Region(db.RecursiveShapeIterator(layout, top, indexes), store)
+        # each fill shape is judged as drawn, not merged with its neighbours
+        fill.merged_semantics = False
+        count = fill.count()
+        if not count:
+            continue
+        nearest = {}
+        inside = {}
+        for zone, (_, measure) in zones.items():
+            nearest[zone] = None
+            if zone == "strips" and not strips:
+                continue
+            for polygon in fill.overlapping(windows[zone]).each():
+                box = polygon.bbox()
+                distance = measure(box)
+                if nearest[zone] is None or distance < nearest[zone][0]:
+                    nearest[zone] = (distance, box)
+                if distance < halo:
+                    inside.setdefault((box.left, box.bottom, box.right, box.top), []).append((zone, distance))
+        fill_report[layer] = (count, nearest)
+        for key, reasons in sorted(inside.items()):
+            where = ", ".join(f"{distance / dbu:g} um from {FILL_ZONES[zone]}" for zone, distance in reasons)
+            fail("fill in halo", f"{layer} at {corners(db.Box(*key), dbu)} um, {where}")
 
     # summary
     print(f"abstract {arguments.lef}: {len(lef_pins)} pins, {compared} compared with {arguments.def_file}")
@@ -620,6 +691,21 @@ def main():
         gap_text = f"over {KEEPOUT_SEARCH_UM} um" if gap is None else f"{gap / dbu:.2f} um"
         print(f"{layer:<10} {len(macro['obstructions'].get(layer, [])):>12} {pins_on_layer:>10} "
               f"{sum(count for _, count in counts):>14} {gap_text:>12}  " + ", ".join(f"{name} {count}" for name, count in counts))
+    print(f"fill halo {FILL_HALO_UM} um, square at the corners, around the keep-out, {len(strips)} strap-end strips "
+          f"and the die's edge")
+    print(f"{'fill':<10} {'shapes':>12} {'to keep-out':>12} {'to strips':>12} {'to edge':>12}")
+    for layer in FILL_LAYERS:
+        if layer not in fill_report:
+            print(f"{layer:<10} {'no fill shapes':>14}")
+            continue
+        count, nearest = fill_report[layer]
+        texts = [f"over {KEEPOUT_SEARCH_UM} um" if nearest[zone] is None else f"{nearest[zone][0] / dbu:.2f} um"
+                 for zone in zones]
+        print(f"{layer:<10} {count:>12} " + " ".join(f"{text:>12}" for text in texts))
+    for layer, (_, nearest) in fill_report.items():
+        shown = [f"{zone} {corners(item[1], dbu)}" for zone, item in nearest.items() if item]
+        if shown:
+            print(f"nearest {layer} fill: " + ", ".join(shown) + " um")
     print(f"time {time.time() - start:.1f} s")
     kinds = {}
     for failure in failures:

@@ -7,8 +7,12 @@ import sys
 
 import klayout.db as db
 
-CASES = ["pin_moved", "pin_layer", "keepout", "uncovered", "pin_covered", "strap_end", "footprint", "antenna",
-         "truncated"]
+LEF_CASES = ["pin_moved", "pin_layer", "keepout", "uncovered", "pin_covered", "strap_end", "footprint", "antenna",
+             "truncated"]
+# cases that damage the merged GDS and leave the abstract as built
+GDS_CASES = ["fill_halo"]
+CASES = LEF_CASES + GDS_CASES
+METAL3_FILL = db.LayerInfo(30, 22)
 
 
 def read(path):
@@ -74,6 +78,50 @@ def pin_layers(lines):
     return names
 
 
+def keepout_box(lines, dbu):
+    """The keep-out in database units: the part of the outline that a layer without pins leaves open."""
+    blocked = obstructions(lines)
+    target = next(item for item in blocked if item not in pin_layers(lines) and item != "OVERLAP")
+    size = next(line for line in lines if line.strip().startswith("SIZE")).split()
+    outline = db.Region(db.Box(0, 0, round(float(size[1]) * dbu), round(float(size[3]) * dbu)))
+    covered = db.Region()
+    for _, values in blocked[target]["rects"]:
+        covered.insert(db.Box(*(round(value * dbu) for value in values)))
+    keepout = (outline - covered).bbox()
+    if keepout.empty():
+        sys.exit(f"damage: {target} leaves no keep-out open")
+    return target, keepout
+
+
+def plant_fill(lines, gds, output):
+    """Writes GDS to OUTPUT with a Metal3 fill shape 1 um east of the keep-out, and returns the text
+    that the check must print for it."""
+    dbu = units(lines)
+    _, keepout = keepout_box(lines, dbu)
+    layout = db.Layout()
+    layout.read(gds)
+    if abs(layout.dbu * dbu - 1) > 1e-9:
+        sys.exit(f"damage: {gds} is in {layout.dbu} um, the abstract in {1 / dbu} um")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        sys.exit(f"damage: {gds} has {len(tops)} top cells")
+
+    # 2 x 2 um, halfway up the keep-out's east edge
+    middle = keepout.center().y
+    shape = db.Box(keepout.right + dbu, middle - dbu, keepout.right + 3 * dbu, middle + dbu)
+    tops[0].shapes(layout.layer(METAL3_FILL)).insert(shape)
+
+    # Context information would add a top cell of its own.
+    options = db.SaveLayoutOptions()
+    options.format = "GDS2"
+    options.write_context_info = False
+    partial = output + ".part"
+    layout.write(partial, options)
+    os.replace(partial, output)
+    where = " ".join(f"{value / dbu:g}" for value in (shape.left, shape.bottom, shape.right, shape.top))
+    return f"fill in halo: Metal3 at ({where}) um, 1 um from the keep-out"
+
+
 def rect(values):
     return "      RECT " + " ".join(f"{value:g}" for value in values) + " ;"
 
@@ -100,16 +148,7 @@ def damage(lines, case):
         return lines, f"pin mismatch: {name} on {other} differs"
 
     if case == "keepout":
-        # The keep-out is the part of the outline that a layer without pins leaves open.
-        target = free_layers[0]
-        size = next(line for line in lines if line.strip().startswith("SIZE")).split()
-        outline = db.Region(db.Box(0, 0, round(float(size[1]) * dbu), round(float(size[3]) * dbu)))
-        covered = db.Region()
-        for _, values in blocked[target]["rects"]:
-            covered.insert(db.Box(*(round(value * dbu) for value in values)))
-        keepout = (outline - covered).bbox()
-        if keepout.empty():
-            sys.exit(f"damage: {target} leaves no keep-out open")
+        target, keepout = keepout_box(lines, dbu)
         # a square over the keep-out's north-east corner
         corner = [keepout.right / dbu - 50, keepout.top / dbu - 50, keepout.right / dbu + 50, keepout.top / dbu + 50]
         lines.insert(blocked[target]["line"] + 1, rect(corner))
@@ -163,28 +202,42 @@ def damage(lines, case):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Writes damaged copies of a chip abstract.")
+    parser = argparse.ArgumentParser(description="Writes damaged copies of a chip abstract or of the merged GDS.")
     parser.add_argument("abstract")
-    parser.add_argument("output", help="a folder for every case, or a file with --case")
+    parser.add_argument("output", help="a folder for the cases, or a file with --case")
     parser.add_argument("--case", choices=CASES)
+    parser.add_argument("--cases", nargs="+", choices=CASES, default=CASES, help="the cases written to the folder")
+    parser.add_argument("--gds", help="the merged GDS, for the cases that damage it")
     arguments = parser.parse_args()
+    chosen = [arguments.case] if arguments.case else arguments.cases
+    if set(chosen) & set(GDS_CASES) and not arguments.gds:
+        parser.error(f"--gds is needed for {' '.join(sorted(set(chosen) & set(GDS_CASES)))}")
     lines = read(arguments.abstract)
 
     if arguments.case:
-        damaged, says = damage(lines, arguments.case)
-        with open(arguments.output, "w") as handle:
-            handle.write("\n".join(damaged) + "\n")
+        if arguments.case in GDS_CASES:
+            says = plant_fill(lines, arguments.gds, arguments.output)
+        else:
+            damaged, says = damage(lines, arguments.case)
+            with open(arguments.output, "w") as handle:
+                handle.write("\n".join(damaged) + "\n")
         print(f"{arguments.case}: {arguments.output}, the check must say '{says}'")
         return
 
+    # A case finds its damaged abstract or GDS in the folder and takes the built one otherwise.
     os.makedirs(arguments.output, exist_ok=True)
     with open(os.path.join(arguments.output, "cases.txt"), "w") as table:
-        for case in CASES:
-            damaged, says = damage(lines, case)
-            with open(os.path.join(arguments.output, f"{case}.lef"), "w") as handle:
-                handle.write("\n".join(damaged) + "\n")
+        for case in chosen:
+            if case in GDS_CASES:
+                output = os.path.join(arguments.output, f"{case}.gds")
+                says = plant_fill(lines, arguments.gds, output)
+            else:
+                output = os.path.join(arguments.output, f"{case}.lef")
+                damaged, says = damage(lines, case)
+                with open(output, "w") as handle:
+                    handle.write("\n".join(damaged) + "\n")
             table.write(f"{case}\t{says}\n")
-            print(f"{case}: {arguments.output}/{case}.lef, the check must say '{says}'")
+            print(f"{case}: {output}, the check must say '{says}'")
 
 
 if __name__ == "__main__":

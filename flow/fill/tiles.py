@@ -116,7 +116,11 @@ def tiles(free, width, size, space):
         cuts.insert(db.Box(x, box.bottom, x + space, box.top))
     for y in range(box.bottom - box.bottom % pitch + size, box.top, pitch):
         cuts.insert(db.Box(box.left, y, box.right, y + space))
-    pieces = (opened - cuts).sized(-half).sized(half)
+    pieces = (opened - cuts).sized(-half).sized(half).merged()
+    # Opening leaves pieces that touch at a corner or keep a notch, which the width and space rules
+    # see as pinches: such a piece goes.
+    bad = pieces.width_check(width).polygons(1) + pieces.space_check(space).polygons(1)
+    pieces -= pieces.interacting(bad)
     return pieces.decompose_trapezoids_to_region(1)
 
 

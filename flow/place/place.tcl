@@ -6,9 +6,10 @@ source $flow_dir/common/save.tcl
 global_placement -density $place_density
 source $flow_dir/scan/stitch.tcl
 source $flow_dir/place/read_registers.tcl
+source $flow_dir/place/port_buffers.tcl
 
 global_placement -incremental -timing_driven -density $place_density
-foreach inst $read_registers {
+foreach inst [concat $read_registers $port_buffers] {
   $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement

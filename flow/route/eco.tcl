@@ -108,6 +108,50 @@ proc eco_apply {tag before touched_nets} {
   }
 }
 
+# Slew and load limits broken on the extracted wires: each net's driver one size up, up to three
+# times. The slew repair also buffered reset nets against crosstalk wherever it ran, and those
+# buffers cost the top's reset recovery up to 1.35 ns, so it is not used here.
+proc eco_size_drivers {} {
+  for {set round 1} {$round <= 3} {incr round} {
+    set broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+    puts "eco: $broken slew and capacitance violations"
+    if {$broken == 0} return
+    with_output_to_variable report { report_check_types -max_slew -max_capacitance -violators }
+    set drivers {}
+    foreach line [split $report "\n"] {
+      if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} continue
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      if {[get_property $pin direction] ne "output"} {
+        set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      }
+      foreach driver $pin { lappend drivers [get_full_name [get_cells -of_objects $driver]] }
+    }
+    set sized 0
+    foreach name [lsort -unique $drivers] {
+      set cell [get_cells $name]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*_)(\d+)$} $master -> base drive]} continue
+      set larger {}
+      foreach candidate [get_lib_cells -quiet */${base}*] {
+        set other [get_property $candidate name]
+        if {[regexp "^${base}(\\d+)\$" $other -> size] && $size > $drive && ($larger eq {} || $size < [lindex $larger 0])} {
+          set larger [list $size $other]
+        }
+      }
+      if {$larger eq {}} continue
+      replace_cell $name [lindex $larger 1]
+      puts "eco: $name $master to [lindex $larger 1]"
+      incr sized
+    }
+    if {$sized == 0} {
+      puts "eco: no driver left to size up"
+      return
+    }
+  }
+  puts "eco: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and capacitance violations left"
+}
+
 # Round 1, hold cells: off paths that miss setup, and onto hold misses
 eco_extract before
 set before [placement_snapshot]
@@ -187,19 +231,15 @@ puts "eco: $added hold cells added"
 
 eco_apply hold $before $touched_nets
 
-# Round 2, on the wires of round 1 extracted again: slew and capacitance, then setup by sizing alone,
-# where the joined nets and the fill left it short
+# Round 2, on the wires of round 1 extracted again: setup, then slew and load, by sizing alone,
+# where the joined nets and the fill left them short
 eco_extract hold
 set before [placement_snapshot]
 global_route -start_incremental
 # Slew and load repair only where a limit is broken: on nets that break none it buffered reset nets
 # against crosstalk, and those buffers cost the top's reset recovery 1.35 ns.
-set broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-puts "eco: $broken slew and capacitance violations"
-if {$broken > 0} {
-  repair_design -slew_margin 0
-}
 repair_timing -setup -setup_margin $eco_setup_target -sequence size
+eco_size_drivers
 eco_apply repair $before {}
 
 save_stage 7_eco

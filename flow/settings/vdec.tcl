@@ -40,6 +40,8 @@ set strap_topmetal2 {width 3.2 pitch 75.6 offset 18.9}
 
 # place
 set place_density 0.68
+# scan inputs get their buffers at the pins (flow/place/port_buffers.tcl)
+set port_buffer_ports {scan_in*}
 
 # scan
 set scan_chains {{vclk 16 17 18} {rclk 19}}

@@ -36,6 +36,7 @@ IMAGE_WIDTH_vdec_channel := 320
 IMAGE_WIDTH_vdec := 800
 
 FLOW_COMMON := flow/common/load.tcl flow/common/save.tcl
+FILL_SCRIPTS := flow/fill/fill.tcl flow/fill/metal.tcl flow/fill/tiles.py
 # The top is laid out against budget views of the partition. The routed-layout check and
 # sign-off read the partition's own views, and the flat run holds the top to the budget.
 BUDGET_VIEWS := $(PNR_BUILD)/vdec/budget/vdec_channel_slow.lib $(PNR_BUILD)/vdec/budget/vdec_channel_fast.lib
@@ -81,7 +82,8 @@ $(PNR_BUILD)/$(1)/3_power.odb: $(PNR_BUILD)/$(1)/2_scan.odb flow/power/grid.tcl 
 	$$(call run_stage,$(1),power/grid,3_power)
 
 $(PNR_BUILD)/$(1)/4_place.odb $(PNR_BUILD)/$(1)/4_place.def &: $(PNR_BUILD)/$(1)/3_power.odb flow/place/place.tcl \
-  flow/place/read_registers.tcl flow/place/pin_distance.tcl flow/scan/stitch.tcl $$($(1)_SETTINGS)
+  flow/place/read_registers.tcl flow/place/port_buffers.tcl flow/place/pin_distance.tcl flow/scan/stitch.tcl \
+  $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),place/place,4_place)
 
 doc/images/$(1)_placed.png: $(PNR_BUILD)/$(1)/4_place.def flow/image/placed.tcl
@@ -101,7 +103,8 @@ early-$(1): $(PNR_BUILD)/$(1)/4_place.def $(2)
 	signoff run signoff/$(1).toml --early $$<
 
 $(PNR_BUILD)/$(1)/5_cts.odb $(PNR_BUILD)/$(1)/6_global.odb $(PNR_BUILD)/$(1)/7_route.odb \
-  $(PNR_BUILD)/$(1)/7_eco.odb $(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb build/$(1)/final.def check-route-$(1): PNR := $(PNR_LATE)
+  $(PNR_BUILD)/$(1)/7_fill.odb $(PNR_BUILD)/$(1)/7_eco.odb $(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb \
+  build/$(1)/final.def check-route-$(1): PNR := $(PNR_LATE)
 
 $(PNR_BUILD)/$(1)/5_cts.odb: $(PNR_BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),cts/cts,5_cts)
@@ -112,16 +115,24 @@ $(PNR_BUILD)/$(1)/6_global.odb: $(PNR_BUILD)/$(1)/5_cts.odb flow/route/global.tc
 $(PNR_BUILD)/$(1)/7_route.odb: $(PNR_BUILD)/$(1)/6_global.odb flow/route/detail.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),route/detail,7_route)
 
-$(PNR_BUILD)/$(1)/7_eco.odb: $(PNR_BUILD)/$(1)/7_route.odb flow/route/eco.tcl $$($(1)_SETTINGS)
+# metal fill, before the ECO, which then repairs on wires that see it
+$(PNR_BUILD)/$(1)/7_fill.odb: $(PNR_BUILD)/$(1)/7_route.odb $(FILL_SCRIPTS) $$($(1)_SETTINGS)
+	$$(call run_stage,$(1),fill/fill,7_fill)
+
+$(PNR_BUILD)/$(1)/7_eco.odb: $(PNR_BUILD)/$(1)/7_fill.odb flow/route/eco.tcl $(FILL_SCRIPTS) $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),route/eco,7_eco)
 
 $(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb build/$(1)/final.def &: $(PNR_BUILD)/$(1)/7_eco.odb \
   flow/finish/finish.tcl flow/place/pin_distance.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),finish/finish,8_finish,FINAL=build/$(1))
 
-build/$(1)/final.gds: build/$(1)/final.def flow/finish/stream.py $(3)
-	LEVEL=$(1) DEF=$$< GDS=$$@ LEF_FILES="$(KIT_LEF) $(4)" GDS_FILES="$(KIT_GDS) $(3)" \
+build/$(1)/final.gds: build/$(1)/final.def flow/finish/stream.py flow/finish/activ_fill.py $(3) \
+  $(if $(filter vdec,$(1)),flow/settings/vdec.tcl)
+	LEVEL=$(1) DEF=$$< GDS=build/$(1)/stream.gds LEF_FILES="$(KIT_LEF) $(4)" GDS_FILES="$(KIT_GDS) $(3)" \
 	$(PYTHON_EXE) flow/finish/stream.py 2>&1 | grep -v "No mapping for purpose 'BLOCKAGE'"; test $$$${PIPESTATUS[0]} -eq 0
+	$(PYTHON_EXE) flow/finish/activ_fill.py build/$(1)/stream.gds $$@ --level $(1) \
+	  $(if $(filter vdec,$(1)),--settings flow/settings/vdec.tcl)
+	rm build/$(1)/stream.gds
 
 # Held to the routed database: timing ends, constraints, macros, supplies, routes, router
 # violations and slack (signoff/pending may list the level's slack).
@@ -144,7 +155,8 @@ $(PNR_BUILD)/vdec/5_cts.odb: flow/cts/trunk.tcl
 
 # hand-off views
 # Extraction runs in OpenROAD, as sign-off's does. The router's own extraction of the same DEF read
-# about 4% more capacitance in all.
+# about 4% more capacitance in all. Unlike sign-off's, it counts the metal fill as grounded metal,
+# and FILL_COUNTED=0 leaves the fill out.
 EXTRACTOR := openroad -no_init -no_splash -exit -threads $(PNR_THREADS)
 
 # view_step: LEVEL, TOOL, SCRIPT, LOG, ENVIRONMENT
@@ -182,26 +194,31 @@ $(VIEWS)/vdec/vdec.lef: $(PNR_BUILD)/vdec/8_finish.odb flow/views/abstract.tcl f
 .PHONY: check-abstract check-abstract-selftest
 ABSTRACT_CHECK := build/checks/abstract
 abstract_check = $(PYTHON_EXE) scripts/check_abstract.py --lef $(1) --def build/vdec/final.def \
-  --gds $(VIEWS)/vdec/vdec.gds --settings flow/settings/vdec.tcl --threads $(CHECKS_THREADS)
+  --gds $(2) --settings flow/settings/vdec.tcl --threads $(CHECKS_THREADS)
 
 check-abstract: $(ABSTRACT_CHECK)/vdec.pass
 
 $(ABSTRACT_CHECK)/vdec.pass: $(VIEWS)/vdec/vdec.lef build/vdec/final.def $(VIEWS)/vdec/vdec.gds \
   flow/settings/vdec.tcl scripts/check_abstract.py
 	@mkdir -p $(@D) && rm -f $@
-	$(call abstract_check,$<) > $(ABSTRACT_CHECK)/vdec.txt 2>&1; status=$$?; cat $(ABSTRACT_CHECK)/vdec.txt; \
-	  test $$status -eq 0 && tail -1 $(ABSTRACT_CHECK)/vdec.txt | grep -qx 'ABSTRACT PASS'
+	$(call abstract_check,$<,$(VIEWS)/vdec/vdec.gds) > $(ABSTRACT_CHECK)/vdec.txt 2>&1; status=$$?; \
+	  cat $(ABSTRACT_CHECK)/vdec.txt; test $$status -eq 0 && tail -1 $(ABSTRACT_CHECK)/vdec.txt | grep -qx 'ABSTRACT PASS'
 	@cp $(ABSTRACT_CHECK)/vdec.txt $@
 
+# Each case damages the abstract or the merged GDS and takes the other as built. CASES picks some
+# of them (make check-abstract-selftest CASES=fill_halo).
 check-abstract-selftest: $(ABSTRACT_CHECK)/vdec.pass tests/abstract/damage.py
 	@rm -rf $(ABSTRACT_CHECK)/bad && mkdir -p $(ABSTRACT_CHECK)/bad
-	$(PYTHON_EXE) tests/abstract/damage.py $(VIEWS)/vdec/vdec.lef $(ABSTRACT_CHECK)/bad
+	$(PYTHON_EXE) tests/abstract/damage.py $(VIEWS)/vdec/vdec.lef $(ABSTRACT_CHECK)/bad --gds $(VIEWS)/vdec/vdec.gds \
+	  $(if $(CASES),--cases $(CASES))
 	@while IFS=$$'\t' read -r case says; do \
-	  result=$(ABSTRACT_CHECK)/bad/$$case.txt; \
-	  if $(call abstract_check,$(ABSTRACT_CHECK)/bad/$$case.lef) > $$result 2>&1; then \
-	    echo "check-abstract-selftest: FAIL, the check passed $$case.lef"; exit 1; fi; \
+	  bad=$(ABSTRACT_CHECK)/bad/$$case; result=$$bad.txt; lef=$(VIEWS)/vdec/vdec.lef; gds=$(VIEWS)/vdec/vdec.gds; \
+	  if [ -f $$bad.lef ]; then lef=$$bad.lef; fi; \
+	  if [ -f $$bad.gds ]; then gds=$$bad.gds; fi; \
+	  if $(call abstract_check,$$lef,$$gds) > $$result 2>&1; then \
+	    echo "check-abstract-selftest: FAIL, the check passed $$case ($$lef, $$gds)"; exit 1; fi; \
 	  tail -1 $$result | grep -q '^ABSTRACT FAIL: ' && grep -qF -- "$$says" $$result \
-	    || { echo "check-abstract-selftest: FAIL, $$case.lef did not fail with '$$says'"; tail -5 $$result; exit 1; }; \
+	    || { echo "check-abstract-selftest: FAIL, $$case did not fail with '$$says'"; tail -5 $$result; exit 1; }; \
 	  echo "$$case: $$(grep -F -- "$$says" $$result | head -1)"; \
 	done < $(ABSTRACT_CHECK)/bad/cases.txt
 	@echo "check-abstract-selftest: passed, the check passes the built abstract and fails each damaged copy for its own reason"
@@ -415,3 +432,6 @@ signoff: gds views
 
 # the top outline study of run F1
 include tools/study.mk
+
+# timing with the metal fill counted, which sign-off's extraction leaves out: fill-timing and its self-test
+include fill_timing.mk

@@ -18,7 +18,7 @@ for level in vdec_channel vdec; do
   esac
 done
 
-for check in fourstate scan-shift flat-timing; do
+for check in fourstate scan-shift flat-timing fill-timing; do
   if make "$check" CHECK_STAGE=final >build/signoff-$check.log 2>&1; then
     echo "$check: PASS"
   else

@@ -40,6 +40,11 @@ sdc = ["constraints/vdec.func.sdc"]
 name = "shift"
 sdc = ["constraints/vdec.shift.sdc"]
 
+# The kit's density rules, judged on the block as the chip receives it: this GDS holds the
+# partitions with their own fill.
+[decks]
+density = true
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
@@ -115,4 +120,11 @@ name = "abstract_over_keepout"
 build = "python3 tests/abstract/damage.py build/views/vdec/vdec.lef build/views/vdec/vdec.lef --case keepout"
 command = "python3 scripts/check_abstract.py --lef build/views/vdec/vdec.lef --def build/vdec/final.def --gds build/views/vdec/vdec.gds --settings flow/settings/vdec.tcl"
 says = "obstruction over keep-out: Metal1"
+needs = ["build/views/vdec/vdec.lef", "build/views/vdec/vdec.gds", "build/vdec/final.def"]
+
+[[fault]]
+name = "abstract_fill_in_halo"
+build = "python3 tests/abstract/damage.py build/views/vdec/vdec.lef build/views/vdec/vdec.gds --case fill_halo --gds build/views/vdec/vdec.gds"
+command = "python3 scripts/check_abstract.py --lef build/views/vdec/vdec.lef --def build/vdec/final.def --gds build/views/vdec/vdec.gds --settings flow/settings/vdec.tcl"
+says = "fill in halo: Metal3"
 needs = ["build/views/vdec/vdec.lef", "build/views/vdec/vdec.gds", "build/vdec/final.def"]

@@ -40,6 +40,9 @@ sdc = ["constraints/vdec_channel.func.sdc"]
 name = "shift"
 sdc = ["constraints/vdec_channel.shift.sdc"]
 
+# Density is judged at vdec, whose GDS holds this partition with its fill. Alone the partition
+# would fail TopMetal2, which it leaves to the top.
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"

@@ -290,7 +290,8 @@ proc fill_metal {work {areas {}}} {
   }
 }
 
-# Takes out the fill within DISTANCE (um) of BOXES (database units) on LAYERS
+# Takes out the fill within DISTANCE (um) of BOXES (database units) on LAYERS, and returns the
+# boxes to fill again
 proc fill_clear {boxes distance layers} {
   set block [ord::get_db_block]
   set grow [expr {round($distance * [$block getDbUnitsPerMicron])}]
@@ -298,19 +299,52 @@ proc fill_clear {boxes distance layers} {
     lassign $box x1 y1 x2 y2
     list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]
   }]
-  set removed 0
+
+  # A piece is stored as the rectangles that make it up. Taking out only those in a box left
+  # slivers of its neighbours under the least width (MxFil.a1), so the whole piece goes: every
+  # rectangle that touches a taken one, edge or corner, on its layer.
+  set edges [dict create]
+  set taken [dict create]
   foreach fill [$block getFills] {
-    if {[lsearch -exact $layers [[$fill getTechLayer] getName]] < 0} continue
+    set layer [[$fill getTechLayer] getName]
+    if {[lsearch -exact $layers $layer] < 0} continue
     set rect [$fill getRect]
-    foreach box $grown {
-      lassign $box x1 y1 x2 y2
-      if {[$rect xMax] > $x1 && [$rect xMin] < $x2 && [$rect yMax] > $y1 && [$rect yMin] < $y2} {
-        odb::dbFill_destroy $fill
-        incr removed
+    set box [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    lassign $box fx1 fy1 fx2 fy2
+    foreach key [list "$layer x $fx1" "$layer x $fx2" "$layer y $fy1" "$layer y $fy2"] {
+      dict lappend edges $key [list $fill {*}$box]
+    }
+    foreach area $grown {
+      lassign $area x1 y1 x2 y2
+      if {$fx2 > $x1 && $fx1 < $x2 && $fy2 > $y1 && $fy1 < $y2} {
+        dict set taken $fill [list $layer {*}$box]
         break
       }
     }
   }
-  puts "fill: $removed tiles taken out around [llength $boxes] areas"
-  return $grown
+  set queue [dict keys $taken]
+  while {[llength $queue]} {
+    set fill [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    lassign [dict get $taken $fill] layer x1 y1 x2 y2
+    foreach {axis value} [list x $x1 x $x2 y $y1 y $y2] {
+      if {![dict exists $edges "$layer $axis $value"]} continue
+      foreach other [dict get $edges "$layer $axis $value"] {
+        lassign $other name ox1 oy1 ox2 oy2
+        if {[dict exists $taken $name]} continue
+        if {$ox2 >= $x1 && $ox1 <= $x2 && $oy2 >= $y1 && $oy1 <= $y2} {
+          dict set taken $name [list $layer $ox1 $oy1 $ox2 $oy2]
+          lappend queue $name
+        }
+      }
+    }
+  }
+
+  set refill $grown
+  dict for {fill box} $taken {
+    lappend refill [lrange $box 1 end]
+    odb::dbFill_destroy $fill
+  }
+  puts "fill: [dict size $taken] tiles taken out around [llength $boxes] areas, whole pieces"
+  return $refill
 }

@@ -22,7 +22,7 @@ GRID_UM = 0.005
 # PWell:block edge that a macro may draw), which leaves 0.4 um over AFil.c.
 CELL_CLEARANCE_UM = 1.5
 # The partition's own fill stays 1 um inside its outline. With the clearance above, fill on the
-# two levels is at least 2.5 um apart, against 1.0 um for AFil.b.
+# two levels is at least 2.5 um apart, against 0.42 um for AFil.b (1.0 in the deck's value table).
 PARTITION_EDGE_UM = 1.0
 # Where the chip meets the top (die edge, keep-out and strap ends), its shapes may lie at their own
 # minimum space from our outline, so fill keeps 3 um from all three.

@@ -155,3 +155,23 @@ fill-timing-selftest: $(call fill_files,$(FILL_LEVEL_RESULTS) $(FILL_FLAT_RESULT
 	@grep -x "fault: $(FILL_BAD)/result.txt: no hold slack" $(FILL_BAD)/unread.txt \
 	  || { echo "fill-timing-selftest: FAIL, the result without hold slack failed for another reason"; tail -5 $(FILL_BAD)/unread.txt; exit 1; }
 	@echo "fill-timing-selftest: passed, a missing clock net, a DEF without fill and a result without hold slack each fail the check"
+
+# The ECO's own extraction of each level's filled database, with the fill and without: make eco-fill-cap
+ECO_FILL_CAP := build/checks/eco_fill_cap
+
+define eco_fill_cap_rules
+$(ECO_FILL_CAP)/$(1).txt: $(PNR_BUILD)/$(1)/7_fill.odb scripts/eco_fill_cap.tcl scripts/spef_cap.py
+	@mkdir -p $(ECO_FILL_CAP)/$(1)
+	@FILL_DB=$(PNR_BUILD)/$(1)/7_fill.odb OUT=$(ECO_FILL_CAP)/$(1) $(2) \
+	  $(PNR_SESSION) scripts/eco_fill_cap.tcl > $(ECO_FILL_CAP)/$(1)/extract.log 2>&1 \
+	  || { grep 'ECO FILL CAP ERROR' $(ECO_FILL_CAP)/$(1)/extract.log || tail -5 $(ECO_FILL_CAP)/$(1)/extract.log; exit 1; }
+	@python3 scripts/spef_cap.py $(ECO_FILL_CAP)/$(1)/bare.spef $(ECO_FILL_CAP)/$(1)/filled.spef > $$@.part
+	@mv $$@.part $$@
+endef
+
+$(eval $(call eco_fill_cap_rules,vdec_channel,))
+$(eval $(call eco_fill_cap_rules,vdec,PARTITION_LEF=$(CHECK_PARTITION_LEF)))
+
+.PHONY: eco-fill-cap
+eco-fill-cap: $(ECO_FILL_CAP)/vdec_channel.txt $(ECO_FILL_CAP)/vdec.txt
+	@for level in vdec_channel vdec; do echo "$$level:"; cat $(ECO_FILL_CAP)/$$level.txt; done

@@ -852,3 +852,184 @@ Neither touches the layout.
        the same. At the workload's power with sign-off's feed the map reads
        0.61%, which replaces the scaled figure.
      - Run record R7, section Placement IR map
+
+Metal fill
+----------
+
+The architecture's section Metal fill came with four findings on release
+1.2, entered as MF-1 .. MF-4. The design plan's section Metal fill was then
+reviewed by a reviewer who had no part in it, with the requirements, the
+architecture's section, the plan section and the fill's scripts and settings.
+Those findings are entered as FR-1 onwards. Each row gives the response and
+the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 34 34 17
+
+   * - id
+     - severity
+     - failing case
+     - response
+     - covered by
+   * - MF-1
+     - high
+     - Activ on the assembled block was 32.7% against 35%, and decaps in
+       every free row with Activ fill off the rows gave at most 35.9%, with
+       no margin. Activ is not a layer of the technology LEF.
+     - Decaps fill the free rows ahead of the detailed router at both
+       levels, and a step on each level's GDS draws Activ squares in the top
+       cell where no cell lies. Counted over the LEF footprint, a decap
+       holds 50.1% Activ and a fill cell 36.7%, more than the review's
+       figures over the drawn boundary. R8 reads 38.97% on the assembled
+       block.
+     - ``decks.density`` at ``vdec``, R8
+   * - MF-2
+     - high
+     - Fill up to the keep-out or a strap-end strip lies closer to the
+       chip's shapes than the filler rules allow, and only the chip's DRC
+       would see it.
+     - No level fills within 3 um of the keep-out, the strap-end strips or
+       the die edge on any layer. The partitions leave the band of the
+       strips that cross them empty. The abstract check fails on fill in
+       that halo and reports each layer's nearest fill. The integration
+       notes state the halo.
+     - Abstract check, seen failing on a Metal3 piece planted 1 um from the
+       keep-out (``make check-abstract-selftest CASES=fill_halo``); the
+       fault ``abstract_fill_in_halo`` in the top's sign-off
+   * - MF-3
+     - medium
+     - Partition fill up to its outline breaks TM1Fil.c or MFil.c against
+       the top's shapes at the edge, first seen in ``vdec``'s DRC.
+     - Partition fill keeps 3 um from its outline on TopMetal1 and 0.5 um on
+       Metal1 to Metal5. The top's fill keeps 0.6 um from each partition's
+       outline as from drawn metal.
+     - ``vdec``'s DRC on both levels filled, R8
+   * - MF-4
+     - high
+     - Fill after the ECO leaves no stage to repair a miss, and fill tied
+       to ``VSS`` is no bound, because it also delays the capture clocks.
+     - Fill goes in after detailed routing and before the ECO, whose two
+       rounds repair on an extraction that holds the fill and refill round
+       the nets that they touch. Fill keeps 1.5 um from clock nets and the
+       top's nets longer than 500 um, and off their footprint on the layers
+       beside them. ``make fill-timing`` times each level and the block flat
+       with no fill, fill on every net, and clock and data nets with and
+       without fill apart, for setup and hold at the slow and fast corners.
+     - ``make fill-timing``, R8
+   * - FR-1
+     - high
+     - The ECO's extraction is a plain ``extract_parasitics``, which the
+       hand-off extraction's own comment says passes over fill objects, so
+       no repair stage would see the fill.
+     - That comment is about sign-off's extraction. The ECO runs in the
+       router, whose extraction counts fill objects (tools notes). ``make
+       eco-fill-cap`` extracts each level's filled database as the ECO does,
+       with and without its fill: the partition reads 172.06 pF bare and
+       183.56 pF filled (+6.7%, median net +5.0%), the top 227.58 and
+       230.36 pF (+1.2%).
+     - ``make eco-fill-cap``, which stops on a database without fill
+   * - FR-2
+     - medium
+     - Nothing is said to keep the ECO's router out of the fill left beyond
+       the cleared boxes, and a wire through fill would first show as a
+       short in sign-off.
+     - The router takes fill objects as obstructions (tools notes).
+       Sign-off's routing trace reads the fill and stops on any short.
+     - Sign-off ``routing`` at both levels, R8
+   * - FR-3
+     - medium
+     - The plan said fill is cleared within 2 um of the touched wires; the
+       code clears the box of each net's pins and old wire, grown by 2 um,
+       on Metal1 to Metal5, and refills only Metal2 to Metal5.
+     - The plan now says what the code does. Metal1 stays open in those
+       boxes, because the row fill there has moved. The first clean run
+       (FL3) also showed that taking out single rectangles of a piece left
+       slivers under the least width (eight MxFil.a1 markers in the top's
+       DRC). The ECO now takes out whole pieces and fills their place again.
+       The densities are those after the ECO.
+     - Sign-off's DRC of ``vdec`` and ``decks.density``, R8
+   * - FR-4
+     - medium
+     - The ECO extracts after its first round is routed, and sign-off's
+       notes say that an extraction can drop the router's patches.
+     - The router's checker runs afresh in sign-off's routing check and
+       finds no marker, and the DRC passes, at both levels.
+     - Sign-off ``routing`` and ``drc`` at both levels, R8
+   * - FR-5
+     - medium
+     - The four extractions do not bound a fill effect that loads the
+       launch branch of a clock and spares the capture branch, and the
+       fill timing judges only setup and hold slack.
+     - The plan says what the four bracket. The branch effect is listed
+       in the plan's Known weaknesses with the measured shift of the clock
+       at the port registers. Insertion, skew, slew and load stay with
+       sign-off, on the extraction without fill.
+     - ``make fill-timing``, R8; plan, Known weaknesses
+   * - FR-6
+     - medium
+     - The hand-off SPEF and the chip's timing models count the fill as
+       grounded, which for hold at the chip is the later, not the earlier,
+       figure.
+     - The integration notes say how the fill is counted. Inside the block
+       the hold figure of every variant is held (flat, fast corner, worst
+       of the four in R8 +0.056 ns). The chip-facing models are
+       written from one extraction only, which stays a listed weakness.
+     - ``make fill-timing``, R8; plan, Known weaknesses
+   * - FR-7
+     - medium
+     - The partition counts no long net as critical, and fill picks clock
+       nets by the database's flag while the fill timing takes the timer's
+       clock network.
+     - Kept. With fill on every net the partition's setup falls from
+       +0.556 to +0.512 ns, and the top's from +0.265 to +0.220 ns (R8). In R8 the flag and the
+       timer's network gave the same number of nets at each level (789 and
+       719); their names were not compared.
+     - ``make fill-timing``, R8
+   * - FR-8
+     - medium
+     - The plan's aims had no figure behind them for the assembled block,
+       for the windows or for the TopMetal layers.
+     - The plan gives R8's figures for every layer. The runset judges every
+       800-um window of the assembled block against both bounds and
+       reports only those out of bounds, so the worst window's figure is
+       not known.
+     - ``decks.density`` at ``vdec``, R8
+   * - FR-9
+     - medium
+     - Sign-off's acceptance of fill and of Activ squares in the top cell
+       had not been shown.
+     - R8's DRC and LVS of both levels read the fill.
+     - Sign-off ``drc`` and ``lvs`` at both levels, R8
+   * - FR-10
+     - low
+     - Filler width and space were said to rest only on how the tiler
+       builds the pieces.
+     - Sign-off's DRC judges MxFil.a1 on the merged GDS: it failed FL3 on
+       eight slivers, which led to the fix under FR-3.
+     - Sign-off ``drc``, FL3 and R8
+   * - FR-11
+     - low
+     - The partition's band round the strap-end strips is written into its
+       settings from the top's straps, and is kept empty on every layer
+       where the abstract opens only TopMetal2.
+     - Kept on every layer, as the architecture's section Metal fill asks.
+       The band is listed in the plan's Known weaknesses. The abstract
+       check judges the partitions' fill in the merged GDS too, so a band
+       that no longer covers a strip fails it.
+     - Abstract check, R8
+   * - FR-12
+     - low
+     - Figures of the draft disagreed with the kit and the code: Metal5's
+       57% is for 5-um pieces, the cells' Activ was counted outside their
+       footprint, the TopMetal pieces sit at the rules, and a comment gave
+       AFil.b as 1.0 um.
+     - Corrected: 42.1% for ``sg13g2_decap_8`` and 28.8% for
+       ``sg13g2_fill_8`` inside the footprint, Metal5 at most 57% of an
+       empty area with pieces up to 5 um 1.6 um apart, and the comment.
+     - Reading
+   * - FR-13
+     - low
+     - The integration notes and this table had no fill entries.
+     - Added: integration notes, section Metal fill, and the rows above.
+     - Reading

@@ -410,13 +410,14 @@ obstructions over the whole outline on Metal1 to TopMetal1, and ``VDD`` and
 ``VSS`` as 11 TopMetal1 straps each, which is how the top joins them from
 TopMetal2 (R7, partition LEF).
 
-The netlists are the routed ones, with the scan chains and the clock tree,
-and without fill cells. The SPEF files come from the same extraction as
-sign-off, which is OpenROAD's extraction of the routed DEF with the kit's
-rules. These rules hold one nominal model, so the capacitance is taken 1.12
+The netlists are the routed ones, with the scan chains, the clock tree and
+the decap cells in the free rows, and without fill cells. The SPEF files
+come from OpenROAD's extraction of the routed DEF with the kit's rules, as
+sign-off's do, except that they count the metal fill as grounded metal,
+which sign-off's extraction leaves out (section Metal fill). These rules hold one nominal model, so the capacitance is taken 1.12
 times at the slow corner and 0.88 times at the fast corner, and the
 resistance is left as it is. A timing run with these files therefore repeats
-sign-off's parasitics. The SDC files are the
+sign-off's parasitics with the fill added. The SDC files are the
 committed constraints as sign-off reads them on the routed design, one for
 each mode, with every port budget bound to the register pin at the mean clock
 arrival. The reasons for the exceptions are given as comments in the
@@ -488,18 +489,20 @@ The abstract gives the block's footprint, the outline without the keep-out,
 on the overlap layer, so a PLL placed in the keep-out does not overlap the
 block for the chip's checks. Its SIZE still covers the whole rectangle. The
 chip's shapes in the keep-out must keep each layer's spacing to the block's
-nearest shapes, which lie this far outside its edge (R7, abstract check):
+nearest shapes, which lie this far outside its edge (R8, abstract check):
 
 ==================================  ==========
 layer                               nearest
 ==================================  ==========
 Metal1                              0.32 um
-Via1, Metal2                        2.79 um
-Metal3, Metal5                      3.50 um
-Metal4                              3.54 um
-Via2, Via3, Via4                    3.55 um
+Metal2                              1.66 um
+Metal3                              1.61 um
+Metal4                              1.68 um
+Metal5                              1.64 um
+Via1, Via2                          1.67 um
+Via3, Via4                          1.69 um
 TopVia1                             4.03 um
-TopMetal1                           3.48 um
+TopMetal1                           3.20 um
 TopVia2                             4.63 um
 TopMetal2                           2.00 um
 ==================================  ==========
@@ -521,12 +524,70 @@ from the west or through the keep-out. The chip's TopMetal2 may not cross
 the block elsewhere, and nothing lies above TopMetal2.
 
 Sign-off feeds the straps along their whole length, which the chip cannot.
-Fed only at the strap ends, the top drops 0.663% on ``VDD`` and 0.653% on
-``VSS`` at the workload's 137.8 mW, against sign-off's 0.106%, with 114.8 mA
-on each rail and at most 7.2 mA on one strap (R7, ``make ir-chip-feed``).
+Fed only at the strap ends, the top drops 0.661% on ``VDD`` and 0.650% on
+``VSS`` at the workload's 138.2 mW, against sign-off's 0.107%, with 115.1 mA
+on each rail and at most 5.2 mA at one strap end (R8, ``make ir-chip-feed``).
 With the partition's own 0.101% the block then takes about 0.76% of the
 specification's 3% a rail, and the chip's grid up to the strap ends may drop
 about 2.2%.
+
+Metal fill
+~~~~~~~~~~
+
+The block is fill-complete. Both levels carry metal fill on every layer
+that they use, as filler shapes (datatype 22) in each level's top cell: the
+partition on Metal1 to TopMetal1, the top on Metal1 to TopMetal2, TopMetal2
+over the partitions included. Both carry Activ filler where no cell lies,
+and decap cells fill the free rows. The chip's fill must not enter the
+outline, except in the keep-out and, on TopMetal2, in the open strap-end
+strips, which the abstract leaves open. Sign-off judged the density of the
+assembled block, as the chip receives it, on every global figure and every
+800-um window (R8):
+
+==========  ==============  ===========
+layer       rule, global    ``vdec``
+==========  ==============  ===========
+Activ       35 .. 55%       38.97%
+GatPoly     15% or more     21.58%
+Metal1      35 .. 60%       41.80%
+Metal2      35 .. 60%       38.64%
+Metal3      35 .. 60%       40.16%
+Metal4      35 .. 60%       42.04%
+Metal5      35 .. 60%       38.02%
+TopMetal1   25 .. 70%       38.34%
+TopMetal2   25 .. 70%       46.92%
+==========  ==============  ===========
+
+No fill of the block lies within 3 um of the keep-out, of a strap-end strip
+or of the outline, on any layer, Activ included. The abstract check stops on
+fill inside that halo (R8, abstract check). The chip's fill treats the
+block's obstructions as drawn metal, as for any hard block, and keeps the
+filler-to-metal spacing from them (MFil.c 0.42 um, TM1Fil.c and TM2Fil.c
+3 um). It may fill the keep-out, the strips and its own area outside the
+block up to that spacing. The halo then keeps the chip's fill and wires and
+the PLL's guard ring far enough from the block's fill (MFil.b 0.42 um,
+TM1Fil.b and TM2Fil.b 3 um, AFil.b 0.42 um, AFil.c 1.1 um), which the chip's
+DRC could not otherwise see under the obstruction. A chip density window
+that crosses the block's edge counts the block at the figures above.
+
+The fill is counted in the hand-off SPEF and in the five timing models as
+grounded metal. Sign-off's own extraction leaves it out, so the project
+times each level and the block flat on four extractions, without fill, with
+fill on every net, and with clock and data nets filled apart, and every
+timing target holds on all four (design plan, section Metal fill). The
+worst case of the four is what the block keeps (R8, ``make fill-timing``):
+
+========================  ===========  ===========================
+figure                    no fill      worst of the four
+========================  ===========  ===========================
+flat setup, slow          +0.265 ns    +0.220 ns (fill on all nets)
+flat hold, fast           +0.063 ns    +0.056 ns (fill on clocks)
+partition setup, slow     +0.556 ns    +0.512 ns
+partition hold, fast      +0.101 ns    +0.077 ns
+========================  ===========  ===========================
+
+The SPEF files carry no net of the fill: each fill shape's capacitance is
+folded into the ground capacitance of the nets beside it.
 
 Timing models
 ~~~~~~~~~~~~~

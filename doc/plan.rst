@@ -1225,6 +1225,215 @@ strap (R7). With the partition's own 0.101% the block then drops about
 0.76% of the 3% that the specification allows a rail, which leaves about 2.2%
 for the chip's grid up to the strap ends.
 
+Metal fill
+----------
+
+The chip tapes out with every layer inside the kit's density rules (SG13G2
+layout rules, sections 5.6 and 5.9 for Activ and GatPoly, 5.16 to 5.18 for
+Metal1 to Metal5 and their filler, 5.22 and 5.25 for TopMetal1 and
+TopMetal2). The chip's abstract obstructs every layer over the block, so the
+chip can neither route nor fill inside it. Release 1.3 therefore hands the
+block over fill-complete, and its timing is signed off with the fill in
+place. Release 1.2, run through the density runset, had every metal layer
+under its minimum (Metal2 15.5% on the assembled block, 35 windows under 25%)
+and Activ at 32.7%.
+
+Targets
+~~~~~~~
+
+We aim each layer inside both bounds of its global rule with a few points
+to spare, and keep the densest pattern that an empty area can get under the
+window's upper bound. Density is judged on the assembled block, as the chip
+receives it.
+
+==========  ===========  =============  ===========  ============================================
+layer       global       800-um window  aim          from
+==========  ===========  =============  ===========  ============================================
+Activ       35 .. 55%    25 .. 65%      about 37%    decaps in free rows, Activ squares off rows
+GatPoly     15% or more                 as drawn     the cells give about 21%, no fill
+Metal1..5   35 .. 60%    25 .. 75%      38 .. 50%    pieces fitted to the free space
+TopMetal1   25 .. 70%                   35 .. 50%    pieces fitted to the free space
+TopMetal2   25 .. 70%                   35 .. 50%    the top only, over the partitions too
+==========  ===========  =============  ===========  ============================================
+
+The fill pieces follow the filler rules (Rev 0.4). On Metal1 to Metal5 we
+keep margin on the least width and the space, and on TopMetal1 and TopMetal2
+the pieces sit at the rules' own least width and space:
+
+==========  =============  ============  =====  ===========================================
+layer       least width    largest size  space  rule
+==========  =============  ============  =====  ===========================================
+Metal1..4   1.2 um         5.0 um        0.5    MFil.a1 1.0, MFil.a2 5.0, MFil.b 0.42
+Metal5      2.0 um         5.0 um        1.6    the same
+TopMetal    5.0 um         10.0 um       3.0    TM1Fil.a 5.0, TM1Fil.a1 10.0, TM1Fil.b 3.0
+==========  =============  ============  =====  ===========================================
+
+A piece is a rectangle fitted to the free space it lies in, not a fixed tile.
+Most of Metal2 and Metal3's free space is narrow gaps between wires, so the
+least width decides how much of it fill can take. In trials on the release
+1.2 partition, fixed 2 x 5 um tiles raised Metal2 by 5.9 points, fitted
+pieces of at least 2.0 um at 0.6 um space by 16.4, and the pieces above by
+21.2 (Metal3 22.3, Metal4 24.5). A piece whose shape breaks the least width
+or space after fitting is dropped. Sign-off's DRC judges the filler rules'
+width and space too (it failed a first run on such pinched pieces).
+
+Metal5 is nearly empty in both levels. With 5 um pieces 0.5 um apart an
+empty area would reach 83%, over the window's 75%, so Metal5 keeps its
+pieces 1.6 um apart, which gives at most (5.0 / 6.6)^2 = 57% of an empty area.
+On Metal1 to Metal4 an empty area could also pass 75%, but no 800 um window
+is mostly empty on those layers, and the fitted pattern takes only about
+half of what is free there. The runset judges every window.
+
+Fill keeps clear of the wires it would load. It keeps 0.5 um from drawn
+shapes (pins, obstructions, the grid), 0.8 um from signal wires (0.5 um on
+Metal2 and Metal3, which need the space), 0.6 um from a partition's outline
+at the top, and 3.2 um from everything on TopMetal1 and TopMetal2. Nets of
+the clock tree, and at the top every signal net longer than 500 um (the
+millimetre buses between the partitions, the hub and the FIFOs), count as
+critical: fill keeps 1.5 um from them on their own layer and leaves their
+footprint, grown by 1 um, empty on the layers above and below.
+
+Where each level fills
+~~~~~~~~~~~~~~~~~~~~~~
+
+=============  ==================================================  ====================================
+level          fills                                               leaves empty
+=============  ==================================================  ====================================
+partition      Metal1 to Metal5 and TopMetal1, Metal5 and          TopMetal2 (the top's), the SRAMs'
+               TopMetal1 over the banks                            Metal1 to Metal4, 0.5 um inside the
+                                                                   outline (3 um on TopMetal1), the
+                                                                   band y = 371.4 .. 388.6 um
+top            Metal1 to TopMetal2 in its region, the channels     the partitions below TopMetal2, 3 um
+               and the south strip, TopMetal2 over the partitions  round the keep-out, the strap-end
+                                                                   strips and the die edge
+=============  ==================================================  ====================================
+
+The chip's shapes meet the block at the keep-out, at the open strap ends on
+TopMetal2, and at the die edge, at their own minimum space from our outline.
+That is less than the filler rules ask of fill (MFil.c 0.42 um, TM1Fil.c and
+TM2Fil.c 3 um, AFil.c 1.1 um), and only the chip's DRC would see it, since the
+fill lies under the obstruction. So no level fills within 3 um of any of
+them, on any layer. The strap-end strips from y 404.4 to 407.6 um and from 412.4 to
+415.6 um cross ``u_chan1`` to ``u_chan3``, whose origin is at y 30 um, so
+the partition leaves the band from 371.4 to 388.6 um of its own height, the
+strips with their halo, empty on every layer. The abstract check fails on fill inside the halo.
+
+The top's own shapes come close to a partition's edge: TopMetal1 strap ends
+1.64 um from the partition's obstruction and short Metal2 to Metal5 runs at
+0.21 to 0.24 um. Partition fill keeps 3 um from its outline on TopMetal1 and
+0.5 um on Metal1 to Metal5, and the top's fill keeps 0.6 um from the outline
+as from drawn metal, so fill on the two levels is at least 1.1 um apart.
+
+Activ
+~~~~~
+
+Activ is not a layer of the technology LEF, so its fill cannot be a
+database object. It comes from two places. The free rows get decap cells
+ahead of the detailed router (``sg13g2_decap_8`` and ``sg13g2_decap_4``,
+then ``sg13g2_fill_2`` and ``sg13g2_fill_1`` for the gaps), so that the
+router keeps clear of their Metal1 (rule M1.b). Inside its LEF footprint a
+``sg13g2_decap_8`` holds 42.1% Activ against 28.8% for ``sg13g2_fill_8``.
+Where no row lies (the banks' and FIFOs' halos, the channels, the margins),
+a step on each level's streamed GDS draws Activ filler squares in the top
+cell: 4.0 um squares 1.2 um apart, placed again with a new origin until none
+fits, then 2.0 um squares in what is left. They keep 1.5 um from the box of
+every cell (the largest filler spacing, AFil.i), 1.0 um inside a partition's
+outline, and 3 um from the keep-out, the strap-end strips and the die edge.
+Sign-off accepts shapes in the top cell that lie over no cell, and its DRC
+and LVS read the squares.
+
+Fill and the ECO
+~~~~~~~~~~~~~~~~
+
+Fill goes in after detailed routing, as a stage of its own that saves its
+database, and before the ECO. The ECO's extraction, the router's own,
+counts the fill objects: on R8's partition it read 183.6 pF of wire
+capacitance with the fill against 172.1 pF without (median net +5.0%). The
+ECO then works in two rounds. The first takes hold cells off paths that miss
+its setup target and puts delay cells onto hold misses, and the second sizes
+cells for setup and the drivers of slew and load violators, on the wires of
+the first extracted again. In each round the row fill gives way within 5 um
+of every new or resized cell. The fill on Metal1 to Metal5 is taken out over
+the box of each touched net's pins and old wire, grown by 2 um, and the
+router takes the remaining fill as obstruction. Once the nets are routed,
+fill is laid again in those boxes on Metal2 to Metal5. Metal1 stays open
+there, since the row fill cells have moved. Sign-off's routing trace reads
+the fill and stops on any short, and the densities below are taken after
+the ECO.
+
+Timing with the fill counted
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run FL1 found that sign-off's extraction leaves the fill out: the top with
+and without its 87,768 fill shapes gave the same total capacitance. The
+hand-off extraction, which writes the block's SPEF, counts the fill as
+grounded metal by copying each fill shape into a wire of a ground net of its
+own. Grounded fill is a fair model for setup on a data net, but no bound by
+itself, because it also delays the capture clocks (the ``vclk`` trunk runs
+on Metal4 and Metal5), and it says nothing for hold. So ``make fill-timing``
+times each level and the block flat, at the slow and fast corners in both
+modes, on four extractions: without fill, as sign-off sees it; with fill on
+every net; with the clock nets without fill and the data nets with it; and
+the reverse. The last two bracket a change that the fill makes to every
+clock branch alike. They do not bound a change that loads the launch branch
+and spares the capture branch, which the plan's Known weaknesses give with
+its measured size. The check fails on any negative setup or hold slack in
+any of the four. Port budgets count, since they are path constraints of each
+level. Clock insertion, skew, slew and load are judged by sign-off on the
+extraction without fill, and not again under the four.
+
+Results
+~~~~~~~
+
+R8 filled both levels and signed them off (run record R8). The assembled
+block's densities are sign-off's, from the kit's runset. The partition's come
+from the same runset run on R8's partition GDS alone, outside sign-off, which
+leaves density off at the partition because its TopMetal2 is the top's:
+
+==========  ==============  ===============  ===========================
+layer       aim             ``vdec``, R8     ``vdec_channel`` alone
+==========  ==============  ===============  ===========================
+Activ       about 37%       38.97%           40.06%
+GatPoly     as drawn        21.58%           22.26%
+Metal1      38 .. 50%       41.80%           42.04%
+Metal2      38 .. 50%       38.64%           37.62%
+Metal3      38 .. 50%       40.16%           40.02%
+Metal4      38 .. 50%       42.04%           43.62%
+Metal5      38 .. 50%       38.02%           40.15%
+TopMetal1   35 .. 50%       38.34%           43.18%
+TopMetal2   35 .. 50%       46.92%           0 (the top's layer)
+==========  ==============  ===============  ===========================
+
+Every global figure and every 800-um window of the assembled block is inside
+its bounds. Metal2 and Metal5 reach the lower end of the aim. On Metal2 the
+free space is mostly gaps between wires, and on Metal5 the wider spacing
+holds an empty area under the window's bound.
+
+With the fill counted, every timing target holds on all four extractions
+(R8, ``make fill-timing``). Fill on every net costs the partition 0.044 ns of
+setup and the top 0.045 ns, and the worst hold falls by up to 0.024 ns where
+only the clock nets see the fill:
+
+===============================  ===========  ===============  =============
+figure                           no fill      worst of four    variant
+===============================  ===========  ===============  =============
+partition setup, slow            +0.556 ns    +0.512 ns        all
+partition hold, fast             +0.101 ns    +0.077 ns        clock
+top setup, slow                  +0.265 ns    +0.220 ns        all
+top hold, fast                   +0.124 ns    +0.124 ns        none
+flat setup, slow                 +0.265 ns    +0.220 ns        all
+flat hold, fast                  +0.063 ns    +0.056 ns        clock
+``u_chan0`` ``cfg_rdata`` budget 0.172 ns     0.076 ns         all
+===============================  ===========  ===============  =============
+
+The last row is the least margin of a partition port against its budget in
+the flat run (4.4 ns, from the mean clock arrival at the port registers).
+The fill delays the partitions' clock more than the top's (the port
+registers' mean arrival moves by 56 to 68 ps inside the partitions and 30 to
+33 ps in the top region at the slow corner), which lengthens the paths from
+the partitions' outputs to the top, so the budget of ``cfg_rdata`` loses
+more than the setup slack does.
+
 Verification plan
 -----------------
 
@@ -1488,8 +1697,44 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   long it is. The strap at y 12.4 um starts at x 755.36 um, so the chip's
   TopMetal2 may run 355 um over the block east of the keep-out there.
 * Sign-off's static IR figure of the top (0.106%) feeds the straps along their
-  whole length. Fed only at their ends, as the chip can, the top reads 0.663%
-  (R7, ``make ir-chip-feed``), with ideal sources at the ends.
+  whole length. Fed only at their ends, as the chip can, the top reads 0.661%
+  (R8, ``make ir-chip-feed``), with ideal sources at the ends.
+* Sign-off's extraction leaves the metal fill out, so sign-off's timing
+  figures are those of the layout without fill. The fill's effect is judged
+  by the project's own ``make fill-timing``, with the fill as grounded metal.
+  Real fill floats, which couples neighbouring wires through it and loads
+  them less than grounded fill does.
+* The four extractions of ``make fill-timing`` bracket a change that the
+  fill makes to every clock branch alike, not one that loads a launch
+  branch and spares the capture branch. At the slow corner the fill moves the port registers' mean clock
+  arrival by 56 to 68 ps inside the partitions and by 30 to 33 ps in the top
+  region (R8, ``make fill-timing``). Taken whole against the worst setup
+  (+0.220 ns) and the worst hold at the fast corner (+0.056 ns, where the
+  shift is 19 to 24 ps), the bound still holds, but per-register shifts were
+  not measured.
+* ``make fill-timing`` judges setup and hold slack, with the port budgets
+  as path constraints. Clock insertion, skew, slew and load are judged by
+  sign-off on the extraction without fill, and not again with it.
+* The hand-off SPEF and the chip's timing models come from the extraction
+  with grounded fill on every net. For hold at the chip that is the later
+  of the two figures. Inside the block the worst hold of the four variants
+  is held, but the models are written from one extraction only.
+* The partition counts no net as critical for fill but the clock nets
+  (``fill_long_net`` 0), so its long nets to the north pins keep only the
+  signal spacing. With fill on every net its setup falls from +0.556 to +0.512 ns (R8).
+* The fill picks the clock nets by the database's clock flag, and
+  ``make fill-timing`` by the timer's clock network. In R8 the two found the same
+  number of nets at each level (789 in the partition, 719 at the top), but
+  their names were not compared.
+* The partition's empty band round the strap-end strips (y 371.4 .. 388.6 um)
+  is written into its settings from the top's straps. A change of the top's
+  grid must change it too. The abstract check would then fail on the
+  partitions' fill in the new strips' halo.
+* The ECO leaves Metal1 open where it took fill out, and Metal2 is the
+  thinnest layer at 38.64% on the assembled block, 3.6 points over its
+  minimum (R8). A top with more wiring on Metal2 has little room.
+* The density runset reports only windows out of bounds, so the worst 800-um
+  window of each layer is not known. Every window is inside both bounds.
 
 The rest is checked outside the testbench:
 
@@ -1525,6 +1770,11 @@ abstract check                           The chip abstract of ``vdec`` against t
 chip context check                       The timing models of ``vdec`` in a chip netlist,
                                          each port group beside the flat run (section Chip
                                          views).
+fill timing run                          Each level and the block flat on four extractions
+                                         with and without the metal fill (section Metal
+                                         fill).
+fill in the ECO's extraction             Each level's filled database extracted as the ECO
+                                         extracts it, with and without the fill.
 =======================================  ====================================================
 
 Sign-off runs the partition first and then the top, each at the slow and fast

@@ -51,3 +51,7 @@ R6,9551364,flat,"flat timing, four instances, derivative outline",+0.110,0,+0.10
 R7,8387397,vdec_channel,"whole sign-off, release 1.2, clean checkout",+0.557,0,+0.100,1,0,1.28
 R7,8387397,vdec,"whole sign-off with the chip views and their checks, release 1.2",+0.397,0,+0.103,"2,109",0,6.72
 R7,8387397,flat,"flat timing, four instances, release 1.2",+0.110,0,+0.100,--,--,6.72
+FL3,f9cd294,vdec,"whole sign-off, first clean run with fill; DRC failed on 8 MxFil.a1 slivers",+0.265,0,+0.124,--,8,6.72
+R8,489c709,vdec_channel,"whole sign-off with fill, release 1.3, clean checkout",+0.557,0,+0.100,--,0,1.28
+R8,489c709,vdec,"whole sign-off with fill and density, release 1.3",+0.265,0,+0.124,--,0,6.72
+R8,489c709,flat,"flat timing, hand-off SPEF with fill counted",+0.220,0,+0.060,--,--,6.72

@@ -1,18 +1,18 @@
 name,figure,value
 vdec,bench_line_cycles,4480
-vdec,cell_area_um2,282224
+vdec,cell_area_um2,285316
 vdec,core_area_um2,6.68898e+06
 vdec,die_area_um2,6.71698e+06
 vdec,excepted_endpoints,362
 vdec,exceptions,16
-vdec,hold_slack_ns,0.102778
+vdec,hold_slack_ns,0.123941
 vdec,max_delays_ns,6.6138
 vdec,period_ns,6.6138
-vdec,power_mw,137.807
-vdec,setup_slack_ns,0.39665
+vdec,power_mw,138.166
+vdec,setup_slack_ns,0.265199
 vdec,synth_cells,7226
 vdec,timed_endpoints,14125
-vdec,wire_length_um,1.28936e+06
+vdec,wire_length_um,1.30385e+06
 vdec_channel,bench_line_cycles,4480
 vdec_channel,cell_area_um2,503082
 vdec_channel,core_area_um2,1.27471e+06
@@ -21,7 +21,7 @@ vdec_channel,excepted_endpoints,0
 vdec_channel,exceptions,4
 vdec_channel,hold_slack_ns,0.100363
 vdec_channel,period_ns,6.6138
-vdec_channel,power_mw,31.3958
+vdec_channel,power_mw,31.4155
 vdec_channel,setup_slack_ns,0.556622
 vdec_channel,synth_cells,25830
 vdec_channel,timed_endpoints,23339

@@ -11,36 +11,37 @@ onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
 
 ![The routed top of run R7 (release 1.2, drawn the same as R6): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
 
-**Status: release 1.2, signed off at both levels.** Release 1.2 is commit
-8387397. It keeps release 1.1's layout, the derivative outline (a 771.84 x
-1,663.20 um partition with turned banks in a 3,167.52 x 2,120.58 um die of
-1.494:1), and adds the chip's views of `vdec` as one hard block: an abstract
-and five timing models, each held to the routed layout by a check of its own.
-One `make signoff` from a clean checkout of that commit (run R7) rebuilt both
-levels from RTL to GDS, wrote every hand-off view and ran both new checks.
-Its whole sign-off ends SIGNOFF PASS at `vdec_channel` and at `vdec`, and the
-project's own four-state, scan shift and flat timing checks pass. Every
-sign-off figure of R7 equals R6's but the RTL simulation's wall-clock time.
-The top region's utilization stays open, listed below and in
-`signoff/pending`.
+**Status: release 1.3, signed off at both levels with the metal fill in
+place.** Release 1.3 is commit 489c709. It hands the block over
+fill-complete: a fill stage after detailed routing at both levels, decaps in
+the free rows, Activ fill off the rows, and an ECO that repairs on wires that
+see the fill. One `make signoff` from a clean checkout of that commit (run
+R8, `runs/r8_release.rst`) ends SIGNOFF PASS at `vdec_channel` and at
+`vdec`, with the kit's density rules judged at `vdec`, and the project's own
+four-state, scan shift, flat timing and fill timing checks pass, as do both
+checks of the chip views. Sign-off's extraction leaves the fill out, so the
+timing with the fill counted comes from `make fill-timing` (design plan,
+section Metal fill): flat setup +0.265 ns without fill and +0.220 ns with it,
+flat hold +0.063 and +0.056 ns at worst. The top region's utilization stays
+open, listed below and in `signoff/pending`.
 
 ## Targets and results
 
-Every figure comes from run R7 at commit 8387397 unless the row names
-another run. The runs and their records are in `runs/`, R7's in
-`runs/r7_release.rst`.
+Rows that name R8 come from run R8 at commit 489c709, the others from run R7
+at commit 8387397, whose layout R8 keeps but for the decaps, the fill and the
+ECO. The runs and their records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.557 ns, top +0.397 ns, flat +0.110 ns | R7 |
+| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.557 ns, top +0.265 ns, flat +0.265 ns; with fill counted +0.512, +0.220, +0.220 ns | R8, `make fill-timing` |
 | `rclk` setup, 27 MHz, register port at 16.7 ns | 37.037 ns | flat `reg_` group +18.066 ns | R7 flat timing |
-| hold, slow and fast corners | 0 | partition +0.100 ns, top +0.103 ns, flat +0.100 ns (fast) | R7 |
+| hold, slow and fast corners | 0 | partition +0.100 ns, top +0.124 ns, flat +0.063 ns (fast); with fill counted at worst +0.077, +0.124, +0.056 ns | R8, `make fill-timing` |
 | scan shift at 25 MHz, setup and hold | 0 | flat +4.371 ns setup, +0.103 ns hold (fast) | R7 flat timing |
 | ADC inputs, 2.4 ns input delay | met | flat `adc` group +2.246 ns setup, +0.172 ns hold | R7 flat timing |
 | output stream and `out_ready`, 3.3 ns | met | flat `out_` group +0.552 ns setup, +0.189 ns hold | R7 flat timing |
-| partition ports within their budget, every context | budget table | all, least margin 0.286 ns (`u_chan0` `cfg_rdata`, 4.114 of 4.4 ns) | R7 flat timing |
-| insertion delay, flat | 5.1 ns | 3.226 ns | R7 flat timing |
-| partition-to-top port register skew | 0.8 ns | 0.115 .. 0.274 ns | R7 flat timing |
+| partition ports within their budget, every context | budget table | all, least margin 0.172 ns without fill and 0.076 ns with it (`u_chan0` `cfg_rdata`) | R8 `make fill-timing` |
+| insertion delay, flat | 5.1 ns | 3.355 ns | R8 flat timing |
+| partition-to-top port register skew | 0.8 ns | 0.086 .. 0.302 ns | R8 flat timing |
 | die area, keep-out included | 7.0 mm2 (goal 6.9034 mm2) | 6.717 mm2 (3,167.52 x 2,120.58 um) | R7 |
 | partition area | goal 1.2862 mm2 | 1.2837 mm2 (771.84 x 1,663.20 um) | R7 |
 | landscape die of about 3:2 | 1.35 .. 1.65 | 1.494 | R7 floorplan check |
@@ -48,9 +49,9 @@ another run. The runs and their records are in `runs/`, R7's in
 | channels between partitions | 30 um | 20 um | R7 |
 | utilization | 62% | partition 59.6% placed, 63.9% routed; top region 42.5% placed (open) | R7 |
 | layers | signals Metal1 .. Metal5; grid Metal5 and TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | signals up to Metal5; grid TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | R7 sign-off |
-| static IR drop | 3% a rail, 1.5% at each level | partition 0.101%, top 0.106%; top 0.663% when fed only at the strap ends that a chip reaches | R7 sign-off, `make ir-chip-feed` |
+| static IR drop | 3% a rail, 1.5% at each level | partition 0.278%, top 0.107%; top 0.661% when fed only at the strap ends that a chip reaches | R8 sign-off, `make ir-chip-feed` |
 | router violations, antennas | 0 | 0 at both levels | R7 |
-| DRC, LVS | clean | clean at both levels | R7 sign-off |
+| DRC, LVS | clean | clean at both levels, fill included | R8 sign-off |
 | throughput, `line_cycles` | at most 4,480 | 4,480 | R7, `test=workload` |
 | equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R7 bench |
 | cells | partition about 28,000, top about 16,000, about 130,000 in all | partition 25,830, top 7,226, 110,546 in all after synthesis (138,299 placed with scan, tree and repair) | R7 |
@@ -58,6 +59,7 @@ another run. The runs and their records are in `runs/`, R7's in
 | coverage | 90% lines, 90% branches | partition 98.5%, 96.1%; top 98.7%, 96.5% | R7 sign-off |
 | mutants caught | 85% of 30, 70% of 20 in control | partition 86.7% and 85%, top 90% and 80% | R7 sign-off |
 | chip abstract of `vdec` | pins, obstructions and keep-out as the routed layout | 242 pins equal, 36.5 million shapes covered, keep-out and strap ends open, footprint without the keep-out | R7, `make check-abstract` |
+| density, assembled block | kit's rules, global and every 800-um window | pass: Activ 38.97%, Metal1 .. Metal5 38.02 .. 42.04%, TopMetal1 38.34%, TopMetal2 46.92% | R8 sign-off |
 | timing models of `vdec` | each pin as the flat layout, slow and fast corners | all 234 data pins within 24.1 ps, setup and hold, at three corners in `func` and two in `shift`, check at 30 ps | R7, `make check-models` |
 
 Release 1.0 (R5) met the same targets but two. Its die is 1.86:1, and its
@@ -69,6 +71,11 @@ SRAMs from TopMetal2 by via stacks. In R5 the top region was at 33.9% placed
 and the partition at 64.8% routed.
 
 ## What is closed and what is open
+
+Closed in release 1.3 (the Flensburg-VDEC design review, section Metal fill,
+and run record R8): the block handed over fill-complete and density-clean,
+the fill's halo at the keep-out, the strap-end strips and the edge held by
+the abstract check, and the timing judged with the fill counted.
 
 Closed in release 1.2 (the Flensburg-VDEC design review, sections Chip views
 and Findings on release 1.1, and run record R7): the chip's abstract of
@@ -163,11 +170,12 @@ extracts the hand-off parasitics, and KLayout streams the GDS.
 ## Releases
 
 Each release is named by its commit. A fresh clone of the main branch holds
-no tags, so check a release out by its commit (`git checkout 8387397`), and set
+no tags, so check a release out by its commit (`git checkout 489c709`), and set
 a local tag on it if that is handy.
 
 | release | commit | run | what it is |
 |---|---|---|---|
+| 1.3 | 489c709 | R8 | release 1.2 with metal and Activ fill at both levels, decaps in the free rows, and timing with the fill counted |
 | 1.2 | 8387397 | R7 | release 1.1's layout with the chip's abstract and timing models of `vdec` and their checks |
 | 1.1 | 9551364 | R6 | the derivative outline: partition 771.84 x 1,663.20 um with turned banks, die 3,167.52 x 2,120.58 um |
 | 1.0 | 0891e2b | R5 | partition 876.96 x 1,466.64 um with upright banks, die 3,588.00 x 1,924.02 um |

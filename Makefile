@@ -14,6 +14,10 @@ level_views = $(addprefix $(VIEWS)/$(1)/$(1),.gds .v $(VIEW_CORNERS:%=_%.spef) $
 VIEW_FILES := $(call level_views,vdec_channel) $(PARTITION_VIEWS) $(CORNER_VIEWS) \
   $(VIEWS)/vdec_channel/vdec_channel.budget.csv $(call level_views,vdec) $(VIEWS)/vdec/vdec.lef
 
+# Functional ECO 1: its patched copy and everything built from it
+ECO1 := build/eco1
+ECO1_SRC := $(ECO1)/src
+
 include tools/tools.mk
 include tools/pnr.mk
 # checks beside sign-off: fourstate, scan-shift, flat-timing and their self-tests (checks-selftest)
@@ -193,15 +197,16 @@ $(VIEWS)/vdec/vdec.lef: $(PNR_BUILD)/vdec/8_finish.odb flow/views/abstract.tcl f
 # The self-test damages copies of the built abstract, and each must fail for its own reason.
 .PHONY: check-abstract check-abstract-selftest
 ABSTRACT_CHECK := build/checks/abstract
+ABSTRACT_GDS := $(VIEWS)/vdec/vdec.gds
 abstract_check = $(PYTHON_EXE) scripts/check_abstract.py --lef $(1) --def build/vdec/final.def \
   --gds $(2) --settings flow/settings/vdec.tcl --threads $(CHECKS_THREADS)
 
 check-abstract: $(ABSTRACT_CHECK)/vdec.pass
 
-$(ABSTRACT_CHECK)/vdec.pass: $(VIEWS)/vdec/vdec.lef build/vdec/final.def $(VIEWS)/vdec/vdec.gds \
+$(ABSTRACT_CHECK)/vdec.pass: $(VIEWS)/vdec/vdec.lef build/vdec/final.def $(ABSTRACT_GDS) \
   flow/settings/vdec.tcl scripts/check_abstract.py
 	@mkdir -p $(@D) && rm -f $@
-	$(call abstract_check,$<,$(VIEWS)/vdec/vdec.gds) > $(ABSTRACT_CHECK)/vdec.txt 2>&1; status=$$?; \
+	$(call abstract_check,$<,$(ABSTRACT_GDS)) > $(ABSTRACT_CHECK)/vdec.txt 2>&1; status=$$?; \
 	  cat $(ABSTRACT_CHECK)/vdec.txt; test $$status -eq 0 && tail -1 $(ABSTRACT_CHECK)/vdec.txt | grep -qx 'ABSTRACT PASS'
 	@cp $(ABSTRACT_CHECK)/vdec.txt $@
 
@@ -404,6 +409,22 @@ ir-chip-feed-selftest: $(IR_CHIP_INPUTS)
 	  || { echo "ir-chip-feed-selftest: FAIL, the partition report stopped it for another reason"; tail -3 $(IR_CHIP_BAD)/partition.log; exit 1; }
 	@echo "ir-chip-feed-selftest: passed, a broken workload line and a partition run without power each stop the run"
 
+# The partition's static IR drop as sign-off's solver reads it, with and without its decap cells
+# (run record IR1). The workload's power comes from a sign-off run of the partition, so this stays
+# out of CI.
+.PHONY: ir-decaps
+IR_DECAPS ?= build/checks/ir_decaps
+IR_DECAPS_DEF ?= build/vdec_channel/final.def
+
+ir-decaps: $(IR_DECAPS_DEF) $(IR_WORKLOAD) scripts/ir_decaps.tcl
+	@mkdir -p $(IR_DECAPS) && rm -f $(IR_DECAPS)/table.txt
+	for variant in with_decaps without_decaps; do \
+	  IR_DEF=$(IR_DECAPS_DEF) IR_WORKLOAD=$(IR_WORKLOAD) IR_WORK=$(IR_DECAPS) IR_VARIANT=$$variant \
+	  openroad -no_init -no_splash -exit -threads $(PNR_THREADS) scripts/ir_decaps.tcl > $(IR_DECAPS)/$$variant.log 2>&1 \
+	  || { tail -20 $(IR_DECAPS)/$$variant.log; exit 1; }; \
+	done
+	cat $(IR_DECAPS)/with_decaps.txt $(IR_DECAPS)/without_decaps.txt | tee $(IR_DECAPS)/table.txt
+
 # budget views: the partition's timing model with every budgeted port held to its share
 $(PNR_BUILD)/vdec/budget/vdec_channel_%.lib: $(VIEWS)/vdec_channel/vdec_channel_%.lib $(PNR_BUILD)/vdec_channel/8_finish.odb \
   $(VIEWS)/vdec_channel/vdec_channel_%.spef flow/abstract/budget.tcl $(SDC_vdec_channel) $(SDC_INPUTS_vdec_channel)
@@ -435,3 +456,6 @@ include tools/study.mk
 
 # timing with the metal fill counted, which sign-off's extraction leaves out: fill-timing and its self-test
 include fill_timing.mk
+
+# functional ECO 1 on release 1.3's partition
+include eco/eco1/eco1.mk

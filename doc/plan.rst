@@ -1414,17 +1414,17 @@ With the fill counted, every timing target holds on all four extractions
 setup and the top 0.045 ns, and the worst hold falls by up to 0.024 ns where
 only the clock nets see the fill:
 
-===============================  ===========  ===============  =============
-figure                           no fill      worst of four    variant
-===============================  ===========  ===============  =============
-partition setup, slow            +0.556 ns    +0.512 ns        all
-partition hold, fast             +0.101 ns    +0.077 ns        clock
-top setup, slow                  +0.265 ns    +0.220 ns        all
-top hold, fast                   +0.124 ns    +0.124 ns        none
-flat setup, slow                 +0.265 ns    +0.220 ns        all
-flat hold, fast                  +0.063 ns    +0.056 ns        clock
-``u_chan0`` ``cfg_rdata`` budget 0.172 ns     0.076 ns         all
-===============================  ===========  ===============  =============
+================================  ===========  ===============  =============
+figure                            no fill      worst of four    variant
+================================  ===========  ===============  =============
+partition setup, slow             +0.556 ns    +0.512 ns        all
+partition hold, fast              +0.101 ns    +0.077 ns        clock
+top setup, slow                   +0.265 ns    +0.220 ns        all
+top hold, fast                    +0.124 ns    +0.124 ns        none
+flat setup, slow                  +0.265 ns    +0.220 ns        all
+flat hold, fast                   +0.063 ns    +0.056 ns        clock
+``u_chan0`` ``cfg_rdata`` budget  0.172 ns     0.076 ns         all
+================================  ===========  ===============  =============
 
 The last row is the least margin of a partition port against its budget in
 the flat run (4.4 ns, from the mean clock arrival at the port registers).
@@ -1433,6 +1433,76 @@ registers' mean arrival moves by 56 to 68 ps inside the partitions and 30 to
 33 ps in the top region at the slow corner), which lengthens the paths from
 the partitions' outputs to the top, so the budget of ``cfg_rdata`` loses
 more than the setup slack does.
+
+Functional ECO 1
+----------------
+
+Release 1.3 was signed off and handed over with one failure listed and not
+traced: at ``EQ_STEP`` = 3 (8 LSBs) the first lines after a reset or a change
+of step could lose their line tags. Run record E1 traced it with a cycle
+model of the loop, written from this specification, against the RTL. The RTL
+follows the specification in every cycle, and the specified loop is at fault.
+The loop moves the coefficients on every training sample, but the equalized
+sample shows a move only five cycles later, so near its target the DC gain
+swings about five moves past it and back (8% at 8 LSBs). Training ends at any
+point of that swing, and the tip level that gives half A's sync height is
+measured while the gain moves, so half A's video and the seam gain of half B
+can be several percent off.
+
+Fix
+~~~
+
+While the tip trains and the equalized sample lies within ``2 * s`` codes of
+-224, for a step of ``s`` LSBs, the error slicer gives a sign only when no
+move is still in the loop. Each move then sees the one before it, and the
+tip's training ends near the target instead of anywhere in the swing. Farther
+out, and on the porches, the loop moves on every training sample as before.
+A first version applied the wait on the porches too. It changed how the taps
+that see the edges settle, and the released ``test=workload`` and
+``test=rate`` then read ``PHASE_INC`` 3 LSB off at two seeds of eight, so the
+wait was kept to the tip, where the swing arises. The ECO's copy of this
+specification gives the rule in section Equalizer, and the interface
+specification's ``EQ_STEP`` row refers to it. In ``cable_eq`` it takes a
+12-bit distance compare and three registers that hold the moves of the last
+three cycles.
+
+The block was signed off, so the change goes in as an ECO on release 1.3's
+database, and release 1.3 stays as make builds it:
+
+* ``eco/eco1/design.patch`` holds the RTL change, the changed sections of
+  this specification and of the interface specification, and the cycle
+  model's rule. ``eco/eco1/bench.patch`` adds the ECO's runs to both
+  benches. ``make eco1-src`` applies both to a copy in ``build/eco1/src``,
+  and stops on a bench patch that changes or removes a released line.
+* Every output of the ECO lives under ``build/eco1``: the patched copy, its
+  synthesis, the changed partition layout and its views, the merged top GDS,
+  and the project's own checks on them.
+* The layout ECO is a scripted stage on release 1.3's routed and filled
+  partition (``flow/eco1``). It compares the synthesis of the patched copy
+  with release 1.3's, register by register, and copies the cones that
+  changed into the layout, replacing decaps and filler cells next to their
+  fan-in. New registers are scan flops stitched into the nearest chain, on a
+  clock-tree leaf within the fanout limit of 8. Touched nets are routed again
+  with the fill taken out round them and laid again. Repair locks every cell
+  that the change did not add.
+* The partition's pins, outline and obstructions stay as they are, so the
+  top's layout stays release 1.3's with the changed partition inside.
+  ``signoff/vdec_channel_eco1.toml`` and ``signoff/vdec_eco1.toml`` include
+  each level's limits unchanged, hold the layout to release 1.3's by their
+  ``[frozen]`` tables, and bound the cells added, moved and the nets routed
+  again from the ECO's estimate.
+
+Acceptance
+~~~~~~~~~~
+
+Seeds alone cannot accept a change to the loop, because it moves the phases
+at which a fault shows. The ECO's bench runs every step from reset and
+switched in mid-frame at both levels, and each run prints its measured
+figures against a stated bound: the worst line tag against the 4-code
+tolerance, the DC gain's departure from its settled value after training
+against 2%, and the seam gain against the halves' gain ratio. At 8 LSBs the
+reset is swept across one line interval. These runs fail on release 1.3's
+RTL and pass on the ECO's (run record R9).
 
 Verification plan
 -----------------
@@ -1629,12 +1699,13 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   Nothing at the ports shows that the coincidence happened, so a change to the
   FIFO or interleaver latency can remove the check without a failure. The
   stall length must be measured again after such a change.
-* A probe with ``EQ_STEP`` = 3 in the identical-channel part of
-  ``test=vreset`` failed: set from the start, seed 6 gave an unreadable half-B
-  tag in the first line after reset on every channel, and switched to 3 after
-  two lines, seven of eight seeds lost a half-A tag in frame 1. Whether the
-  equalizer at its largest step or the bench's tolerance while it settles is
-  at fault was not traced. The listed runs use the reset step.
+* At ``EQ_STEP`` = 3 the first lines after a reset or a change of step could
+  lose their line tags in release 1.3, because the specified loop ran on past
+  its target (run record E1). Functional ECO 1 fixes it in release 1.4.
+* Sign-off reads the partition's static drop as 0.278% since release 1.3,
+  against 0.101% in release 1.2. It is a reading of the solver where a decap's
+  supply pin overlaps a neighbour's by 5 nm, not a change of the grid, and the
+  drop without the decaps stays 0.101% (run record IR1, ``make ir-decaps``).
 * Three top-level mutants survive every run: bit 1 of the BIST collar's
   sticky fail inverted (it toggles on each March read and ends at 0), the
   BIST read enable held on (the macro model writes through, so a write with

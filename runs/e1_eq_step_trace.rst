@@ -11,8 +11,8 @@ fixed them by functional ECO 1 (design plan, section Functional ECO 1).
 The probe
 ---------
 
-The two probes are now runs of the ECO's bench (``test=eq_probe`` in the top
-bench, with the step set from reset and switched at frame 1). On release
+The two probes are now one run of the ECO's bench (``test=eq_probe`` in the
+top bench, with the step set from reset and switched at frame 1). On release
 1.3's RTL they fail as before::
 
     BENCH FAIL: vreset cycle 76693: channel 0: line with tag 0 has no readable tag in half B (pixel 3700 is 8018)
@@ -83,24 +83,38 @@ Fix
 
 Functional ECO 1 changes the specification's loop (design plan, section
 Equalizer, in the ECO's copy, and the ``EQ_STEP`` row of the interface
-specification). Within ``2 * s`` codes of the training level, for a step of
-``s`` LSBs, the error slicer gives a sign only when no move is still in the
-loop, so each move sees the one before it. Farther out the loop moves on
-every training sample, so acquisition is as fast as before. In the RTL that
-is three registers of move history and a 12-bit distance compare in
-``cable_eq`` (``eco/eco1/design.patch``). The cycle model takes the rule as
+specification). While the tip trains and the equalized sample lies within ``2
+* s`` codes of -224, for a step of ``s`` LSBs, the error slicer gives a sign
+only when no move is still in the loop, so each move sees the one before it.
+Farther out, and on the porches, the loop moves on every training sample as
+before, so acquisition is as fast as it was. In the RTL that is three
+registers of move history and a 12-bit distance compare in ``cable_eq``
+(``eco/eco1/design.patch``). The cycle model takes the rule as
 ``--near-wait``.
+
+A first version held the moves on the porches too. It passed both probes at
+every seed, but it changed how the taps that see the edges settle, and the
+released ``test=workload`` and ``test=rate`` then read ``PHASE_INC`` 3 LSB
+from ``0xFAE148`` at seeds 3 and 8 (against a band of 2), 5.6 intervals after
+a tap had moved in frame 1. With the wait kept to the tip, all 96 runs of
+the top bench and all 56 of the partition bench pass at seeds 1 to 8, as on
+release 1.3.
 
 On the same stimulus the fixed RTL gives:
 
-==============================  ==================  ===============
+==============================  ==================  ====================
 figure                          release 1.3         ECO 1
-==============================  ==================  ===============
-DC gain after the first syncs   +3.2, -0.7, -5.1%   +1.4%, held
-half A, half B sync height      226, 213            226, 227
-seam gain of line 1             1.066               0.996
-half A, half B tag sums         8,990, 17,983       9,548, 19,109
-==============================  ==================  ===============
+==============================  ==================  ====================
+DC gain after the first syncs   +3.2, -0.7, -5.1%   -1.0, -2.1, -0.3%
+half A, half B sync height      226, 213            221, 223
+seam gain of line 1             1.066               0.991
+half A, half B tag sums         8,990, 17,983       9,410, 18,849
+==============================  ==================  ====================
+
+The swing is gone, and the gain after training lies within two moves of the
+target (-2.1% after the second sync, which the next sync corrects). The
+porches that follow the tip can still move the gain by a move or so, since
+the taps that see the rising edge move together there.
 
 The cycle model with ``--near-wait`` follows the fixed RTL in all 108,594
 cycles. The released model departs from the fixed RTL at cycle 65,612 (DC gain

@@ -1452,19 +1452,25 @@ can be several percent off.
 Fix
 ~~~
 
-While the tip trains and the equalized sample lies within ``2 * s`` codes of
--224, for a step of ``s`` LSBs, the error slicer gives a sign only when no
-move is still in the loop. Each move then sees the one before it, and the
-tip's training ends near the target instead of anywhere in the swing. Farther
-out, and on the porches, the loop moves on every training sample as before.
-A first version applied the wait on the porches too. It changed how the taps
-that see the edges settle, and the released ``test=workload`` and
-``test=rate`` then read ``PHASE_INC`` 3 LSB off at two seeds of eight, so the
-wait was kept to the tip, where the swing arises. The ECO's copy of this
-specification gives the rule in section Equalizer, and the interface
-specification's ``EQ_STEP`` row refers to it. In ``cable_eq`` it takes a
-12-bit distance compare and three registers that hold the moves of the last
-three cycles.
+At 4 and 8 LSBs, once the equalized sample lies within ``2 * s`` codes of
+the training level, for a step of ``s`` LSBs, the error slicer gives a sign
+only when no move is still in the loop. Each move then sees the one before it,
+and training ends near the target instead of anywhere in the swing. Farther
+out the loop moves on every training sample as before, so acquisition is as
+fast as it was. At 1 and 2 LSBs the loop is left as released: its swing of
+five moves is at most 2% of gain there. The ECO's copy of this specification
+gives the rule in section Equalizer, and the interface specification's
+``EQ_STEP`` row refers to it. In ``cable_eq`` it takes two 12-bit distance
+compares and three registers that hold the moves of the last three cycles.
+
+Three versions were tried (run record E1). Holding the moves at every step
+brought the DC gain within one move at all four steps, but at the reset step
+of 2 LSBs it moved the last tap change in frame 1, and the released
+``test=workload`` and ``test=rate`` then read ``PHASE_INC`` 3 LSB off at two
+seeds of eight, and at seed 1 in sign-off's simulator. Holding them on the tip
+alone kept those runs, but the porches then carried the gain past its target
+at 8 LSBs. Holding them at 4 and 8 LSBs on every training sample is the
+released fix.
 
 The block was signed off, so the change goes in as an ECO on release 1.3's
 database, and release 1.3 stays as make builds it:

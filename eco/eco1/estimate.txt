@@ -6,7 +6,10 @@ registers get a new next state (u_eq.error_up, u_eq.error_down) and three are ne
 Their new cones need 56 gates that the layout lacks, 3 buffers for layout signals whose fanout trees
 are nearly full, and 3 scan flops. 83 nets of the new cones already exist in the layout and are read
 where they are. 11 gates of the old cones are left without loads. Syntheses of successive copies of
-the patch gave between 51 and 59 cone cells, so the bounds carry about 40% on the logic.
+the patch gave between 51 and 59 cone cells, so the bounds carry about 40% on the logic. The
+estimate was written after the first trial runs of the layout stage, from the cone difference
+alone. The released patch, whose two distance compares are formed side by side, needs 32 gates
+in its new cones.
 
 figure                                   cone difference   upper bound
 cells added, logic and flops             62 + hold cells    85

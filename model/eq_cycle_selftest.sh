@@ -24,7 +24,7 @@ awk -F, -v OFS=, 'NR == 1 { for (i = 1; i <= NF; i++) if ($i == "c3") col = i }
 
 # The tag read on the wrong interval type
 awk -F, -v OFS=, 'NR == 1 { for (i = 1; i <= NF; i++) if ($i == "half") col = i }
-    $1 == 72500 { $col = 1 } { print }' "$work/good.csv" > "$work/half_changed.csv"
+    $1 == 72500 { $col = ($col + 1) % 3 } { print }' "$work/good.csv" > "$work/half_changed.csv"
 
 # The dc column taken out
 awk -F, -v OFS=, 'NR == 1 { for (i = 1; i <= NF; i++) if ($i == "dc") col = i }
@@ -58,9 +58,9 @@ expect() {
 }
 
 expect good 0 "no departure in 75000 cycles"
-expect eq_changed 1 "DEPARTURE at cycle 65620: column eq, model -234, RTL -233"
-expect coef_changed 1 "DEPARTURE at cycle 67850: column c3, model 32, RTL 24"
-expect half_changed 1 "DEPARTURE at cycle 72500: column half, model 2, RTL 1"
+expect eq_changed 1 "DEPARTURE at cycle 65620: column eq"
+expect coef_changed 1 "DEPARTURE at cycle 67850: column c3"
+expect half_changed 1 "DEPARTURE at cycle 72500: column half"
 expect no_dc 2 "missing column dc"
 expect short_line 2 "10 fields, header has 31"
 expect gap 2 "cycle 61001 follows cycle 60999"

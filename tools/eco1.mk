@@ -27,7 +27,7 @@ eco1-bench: $(ECO1_SRC)/applied scripts/eco1_bench_table.py
 	  xargs -P $(ECO1_BENCH_JOBS) -n 2 sh -c 'bench=$${1%%:*}; rest=$${1#*:}; test=$${rest%%:*}; \
 	    step=$$(test "$$rest" = "$$test" || echo "+eq_step=$${rest#*:}"); log=$(ECO1_BENCH_OUT)/$$0.$$(echo $$1 | tr : _).log; \
 	    timeout $(CHECK_TIMEOUT) poppy sim --threads 1 --build-threads 1 --seed 1 -nospecify \
-	      --cache $(ECO1_BENCH_OUT)/cache.$$0.$$bench -f $(ECO1_BENCH_OUT)/$$0.$$bench.f --top $$bench \
+	      --cache $(ECO1_BENCH_OUT)/cache.$$0.$$(echo $$1 | tr : _) -f $(ECO1_BENCH_OUT)/$$0.$$bench.f --top $$bench \
 	      +test=$$test $$step +seed=1 +period_ns=6.6138 > $$log 2>&1; echo "exit $$?" >> $$log'
 	python3 scripts/eco1_bench_table.py --out $(ECO1_BENCH_OUT)/table.txt $(ECO1_BENCH_OUT) $(ECO1_BENCH_RUNS)
 

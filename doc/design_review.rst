@@ -1033,3 +1033,81 @@ the run or check that covers it.
      - The integration notes and this table had no fill entries.
      - Added: integration notes, section Metal fill, and the rows above.
      - Reading
+
+Functional ECO 1
+----------------
+
+The plan for functional ECO 1 (the equalizer's largest step) came with five
+findings, read against the requirements, the plan, the released
+specification, the equalizer, sync separator and register RTL, the Makefile,
+the flow's ECO, fill and scan scripts, the sign-off configurations and run
+record R8. They are entered as EC-1 .. EC-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 34 34 17
+
+   * - id
+     - severity
+     - failing case
+     - response
+     - covered by
+   * - EC-1
+     - high
+     - The reference model works line by line and has no LMS loop, no
+       ``EQ_STEP``, no sync separator and no tag read, so a side-by-side
+       trace cannot tell an RTL fault from a fault of the specified loop.
+     - A cycle model of the loop and the sync separator, written from the
+       specification by someone who had not read their RTL, runs on the
+       trace of the probe. It follows release 1.3's RTL in all 108,594
+       cycles, so the specified loop is at fault. The first failing cycle
+       is 65,611, where the DC gain passes its target and runs on by four
+       moves. ``make eq-trace`` repeats it on both RTLs.
+     - run record E1, ``make eq-trace``
+   * - EC-2
+     - medium
+     - The top's floorplan, budget views, GDS merge and ``vdec``'s macro
+       read the release's partition views, so ECO views written there
+       would lay the top out again and sign the base ``vdec`` off against
+       the changed partition.
+     - Every output of the ECO lives under ``build/eco1``: the patched copy,
+       its synthesis, the layout, the views and the merged top GDS.
+       ``vdec_eco1`` names those views and ``vdec_channel_eco1``'s report.
+       The top's DEF is release 1.3's, copied into the tree and held equal
+       to it byte for byte.
+     - ``make signoff``, R9: base configurations and ECO configurations
+   * - EC-3
+     - medium
+     - The release's timing ECO stage removes decaps near every cell that
+       it adds or resizes, places every cell again and removes hold cells,
+       so one hold cell on a new scan link would move or remove start
+       cells and fail the ``[frozen]`` placement keep.
+     - The ECO has its own repair, which resizes only in place into the row
+       fill beside a cell, puts back any cell that legalisation pushes
+       aside and locks every unchanged cell. The ten dead gates of the old
+       cones are the only start cells that go, listed by name with the
+       reason.
+     - ``frozen`` and ``goals`` of ``vdec_channel_eco1``, R9
+   * - EC-4
+     - medium
+     - Acceptance by seeds 1 to 8 alone: release 1.3 with the step set from
+       reset already fails only seed 6, and a loop change moves the
+       phases.
+     - The ECO's bench runs every step from reset and switched in mid-frame
+       at both benches, prints the worst line tag, DC gain, seam gain and
+       sync height against stated bounds, and sweeps the reset across one
+       line interval at 8 LSBs. ``make eco1-bench`` runs them on both RTLs
+       and fails unless all pass on the ECO's and those at 8 LSBs fail on
+       release 1.3's.
+     - ``make eco1-bench``, R9 and CI
+   * - EC-5
+     - medium
+     - The lock compares the released benches at their own paths only, so
+       the ECO's bench patch could widen the 4-code tag tolerance while the
+       lock still passes.
+     - ``eco/eco1/bench.patch`` may only add lines. ``make eco1-src`` checks
+       it before it applies it and stops on a changed or removed released
+       line, on any other file, or on a hunk that does not apply. The
+       self-test widens ``decode_tag``'s tolerance from 4.0 to 6.0 and sees
+       the check fail on it.
+     - ``make eco1-additive-selftest``, CI

@@ -47,13 +47,15 @@ done
 # top's GDS around them
 step eco1-build eco1-layout eco1-views
 
+# the own checks on the ECO's tree, each with its own log under build/eco1/checks. They come first,
+# because they build the top's timing models around the changed partition, which a planted fault
+# of vdec_eco1's sign-off reads.
+step eco1-checks eco1-checks
+cat build/signoff-eco1-checks.log
+
 for level in vdec_channel_eco1 vdec_eco1; do
   sign_off $level
 done
-
-# the own checks on the ECO's tree, each with its own log under build/eco1/checks
-step eco1-checks eco1-checks
-cat build/signoff-eco1-checks.log
 
 # the top's layout unchanged, the ECO's added runs on both RTLs, and the cycle model on the probe
 step eco1-top-unchanged eco1-top-unchanged eco1-top-unchanged-selftest

@@ -1488,27 +1488,61 @@ database, and release 1.3 stays as make builds it:
   with release 1.3's, register by register, and copies the cones that
   changed into the layout, replacing decaps and filler cells next to their
   fan-in. New registers are scan flops stitched into the nearest chain, on a
-  clock-tree leaf within the fanout limit of 8. Touched nets are routed again
-  with the fill taken out round them and laid again. Repair locks every cell
-  that the change did not add.
+  clock-tree leaf within the fanout limit of 8, with a delay cell on a new
+  scan link that misses hold. Touched nets are routed again with the fill
+  taken out round them as whole pieces, before routing round the old wires
+  and after it round the new ones, since the router keeps only the least
+  metal space from fill and the filler rules want 0.42 um. A first layout
+  without the second pass failed sign-off's DRC on 10 Metal3 and Metal4
+  filler spaces. Repair locks every cell that the change did not add.
 * The partition's pins, outline and obstructions stay as they are, so the
   top's layout stays release 1.3's with the changed partition inside.
   ``signoff/vdec_channel_eco1.toml`` and ``signoff/vdec_eco1.toml`` include
-  each level's limits unchanged, hold the layout to release 1.3's by their
-  ``[frozen]`` tables, and bound the cells added, moved and the nets routed
-  again from the ECO's estimate.
+  each level's limits unchanged and hold the layout to release 1.3's by their
+  ``[frozen]`` tables. The partition's table keeps ports, pins, pin order,
+  outline and placement, with the ten gates of the old cones that the change
+  leaves dead excepted by name, and goals bound the cells added, removed,
+  resized and moved and the nets routed again from the ECO's estimate. The
+  sign-off command refuses a start that equals the final layout, and the
+  top's DEF is release 1.3's, so the top's table starts from release 1.3's
+  netlist and keeps ports and netlist, and ``make eco1-top-unchanged`` holds
+  the rest by comparing the two DEFs byte for byte.
 
 Acceptance
 ~~~~~~~~~~
 
 Seeds alone cannot accept a change to the loop, because it moves the phases
 at which a fault shows. The ECO's bench runs every step from reset and
-switched in mid-frame at both levels, and each run prints its measured
-figures against a stated bound: the worst line tag against the 4-code
-tolerance, the DC gain's departure from its settled value after training
-against 2%, and the seam gain against the halves' gain ratio. At 8 LSBs the
-reset is swept across one line interval. These runs fail on release 1.3's
-RTL and pass on the ECO's (run record R9).
+switched in mid-frame at both levels (``test=eq_step``), the probe of the
+identical channels (``test=eq_probe``), and at 8 LSBs a reset swept across
+one line interval in 16 places (``test=eq_sweep``). Each run prints its
+measured figures against a stated bound:
+
+==================  ================================================  ==============
+figure              bound                                             source
+==================  ================================================  ==============
+line tag            4 codes from ``30 + 12 * tag``                    the bench's
+                                                                      tag read
+DC gain             one move, the DC gain of one tip sample (0.24,    section
+                    0.49, 0.98 and 1.95% at 1, 2, 4 and 8 LSBs),      Equalizer
+                    from the channel's mean, read once a line
+seam gain           2.06% from the halves' gain ratio, the tag        line tag
+                    tolerance at tag 15
+sync height         2.06% of 224 codes, half B against half A's       line tag
+                    height times the gain ratio
+==================  ================================================  ==============
+
+``make eco1-bench`` runs them all on the ECO's RTL and on release 1.3's. At 4
+and 8 LSBs every run passes on the ECO's RTL at both levels, but for the first
+frame after a reset in the top bench's sweep, and fails on release 1.3's.
+At 1 and 2 LSBs both RTLs give the same figures, since the ECO leaves those
+steps as released, and the DC gain misses its bound of one move by the swing
+of the released loop (up to 0.31% and 0.85%), while tags, seam and sync
+heights stay in bounds. In the first frame after a reset at 8 LSBs the top's
+sweep reads a DC gain departure of 2.15%, a seam gain error of 2.62% and a
+sync height error of 6 codes, because half A's sync height is taken while the
+tip trains, and its line tags stay within 3 codes. These misses stand in
+``signoff/pending`` and the section Known weaknesses.
 
 Verification plan
 -----------------
@@ -1707,7 +1741,18 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   stall length must be measured again after such a change.
 * At ``EQ_STEP`` = 3 the first lines after a reset or a change of step could
   lose their line tags in release 1.3, because the specified loop ran on past
-  its target (run record E1). Functional ECO 1 fixes it in release 1.4.
+  its target (run record E1). Functional ECO 1 fixes it in release 1.4 at 4
+  and 8 LSBs. At 1 and 2 LSBs the loop is left as released, and its DC gain
+  departs from its mean by up to 0.31% and 0.85% against one move (0.24% and
+  0.49%), with tags, seam and sync heights in bounds. In the first frame after
+  a reset at 8 LSBs the top bench's sweep reads a seam gain error of 2.62%
+  against 2.06% and a sync height error of 6 codes against 4.62, because half
+  A's sync height is taken while the tip trains. Both stand in
+  ``signoff/pending`` under ``eco1-bench``.
+* The ECO's estimate of its own size was written after the first trial runs
+  of its layout stage, from the cone difference alone, not before any run.
+* The cycle model leaves out the sync separator's level watchdog and search
+  and stops where a trace would reach them, and it was run at 15 frame/s only.
 * Sign-off reads the partition's static drop as 0.278% since release 1.3,
   against 0.101% in release 1.2. It is a reading of the solver where a decap's
   supply pin overlaps a neighbour's by 5 nm, not a change of the grid, and the

@@ -67,3 +67,14 @@ Records
 * ``r7_chip_views.txt`` and ``r7_ir.txt``: the output of ``make
   check-abstract`` and ``make check-models``, and of ``make ir-compare`` and
   ``make ir-chip-feed``, on R7's build.
+* ``e1_eq_step_trace.rst``: the equalizer's largest step traced with a cycle
+  model of the loop against the RTL, the cause in the specified loop, and the
+  three versions of the fix (E1).
+* ``ir1_partition_drop.rst``: the partition's static drop from 0.101% to
+  0.278%, a reading of sign-off's solver at the decaps (IR1).
+* ``r9_release.rst``: release 1.4, functional ECO 1 on release 1.3's
+  partition, one ``make signoff`` from a clean checkout with release 1.3
+  rebuilt beside it (R9). ``r9_signoff_*.txt`` are the sign-off excerpts of
+  the four configurations, and ``r9_eco1_bench.txt``,
+  ``r9_eco1_flat_timing.txt``, ``r9_eco1_fill_timing.txt`` and
+  ``r9_eco1_chip_views.txt`` the ECO's own checks as R9 ran them.

@@ -55,3 +55,8 @@ FL3,f9cd294,vdec,"whole sign-off, first clean run with fill; DRC failed on 8 MxF
 R8,489c709,vdec_channel,"whole sign-off with fill, release 1.3, clean checkout",+0.557,0,+0.100,--,0,1.28
 R8,489c709,vdec,"whole sign-off with fill and density, release 1.3",+0.265,0,+0.124,--,0,6.72
 R8,489c709,flat,"flat timing, hand-off SPEF with fill counted",+0.220,0,+0.060,--,--,6.72
+R9,0cc5a92,vdec_channel,"whole sign-off, release 1.3 rebuilt, clean checkout",+0.557,0,+0.100,--,0,1.28
+R9,0cc5a92,vdec,"whole sign-off with density, release 1.3 rebuilt",+0.265,0,+0.124,--,0,6.72
+R9,0cc5a92,vdec_channel_eco1,"whole sign-off of functional ECO 1 on release 1.3's partition, release 1.4",+0.557,0,+0.096,--,0,1.28
+R9,168ad9a,vdec_eco1,"whole sign-off of the top around the ECO'd partition, run again on R9's build",+0.265,0,+0.124,--,0,6.72
+R9,0cc5a92,flat,"flat timing of the ECO's tree, hand-off SPEF with fill counted",+0.220,0,+0.066,--,--,6.72

@@ -14,7 +14,8 @@ for name, check in report["checks"].items():
     print(line.rstrip())
 keys = ["setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns", "die_width_um",
         "die_height_um", "cell_area_um2", "utilisation_pct", "power_mw", "ir_drop_pct", "drc_violations",
-        "lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent", "synth_cells"]
+        "lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent", "synth_cells",
+        "cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
 figures = report["figures"]
 print("figures: " + ", ".join(f"{key}={round(figures[key], 4) if isinstance(figures[key], float) else figures[key]}"
                               for key in keys if key in figures))

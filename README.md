@@ -11,31 +11,38 @@ onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
 
 ![The routed top of run R7 (release 1.2, drawn the same as R6): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
 
-**Status: release 1.3, signed off at both levels with the metal fill in
-place.** Release 1.3 is commit 489c709. It hands the block over
-fill-complete: a fill stage after detailed routing at both levels, decaps in
-the free rows, Activ fill off the rows, and an ECO that repairs on wires that
-see the fill. One `make signoff` from a clean checkout of that commit (run
-R8, `runs/r8_release.rst`) ends SIGNOFF PASS at `vdec_channel` and at
-`vdec`, with the kit's density rules judged at `vdec`, and the project's own
-four-state, scan shift, flat timing and fill timing checks pass, as do both
-checks of the chip views. Sign-off's extraction leaves the fill out, so the
-timing with the fill counted comes from `make fill-timing` (design plan,
-section Metal fill): flat setup +0.265 ns without fill and +0.220 ns with it,
-flat hold +0.063 and +0.056 ns at worst. The top region's utilization stays
-open, listed below and in `signoff/pending`.
+**Status: release 1.4, functional ECO 1 on release 1.3, signed off at both
+levels.** Release 1.4 is commit 168ad9a. At the equalizer's coarse steps
+(`EQ_STEP` 4 and 8 LSBs) the adaptation loop ran the DC gain about five moves
+past its target and back, because a coefficient sees its own move five cycles
+late, so the first lines after a reset or a change of step could lose their
+line tags (run record E1). The specification now makes a move near the
+training level wait until the moves before it show, at those two steps. The
+change went in as an ECO on release 1.3's routed and filled partition: 38
+cells in the place of row fill, ten dead gates removed, no placed cell moved,
+the top's layout unchanged (design plan, section Functional ECO 1). Release
+1.3 stays as make builds it, and the RTL, specification and bench changes are
+patches in `eco/eco1/` that make applies to a copy. **The hand-off views are
+the ECO'd ones**, built under `build/eco1/`. One `make signoff` from a clean
+checkout (run R9, `runs/r9_release.rst`) signed off release 1.3 again with
+R8's figures, and the ECO's configurations `vdec_channel_eco1` and
+`vdec_eco1` with their `[frozen]` tables; the project's own checks pass on
+both trees. The ECO's own acceptance runs miss their bounds at 1 and 2 LSBs,
+where the loop is left as released, and in the first frame after a reset in
+the top's reset sweep at 8 LSBs; both are listed below and in
+`signoff/pending`.
 
 ## Targets and results
 
-Rows that name R8 come from run R8 at commit 489c709, the others from run R7
-at commit 8387397, whose layout R8 keeps but for the decaps, the fill and the
-ECO. The runs and their records are in `runs/`.
+Rows that name R9 come from run R9 (release 1.4, the ECO's tree unless said), rows that name R8 from run R8 at commit 489c709, the others from run R7
+at commit 8387397, whose layout R8 and R9 keep but for the decaps, the fill and the
+ECOs. The runs and their records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.557 ns, top +0.265 ns, flat +0.265 ns; with fill counted +0.512, +0.220, +0.220 ns | R8, `make fill-timing` |
+| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.557 ns, top +0.265 ns, flat +0.220 ns on the hand-off extraction; with fill counted at worst +0.512, +0.220, +0.220 ns | R9 (ECO), `make eco1-fill-timing` |
 | `rclk` setup, 27 MHz, register port at 16.7 ns | 37.037 ns | flat `reg_` group +18.066 ns | R7 flat timing |
-| hold, slow and fast corners | 0 | partition +0.100 ns, top +0.124 ns, flat +0.063 ns (fast); with fill counted at worst +0.077, +0.124, +0.056 ns | R8, `make fill-timing` |
+| hold, slow and fast corners | 0 | partition +0.096 ns, top +0.124 ns, flat +0.066 ns (fast); with fill counted at worst +0.074, +0.124, +0.058 ns | R9 (ECO), `make eco1-fill-timing` |
 | scan shift at 25 MHz, setup and hold | 0 | flat +4.371 ns setup, +0.103 ns hold (fast) | R7 flat timing |
 | ADC inputs, 2.4 ns input delay | met | flat `adc` group +2.246 ns setup, +0.172 ns hold | R7 flat timing |
 | output stream and `out_ready`, 3.3 ns | met | flat `out_` group +0.552 ns setup, +0.189 ns hold | R7 flat timing |
@@ -49,11 +56,13 @@ ECO. The runs and their records are in `runs/`.
 | channels between partitions | 30 um | 20 um | R7 |
 | utilization | 62% | partition 59.6% placed, 63.9% routed; top region 42.5% placed (open) | R7 |
 | layers | signals Metal1 .. Metal5; grid Metal5 and TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | signals up to Metal5; grid TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | R7 sign-off |
-| static IR drop | 3% a rail, 1.5% at each level | partition 0.278%, top 0.107%; top 0.661% when fed only at the strap ends that a chip reaches | R8 sign-off, `make ir-chip-feed` |
+| static IR drop | 3% a rail, 1.5% at each level | partition 0.278% (0.101% without the decaps, which sign-off's solver misreads, run record IR1), top 0.107%; top 0.661% when fed only at the strap ends that a chip reaches | R9 sign-off, R8 `make ir-chip-feed`, IR1 |
 | router violations, antennas | 0 | 0 at both levels | R7 |
 | DRC, LVS | clean | clean at both levels, fill included | R8 sign-off |
 | throughput, `line_cycles` | at most 4,480 | 4,480 | R7, `test=workload` |
 | equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R7 bench |
+| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released (DC gain up to 0.85% against 0.49%) (open) | R9, `make eco1-bench` |
+| ECO 1 `[frozen]` against release 1.3 | goals from the ECO's estimate | 38 cells added, 10 removed, 0 resized, 0 moved, 94 nets routed again | R9 sign-off of `vdec_channel_eco1` |
 | cells | partition about 28,000, top about 16,000, about 130,000 in all | partition 25,830, top 7,226, 110,546 in all after synthesis (138,299 placed with scan, tree and repair) | R7 |
 | testbench | every run passes | 12 of 12 main-bench runs at both levels, 7 of 7 partition runs, seeds 1 .. 8 in CI | R7 |
 | coverage | 90% lines, 90% branches | partition 98.5%, 96.1%; top 98.7%, 96.5% | R7 sign-off |
@@ -71,6 +80,18 @@ SRAMs from TopMetal2 by via stacks. In R5 the top region was at 33.9% placed
 and the partition at 64.8% routed.
 
 ## What is closed and what is open
+
+Closed in release 1.4 (the Flensburg-VDEC design review, section Functional
+ECO 1, and run records E1, IR1 and R9): the equalizer's largest step, traced
+with a cycle model of the loop written from the specification and fixed by an
+ECO on the released database, with its own sign-off configurations, bench
+runs with measured figures on both RTLs, and a check that its bench patch
+only adds lines; and the partition's rise of static drop from 0.101% to
+0.278%, a reading of sign-off's solver at the decaps. Open from it: the ECO's
+acceptance misses named above, listed in `signoff/pending` under
+`eco1-bench`, and the top's placement and base layers held by a comparison
+of its DEF with release 1.3's rather than by the sign-off command's
+`[frozen]` table, which refuses a start equal to the final layout.
 
 Closed in release 1.3 (the Flensburg-VDEC design review, section Metal fill,
 and run record R8): the block handed over fill-complete and density-clean,
@@ -157,7 +178,13 @@ and `make check-models-selftest` show each check failing on damaged inputs,
 and sign-off of `vdec` repeats one of each as a planted fault. Outside CI,
 `make ir-compare` and `make ir-chip-feed` run the static IR analyses of the
 design plan (sections Known weaknesses and Chip views) on a built sign-off.
-Other targets: `make place`, `make route`, `make gds`, `make synth`, `make
+Functional ECO 1 has its own targets: `make eco1-src` (the patched copy),
+`make eco1-layout`, `make eco1-views`, `make eco1-checks`, `make eco1-bench`
+(the ECO's runs on both RTLs), `make eq-trace` (the cycle model on the
+probe's trace) and `make eco1-additive-selftest`; CI runs the ECO's lock,
+design and bench checks, its bench runs and the cycle model. `make
+ir-decaps` solves the partition's drop with and without its decaps. Other
+targets: `make place`, `make route`, `make gds`, `make synth`, `make
 equiv`, `make fourstate`, `make scan-shift`, `make flat-timing`, `make
 model-timing`, `make bench-seeds`.
 
@@ -175,6 +202,7 @@ a local tag on it if that is handy.
 
 | release | commit | run | what it is |
 |---|---|---|---|
+| 1.4 | 168ad9a | R9 | functional ECO 1 on release 1.3's partition: the equalizer's moves at 4 and 8 LSBs wait near the target; hand-off views are the ECO'd ones |
 | 1.3 | 489c709 | R8 | release 1.2 with metal and Activ fill at both levels, decaps in the free rows, and timing with the fill counted |
 | 1.2 | 8387397 | R7 | release 1.1's layout with the chip's abstract and timing models of `vdec` and their checks |
 | 1.1 | 9551364 | R6 | the derivative outline: partition 771.84 x 1,663.20 um with turned banks, die 3,167.52 x 2,120.58 um |

@@ -1537,7 +1537,7 @@ and 8 LSBs every run passes on the ECO's RTL at both levels, but for the first
 frame after a reset in the top bench's sweep, and fails on release 1.3's.
 At 1 and 2 LSBs both RTLs give the same figures, since the ECO leaves those
 steps as released, and the DC gain misses its bound of one move by the swing
-of the released loop (up to 0.31% and 0.85%), while tags, seam and sync
+of the released loop (up to 0.55% and 0.85%), while tags, seam and sync
 heights stay in bounds. In the first frame after a reset at 8 LSBs the top's
 sweep reads a DC gain departure of 2.15%, a seam gain error of 2.62% and a
 sync height error of 6 codes, because half A's sync height is taken while the
@@ -1743,12 +1743,18 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   lose their line tags in release 1.3, because the specified loop ran on past
   its target (run record E1). Functional ECO 1 fixes it in release 1.4 at 4
   and 8 LSBs. At 1 and 2 LSBs the loop is left as released, and its DC gain
-  departs from its mean by up to 0.31% and 0.85% against one move (0.24% and
+  departs from its mean by up to 0.55% and 0.85% against one move (0.24% and
   0.49%), with tags, seam and sync heights in bounds. In the first frame after
   a reset at 8 LSBs the top bench's sweep reads a seam gain error of 2.62%
   against 2.06% and a sync height error of 6 codes against 4.62, because half
   A's sync height is taken while the tip trains. Both stand in
   ``signoff/pending`` under ``eco1-bench``.
+* The ECO's three new flops hang on the clock leaf ``clknet_leaf_10_vclk``,
+  which had one sink and drives the clock gate of the sync separator's levels,
+  and whose latency is about 0.25 ns earlier than its neighbours'. The
+  partition's sign-off reads its clock skew as 0.460 ns and its port skew as
+  0.367 ns in R9, against 0.164 and 0.094 ns for release 1.3. Every timing
+  check passes, and the cause was not traced further.
 * The ECO's estimate of its own size was written after the first trial runs
   of its layout stage, from the cone difference alone, not before any run.
 * The cycle model leaves out the sync separator's level watchdog and search

@@ -159,6 +159,10 @@ What was not run or not met
   run: ``vdec_eco1`` needed its second sign-off on the same build, after the
   order of the steps was fixed.
 * The ECO's estimate was written after its layout stage's first trial runs.
+* The partition's sign-off reads clock skew 0.460 ns and port skew 0.367 ns
+  on the ECO's layout, against 0.164 and 0.094 ns for release 1.3. The new
+  flops hang on an early clock leaf (about 0.25 ns ahead of its neighbours);
+  every timing check passes, and it was not traced further.
 * The released runs of both benches pass on the ECO's RTL at seeds 1 to 8 in
   the simulator (96 and 56 runs), and at seed 1 in sign-off's bench. The
   ECO's own runs were run at seed 1 only in R9.

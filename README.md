@@ -61,7 +61,7 @@ ECOs. The runs and their records are in `runs/`.
 | DRC, LVS | clean | clean at both levels, fill included | R8 sign-off |
 | throughput, `line_cycles` | at most 4,480 | 4,480 | R7, `test=workload` |
 | equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R7 bench |
-| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released (DC gain up to 0.85% against 0.49%) (open) | R9, `make eco1-bench` |
+| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released (DC gain up to 0.55% and 0.85% against 0.24% and 0.49%) (open) | R9, `make eco1-bench` |
 | ECO 1 `[frozen]` against release 1.3 | goals from the ECO's estimate | 38 cells added, 10 removed, 0 resized, 0 moved, 94 nets routed again | R9 sign-off of `vdec_channel_eco1` |
 | cells | partition about 28,000, top about 16,000, about 130,000 in all | partition 25,830, top 7,226, 110,546 in all after synthesis (138,299 placed with scan, tree and repair) | R7 |
 | testbench | every run passes | 12 of 12 main-bench runs at both levels, 7 of 7 partition runs, seeds 1 .. 8 in CI | R7 |

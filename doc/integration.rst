@@ -15,7 +15,7 @@ specification. The floorplan, clocking and budgets are derived in the
 Flensburg-VDEC design plan.
 
 Every figure below names the run that made it and the report it comes from.
-The figures come from run R9 (a clean build of commit 0cc5a92; release 1.4 is 168ad9a), one clean build
+The figures come from run R9 (a clean build of commit 0cc5a92; release 1.4 is 168ad9a), a build
 that laid out release 1.3 from RTL and then functional ECO 1 on release 1.3's
 partition database. The hand-off views are those of the ECO'd partition, with
 release 1.3's top layout around them. The partition's sign-off figures are

@@ -42,26 +42,20 @@ sim_run = mkdir -p $(dir $(1)) && printf '%s\n' $(3) > $(1).f && start=$$(date +
 
 fourstate_files = +define+FUNCTIONAL $(KIT_CELL_MODELS) $(SRAM_MODELS) $(2) tests/fourstate/video_source.sv tests/fourstate/$(1)_fourstate_tb.sv
 
-# sources under test, which a functional ECO points at its patched copy and its own synthesis
-FOURSTATE_RTL_ROOT ?=
-FOURSTATE_SYNTH_vdec_channel ?= build/vdec_channel/synth.v
-FOURSTATE_SYNTH_vdec ?= build/vdec/synth.v
-fourstate_rtl = $(addprefix $(if $(FOURSTATE_RTL_ROOT),$(FOURSTATE_RTL_ROOT)/),$(call check_rtl,$(1)))
-
 FOURSTATE_RUNS := rtl-vdec_channel rtl-vdec synth-vdec_channel synth-vdec
 fourstate: $(addprefix fourstate-,$(FOURSTATE_RUNS))
 .PHONY: $(addprefix fourstate-,$(FOURSTATE_RUNS))
 
 fourstate-rtl-vdec_channel:
-	@$(call sim_run,$(CHECKS)/fourstate/rtl-vdec_channel,vdec_channel_fourstate_tb,$(call fourstate_files,vdec_channel,$(call fourstate_rtl,vdec_channel)),,FOURSTATE PASS)
+	@$(call sim_run,$(CHECKS)/fourstate/rtl-vdec_channel,vdec_channel_fourstate_tb,$(call fourstate_files,vdec_channel,$(call check_rtl,vdec_channel)),,FOURSTATE PASS)
 
 fourstate-rtl-vdec:
-	@$(call sim_run,$(CHECKS)/fourstate/rtl-vdec,vdec_fourstate_tb,$(call fourstate_files,vdec,$(call fourstate_rtl,vdec)),,FOURSTATE PASS)
+	@$(call sim_run,$(CHECKS)/fourstate/rtl-vdec,vdec_fourstate_tb,$(call fourstate_files,vdec,$(call check_rtl,vdec)),,FOURSTATE PASS)
 
-fourstate-synth-vdec_channel: $(FOURSTATE_SYNTH_vdec_channel)
+fourstate-synth-vdec_channel: build/vdec_channel/synth.v
 	@$(call sim_run,$(CHECKS)/fourstate/synth-vdec_channel,vdec_channel_fourstate_tb,$(call fourstate_files,vdec_channel,$^),,FOURSTATE PASS)
 
-fourstate-synth-vdec: $(FOURSTATE_SYNTH_vdec_channel) $(FOURSTATE_SYNTH_vdec)
+fourstate-synth-vdec: build/vdec_channel/synth.v build/vdec/synth.v
 	@$(call sim_run,$(CHECKS)/fourstate/synth-vdec,vdec_fourstate_tb,$(call fourstate_files,vdec,$^),,FOURSTATE PASS)
 
 # The RTL copy without the reset of out_sol must fail, and fail on out_sol.
@@ -79,8 +73,7 @@ fourstate-selftest:
 # netlists and parasitics of the checkpoint under test
 
 ifeq ($(CHECK_STAGE),final)
-# a level's final layout may come from another folder (CHECK_RESULTS_vdec_channel, CHECK_RESULTS_vdec)
-check_results = $(or $(CHECK_RESULTS_$(1)),build/$(1))
+check_results = build/$(1)
 check_checkpoint = final
 CHECK_PARASITICS := extracted
 CHECK_CLOCKS := propagated

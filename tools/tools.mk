@@ -27,15 +27,6 @@ build/vdec/synth.v: tools/synth.tcl designs/vdec.json constraints/vdec.func.sdc 
 	    || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/synth_counts.txt
 
-# partition of functional ECO 1, from its patched copy
-$(ECO1)/vdec_channel/synth.v: tools/synth.tcl designs/vdec_channel.json constraints/vdec_channel.func.sdc constraints/budget.tcl \
-  $(ECO1_SRC)/applied
-	@mkdir -p $(@D)
-	SDC_SCAN_FREE=1 SYNTH_THREADS=$(SYNTH_THREADS) \
-	    gatesyn tools/synth.tcl vdec_channel $(@D) $(addprefix $(ECO1_SRC)/,$(CHANNEL_RTL)) >$(@D)/synth.log 2>&1 \
-	    || { tail -20 $(@D)/synth.log; exit 1; }
-	@cat $(@D)/synth_counts.txt
-
 # equivalence of a level's netlist with its RTL; EQ_NETLIST picks a later netlist
 equiv: equiv-vdec_channel equiv-vdec
 

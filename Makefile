@@ -14,10 +14,6 @@ level_views = $(addprefix $(VIEWS)/$(1)/$(1),.gds .v $(VIEW_CORNERS:%=_%.spef) $
 VIEW_FILES := $(call level_views,vdec_channel) $(PARTITION_VIEWS) $(CORNER_VIEWS) \
   $(VIEWS)/vdec_channel/vdec_channel.budget.csv $(call level_views,vdec) $(VIEWS)/vdec/vdec.lef
 
-# Functional ECO 1: its patched copy and everything built from it
-ECO1 := build/eco1
-ECO1_SRC := $(ECO1)/src
-
 include tools/tools.mk
 include tools/pnr.mk
 # checks beside sign-off: fourstate, scan-shift, flat-timing and their self-tests (checks-selftest)
@@ -457,5 +453,5 @@ include tools/study.mk
 # timing with the metal fill counted, which sign-off's extraction leaves out: fill-timing and its self-test
 include fill_timing.mk
 
-# functional ECO 1 on release 1.3's partition
-include eco/eco1/eco1.mk
+# the equalizer's runs at every EQ_STEP and its trace against the cycle model: eq-bench, eq-trace
+include tools/eq.mk

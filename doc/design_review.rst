@@ -1062,7 +1062,9 @@ record R8. They are entered as EC-1 .. EC-5.
        trace of the probe. It follows release 1.3's RTL in all 108,594
        cycles, so the specified loop is at fault. The first failing cycle
        is 65,611, where the DC gain passes its target and runs on by four
-       moves. ``make eq-trace`` repeats it on both RTLs.
+       moves. Release 1.4's ``make eq-trace`` repeated it on both RTLs. It
+       now traces the RTL, which holds the fix, and the model must follow
+       it with the fix's rule (``--near-wait``) and depart without it.
      - run record E1, ``make eq-trace``
    * - EC-2
      - medium
@@ -1070,11 +1072,11 @@ record R8. They are entered as EC-1 .. EC-5.
        read the release's partition views, so ECO views written there
        would lay the top out again and sign the base ``vdec`` off against
        the changed partition.
-     - Every output of the ECO lives under ``build/eco1``: the patched copy,
+     - Every output of the ECO lived under ``build/eco1``: the patched copy,
        its synthesis, the layout, the views and the merged top GDS.
-       ``vdec_eco1`` names those views and ``vdec_channel_eco1``'s report.
-       The top's DEF is release 1.3's, copied into the tree and held equal
-       to it byte for byte.
+       ``vdec_eco1`` named those views and ``vdec_channel_eco1``'s report.
+       The top's DEF was release 1.3's, copied into the tree and held equal
+       to it byte for byte. All of it is in release 1.4's commit (168ad9a).
      - ``make signoff``, R9: base configurations and ECO configurations
    * - EC-3
      - medium
@@ -1082,32 +1084,38 @@ record R8. They are entered as EC-1 .. EC-5.
        it adds or resizes, places every cell again and removes hold cells,
        so one hold cell on a new scan link would move or remove start
        cells and fail the ``[frozen]`` placement keep.
-     - The ECO has its own repair, which resizes only in place into the row
-       fill beside a cell, puts back any cell that legalisation pushes
-       aside and locks every unchanged cell. The ten dead gates of the old
-       cones are the only start cells that go, listed by name with the
-       reason.
+     - The ECO had its own repair, which resized only in place into the row
+       fill beside a cell, put back any cell that legalisation pushed
+       aside and locked every unchanged cell. The ten dead gates of the old
+       cones were the only start cells that went, listed by name with the
+       reason. The repair is in release 1.4's commit (168ad9a).
      - ``frozen`` and ``goals`` of ``vdec_channel_eco1``, R9
    * - EC-4
      - medium
      - Acceptance by seeds 1 to 8 alone: release 1.3 with the step set from
        reset already fails only seed 6, and a loop change moves the
        phases.
-     - The ECO's bench runs every step from reset and switched in mid-frame
-       at both benches, prints the worst line tag, DC gain, seam gain and
-       sync height against stated bounds, and sweeps the reset across one
-       line interval at 8 LSBs. ``make eco1-bench`` runs them on both RTLs
-       and fails unless all pass on the ECO's and those at 8 LSBs fail on
-       release 1.3's.
-     - ``make eco1-bench``, R9 and CI
+     - Both benches run every step from reset and switched in mid-frame,
+       print the worst line tag, DC gain, seam gain and sync height against
+       stated bounds, and sweep the reset across one line interval at 8
+       LSBs. Release 1.4's ``make eco1-bench`` ran them on both RTLs and
+       failed unless all passed on the ECO's and those at 8 LSBs failed on
+       release 1.3's. ``make eq-bench`` runs them on the RTL, which holds
+       the fix, and fails unless every run passes with every figure
+       within its bound.
+     - ``make eco1-bench`` in R9, ``make eq-bench`` in CI
    * - EC-5
      - medium
      - The lock compares the released benches at their own paths only, so
        the ECO's bench patch could widen the 4-code tag tolerance while the
        lock still passes.
-     - ``eco/eco1/bench.patch`` may only add lines. ``make eco1-src`` checks
-       it before it applies it and stops on a changed or removed released
-       line, on any other file, or on a hunk that does not apply. The
-       self-test widens ``decode_tag``'s tolerance from 4.0 to 6.0 and sees
-       the check fail on it.
-     - ``make eco1-additive-selftest``, CI
+     - ``eco/eco1/bench.patch`` could only add lines. ``make eco1-src``
+       checked it before it applied it and stopped on a changed or removed
+       released line, on any other file, or on a hunk that did not apply.
+       The self-test widened ``decode_tag``'s tolerance from 4.0 to 6.0 and
+       saw the check fail on it. From release 1.5 the benches hold the
+       ECO's runs and are the locked benches themselves, so the lock
+       compares every line, and the patch and its check remain in release
+       1.4's commit (168ad9a).
+     - ``make eco1-additive-selftest`` in release 1.4's CI; ``signoff
+       lock`` from release 1.5

@@ -26,7 +26,10 @@ alike is cited once. For an integrator the ECO changes no pin, no outline and
 no format of the timing views, only the equalizer's training at ``EQ_STEP``
 settings of 4 and 8 LSBs, where a coefficient move now waits near the
 training level until the one before it shows (design plan, section
-Functional ECO 1).
+Functional ECO 1). The ECO's make targets and configurations named below
+(``eco1-...``, ``vdec_channel_eco1``, ``vdec_eco1``) are those of release
+1.4's commit. The sources after it hold the change in the RTL itself, and
+``make eq-bench`` and ``make eq-trace`` run the equalizer's checks there.
 
 In R9 ``vdec_channel``, ``vdec`` and ``vdec_channel_eco1`` passed sign-off,
 and so did the project's own layout and timing checks of both trees. The
@@ -403,8 +406,8 @@ Hand-off views
 --------------
 
 The hand-off views of release 1.4 are those of the ECO's tree, under
-``build/eco1/views/``, one folder for each level. ``make eco1-layout
-eco1-views`` lays the ECO onto release 1.3's routed partition
+``build/eco1/views/``, one folder for each level. In release 1.4's commit
+``make eco1-layout eco1-views`` lays the ECO onto release 1.3's routed partition
 (``build/eco1/vdec_channel/``) and writes the partition's views from it into
 ``build/eco1/views/vdec_channel/``. It then streams release 1.3's top layout
 with the ECO'd partition inside into ``build/eco1/vdec/final.gds``, which
@@ -861,8 +864,8 @@ its figure.
 | strap ends the top drops more.                                 |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The ECO's own bench runs miss four of their bounds. At 1 and 2 | DC gain up to 0.55%    | R9, make eco1-bench  |
-| LSBs, which the ECO leaves as released, the DC gain after a    | and 0.85% against      |                      |
-| reset or a change of step departs by more than one move, as in | 0.24% and 0.49%. Sweep |                      |
+| LSBs, which the ECO leaves as released, the DC gain after a    | and 0.85% against      | (make eq-bench after |
+| reset or a change of step departs by more than one move, as in | 0.24% and 0.49%. Sweep | release 1.4)         |
 | release 1.3. In the top bench's reset sweep at 8 LSBs the      | 2.15%, 2.62% and 6     |                      |
 | first frame after a reset misses the DC gain, seam gain and    | codes against 1.95%,   |                      |
 | sync height bounds, while its line tags stay within 3 codes    | 2.06% and 4.62 codes   |                      |

@@ -187,7 +187,10 @@ offset                name             type  reset     function
 ``0x01``              ``STATUS``       RO    0x8       bit 0 ``LOCKED``, bit 1 ``SYNC`` (sync seen in the last
                                                        interval), bit 2 ``ACTIVE`` (a line is being read),
                                                        bit 3 ``BIST_READY``
-``0x02``              ``EQ_STEP``      RW    0x1       bits 1:0, LMS step of 1, 2, 4 or 8 coefficient LSBs
+``0x02``              ``EQ_STEP``      RW    0x1       bits 1:0, LMS step ``s`` of 1, 2, 4 or 8 coefficient
+                                                       LSBs; at 4 and 8 LSBs a move within ``2 * s`` codes
+                                                       of the training level waits until the moves before it
+                                                       show (the design plan, section Equalizer)
 ``0x03``              ``LINES``        RO    0         bits 15:0 lines output, bits 31:16 lines dropped, both
                                                        saturating; cleared by any write
 ``0x04``              ``SEAM``         RO    0x4000    bits 15:0 gain ``g`` of the last line (Q2.14), bits

@@ -1458,9 +1458,9 @@ only when no move is still in the loop. Each move then sees the one before it,
 and training ends near the target instead of anywhere in the swing. Farther
 out the loop moves on every training sample as before, so acquisition is as
 fast as it was. At 1 and 2 LSBs the loop is left as released: its swing of
-five moves is at most 2% of gain there. The ECO's copy of this specification
-gives the rule in section Equalizer, and the interface specification's
-``EQ_STEP`` row refers to it. In ``cable_eq`` it takes two 12-bit distance
+five moves is at most 2% of gain there. Section Equalizer gives the rule,
+and the interface specification's ``EQ_STEP`` row refers to it. In
+``cable_eq`` it takes two 12-bit distance
 compares and three registers that hold the moves of the last three cycles.
 
 Three versions were tried (run record E1). Holding the moves at every step
@@ -1472,47 +1472,48 @@ alone kept those runs, but the porches then carried the gain past its target
 at 8 LSBs. Holding them at 4 and 8 LSBs on every training sample is the
 released fix.
 
-The block was signed off, so the change goes in as an ECO on release 1.3's
-database, and release 1.3 stays as make builds it:
+The block was signed off, so release 1.4 took the change as an ECO on
+release 1.3's database, and release 1.3 stayed as make built it. The files
+and targets below are those of release 1.4's commit (168ad9a):
 
-* ``eco/eco1/design.patch`` holds the RTL change, the changed sections of
+* ``eco/eco1/design.patch`` held the RTL change, the changed sections of
   this specification and of the interface specification, and the cycle
-  model's rule. ``eco/eco1/bench.patch`` adds the ECO's runs to both
-  benches. ``make eco1-src`` applies both to a copy in ``build/eco1/src``,
-  and stops on a bench patch that changes or removes a released line.
-* Every output of the ECO lives under ``build/eco1``: the patched copy, its
+  model's rule. ``eco/eco1/bench.patch`` added the ECO's runs to both
+  benches. ``make eco1-src`` applied both to a copy in ``build/eco1/src``,
+  and stopped on a bench patch that changed or removed a released line.
+* Every output of the ECO lived under ``build/eco1``: the patched copy, its
   synthesis, the changed partition layout and its views, the merged top GDS,
   and the project's own checks on them.
-* The layout ECO is a scripted stage on release 1.3's routed and filled
-  partition (``flow/eco1``). It compares the synthesis of the patched copy
-  with release 1.3's, register by register, and copies the cones that
+* The layout ECO was a scripted stage on release 1.3's routed and filled
+  partition (``flow/eco1``). It compared the synthesis of the patched copy
+  with release 1.3's, register by register, and copied the cones that
   changed into the layout, replacing decaps and filler cells next to their
-  fan-in. New registers are scan flops stitched into the nearest chain, on a
+  fan-in. New registers were scan flops stitched into the nearest chain, on a
   clock-tree leaf within the fanout limit of 8, with a delay cell on a new
-  scan link that misses hold. Touched nets are routed again with the fill
+  scan link that missed hold. Touched nets were routed again with the fill
   taken out round them as whole pieces, before routing round the old wires
   and after it round the new ones, since the router keeps only the least
   metal space from fill and the filler rules want 0.42 um. A first layout
   without the second pass failed sign-off's DRC on 10 Metal3 and Metal4
-  filler spaces. Repair locks every cell that the change did not add.
-* The partition's pins, outline and obstructions stay as they are, so the
-  top's layout stays release 1.3's with the changed partition inside.
-  ``signoff/vdec_channel_eco1.toml`` and ``signoff/vdec_eco1.toml`` include
-  each level's limits unchanged and hold the layout to release 1.3's by their
-  ``[frozen]`` tables. The partition's table keeps ports, pins, pin order,
+  filler spaces. Repair locked every cell that the change did not add.
+* The partition's pins, outline and obstructions stayed as they were, so the
+  top's layout stayed release 1.3's with the changed partition inside.
+  ``signoff/vdec_channel_eco1.toml`` and ``signoff/vdec_eco1.toml`` included
+  each level's limits unchanged and held the layout to release 1.3's by their
+  ``[frozen]`` tables. The partition's table kept ports, pins, pin order,
   outline and placement, with the ten gates of the old cones that the change
-  leaves dead excepted by name, and goals bound the cells added, removed,
+  leaves dead excepted by name, and goals bounded the cells added, removed,
   resized and moved and the nets routed again from the ECO's estimate. The
   sign-off command refuses a start that equals the final layout, and the
-  top's DEF is release 1.3's, so the top's table starts from release 1.3's
-  netlist and keeps ports and netlist, and ``make eco1-top-unchanged`` holds
+  top's DEF was release 1.3's, so the top's table started from release 1.3's
+  netlist and kept ports and netlist, and ``make eco1-top-unchanged`` held
   the rest by comparing the two DEFs byte for byte.
 
 Acceptance
 ~~~~~~~~~~
 
 Seeds alone cannot accept a change to the loop, because it moves the phases
-at which a fault shows. The ECO's bench runs every step from reset and
+at which a fault shows. The benches run every step from reset and
 switched in mid-frame at both levels (``test=eq_step``), the probe of the
 identical channels (``test=eq_probe``), and at 8 LSBs a reset swept across
 one line interval in 16 places (``test=eq_sweep``). Each run prints its
@@ -1532,17 +1533,24 @@ sync height         2.06% of 224 codes, half B against half A's       line tag
                     height times the gain ratio
 ==================  ================================================  ==============
 
-``make eco1-bench`` runs them all on the ECO's RTL and on release 1.3's. At 4
-and 8 LSBs every run passes on the ECO's RTL at both levels, but for the first
-frame after a reset in the top bench's sweep, and fails on release 1.3's.
-At 1 and 2 LSBs both RTLs give the same figures, since the ECO leaves those
-steps as released, and the DC gain misses its bound of one move by the swing
-of the released loop (up to 0.55% and 0.85%), while tags, seam and sync
-heights stay in bounds. In the first frame after a reset at 8 LSBs the top's
-sweep reads a DC gain departure of 2.15%, a seam gain error of 2.62% and a
-sync height error of 6 codes, because half A's sync height is taken while the
-tip trains, and its line tags stay within 3 codes. These misses stand in
-``signoff/pending`` and the section Known weaknesses.
+In R9 they ran on the ECO's RTL and on release 1.3's. At 4 and 8 LSBs every
+run passed on the ECO's RTL at both levels, but for the first frame after a
+reset in the top bench's sweep, and failed on release 1.3's. At 1 and 2 LSBs
+both RTLs gave the same figures, since the ECO leaves those steps as
+released, and the DC gain misses its bound of one move by the swing of the
+released loop (up to 0.55% and 0.85%), while tags, seam and sync heights stay
+in bounds. In the first frame after a reset at 8 LSBs the top's sweep reads a
+DC gain departure of 2.15%, a seam gain error of 2.62% and a sync height
+error of 6 codes, because half A's sync height is taken while the tip trains,
+and its line tags stay within 3 codes. ``make eq-bench`` runs them all on the
+RTL and fails unless every run passes with every figure within its bound,
+and ``make eq-trace`` holds the cycle model to the RTL on the probe's trace.
+These misses stand in ``signoff/pending`` under ``eq-bench`` and in the
+section Known weaknesses.
+
+From release 1.5 the RTL, this specification, the cycle model and both
+benches hold the change. The patches and the database ECO scripts were
+removed from the sources, and release 1.4 is built from its commit 168ad9a.
 
 Verification plan
 -----------------
@@ -1748,7 +1756,7 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   a reset at 8 LSBs the top bench's sweep reads a seam gain error of 2.62%
   against 2.06% and a sync height error of 6 codes against 4.62, because half
   A's sync height is taken while the tip trains. Both stand in
-  ``signoff/pending`` under ``eco1-bench``.
+  ``signoff/pending`` under ``eq-bench``.
 * The ECO's three new flops hang on the clock leaf ``clknet_leaf_10_vclk``,
   which had one sink and drives the clock gate of the sync separator's levels,
   and whose latency is about 0.25 ns earlier than its neighbours'. The
@@ -1955,7 +1963,8 @@ cycle  register
 1      two partial products for each tap (low one without 4 LSBs)
 2      sum of the upper products and sum of the lower products
 3      equalized sample, rounded and saturated
-4      error signs, gated by the training window and ``ADAPT``
+4      error signs, gated by the training window, ``ADAPT`` and, at a
+       coarse step near the target, the moves still in the loop
 5      coefficients, each moved by the step and saturated
 =====  ===========================================================
 
@@ -1984,10 +1993,40 @@ one line period after the sync before them. Half B never trains, which leaves
 its gain and offset for seam matching.
 
 With the cursor at tap 2 the update uses the input signs four samples back
-from the error. ``EQ_STEP`` sets 1, 2, 4 or 8 LSBs. Each tip sample moves the
-DC gain by ten steps, so a coarse step converges in a few intervals but leaves
-the gain wandering by up to 2% between lines. A large step is meant for
-acquisition and 1 LSB for tracking.
+from the error. ``EQ_STEP`` sets a step ``s`` of 1, 2, 4 or 8 LSBs. Each tip
+sample moves the DC gain by eight steps, one a tap, which is 1.6% at 8 LSBs and
+moves the tip by about ``0.4 * s`` codes.
+
+Far from the target the coefficients move on every training sample, so a
+coarse step converges in a few intervals. Near it they must not at a coarse
+step, because the equalized sample shows a move only five cycles later: four
+more moves follow before the error turns, and the gain swings about five
+moves past its target and back, 4% at 4 LSBs and 8% at 8 LSBs. Training would
+then end at any point of that swing, and the tip level that gives the sync
+height would be measured while the gain moves. So at 4 and 8 LSBs, once the
+equalized sample lies less than ``2 * s`` codes from the training level, the
+error slicer gives a sign only if no move is still in the loop, that is, if
+there was none in the four cycles before. Each move then sees the effect of
+the one before it. The four moves still in the loop when the sample first
+comes within ``2 * s`` codes shift the tip by about ``1.6 * s`` codes, so they
+cannot carry it far past the target. Training then leaves the DC gain within
+about two moves of its settled value (3% at 8 LSBs), as the tip and the
+porches each pull it by up to a move.
+
+At 1 and 2 LSBs the loop moves on every training sample as it always did.
+Its swing of five moves is then 1% and 2% of gain at most, within the 2% that
+seam matching and the line tags allow, and the tap settling that the line
+lock's increment follows stays as it was. Holding the moves at these steps as
+well brought the DC gain within one move at every step, but it moved the last
+tap change in frame 1 so that ``PHASE_INC`` read 3 LSB off ``0xFAE148``
+5.6 intervals later, inside the eight intervals that section Line lock
+allows, and the released ``test=workload`` and ``test=rate`` check it there.
+A large step is meant for acquisition and 1 LSB for tracking.
+
+For example, at 8 LSBs a tip sample of -223 is 1 code from its target, which
+is within 16 codes, so after one move the error slicer waits four cycles, and
+the next move comes with the equalized sample that shows the first. At 2 LSBs
+the same sample moves the coefficients on every cycle.
 
 Sync separator
 ~~~~~~~~~~~~~~

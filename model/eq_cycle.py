@@ -72,6 +72,10 @@ def equalize(coefs, taps):
 #     s(t-4-k), which is "four samples back" for tap 0
 #   - the coefficient register at t + 2 takes step(t + 1), 1 << EQ_STEP, and saturates at
 #     -8192 and 8191
+#   - near the target (--near-wait): from a step of 4 LSBs, while |target - eq(t)| < 2 * step(t), the error sign
+#     of eq(t) is given only if no coefficient register changed at t - 2, t - 1, t or
+#     t + 1, the moves that eq(t), built from the coefficients of t - 3, does not show yet;
+#     the last of them comes from the error of eq(t - 1) on the same edge
 def input_sign(x):
     return 0 if -DEAD_ZONE <= x <= DEAD_ZONE else sign(x)
 
@@ -105,7 +109,8 @@ class Interval:
 
 
 class Channel:
-    def __init__(self):
+    def __init__(self, near_wait=False):
+        self.near_wait = near_wait
         self.reset()
 
     def reset(self):
@@ -115,6 +120,7 @@ class Channel:
         self.error = 0
         self.error_signs = [0] * TAPS
         self.step_value = 1
+        self.moves = deque([False] * 4, maxlen=4)
         self.eq = 0
 
         self.run = 0
@@ -157,12 +163,16 @@ class Channel:
             for k in range(TAPS):
                 move = self.step_value * self.error * self.error_signs[k]
                 self.coefs[k] = saturate(self.coefs[k] + move, COEF_MIN, COEF_MAX)
+        self.moves.append(self.coefs != self.coef_history[-1])
         self.coef_history.append(list(self.coefs))
 
         # error slicer
         taps_before = [self.samples[-5 - k] for k in range(TAPS)]
         target = TIP_TARGET if ttip_before else BLANK_TARGET
         error = sign(target - eq_before) if ten_before and self.adapt else 0
+        if (self.near_wait and self.step_value >= 4 and abs(target - eq_before) < 2 * self.step_value
+                and any(self.moves)):
+            error = 0
         self.error = error
         self.error_signs = [input_sign(x) for x in taps_before]
         self.step_value = 1 << step
@@ -393,7 +403,7 @@ def run(arguments, write):
         if unknown:
             raise TraceError(f"--columns: {', '.join(unknown)} is not a compared column")
 
-    channel = Channel()
+    channel = Channel(near_wait=arguments.near_wait)
     figures = Figures(write, arguments.intervals)
     history = deque(maxlen=8)
     started = False
@@ -469,6 +479,9 @@ def main():
     parser.add_argument("--from", dest="start", type=int, default=0, metavar="CYCLE",
                         help="start at the first reset at or after CYCLE")
     parser.add_argument("--columns", help="compare only these columns (comma separated)")
+    parser.add_argument("--near-wait", action="store_true",
+                        help="near the target, give an error sign only when no coefficient "
+                             "move is still in the loop")
     parser.add_argument("--intervals", action="store_true",
                         help="also list every interval when its tag is read")
     parser.add_argument("--report", metavar="FILE", help="also write the output to FILE")

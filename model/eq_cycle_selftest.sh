@@ -4,9 +4,12 @@ set -u
 
 trace=${1:-}
 if [ -z "$trace" ] || [ ! -r "$trace" ]; then
-    echo "eq_cycle_selftest: FAIL, no readable trace given (usage: $0 TRACE.csv)"
+    echo "eq_cycle_selftest: FAIL, no readable trace given (usage: $0 TRACE.csv [MODEL OPTION ...])"
     exit 1
 fi
+shift
+# options of the model that the trace's RTL needs, such as --near-wait
+options=("$@")
 model=$(dirname "$0")/eq_cycle.py
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
@@ -46,7 +49,7 @@ awk 'BEGIN { print "cycle,rst,sample,eq,adapt,step,ten,ttip,count,run,tip,blank,
 status=0
 expect() {
     local case=$1 code=$2 says=$3
-    python3 "$model" "$work/$case.csv" > "$work/$case.txt" 2>&1
+    python3 "$model" "$work/$case.csv" "${options[@]}" > "$work/$case.txt" 2>&1
     local got=$?
     if [ $got -ne "$code" ] || ! grep -qF -- "$says" "$work/$case.txt"; then
         echo "eq_cycle_selftest: FAIL, $case gave exit $got, expected $code with '$says'"

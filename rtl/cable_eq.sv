@@ -2,7 +2,8 @@
 // Each tap multiplies the upper and lower part of its sample in one registered stage and the
 // sum takes two more. With the error slicer and the update, a coefficient reaches its own
 // update in LOOP_CYCLES register stages. Samples near blanking count as sign 0, so the flat
-// back porch trains nothing.
+// back porch trains nothing. From 4 LSBs a move within two steps of the training level waits until
+// the equalized sample shows every earlier move, which keeps the gain from running on past its target.
 module cable_eq #(
   parameter int EQ_TAPS = 10,
   parameter int LATENCY = 6
@@ -137,13 +138,36 @@ module cable_eq #(
 
   assign target = train_tip ? TIP_LEVEL : 11'sd0;
 
+  // moves still in the loop
+  // Moving on every sample, the four moves that the equalized sample does not yet show carry the
+  // gain about five moves past its target and back, 4% at 4 LSBs and 8% at 8. From 4 LSBs a move
+  // near the training level therefore waits until the moves before it show. At 1 and 2 LSBs the
+  // swing stays within 2%, and the loop moves as before.
+  // Both distances are formed at once, so that the late training gate only selects one.
+  logic [LOOP_CYCLES-3:0] moved;
+  logic                   pending;
+  logic signed [11:0]     tip_distance;
+  logic signed [11:0]     near_limit;
+  logic                   near_tip;
+  logic                   near_blank;
+  logic                   held;
+
+  assign pending      = error_up || error_down || moved != '0;
+  assign tip_distance = 12'(TIP_LEVEL) - 12'(equalized);
+  assign near_limit   = 12'sd2 <<< eq_step;
+  assign near_tip     = tip_distance < near_limit && tip_distance > -near_limit;
+  assign near_blank   = 12'(equalized) < near_limit && 12'(equalized) > -near_limit;
+  assign held         = eq_step[1] && pending && (train_tip ? near_tip : near_blank);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_up   <= 1'b0;
       error_down <= 1'b0;
+      moved      <= '0;
     end else begin
-      error_up   <= adapt && train_en && equalized < target;
-      error_down <= adapt && train_en && equalized > target;
+      error_up   <= adapt && train_en && equalized < target && !held;
+      error_down <= adapt && train_en && equalized > target && !held;
+      moved      <= {moved[LOOP_CYCLES-4:0], error_up || error_down};
     end
   end
 

@@ -47,26 +47,8 @@ echo "function checks of both levels side by side: $((SECONDS - start)) s"
 run function-vdec finished function-vdec
 run function-vdec_channel finished function-vdec_channel
 
-# functional ECO 1: the patched copy, whose bench patch must only add lines, and the check's self-test
-run eco1-additive make eco1-src eco1-additive-selftest
-
-# lock, design description and testbench of both ECO levels on the patched copy, side by side
-start=$SECONDS
-for level in vdec_eco1 vdec_channel_eco1; do
-  (
-    signoff run signoff/$level.toml --only lock,design,bench -j 7 --out build/ci/function-$level \
-      >build/ci/function-$level.out 2>&1
-    echo $? >build/ci/function-$level.rc
-  ) &
-done
-wait
-echo "function checks of both ECO levels side by side: $((SECONDS - start)) s"
-run function-vdec_eco1 finished function-vdec_eco1
-run function-vdec_channel_eco1 finished function-vdec_channel_eco1
-
-# the ECO's added runs at every step on its RTL and on release 1.3's, and the cycle model on the
-# probe's trace of both
-run eco1-bench make eco1-bench
+# the equalizer's runs at every EQ_STEP, and the cycle model on the probe's trace
+run eq-bench make eq-bench
 run eq-trace make eq-trace
 
 # every bench run over seeds 1 .. 8, since sign-off runs seed 1 alone

@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Whole sign-off of both levels from the built layouts, then the project's own checks, then the
-# same for functional ECO 1 on its own tree.
+# Whole sign-off of both levels from the built layouts, then the project's own checks.
 # The partition goes first at each stage, since the top's levels check reads its run.
 set -u
 cd "$(dirname "$0")/.."
@@ -34,7 +33,7 @@ step() {
   fi
 }
 
-# release
+# both levels
 for level in vdec_channel vdec; do
   sign_off $level
 done
@@ -43,23 +42,8 @@ for check in fourstate scan-shift flat-timing fill-timing; do
   step $check $check CHECK_STAGE=final
 done
 
-# functional ECO 1: the patched partition laid out on release 1.3's database, its views and the
-# top's GDS around them
-step eco1-build eco1-layout eco1-views
-
-# the own checks on the ECO's tree, each with its own log under build/eco1/checks. They come first,
-# because they build the top's timing models around the changed partition, which a planted fault
-# of vdec_eco1's sign-off reads.
-step eco1-checks eco1-checks
-cat build/signoff-eco1-checks.log
-
-for level in vdec_channel_eco1 vdec_eco1; do
-  sign_off $level
-done
-
-# the top's layout unchanged, the ECO's added runs on both RTLs, and the cycle model on the probe
-step eco1-top-unchanged eco1-top-unchanged eco1-top-unchanged-selftest
-step eco1-bench eco1-bench
+# the equalizer's runs at every EQ_STEP, and the cycle model on the probe's trace
+step eq-bench eq-bench
 step eq-trace eq-trace
 
 exit $status

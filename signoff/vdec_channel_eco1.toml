@@ -1,179 +1,0 @@
-# Channel partition with functional ECO 1, laid out on release 1.3's routed and filled partition
-include = "signoff/vdec_channel.limits.toml"
-design = "eco/eco1/vdec_channel.json"
-
-# The patched RTL synthesized, so that equivalence proves the changed layout equal to the new RTL
-[files]
-synth = "build/eco1/vdec_channel/synth.v"
-def = "build/eco1/vdec_channel/final.def"
-gds = "build/eco1/views/vdec_channel/vdec_channel.gds"
-
-# Release 1.3's partition as make rebuilds it. The ECO removes the ten gates of the old cones of
-# u_eq.error_up and u_eq.error_down that its change leaves without a load. The decaps and filler cells
-# (ROWFILL_*) whose sites the new cells take have no signal pins, the placement keep does not compare
-# them, and an exception that matches no change fails, so they are not listed.
-[frozen]
-start = "build/vdec_channel/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["u_eq._13263_", "u_eq._13264_", "u_eq._13265_", "u_eq._13267_", "u_eq._13268_", "u_eq._13269_", "u_eq._13270_", "u_eq._13271_", "u_eq._13272_", "u_eq._13273_"]
-reason = "gates of the old next-state cones of u_eq.error_up and u_eq.error_down, dead after the change and swept"
-
-# bounds from the ECO's own estimate (eco/eco1/estimate.txt, from the cone difference): logic and
-# flops added, dead gates removed, cells resized in place, and the layout's nets routed again
-# with the new nets. Fill cells in the gaps are not counted here.
-[[goal]]
-figure = "cells_added"
-max = 85
-
-[[goal]]
-figure = "cells_removed"
-max = 15
-
-[[goal]]
-figure = "cells_resized"
-max = 10
-
-[[goal]]
-figure = "nets_rerouted"
-max = 210
-
-# no placed cell moves
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# Sign-off reads the kit's own views, as synthesis and layout do. Its default platform copies
-# are an older release of the cells, with other via rules and Liberty tables.
-[platform]
-lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef"]
-gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
-
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-rc = "max"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-rc = "nom"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-rc = "min"
-lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/vdec_channel.func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/vdec_channel.shift.sdc"]
-
-# Density is judged at vdec, whose GDS holds this partition with its fill. Alone the partition
-# would fail TopMetal2, which it leaves to the top.
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lef = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
-gds = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_1P_256x64_c2_bm_bist.gds"
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/RM_IHPSG13_1P_256x64_c2_bm_bist.cdl"]
-lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "layout swaps in the scan flops and stitches the four chains after placement"
-
-# the partition at its own ports: reset replay, a missing half B, configuration protocol and BIST,
-# then the runs that the ECO adds
-# The ECO's own runs (every step, the probe and the reset sweep) are make eco1-bench, on this RTL and
-# release 1.3's with their measured figures. The design's bench already holds twelve runs, the most
-# that the design check takes, and an extra bench would run them only in coverage and mutants, which
-# repeat every run for each mutant.
-[[extra_bench]]
-top = "vdec_channel_tb"
-files = ["build/eco1/src/tb/vdec_channel_tb.sv"]
-plusargs = ["+test=replay", "+test=replay_slow", "+test=halfb", "+test=early_a", "+test=cfg", "+test=tip_reset", "+test=bist"]
-
-# Channel registers take write data only in bits 2:0 (CTRL, EQ_STEP), so bits 31:3 of the 32-bit
-# cfg bus are unread inside the partition.
-[[allow]]
-what = "unread_input"
-names = ["cfg_wdata"]
-reason = "the cfg bus is 32 bits wide for every channel, and the channel's writable fields use bits 2:0 only"
-
-# port budgets from the partition budget table (rebudgeted once from the flat run), the top's share of each vclk cycle
-[[timing.port]]
-name = "adc_data*"
-modes = ["func"]
-input_ns = [0.0, 3.2]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "rst_n"
-modes = ["func"]
-input_ns = [0.0, 2.5]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "cfg_*"
-modes = ["func"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 4.4]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "pix_*"
-modes = ["func"]
-output_ns = [0.0, 3.3]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "bist_*"
-modes = ["func"]
-input_ns = [0.0, 4.2]
-output_ns = [0.0, 3.3]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# scan pins in functional mode, held to the share they get in shift
-[[timing.port]]
-name = "scan_in*"
-modes = ["func"]
-input_pct = [0.0, 40.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_pct = [0.0, 40.0]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# clock and test pins in functional mode
-[[timing.port]]
-name = "*"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# every port in scan shift
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_pct = [0.0, 40.0]
-output_pct = [0.0, 40.0]
-driver = "sg13g2_buf_4"
-load_ff = 20

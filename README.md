@@ -20,10 +20,14 @@ line tags (run record E1). The specification now makes a move near the
 training level wait until the moves before it show, at those two steps. The
 change went in as an ECO on release 1.3's routed and filled partition: 38
 cells in the place of row fill, ten dead gates removed, no placed cell moved,
-the top's layout unchanged (design plan, section Functional ECO 1). Release
-1.3 stays as make builds it, and the RTL, specification and bench changes are
-patches in `eco/eco1/` that make applies to a copy. **The hand-off views are
-the ECO'd ones**, built under `build/eco1/`. One `make signoff` from a clean
+the top's layout unchanged (design plan, section Functional ECO 1). In
+release 1.4's commit, release 1.3 stays as make builds it, and the RTL,
+specification and bench changes are patches in `eco/eco1/` that make applies
+to a copy. **The hand-off views are the ECO'd ones**, built there under
+`build/eco1/`. The main branch after that commit holds the change in the RTL,
+specification, cycle model and benches themselves, and no longer carries the
+ECO's patches, layout scripts and configurations, so release 1.4 is built
+from its commit. One `make signoff` from a clean
 checkout (run R9, `runs/r9_release.rst`) signed off release 1.3 again with
 R8's figures, and the ECO's configurations `vdec_channel_eco1` and
 `vdec_eco1` with their `[frozen]` tables; the project's own checks pass on
@@ -36,7 +40,8 @@ the top's reset sweep at 8 LSBs; both are listed below and in
 
 Rows that name R9 come from run R9 (release 1.4, the ECO's tree unless said), rows that name R8 from run R8 at commit 489c709, the others from run R7
 at commit 8387397, whose layout R8 and R9 keep but for the decaps, the fill and the
-ECOs. The runs and their records are in `runs/`.
+ECOs. The runs and their records are in `runs/`. The `eco1-` targets and ECO
+configurations that rows name are those of release 1.4's commit.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -89,7 +94,7 @@ runs with measured figures on both RTLs, and a check that its bench patch
 only adds lines; and the partition's rise of static drop from 0.101% to
 0.278%, a reading of sign-off's solver at the decaps. Open from it: the ECO's
 acceptance misses named above, listed in `signoff/pending` under
-`eco1-bench`, and the top's placement and base layers held by a comparison
+`eq-bench`, and the top's placement and base layers held by a comparison
 of its DEF with release 1.3's rather than by the sign-off command's
 `[frozen]` table, which refuses a start equal to the final layout.
 
@@ -178,11 +183,12 @@ and `make check-models-selftest` show each check failing on damaged inputs,
 and sign-off of `vdec` repeats one of each as a planted fault. Outside CI,
 `make ir-compare` and `make ir-chip-feed` run the static IR analyses of the
 design plan (sections Known weaknesses and Chip views) on a built sign-off.
-Functional ECO 1 has its own targets: `make eco1-src` (the patched copy),
-`make eco1-layout`, `make eco1-views`, `make eco1-checks`, `make eco1-bench`
-(the ECO's runs on both RTLs), `make eq-trace` (the cycle model on the
-probe's trace) and `make eco1-additive-selftest`; CI runs the ECO's lock,
-design and bench checks, its bench runs and the cycle model. `make
+`make eq-bench` runs the equalizer's runs of both benches at every `EQ_STEP`
+and judges each figure against its bound (`build/eq/bench/table.txt`), and
+`make eq-trace` holds the cycle model to the equalizer's trace in the probe
+run. CI runs both. Functional ECO 1's own targets (`make eco1-src`,
+`eco1-layout`, `eco1-views`, `eco1-checks`, `eco1-bench` and
+`eco1-additive-selftest`) are in release 1.4's commit. `make
 ir-decaps` solves the partition's drop with and without its decaps. Other
 targets: `make place`, `make route`, `make gds`, `make synth`, `make
 equiv`, `make fourstate`, `make scan-shift`, `make flat-timing`, `make

@@ -240,5 +240,23 @@ if {$::env(FLAT_CLOCKS) eq "propagated" && $corner eq "slow" && $mode eq "func"}
   }
 }
 
+# Setup slack of every clock gate's enable against that gate's own clock, one line per gate, at the
+# slow corner in the functional mode (design plan, section Clock gating; review finding BR-1). It comes
+# last: placed ahead of the budget section, these queries left that section's path points without
+# their pin property in a trial on release 1.4's layout.
+if {$corner eq "slow" && $mode eq "func"} {
+  set gates [get_cells -hierarchical -filter "is_clock_gate == true" *]
+  if {![llength $gates]} { stop "no clock gate found" }
+  foreach gate $gates {
+    set enable [get_pins -quiet [get_full_name $gate]/GATE]
+    if {[llength $enable] != 1} { stop "clock gate [get_full_name $gate] has no GATE pin" }
+    set owner top
+    foreach instance $instances {
+      if {[string match "$instance/*" [get_full_name $gate]]} { set owner $instance }
+    }
+    puts $out [list gate $owner [get_full_name $gate] setup [worst max -to $enable]]
+  }
+}
+
 close $out
 puts "flat timing: $corner corner, $mode mode, written to $result"

@@ -29,7 +29,8 @@ def read_result(path):
     if not lines or lines[0][0] != "run":
         raise ResultError(f"{path}: no run line")
     run = dict(zip(lines[0][1::2], lines[0][2::2]))
-    result = {"run": run, "slack": {}, "skew": {}, "insertion": None, "annotation": None, "budget": {}, "mean": None}
+    result = {"run": run, "slack": {}, "skew": {}, "insertion": None, "annotation": None, "budget": {}, "mean": None,
+              "gates": {}}
     for line in lines[1:]:
         kind = line[0]
         if kind == "slack" and len(line) == 5:
@@ -41,6 +42,8 @@ def read_result(path):
             result.setdefault("reference", {})[line[1]] = (line[2], float(line[3]), float(line[4]))
         elif kind == "annotation" and len(line) == 7:
             result["annotation"] = (int(line[2]), int(line[4]), int(line[6]))
+        elif kind == "gate" and len(line) == 5 and line[3] == "setup":
+            result["gates"][line[2]] = (line[1], None if line[4] == "none" else float(line[4]))
         elif kind == "insertion" and len(line) == 5:
             result["insertion"] = (float(line[2]), line[4])
         elif kind == "budget" and len(line) == 6:
@@ -64,6 +67,7 @@ def main():
     parser.add_argument("--table", required=True)
     parser.add_argument("--max-insertion", type=float, required=True)
     parser.add_argument("--max-skew", type=float, required=True)
+    parser.add_argument("--gates", help="file for the setup slack of every clock gate's enable, func at slow")
     parser.add_argument("results", nargs="+", help="MODE:CORNER=FILE")
     arguments = parser.parse_args()
 
@@ -208,6 +212,40 @@ def main():
                         misses.append(f"the top takes {used:.3f} ns on {instance} {port}, over its budget of {budget:.2f} ns")
             row += f" {cell(least)}"
             text.append(row)
+
+    # every clock gate's enable against its own gate's clock, from the functional run at the slow corner
+    gate_run = runs.get(("func", "slow"))
+    if gate_run is not None:
+        gates = gate_run["gates"]
+        if not gates:
+            print("FLAT TIMING ERROR: no clock gate enable slack in func at slow")
+            return 2
+        text.append("")
+        text.append("Clock gate enables, func at slow: setup slack in ns against each gate's own clock "
+                    f"(every gate in {arguments.gates or 'the run file'})")
+        text.append("")
+        header = f"{'owner':<10} {'gates':>6} {'untimed':>8} {'worst':>8}  gate"
+        text.append(header)
+        text.append("-" * len(header))
+        for owner in INSTANCES + ["top"]:
+            own = {name: slack for name, (who, slack) in gates.items() if who == owner}
+            if not own:
+                print(f"FLAT TIMING ERROR: no clock gate of {owner} in func at slow")
+                return 2
+            timed = {name: slack for name, slack in own.items() if slack is not None}
+            untimed = len(own) - len(timed)
+            worst_name = min(timed, key=timed.get) if timed else "-"
+            text.append(f"{owner:<10} {len(own):6d} {untimed:8d} {cell(timed.get(worst_name)):>8}  {worst_name}")
+            for name, slack in timed.items():
+                if slack < 0:
+                    misses.append(f"clock gate enable {slack:.3f} ns: {name}, func at slow")
+            if untimed:
+                misses.append(f"{untimed} clock gate enables of {owner} with no timed path, func at slow")
+        if arguments.gates:
+            with open(arguments.gates, "w") as listing:
+                listing.write("# setup slack of each clock gate's enable against its own clock, func at slow, ns\n")
+                for name, (owner, slack) in sorted(gates.items()):
+                    listing.write(f"{owner} {name} {'none' if slack is None else f'{slack:.3f}'}\n")
 
     text.append("")
     if misses:

@@ -171,7 +171,7 @@ endef
 $(foreach run,$(FLAT_RUNS),$(eval $(call flat_rules,$(word 1,$(subst :, ,$(run))),$(word 2,$(subst :, ,$(run))))))
 
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(subst :,_,$(run)).txt) scripts/flat_timing_table.py
-	python3 scripts/flat_timing_table.py --table $(FLAT)/flat_timing.txt \
+	python3 scripts/flat_timing_table.py --table $(FLAT)/flat_timing.txt --gates $(FLAT)/gate_enables.txt \
 	  --max-insertion $(FLAT_MAX_INSERTION_NS) --max-skew $(FLAT_MAX_SKEW_NS) \
 	  $(foreach run,$(FLAT_RUNS),$(run)=$(FLAT)/$(subst :,_,$(run)).txt)
 

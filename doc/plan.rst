@@ -1552,6 +1552,47 @@ From release 1.5 the RTL, this specification, the cycle model and both
 benches hold the change. The patches and the database ECO scripts were
 removed from the sources, and release 1.4 is built from its commit 168ad9a.
 
+Next base revision
+------------------
+
+Release 1.5 is the next base revision: functional ECO 1 in the sources, the
+register groups that mostly hold behind clock gates, and spare cells in both
+levels, laid out afresh from the RTL at release 1.4's outlines, pins, keep-out
+and floorplan, and signed off at the same limits.
+
+Power estimate
+~~~~~~~~~~~~~~
+
+Written before any RTL change, from the partition's sign-off power check of
+run R9 (per instance, with the workload's activity of every pin) and the RTL of
+every unit read group by group (run record P1, ``runs/p1_power_estimate.md``,
+with the register table ``runs/p1_power_groups.txt`` that
+``scripts/power_groups.py`` makes). In R9, 1,485 flops that are clocked in
+most cycles change their output in fewer than 5% of them, and draw 8.76 mW.
+
+A gated flop keeps its leakage and data power and loses its clock-pin power in
+the cycles that its gate is closed, about 6.4 uW at the full clock, and the
+leaf buffers below a closed gate stop too, about 2.15 uW a flop; a gate costs
+2.3 to 3.0 uW. Under the rules below, ten gates in line assembly, the sync
+separator and the line lock take 393 flops off the clock for 2.98 mW. The
+other half of the holding flops, 747 in the equalizer, chroma demodulator,
+resampler, Y/C separation and ADC input, hold because the workload's data
+holds: they load in every cycle, or in every sample whose valid drops for
+single cycles only, and the RTL has no load condition for them.
+
+========================================  ==============  =================
+figure                                    release 1.4     expected
+========================================  ==============  =================
+partition at the workload                 31.4 mW (R9)    about 28.7 mW
+top's own power (``vdec`` less four       12.6 mW (R9)    about 12.9 mW
+partitions)                                               (spares only)
+``vdec`` in all                           138.2 mW (R9)   about 127.7 mW
+========================================  ==============  =================
+
+The partition's goal is 25.1 mW, 20% under release 1.4
+(``signoff/vdec_channel.toml``). The estimate expects it to be missed by about
+3.6 mW, because the plan's 27% counted every holding flop as gateable.
+
 Verification plan
 -----------------
 

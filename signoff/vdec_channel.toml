@@ -7,6 +7,13 @@ synth = "build/vdec_channel/synth.v"
 def = "build/vdec_channel/final.def"
 gds = "build/vdec_channel/final.gds"
 
+# Release 1.5 puts register groups that mostly hold behind clock gates (design plan, section Next base
+# revision, Power estimate): the partition's power at the workload, typical corner, at least 20%
+# under release 1.4's 31.4 mW (run R9).
+[[goal]]
+figure = "power_mw"
+max = 25.1
+
 # Sign-off reads the kit's own views, as synthesis and layout do. Its default platform copies
 # are an older release of the cells, with other via rules and Liberty tables.
 [platform]

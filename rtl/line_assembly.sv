@@ -298,18 +298,29 @@ module line_assembly (
   logic       overlap_last;
   logic [7:0] overlap_luma;
   logic       overlap_take;
+  logic       overlap_clk;
 
   assign overlap_take = take & (take_b ? (index[10:4] == 7'd0) : (index >= OVERLAP_FIRST));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       overlap_valid <= 1'b0;
+    end else begin
+      overlap_valid <= overlap_take;
+    end
+  end
+
+  // The sample is read only under overlap_valid, which always comes from the same edge's overlap_take,
+  // so between overlap pixels it may hold.
+  clock_gate u_overlap_gate (.clk(clk), .en(overlap_take), .test_en(scan_en), .gclk(overlap_clk));
+
+  always_ff @(posedge overlap_clk or negedge rst_n) begin
+    if (!rst_n) begin
       overlap_b     <= 1'b0;
       overlap_first <= 1'b0;
       overlap_last  <= 1'b0;
       overlap_luma  <= '0;
     end else begin
-      overlap_valid <= overlap_take;
       overlap_b     <= take_b;
       overlap_first <= take_b ? (index == 11'd0) : (index == OVERLAP_FIRST);
       overlap_last  <= take_b ? (index == 11'd15) : (index == HALF_LAST);
@@ -563,21 +574,6 @@ module line_assembly (
     end
   end
 
-  // read data lands here straight from the macros, which leave only about 1.2 ns of the cycle
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      bank_q0 <= '0;
-      bank_q1 <= '0;
-      bank_q2 <= '0;
-      bank_q3 <= '0;
-    end else begin
-      bank_q0 <= bank_dout0;
-      bank_q1 <= bank_dout1;
-      bank_q2 <= bank_dout2;
-      bank_q3 <= bank_dout3;
-    end
-  end
-
   // never a read and a write of one bank in one cycle
   bank_port_exclusive : assert property (@(posedge clk) rst_n |-> (bank_wen & bank_ren) == 4'b0);
 
@@ -626,6 +622,58 @@ module line_assembly (
       tag1 <= tag0;
       tag2 <= tag1;
       tag3 <= tag2;
+    end
+  end
+
+  // Read data lands here straight from the macros, which leave only about 1.2 ns of the cycle. A macro
+  // holds its output until its next read, so each register loads only when its own bank's read issued
+  // two cycles before (tag2 carries it). Under BIST all four run free for the collar's compare, and
+  // bist_mode stays high until the last BIST read has landed.
+  logic [3:0] read_arrives;
+  logic       bank_q_clk0;
+  logic       bank_q_clk1;
+  logic       bank_q_clk2;
+  logic       bank_q_clk3;
+
+  assign read_arrives[0] = tag2.valid & (tag2.lane == 2'd0) & tag2.has_a & ~tag2.a_bank1;
+  assign read_arrives[1] = tag2.valid & (tag2.lane == 2'd0) & tag2.has_a & tag2.a_bank1;
+  assign read_arrives[2] = tag2.valid & (tag2.lane == 2'd0) & tag2.has_b & ~tag2.fill & ~tag2.b_bank3;
+  assign read_arrives[3] = tag2.valid & (tag2.lane == 2'd0) & tag2.has_b & ~tag2.fill & tag2.b_bank3;
+
+  clock_gate u_bank_q_gate0 (.clk(clk), .en(read_arrives[0] | bist_mode), .test_en(scan_en), .gclk(bank_q_clk0));
+  clock_gate u_bank_q_gate1 (.clk(clk), .en(read_arrives[1] | bist_mode), .test_en(scan_en), .gclk(bank_q_clk1));
+  clock_gate u_bank_q_gate2 (.clk(clk), .en(read_arrives[2] | bist_mode), .test_en(scan_en), .gclk(bank_q_clk2));
+  clock_gate u_bank_q_gate3 (.clk(clk), .en(read_arrives[3] | bist_mode), .test_en(scan_en), .gclk(bank_q_clk3));
+
+  always_ff @(posedge bank_q_clk0 or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_q0 <= '0;
+    end else begin
+      bank_q0 <= bank_dout0;
+    end
+  end
+
+  always_ff @(posedge bank_q_clk1 or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_q1 <= '0;
+    end else begin
+      bank_q1 <= bank_dout1;
+    end
+  end
+
+  always_ff @(posedge bank_q_clk2 or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_q2 <= '0;
+    end else begin
+      bank_q2 <= bank_dout2;
+    end
+  end
+
+  always_ff @(posedge bank_q_clk3 or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_q3 <= '0;
+    end else begin
+      bank_q3 <= bank_dout3;
     end
   end
 
@@ -710,6 +758,7 @@ module line_assembly (
   logic signed [17:0] product_high5;
   logic [15:0]        pixel_a5;
   logic [15:0]        pixel_b5;
+  logic               stage5_clk;
 
   assign luma_step = $signed({1'b0, pixel_b4[7:0]}) - 9'sd16;
 
@@ -717,15 +766,24 @@ module line_assembly (
     if (!rst_n) begin
       product_low5  <= '0;
       product_high5 <= '0;
-      pixel_a5      <= '0;
-      pixel_b5      <= '0;
       tag5          <= '0;
     end else begin
       product_low5  <= luma_step * $signed({1'b0, gain[7:0]});
       product_high5 <= luma_step * $signed({1'b0, gain[15:8]});
-      pixel_a5      <= pixel_a4;
-      pixel_b5      <= pixel_b4;
       tag5          <= tag4;
+    end
+  end
+
+  // the pixel copies change only with a valid pixel, as the pick stage before them
+  clock_gate u_stage5_gate (.clk(clk), .en(tag4.valid), .test_en(scan_en), .gclk(stage5_clk));
+
+  always_ff @(posedge stage5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_a5 <= '0;
+      pixel_b5 <= '0;
+    end else begin
+      pixel_a5 <= pixel_a4;
+      pixel_b5 <= pixel_b4;
     end
   end
 
@@ -734,20 +792,29 @@ module line_assembly (
   logic signed [10:0] luma_scaled6;
   logic [15:0]        pixel_a6;
   logic [15:0]        pixel_b6;
+  logic               stage6_clk;
 
   assign scaled = 25'($signed({product_high5, 8'd0})) + 25'(product_low5) + 25'sd8192;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       luma_scaled6 <= '0;
-      pixel_a6     <= '0;
-      pixel_b6     <= '0;
       tag6         <= '0;
     end else begin
       luma_scaled6 <= 11'(scaled >>> 14);
-      pixel_a6     <= pixel_a5;
-      pixel_b6     <= pixel_b5;
       tag6         <= tag5;
+    end
+  end
+
+  clock_gate u_stage6_gate (.clk(clk), .en(tag5.valid), .test_en(scan_en), .gclk(stage6_clk));
+
+  always_ff @(posedge stage6_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_a6 <= '0;
+      pixel_b6 <= '0;
+    end else begin
+      pixel_a6 <= pixel_a5;
+      pixel_b6 <= pixel_b5;
     end
   end
 
@@ -756,6 +823,7 @@ module line_assembly (
   logic [7:0]         luma_matched;
   logic [15:0]        pixel_a7;
   logic [15:0]        pixel_b7;
+  logic               stage7_clk;
 
   assign luma_sum = 13'(luma_scaled6) + 13'(luma_base);
 
@@ -771,13 +839,22 @@ module line_assembly (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_a7 <= '0;
       pixel_b7 <= '0;
       tag7     <= '0;
     end else begin
-      pixel_a7 <= pixel_a6;
       pixel_b7 <= correct6 ? {pixel_b6[15:8], luma_matched} : pixel_b6;
       tag7     <= tag6;
+    end
+  end
+
+  // half-B luma may change here between pixels, with the gain and offset, so only half A is gated
+  clock_gate u_stage7_gate (.clk(clk), .en(tag6.valid), .test_en(scan_en), .gclk(stage7_clk));
+
+  always_ff @(posedge stage7_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_a7 <= '0;
+    end else begin
+      pixel_a7 <= pixel_a6;
     end
   end
 

@@ -214,25 +214,49 @@ module line_lock #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      period_count      <= '0;
+      period_count <= '0;
+      steer_ok     <= 1'b0;
+    end else if (sync_missing) begin
+      period_count <= period_count + 12'd1;
+      steer_ok     <= 1'b0;
+    end else if (edge_valid) begin
+      period_count <= 12'd1;
+      steer_ok     <= period_valid && !error_large;
+    end else begin
+      if (period_count != '1) begin
+        period_count <= period_count + 12'd1;
+      end
+      if (update_q) begin
+        steer_ok <= 1'b0;
+      end
+    end
+  end
+
+  // lock state, clocked only at an edge or a lost sync
+  logic lock_clk;
+
+  clock_gate u_lock_gate (
+    .clk     (clk),
+    .en      (sync_missing | edge_valid),
+    .test_en (scan_en),
+    .gclk    (lock_clk)
+  );
+
+  always_ff @(posedge lock_clk or negedge rst_n) begin
+    if (!rst_n) begin
       period_valid      <= 1'b0;
       fraction_previous <= '0;
       good_count        <= '0;
       locked            <= 1'b0;
-      steer_ok          <= 1'b0;
       edge_steady       <= 1'b0;
     end else if (sync_missing) begin
       edge_steady  <= 1'b0;
-      period_count <= period_count + 12'd1;
       period_valid <= 1'b0;
       good_count   <= '0;
       locked       <= 1'b0;
-      steer_ok     <= 1'b0;
-    end else if (edge_valid) begin
-      period_count      <= 12'd1;
+    end else begin
       period_valid      <= 1'b1;
       fraction_previous <= edge_fraction;
-      steer_ok          <= period_valid && !error_large;
       edge_steady       <= locked && period_valid && error_steady;
       if (period_valid && error_small) begin
         if (good_count == 3'(LOCK_INTERVALS - 1)) begin
@@ -246,13 +270,6 @@ module line_lock #(
         if (!period_valid || error_large) begin
           locked <= 1'b0;
         end
-      end
-    end else begin
-      if (period_count != '1) begin
-        period_count <= period_count + 12'd1;
-      end
-      if (update_q) begin
-        steer_ok <= 1'b0;
       end
     end
   end

@@ -324,35 +324,50 @@ module sync_sep #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      level_age      <= '0;
-      searching      <= 1'b0;
-      search_count   <= '0;
-      search_minimum <= '0;
-      search_maximum <= '0;
-      fresh          <= 1'b0;
+      level_age <= '0;
+      searching <= 1'b0;
+      fresh     <= 1'b0;
     end else begin
       level_age <= level_update || level_lost ? 14'd0 : level_age + 14'd1;
       if (level_update) begin
         searching <= 1'b0;
         fresh     <= 1'b0;
       end else if (level_lost) begin
-        searching      <= 1'b1;
-        search_count   <= '0;
+        searching <= 1'b1;
+        fresh     <= 1'b0;
+      end else if (search_done) begin
+        searching <= 1'b0;
+        fresh     <= 1'b1;
+      end
+    end
+  end
+
+  // search registers, clocked only while a search starts or runs
+  logic search_clk;
+
+  clock_gate u_search_gate (
+    .clk     (clk),
+    .en      (level_lost | searching),
+    .test_en (scan_en),
+    .gclk    (search_clk)
+  );
+
+  always_ff @(posedge search_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      search_count   <= '0;
+      search_minimum <= '0;
+      search_maximum <= '0;
+    end else if (level_lost && !level_update) begin
+      search_count   <= '0;
+      search_minimum <= equalized;
+      search_maximum <= equalized;
+    end else if (!level_update) begin
+      search_count <= search_count + 12'd1;
+      if (equalized < search_minimum) begin
         search_minimum <= equalized;
+      end
+      if (equalized > search_maximum) begin
         search_maximum <= equalized;
-        fresh          <= 1'b0;
-      end else if (searching) begin
-        search_count <= search_count + 12'd1;
-        if (equalized < search_minimum) begin
-          search_minimum <= equalized;
-        end
-        if (equalized > search_maximum) begin
-          search_maximum <= equalized;
-        end
-        if (search_done) begin
-          searching <= 1'b0;
-          fresh     <= 1'b1;
-        end
       end
     end
   end

@@ -15,7 +15,7 @@ set frozen_height 1663.20
 set core_x_margin 0.96
 set core_y_margin 3.78
 set north_band 15.12
-set bank_pattern {*u_bank*}
+set bank_pattern {u_bank?.u_macro}
 set bank_channel 98.28
 set pair_gap 7.56
 set macro_halo 7.56

@@ -83,7 +83,7 @@ $(PNR_BUILD)/$(1)/3_power.odb: $(PNR_BUILD)/$(1)/2_scan.odb flow/power/grid.tcl 
 
 $(PNR_BUILD)/$(1)/4_place.odb $(PNR_BUILD)/$(1)/4_place.def &: $(PNR_BUILD)/$(1)/3_power.odb flow/place/place.tcl \
   flow/place/read_registers.tcl flow/place/port_buffers.tcl flow/place/pin_distance.tcl flow/scan/stitch.tcl \
-  $$($(1)_SETTINGS)
+  flow/scan/clock_port.tcl flow/spares/spares.tcl flow/spares/clocks.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),place/place,4_place)
 
 doc/images/$(1)_placed.png: $(PNR_BUILD)/$(1)/4_place.def flow/image/placed.tcl
@@ -149,6 +149,24 @@ KIT_GDS := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/R
 
 $(eval $(call level_rules,vdec_channel,))
 $(eval $(call level_rules,vdec,$(PARTITION_VIEWS) $(CORNER_VIEWS) $(BUDGET_VIEWS),$(PARTITION_GDS),$(word 1,$(PARTITION_VIEWS))))
+
+# A copy of the placed partition without the spare cluster nearest its centre must fail the check
+# on the spare reach, and on no line that the placed partition passes.
+.PHONY: check-floorplan-selftest
+FLOORPLAN_BAD := build/checks/floorplan
+check-floorplan-selftest: $(PNR_BUILD)/vdec_channel/4_place.def tests/floorplan/drop_cluster.tcl scripts/check_floorplan.tcl
+	@rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
+	DEF=$< BAD_DEF=$(FLOORPLAN_BAD)/vdec_channel.def $(VIEWER) tests/floorplan/drop_cluster.tcl
+	@LEVEL=vdec_channel DEF=$< $(VIEWER) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/placed.txt 2>&1; \
+	  grep -q '^pass: spare reach' $(FLOORPLAN_BAD)/placed.txt \
+	  || { echo "check-floorplan-selftest: FAIL, the placed partition does not pass the spare reach"; exit 1; }
+	@if LEVEL=vdec_channel DEF=$(FLOORPLAN_BAD)/vdec_channel.def $(VIEWER) scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_BAD)/dropped.txt 2>&1; then echo "check-floorplan-selftest: FAIL, the check passed the copy"; exit 1; fi
+	@grep '^FAIL: spare reach' $(FLOORPLAN_BAD)/dropped.txt \
+	  || { echo "check-floorplan-selftest: FAIL, the copy did not fail on the spare reach"; exit 1; }
+	@test $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/dropped.txt) -eq $$(( $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/placed.txt) + 1 )) \
+	  || { echo "check-floorplan-selftest: FAIL, the copy failed on other lines too"; grep '^FAIL:' $(FLOORPLAN_BAD)/dropped.txt; exit 1; }
+	@echo "check-floorplan-selftest: passed, the check fails on the spare reach without one cluster"
 
 # the top's own clock trunk
 $(PNR_BUILD)/vdec/5_cts.odb: flow/cts/trunk.tcl

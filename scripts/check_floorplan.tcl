@@ -1,4 +1,4 @@
-# Floorplan and scan check of a placed level, read from its DEF
+# Floorplan, scan and spare cell check of a placed level, read from its DEF
 
 set level $::env(LEVEL)
 set root [file dirname [file dirname [file normalize [info script]]]]
@@ -347,24 +347,7 @@ proc loads_through_buffers {net {inverted 0}} {
   return $found
 }
 
-proc clock_port {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set iterm [[$driver getInst] findITerm CLK]
-    if {$iterm eq "NULL"} { set iterm [[$driver getInst] findITerm A] }
-    if {$iterm eq "NULL"} { return "" }
-  }
-  return ""
-}
+source $root/flow/scan/clock_port.tcl
 
 set scan_flops {}
 foreach inst [$block getInsts] {
@@ -454,6 +437,170 @@ proc count_tree {net} {
 count_tree [[$block findBTerm scan_en] getNet]
 result [expr {$enabled >= [llength $scan_flops] && $inverted == 0 && $tree > 0 && $widest <= 8}] \
   "scan_en reaches $enabled scan enable pins ($inverted inverted) through a tree of $tree buffers and inverters, widest fanout $widest"
+
+# spare clusters: the cells of each, its ties, and the reach from every logic cell
+set clusters [dict create]
+set spare_count 0
+set cell_count 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(fill|decap)} $master]} continue
+  if {[regexp {^(SPARE_\d+)_} [$inst getName] -> cluster]} {
+    dict lappend clusters $cluster $inst
+    incr spare_count
+  } else {
+    incr cell_count
+  }
+}
+puts [format "cells: %d without the spares, %d spare cells in %d clusters beside them (%.1f%%)" \
+  $cell_count $spare_count [dict size $clusters] [expr {100.0 * $spare_count / max(1, $cell_count)}]]
+
+proc tie_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [string match {sg13g2_tie*} [[[$driver getInst] getMaster] getName]]} {
+      return [$driver getInst]
+    }
+  }
+  return ""
+}
+
+set planned_cells [dict create]
+foreach {cell count} $spare_cells {
+  dict set planned_cells $cell $count
+}
+set faults {}
+set by_type [dict create]
+set centres [dict create]
+dict for {cluster insts} $clusters {
+  set found [dict create]
+  set x 0.0
+  set y 0.0
+  foreach inst $insts {
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    set x [expr {$x + [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] / [llength $insts]}]
+    set y [expr {$y + [um [expr {([$box yMin] + [$box yMax]) / 2.0}]] / [llength $insts]}]
+    if {[string match {sg13g2_tie*} $master]} continue
+    dict incr found $master
+    set clock ""
+    if {[$inst findITerm CLK] ne "NULL"} { set clock [clock_port [$inst findITerm CLK]] }
+    dict incr by_type "$master[expr {$clock ne "" ? " on $clock" : ""}]"
+
+    # inputs from a tie cell of the same cluster, outputs open; a flop's scan pins and clock excepted
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} continue
+      set pin [[$iterm getMTerm] getName]
+      if {$pin in {CLK SCD SCE Q}} continue
+      if {[$iterm isInputSignal]} {
+        set tie [tie_of $iterm]
+        set wanted [expr {$pin eq "RESET_B" ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+        if {$tie eq "" || ![string match "${cluster}_*" [$tie getName]] || [[$tie getMaster] getName] ne $wanted} {
+          lappend faults "[$inst getName]/$pin not on a $wanted of its cluster"
+        }
+      } elseif {[$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        lappend faults "[$inst getName]/$pin drives a load"
+      }
+    }
+    if {[$inst findITerm CLK] ne "NULL" && $clock eq ""} { lappend faults "[$inst getName] has no clock" }
+  }
+  if {[lsort -stride 2 -index 0 $found] ne [lsort -stride 2 -index 0 $planned_cells]} {
+    lappend faults "$cluster holds $found"
+  }
+  dict set centres $cluster [list $x $y]
+}
+dict for {type count} [lsort -stride 2 -index 0 $by_type] {
+  puts "spares: $count $type"
+}
+result [expr {[dict size $clusters] > 0 && ![llength $faults]}] \
+  "[dict size $clusters] spare clusters, each with its planned cells, inputs on its own tie cells, outputs open[expr {[llength $faults] ? ", not so: [join [lrange $faults 0 3] {; }]" : ""}]"
+
+# Every logic cell of the grid's area must have a cluster's centre within reach. Where the level
+# keeps spares out of its blockages, the cells in them are counted apart.
+proc is_clock_tree {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+set blocked {}
+if {$spare_outside_blockages} {
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+}
+set limit [expr {$spare_reach + $spare_tolerance}]
+set largest 0.0
+set farthest ""
+set held 0
+set apart 0
+set beyond 0
+set centre_list [dict values $centres]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [regexp {^sg13g2_(fill|decap|tie|antenna)} $master]} continue
+  if {[string match SPARE_* [$inst getName]] || [is_clock_tree $inst]} continue
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set inside 1
+  foreach b $blocked {
+    lassign $b bx0 by0 bx1 by1
+    if {$x >= $bx0 && $x <= $bx1 && $y >= $by0 && $y <= $by1} { set inside 0; break }
+  }
+  if {!$inside} { incr apart; continue }
+  incr held
+  set nearest Inf
+  foreach centre $centre_list {
+    set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+  }
+  if {$nearest > $limit} { incr beyond }
+  if {$nearest > $largest} {
+    set largest $nearest
+    set farthest [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
+  }
+}
+result [expr {$held > 0 && [llength $centre_list] > 0 && $beyond == 0}] \
+  [format "spare reach: a cluster within %.1f um of every one of %d logic cells (largest, %s), limit %.0f + %.0f um%s%s" \
+    $largest $held $farthest $spare_reach $spare_tolerance [expr {$beyond ? ", $beyond cells beyond it" : ""}] \
+    [expr {$apart ? ", $apart cells in the blocked zones left out" : ""}]]
+
+# A cluster within reach of another clock's registers carries its flop on that clock. The clock is
+# chosen at the first global placement, and registers and clusters move a little after it, so within
+# the tolerance of the reach either clock is accepted.
+if {[info exists spare_near_clock]} {
+  lassign $spare_near_clock near_clock near_reach
+  set registers {}
+  foreach inst $scan_flops {
+    if {[string match SPARE_* [$inst getName]] || [clock_port [$inst findITerm CLK]] ne $near_clock} continue
+    set box [$inst getBBox]
+    lappend registers [list [um [expr {([$box xMin] + [$box xMax]) / 2.0}]] [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]]
+  }
+  set wrong {}
+  set near_count 0
+  dict for {cluster insts} $clusters {
+    lassign [dict get $centres $cluster] x y
+    set nearest Inf
+    foreach register $registers {
+      set nearest [expr {min($nearest, hypot($x - [lindex $register 0], $y - [lindex $register 1]))}]
+    }
+    foreach inst $insts {
+      if {[$inst findITerm CLK] eq "NULL"} continue
+      set clock [clock_port [$inst findITerm CLK]]
+      if {$clock eq $near_clock} { incr near_count }
+      if {($nearest <= $near_reach - $spare_tolerance && $clock ne $near_clock) ||
+          ($nearest > $near_reach + $spare_tolerance && $clock ne $spare_clock)} {
+        lappend wrong [format "%s on %s %.1f um from a register on %s" [$inst getName] $clock $nearest $near_clock]
+      }
+    }
+  }
+  result [expr {[llength $registers] > 0 && ![llength $wrong]}] \
+    [format "spare flops: %d on %s, in the clusters within %.0f um (+/- %.0f) of its %d registers, the others on %s%s" \
+      $near_count $near_clock $near_reach $spare_tolerance [llength $registers] $spare_clock \
+      [expr {[llength $wrong] ? ", not so: [join [lrange $wrong 0 3] {; }]" : ""}]]
+}
 
 puts [expr {$failures ? "floorplan check of $level: $failures FAILED" : "floorplan check of $level: passed"}]
 exit [expr {$failures ? 1 : 0}]

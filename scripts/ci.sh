@@ -61,6 +61,8 @@ run check-route make check-route
 run early make early
 run check-floorplan-vdec_channel make check-floorplan-vdec_channel
 run check-floorplan-vdec make check-floorplan-vdec
+# the spare reach seen to fail on a placed partition with one cluster taken out
+run check-floorplan-selftest make check-floorplan-selftest
 
 # the last netlist of the flow against the RTL
 run equiv-last make equiv-last

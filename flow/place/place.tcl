@@ -1,12 +1,18 @@
-# Place stage: global placement, scan stitching, timing-driven placement and legalization
+# Place stage: global placement, spare cells, scan stitching, timing-driven placement and legalization
 set stage_input 3_power
 source [file join [file dirname [info script]] .. common load.tcl]
 source $flow_dir/common/save.tcl
 
 global_placement -density $place_density
-source $flow_dir/scan/stitch.tcl
+set block [ord::get_db_block]
 source $flow_dir/place/read_registers.tcl
 source $flow_dir/place/port_buffers.tcl
+
+# Spare clusters take free sites once the read registers and port buffers hold theirs, and stay
+# FIRM from here on, so the grid measured now is the grid that is routed. Legalization places the
+# other cells round them, and the stitch takes their flops into the chains.
+source $flow_dir/spares/spares.tcl
+source $flow_dir/scan/stitch.tcl
 
 global_placement -incremental -timing_driven -density $place_density
 foreach inst [concat $read_registers $port_buffers] {
@@ -16,6 +22,9 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 detailed_placement
+
+# spare flops by the register port's registers, now on their sites, onto its clock
+source $flow_dir/spares/clocks.tcl
 
 # Nets between the bank channels run round the stack, so legalization can stretch them: a second
 # round mends what it broke.

@@ -60,6 +60,8 @@ if {[info exists tie_buffer_cell]} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      # the spare clusters' buffers are tied on purpose and stay as placed
+      if {[$inst isDoNotTouch]} continue
       if {[[$inst getMaster] getName] ne $tie_buffer_cell} {
         $inst swapMaster $strong
         incr resized

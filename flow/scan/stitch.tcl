@@ -14,26 +14,7 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-# the clock port behind a register's clock pin, through buffers, inverters and clock gates
-proc clock_port {iterm} {
-  for {set depth 0} {$depth < 32} {incr depth} {
-    set net [$iterm getNet]
-    if {$net eq "NULL"} { return "" }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} { set driver $candidate }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set iterm [$inst findITerm CLK]
-    if {$iterm eq "NULL"} { set iterm [$inst findITerm A] }
-    if {$iterm eq "NULL"} { return "" }
-  }
-  return ""
-}
+source [file join [file dirname [info script]] clock_port.tcl]
 
 # a tied-off scan output is freed for its chain: the tie cell, or a buffer fed by one, is cut away
 proc driver_of {net} {

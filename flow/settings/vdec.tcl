@@ -43,6 +43,29 @@ set place_density 0.68
 # scan inputs get their buffers at the pins (flow/place/port_buffers.tcl)
 set port_buffer_ports {scan_in*}
 
+# spare cells
+# Clusters for metal-only changes, placed with the first global placement (design plan, section
+# Spare cells). Every logic cell lies within spare_reach of a cluster's centre. The check allows
+# spare_tolerance more for the cluster's own size and the free sites that it finds.
+set spare_cells {
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_mux2_1 1
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_sdfrbpq_1 1
+}
+set spare_reach 100.0
+set spare_tolerance 10.0
+# the grid's cover is judged at samples this far apart along every row (um)
+set spare_sample 10.0
+set spare_rows 2
+# Liberty's fanout limit
+set spare_tie_fanout 8
+set spare_clock vclk
+# The pocket, the south strip and the channels hold only clock trunk, reset and port buffers, and
+# their rows under the soft blockages take no spares.
+set spare_outside_blockages 1
+# A cluster this near a register of the register port carries its flop on rclk, so that a fix there
+# needs no new crossing.
+set spare_near_clock {rclk 100.0}
+
 # scan
 set scan_chains {{vclk 16 17 18} {rclk 19}}
 set sync_first_stage {*.stage1* */stage1*}

@@ -36,6 +36,26 @@ set strap_clearance 5.0
 # place
 set place_density 0.68
 
+# spare cells
+# Clusters for metal-only changes, placed with the first global placement (design plan, section
+# Spare cells). Every logic cell lies within spare_reach of a cluster's centre. The check allows
+# spare_tolerance more for the cluster's own size and the free sites that it finds.
+set spare_cells {
+  sg13g2_nand2_1 2 sg13g2_nor2_1 2 sg13g2_inv_1 2 sg13g2_buf_2 1 sg13g2_mux2_1 1
+  sg13g2_a21oi_1 1 sg13g2_o21ai_1 1 sg13g2_sdfrbpq_1 1
+}
+set spare_reach 100.0
+set spare_tolerance 10.0
+# the grid's cover is judged at samples this far apart along every row (um)
+set spare_sample 10.0
+set spare_rows 2
+# Liberty's fanout limit
+set spare_tie_fanout 8
+set spare_clock vclk
+# The corridor's soft blockage keeps global placement out, but repair buffers the long nets in it,
+# so the grid covers it too.
+set spare_outside_blockages 0
+
 # scan
 set scan_chains {{vclk 0 1 2 3}}
 set sync_first_stage {*.stage1* */stage1*}

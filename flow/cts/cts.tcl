@@ -14,8 +14,10 @@ if {$level eq "vdec"} {
 }
 
 estimate_parasitics -placement
+set cts_options {}
+if {[info exists cts_load_ratio]} { lappend cts_options -load_ratio $cts_load_ratio }
 clock_tree_synthesis -sink_clustering_size $cts_cluster_size -distance_between_buffers $cts_buffer_distance \
-  -max_skew $cts_max_skew -buf_list $cts_cells
+  -max_skew $cts_max_skew -buf_list $cts_cells {*}$cts_options
 
 if {[info exists late_clock_pins]} {
   set k 0

@@ -67,6 +67,11 @@ set cts_max_skew 0.25
 # Larger buffers and inverters make a shallower tree than the single family that the tree builder
 # keeps to by default, which came out about 0.4 ns later here.
 set cts_cells {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+# Clock power (design plan, section Next base revision): the leaves aim at a 123-ps slew at the
+# registers instead of the libraries' 92 ps. Sign-off allows 150 ps at the typical corner, and the
+# slower edge needs fewer and smaller leaf buffers: 0.86 mW less at the workload on the gated RTL
+# (29.31 -> 28.45 mW, clock slew 57 -> 67 ps at typical, setup +0.577 -> +0.548 ns).
+set cts_load_ratio 0.8
 # Hold at the fast corner read up to 0.1 ns worse in sign-off than on the global routes, on the
 # cfg inputs that the rebudget leaves with short wires to their registers.
 set hold_margin 0.15

@@ -42,6 +42,17 @@ for check in fourstate scan-shift flat-timing fill-timing; do
   step $check $check CHECK_STAGE=final
 done
 
+# floorplan of both placed levels (outline, keep-out, utilization, spare cells) and the spare reach
+# seen to fail without one cluster
+step check-floorplan-vdec_channel check-floorplan-vdec_channel
+step check-floorplan-vdec check-floorplan-vdec
+step check-floorplan-selftest check-floorplan-selftest
+
+# the top through the partition's timing views beside the flat run, and the top's static drop as
+# a chip feeds it, from this run's sign-off power of both levels
+step model-timing model-timing
+step ir-chip-feed ir-chip-feed
+
 # the equalizer's runs at every EQ_STEP, and the cycle model on the probe's trace
 step eq-bench eq-bench
 step eq-trace eq-trace

@@ -1565,8 +1565,8 @@ Power estimate
 
 Written before any RTL change, from the partition's sign-off power check of
 run R9 (per instance, with the workload's activity of every pin) and the RTL of
-every unit read group by group (run record P1, ``runs/p1_power_estimate.md``,
-with the register table ``runs/p1_power_groups.txt`` that
+every unit read group by group (run record PW1, ``runs/pw1_power_estimate.md``,
+with the register table ``runs/pw1_power_groups.txt`` that
 ``scripts/power_groups.py`` makes). In R9, 1,485 flops that are clocked in
 most cycles change their output in fewer than 5% of them, and draw 8.76 mW.
 

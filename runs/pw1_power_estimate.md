@@ -1,8 +1,8 @@
-# Power estimate of release 1.5's clock gating, before any RTL change (run record P1)
+# Power estimate of release 1.5's clock gating, before any RTL change (run record PW1)
 
 Read: the partition's sign-off power check of run R9 (release 1.4: power/instances.tsv, per
 instance, and activity/activity.tcl, every pin's transitions and probability in the workload),
-grouped by register in `runs/p1_power_groups.txt` (scripts/power_groups.py); and the RTL of every
+grouped by register in `runs/pw1_power_groups.txt` (scripts/power_groups.py); and the RTL of every
 unit, group by group, against the rules of the design plan, section Next base revision. Duties are
 the probability of the named enable register's output in R9's workload, or a bound where said. No
 layout, power or simulation run was made for this estimate.
@@ -47,7 +47,7 @@ tree), so about 12.9 mW, and with four partitions at 28.7 mW, about 127.7 mW in 
 ## Line assembly, sync separator, line lock, BIST collar and channel registers
 
 Cost model: saving = n * (6.4 + 2.15) uW * (1 - d) - 2.7 uW per gate. "mW now" is the group's flop
-power from runs/p1_power_groups.txt (flops only, leaf buffers not included).
+power from runs/pw1_power_groups.txt (flops only, leaf buffers not included).
 
 ### How eligibility was judged
 

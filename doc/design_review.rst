@@ -1119,3 +1119,71 @@ record R8. They are entered as EC-1 .. EC-5.
        1.4's commit (168ad9a).
      - ``make eco1-additive-selftest`` in release 1.4's CI; ``signoff
        lock`` from release 1.5
+
+Next base revision
+------------------
+
+The plan for release 1.5 (ECO 1 in the sources, clock gating for power and
+spare cells) came with four findings, read against the requirements and the
+whole plan. They are entered as BR-1 .. BR-4, each with the run or check that
+holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 34 34 17
+
+   * - id
+     - severity
+     - failing case
+     - response
+     - covered by
+   * - BR-1
+     - high
+     - The top's register that captures a channel's ``cfg_rdata`` loads on
+       ``cfg_ack``, so the gating rule would take ``u_chan0``'s ``cfg_ack``
+       as a gate's enable; it crosses the die and would be captured a few
+       hundred picoseconds ahead of the flops behind the gate, against a
+       least port margin of 0.076 ns. The pixel packing on ``pix_valid`` is
+       the same case.
+     - No new gate at the top; the ten new gates of the partition take
+       their enables from registers inside it (``tag2`` .. ``tag6``,
+       ``bist_mode_q``, ``overlap_take``, ``searching``, ``level_lost``,
+       ``sync_missing``, ``edge_valid``), none through a port. Release 1.4's
+       gates are unchanged. The flat run reports the setup slack of every
+       gate's enable against its own gate's clock, per instance, and fails
+       on a negative or untimed one; its table fails without gate lines.
+     - ``make flat-timing`` (``gate_enables.txt``) on the routed layout,
+       R10
+   * - BR-2
+     - medium
+     - 1 to 2% of the top's cells is 6 to 12 clusters, but the top's logic
+       lies along a 2,366-um region and a 772-um strip over ``u_chan0``.
+     - The grid comes from the rows of each level, cut so that every point
+       of a row lies within 100 um of a cluster: 45 clusters at the top (the
+       bands under and between the FIFO SRAMs, the regions beside them and
+       the strip over ``u_chan0``; none in the pocket, south strip or
+       channels) and 50 in the partition. The floorplan check measures the
+       distance from every logic cell to its nearest cluster, per level, and
+       its self-test sees it fail with one cluster taken out.
+     - ``make check-floorplan-vdec_channel``, ``check-floorplan-vdec``,
+       ``check-floorplan-selftest``
+   * - BR-3
+     - medium
+     - A spare flop outside every chain leaves the design no longer full
+       scan once a metal-only fix uses it, and stitching it later needs base
+       layers.
+     - Each spare flop is stitched into its nearest chain in the base
+       layers, with only data and reset tied; its links are timed,
+       hold-repaired and shifted like any other.
+     - ``make scan-shift`` through every chain of the routed layout, and
+       sign-off hold at the fast corner, R10
+   * - BR-4
+     - low
+     - At the top, spare flops all on ``vclk`` would make a fix in the
+       register port's ``rclk`` logic a new crossing without a synchronizer.
+     - At the top, the flop of each cluster within 100 um of a register of
+       the register port moves to ``rclk`` and into its chain once those
+       registers are placed; the floorplan check lists the spare flops by
+       clock and holds each to its rule.
+     - ``make check-floorplan-vdec`` (spare flops by clock); sign-off's
+       crossings check of ``vdec``, R10

@@ -1593,6 +1593,109 @@ The partition's goal is 25.1 mW, 20% under release 1.4
 (``signoff/vdec_channel.toml``). The estimate expects it to be missed by about
 3.6 mW, because the plan's 27% counted every holding flop as gateable.
 
+Clock gating
+~~~~~~~~~~~~
+
+The rules: a register group that holds in most cycles and has a load
+condition in the RTL is clocked through a ``clock_gate`` with that condition as
+its enable; groups that share a condition share a gate; groups under about
+eight flops stay on the free-running clock. The enable comes from a register or
+a short cone, since it is timed against the gate's own clock, which arrives
+ahead of the flops'. No new gate takes an enable that arrives through a
+partition port, at either level, and the top's registers that capture
+partition outputs (``cfg_rdata`` on ``cfg_ack``, the pixel bus on
+``pix_valid``) stay on the free-running clock (review finding BR-1). Release
+1.4's 57 gates of the partition and 66 of the top stay as they are. The
+equalizer's adaptation loop keeps its length and the line-lock accumulator its
+update in every cycle. Scan shift opens every gate (``scan_en`` on its test
+enable), and no port changes its behaviour in any cycle.
+
+Release 1.5 adds ten gates, all in the partition; the top takes none:
+
+=======================  ========================================  =====  ============
+gate                     enable                                    flops  enable duty
+=======================  ========================================  =====  ============
+``u_assembly``           the bank's read issued two cycles before  4 x    0.025 ..
+``u_bank_q_gate0`` .. 3  (from ``tag2``), or BIST mode (its         64     0.029
+                         registered copy ``bist_mode_q``)
+``u_assembly``           the stage before it holds a valid pixel   32,    0.428
+``u_stage5_gate`` .. 7   (``tag4`` .. ``tag6``)                    32, 16
+``u_assembly``           ``overlap_take``                          11     0.004
+``u_overlap_gate``
+``u_sync``               ``level_lost | searching``                34     under 0.0001
+``u_search_gate``
+``u_lock``               ``sync_missing | edge_valid``             12     0.0005
+``u_lock_gate``
+=======================  ========================================  =====  ============
+
+A bank's read register may now hold between its own reads, since the macro
+holds its output until the next read, as the released design already relied on
+for three of the four lanes; under BIST all four run free. The other groups
+load exactly as before in every cycle in which their value changes (the pixel
+copies, the search and the lock state), or are read only in the cycle after an
+enabled edge (the overlap sample). Stages 5 to 9 of the pixel pipeline beyond
+the plain copies are not gated: their values in cycles without a valid pixel
+reach ``pix_data``, which the interface specification defines in every cycle.
+
+The flat run reports the setup slack of every gate's enable against its own
+gate's clock, per instance (``make flat-timing``, ``gate_enables.txt``), and
+fails on a negative or untimed enable.
+
+Power at the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Run record PW2 gives each attempt, laid out and measured by sign-off's power
+check. The plan's rules (attempt 1) took the partition from 32.48 to
+29.31 mW, as estimated. A tree of inverters only (attempt 2) added 0.39 mW. Leaf
+edges aimed at 123 ps instead of the libraries' 92 ps (attempt 3), within
+sign-off's 150-ps clock slew limit at the typical corner, took 0.86 mW off and
+stay in the flow. The spare cells add 0.74 mW. The goal of 25.1 mW is missed,
+because half the holding flops hold with the workload's data and have no load
+condition; the miss is listed in ``signoff/pending`` with the release's figure.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry spare cells for metal-only changes
+(``flow/spares/spares.tcl``, run in the place stage after the first global
+placement). A cluster holds two NAND2, two NOR2 and two inverters, a buffer, a
+two-input multiplexer, an AOI21 and an OAI21, one scan flop, and its own tie
+cells: three ``tielo`` for the logic inputs, since Liberty lets a tie cell
+drive eight pins, and one ``tiehi`` for the flop's reset. Every input is tied
+through a tie cell of its own cluster, so a change cuts one connection; every
+output is open. The logic spares and tie cells are ``dont_touch``. The flop is
+not (the tree builder refuses such a flop): it hangs on the clock tree with
+its data tied low and its reset tied high, and the stitch takes it into the
+chain nearest to it, so its link is timed, hold-repaired and shifted like any
+other, and a metal-only change that uses it touches only its data, reset and
+output (review finding BR-3).
+
+The grid comes from the rows, found by query: rows of equal span that abut are
+joined into rectangles, and each rectangle is cut into the fewest equal cells
+whose diagonal is at most 200 um, with a cluster at each centre, so that no
+point of a row lies more than 100 um from one. Clusters take free sites
+nearest their grid points and are ``FIRM`` from then on, so that placement
+works round them and the grid measured at placement is the grid that is
+routed.
+
+* The partition's rows form one 770.9 x 846.7 um block south of the banks and
+  three 83-um strips beside them, each 809 um tall (the two bank channels and
+  the corridor), and each strip needs a column of its own: 50 clusters, not
+  the 40 that a grid over the area alone would give.
+* The top's logic lies in bands 204 um apart (under the FIFO SRAMs and in
+  their channel), the regions either side of them, the column gap and the
+  22.7-um strip over ``u_chan0``, 1,111 um long; the pocket, the south strip
+  and the channels hold only clock trunk, reset and port buffers and take
+  none (review finding BR-2): 45 clusters, not the 28 of a single line.
+* At the top, the flop of each cluster within 100 um of a register of the
+  register port moves to ``rclk`` and into chain 19 once those registers have
+  their sites (``flow/spares/clocks.tcl``; BR-4).
+
+The floorplan check holds every logic cell within 100 um of a cluster, with
+10 um for the cluster's own size, every cluster's contents and ties, and the
+spare flops by clock, and ``make check-floorplan-selftest`` sees the reach
+fail on a placed partition with one cluster taken out.
+
 Verification plan
 -----------------
 

@@ -16,7 +16,7 @@ TOKEN = re.compile(r"\{([^}]*)\}|(\S+)")
 # only reported.
 REPORTED_ONLY = "reset"
 # the sign-off flat run's figures that this table does not read
-FLAT_OTHER = {"annotation", "insertion", "skew", "budget"}
+FLAT_OTHER = {"annotation", "insertion", "skew", "budget", "gate"}
 
 
 class ResultError(Exception):

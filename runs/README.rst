@@ -78,3 +78,9 @@ Records
   the four configurations, and ``r9_eco1_bench.txt``,
   ``r9_eco1_flat_timing.txt``, ``r9_eco1_fill_timing.txt`` and
   ``r9_eco1_chip_views.txt`` the ECO's own checks as R9 ran them.
+* ``pw1_power_estimate.md`` and ``pw1_power_groups.txt``: release 1.5's
+  power estimate before any RTL change, R9's partition power grouped by
+  register and every holding group read against the gating rules (PW1).
+* ``pw2_power_attempts.rst``: the partition's power at the workload for each
+  attempt at the 25.1-mW goal, each laid out and measured by sign-off's power
+  check (PW2a .. PW2g).

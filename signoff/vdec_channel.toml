@@ -69,6 +69,15 @@ top = "vdec_channel_tb"
 files = ["tb/vdec_channel_tb.sv"]
 plusargs = ["+test=replay", "+test=replay_slow", "+test=halfb", "+test=early_a", "+test=cfg", "+test=tip_reset", "+test=bist"]
 
+# SEAM read back to back through the start of half B: cleared at the line start, unchanged until the
+# solve of the 16 half-B overlap pixels can have ended, and solved after it, which checks the overlap
+# sample group behind its clock gate. bist_ready and STATUS through a BIST session with ENABLE clear,
+# which no other run reads while bist_mode is high.
+[[extra_bench]]
+top = "vdec_channel_gating_tb"
+files = ["tests/gating/vdec_channel_gating_tb.sv"]
+plusargs = ["+test=seam", "+test=bist_idle"]
+
 # Channel registers take write data only in bits 2:0 (CTRL, EQ_STEP), so bits 31:3 of the 32-bit
 # cfg bus are unread inside the partition.
 [[allow]]

@@ -171,6 +171,15 @@ check-floorplan-selftest: $(PNR_BUILD)/vdec_channel/4_place.def tests/floorplan/
 # the top's own clock trunk
 $(PNR_BUILD)/vdec/5_cts.odb: flow/cts/trunk.tcl
 
+# clock tree cells of both routed levels: buffers and inverters, leaf and upper, and clock gates
+.PHONY: clock-tree
+clock-tree: build/vdec_channel/final.def build/vdec/final.def scripts/clock_tree_count.tcl
+	@mkdir -p build/checks && rm -f build/checks/clock_tree.txt
+	DEF=build/vdec_channel/final.def LEF_FILES="$(KIT_LEF)" $(VIEWER) scripts/clock_tree_count.tcl \
+	  | tee -a build/checks/clock_tree.txt; test $${PIPESTATUS[0]} -eq 0
+	DEF=build/vdec/final.def LEF_FILES="$(KIT_LEF) $(CHECK_PARTITION_LEF)" $(VIEWER) scripts/clock_tree_count.tcl \
+	  | tee -a build/checks/clock_tree.txt; test $${PIPESTATUS[0]} -eq 0
+
 # hand-off views
 # Extraction runs in OpenROAD, as sign-off's does. The router's own extraction of the same DEF read
 # about 4% more capacitance in all. Unlike sign-off's, it counts the metal fill as grounded metal,

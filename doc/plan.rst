@@ -1901,26 +1901,69 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   against 2.06% and a sync height error of 6 codes against 4.62, because half
   A's sync height is taken while the tip trains. Both stand in
   ``signoff/pending`` under ``eq-bench``.
-* The ECO's three new flops hang on the clock leaf ``clknet_leaf_10_vclk``,
-  which had one sink and drives the clock gate of the sync separator's levels,
-  and whose latency is about 0.25 ns earlier than its neighbours'. The
-  partition's sign-off reads its clock skew as 0.460 ns and its port skew as
-  0.367 ns in R9, against 0.164 and 0.094 ns for release 1.3. Every timing
-  check passes, and the cause was not traced further.
+* In release 1.4 the ECO's three new flops hung on the clock leaf
+  ``clknet_leaf_10_vclk``, about 0.25 ns earlier than its neighbours, and
+  the partition's sign-off read its clock skew as 0.460 ns and its port skew
+  as 0.367 ns (R9). Release 1.5 lays the partition out afresh with the change
+  in the RTL, and reads 0.138 and 0.076 ns (R10).
 * The ECO's estimate of its own size was written after the first trial runs
   of its layout stage, from the cone difference alone, not before any run.
 * The cycle model leaves out the sync separator's level watchdog and search
   and stops where a trace would reach them, and it was run at 15 frame/s only.
-* Sign-off reads the partition's static drop as 0.278% since release 1.3,
-  against 0.101% in release 1.2. It is a reading of the solver where a decap's
-  supply pin overlaps a neighbour's by 5 nm, not a change of the grid, and the
-  drop without the decaps stays 0.101% (run record IR1, ``make ir-decaps``).
+* Sign-off read the partition's static drop as 0.278% in releases 1.3 and
+  1.4, against 0.101% in release 1.2: a reading of the solver where a decap's
+  supply pin overlaps a neighbour's by 5 nm, not a change of the grid (run
+  record IR1, ``make ir-decaps``). Release 1.5's layout reads 0.108% (R10);
+  whether its decaps still overlap was not traced.
 * Three top-level mutants survive every run: bit 1 of the BIST collar's
   sticky fail inverted (it toggles on each March read and ends at 0), the
   BIST read enable held on (the macro model writes through, so a write with
   the read enable returns the written data) and one bank's BIST clock
   inverted (the access moves by half a cycle). With sound SRAMs none of them
   reaches a port.
+* The partition misses its power goal: 29.19 mW at the workload against
+  25.1 mW (R10), after three attempts (run record PW2). Half the flops that
+  mostly hold, 747 of 1,485, hold because the workload's data holds and have
+  no load condition in the RTL, so the gating rules give them no gate. It
+  stands in ``signoff/pending``, and the partition's sign-off is open on it,
+  so the top's is too.
+* By the partition's own bench alone, which is what sign-off counts at a
+  release (``--release``), 73.3% of the drawn mutants are caught against the
+  bar of 85%; the extra benches of the configuration (the partition bench and
+  the gating bench) bring it to 90%. The project does not run the release
+  bars, since items stand open.
+* The gating bench's ``test=seam`` catches the lost compare of
+  ``overlap_last`` only by when ``SEAM`` is written, to within about seven
+  cycles: it rests on the ADC-to-assembly latency and the seam solver's 34
+  cycles, and a legitimate change of either would fail it on a correct RTL.
+  The mutant of the lost reset of ``u_sync.run`` reaches no output (every
+  use of ``run`` is gated by ``low``), and stays a survivor.
+* The number of the top's spare flops on ``rclk`` follows the legalized
+  place of the register port's registers, and moved between 4 and 7 in
+  trial builds (5 in R10). The floorplan check holds each spare flop to the
+  rule, not to a count.
+* The spare grids take 50 clusters in the partition and 45 at the top,
+  against the plan's 40 and 28 (section Spare cells): the rows form strips
+  and bands that each need their own line of clusters. Each cluster has four
+  tie cells, since a tie cell drives eight pins at most.
+* The partition's tree came out 0.27 ns shorter than release 1.4's (1.460
+  against 1.735 ns), so its port registers clock further ahead of the top's:
+  flat port register skew is up to 0.48 ns against 0.30 ns in R8, within the
+  0.8-ns limit. The top's flow, timed against the budget views, ends at
+  -0.03 ns on ``adc0_data`` into ``u_chan0`` in R10's build; with the
+  partition's own views the route check (``make check-route``, on a build of
+  the same sources before R10, whose partition figures R10 repeated) reads
+  +0.070 ns, and sign-off (+0.145 ns) and the flat run (+0.072 ns) pass.
+* In the chip context of the timing models' check, with the chip's drivers
+  and loads, the ``scan`` group's setup in the functional mode reads
+  -0.008 ns flat and -0.012 ns through the model at the slow corner
+  (``scan_in[5]``, R10), against +0.229 ns in R9. These are the paths from
+  ``scan_in`` to the first flop of a chain, which the functional mode times
+  although ``scan_en`` is held low there and the flop takes its data input;
+  in the shift mode the same pins have +20.0 ns. The check itself passes,
+  since it compares the model with the flat layout (17.8 ps apart). The
+  chains' first flops moved when the stitch took in the spare flops; the
+  path was not traced further.
 * The top region is at 42.5% placed against 62% (R6), because ``u_chan0``'s
   column over the keep-out sets its height. It stays in ``signoff/pending``,
   and the floorplan check fails on it. Release 1.0's frozen outline gave

@@ -60,3 +60,6 @@ R9,0cc5a92,vdec,"whole sign-off with density, release 1.3 rebuilt",+0.265,0,+0.1
 R9,0cc5a92,vdec_channel_eco1,"whole sign-off of functional ECO 1 on release 1.3's partition, release 1.4",+0.557,0,+0.096,--,0,1.28
 R9,168ad9a,vdec_eco1,"whole sign-off of the top around the ECO'd partition, run again on R9's build",+0.265,0,+0.124,--,0,6.72
 R9,0cc5a92,flat,"flat timing of the ECO's tree, hand-off SPEF with fill counted",+0.220,0,+0.066,--,--,6.72
+R10,56c3d01,vdec_channel,"whole sign-off, release 1.5 from RTL with clock gates and spare cells, clean checkout (open: power goal)",+0.542,0,+0.115,--,0,1.28
+R10,56c3d01,vdec,"whole sign-off with density, release 1.5 (open: the partition's power goal)",+0.145,0,+0.121,--,0,6.72
+R10,56c3d01,flat,"flat timing, hand-off SPEF; with fill counted +0.072 and +0.038",+0.072,0,+0.049,--,--,6.72

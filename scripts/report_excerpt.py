@@ -12,8 +12,8 @@ for name, check in report["checks"].items():
     if misses:
         line += "  " + "; ".join(f"{item.get('name')}: {item.get('text', '')[:110]}" for item in misses[:2])
     print(line.rstrip())
-keys = ["setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns", "die_width_um",
-        "die_height_um", "cell_area_um2", "utilisation_pct", "power_mw", "ir_drop_pct", "drc_violations",
+keys = ["setup_slack_ns", "hold_slack_ns", "clock_latency_ns", "clock_skew_ns", "port_skew_ns", "clock_slew_ps", "die_width_um",
+        "die_height_um", "cell_area_um2", "utilisation_pct", "power_mw", "clock_power_mw", "sequential_power_mw", "ir_drop_pct", "drc_violations",
         "lines_percent", "branches_percent", "mutants_percent", "control_mutants_percent", "synth_cells",
         "cells_added", "cells_removed", "cells_resized", "cells_moved", "nets_rerouted"]
 figures = report["figures"]

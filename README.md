@@ -9,72 +9,67 @@ is hardened once and placed four times (`u_chan0` .. `u_chan3`) in the top
 `vdec`, which holds the register hub, four output FIFOs with their interleaver
 onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
 
-![The routed top of run R7 (release 1.2, drawn the same as R6): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
+![The routed top of run R10 (release 1.5): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
 
-**Status: release 1.4, functional ECO 1 on release 1.3, signed off at both
-levels.** Release 1.4 is commit 168ad9a. At the equalizer's coarse steps
-(`EQ_STEP` 4 and 8 LSBs) the adaptation loop ran the DC gain about five moves
-past its target and back, because a coefficient sees its own move five cycles
-late, so the first lines after a reset or a change of step could lose their
-line tags (run record E1). The specification now makes a move near the
-training level wait until the moves before it show, at those two steps. The
-change went in as an ECO on release 1.3's routed and filled partition: 38
-cells in the place of row fill, ten dead gates removed, no placed cell moved,
-the top's layout unchanged (design plan, section Functional ECO 1). In
-release 1.4's commit, release 1.3 stays as make builds it, and the RTL,
-specification and bench changes are patches in `eco/eco1/` that make applies
-to a copy. **The hand-off views are the ECO'd ones**, built there under
-`build/eco1/`. The main branch after that commit holds the change in the RTL,
-specification, cycle model and benches themselves, and no longer carries the
-ECO's patches, layout scripts and configurations, so release 1.4 is built
-from its commit. One `make signoff` from a clean
-checkout (run R9, `runs/r9_release.rst`) signed off release 1.3 again with
-R8's figures, and the ECO's configurations `vdec_channel_eco1` and
-`vdec_eco1` with their `[frozen]` tables; the project's own checks pass on
-both trees. The ECO's own acceptance runs miss their bounds at 1 and 2 LSBs,
-where the loop is left as released, and in the first frame after a reset in
-the top's reset sweep at 8 LSBs; both are listed below and in
-`signoff/pending`.
+**Status: release 1.5, the next base revision; both levels pass every
+sign-off check but one, and are open on the partition's power goal.**
+Release 1.5 is commit 56c3d01. It folds functional ECO 1 into the RTL,
+specification, cycle model and benches, puts ten register groups that mostly
+hold behind clock gates, and carries spare cells in both levels for
+metal-only changes, laid out afresh from the RTL at release 1.4's outlines,
+pins, keep-out and floorplan (design plan, section Next base revision). One
+`make signoff` from a clean checkout (run R10, `runs/r10_release.rst`) gave
+every verdict in one pass: `vdec_channel` SIGNOFF OPEN with 28 checks passed
+and only its power goal open, and `vdec` SIGNOFF OPEN with 30 passed and only
+`levels` open, which follows the partition's verdict. The partition draws
+29.19 mW at the workload, 7% under release 1.4's 31.4 mW, against a goal of
+25.1 mW: after three attempts (run record PW2) the miss is listed in
+`signoff/pending` with its cause, half the holding flops holding with the
+workload's data and having no load condition for a gate. The project's own
+checks pass on the new layout, with the two items listed as before (the top
+region's utilization and the equalizer runs' bounds).
 
 ## Targets and results
 
-Rows that name R9 come from run R9 (release 1.4, the ECO's tree unless said), rows that name R8 from run R8 at commit 489c709, the others from run R7
-at commit 8387397, whose layout R8 and R9 keep but for the decaps, the fill and the
-ECOs. The runs and their records are in `runs/`. The `eco1-` targets and ECO
-configurations that rows name are those of release 1.4's commit.
+Rows that name R10 come from run R10 (release 1.5, commit 56c3d01), which
+laid both levels out afresh; rows that name an older run give a figure that
+R10 did not measure again, from a layout that release 1.5 replaced. The runs
+and their records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.557 ns, top +0.265 ns, flat +0.220 ns on the hand-off extraction; with fill counted at worst +0.512, +0.220, +0.220 ns | R9 (ECO), `make eco1-fill-timing` |
-| `rclk` setup, 27 MHz, register port at 16.7 ns | 37.037 ns | flat `reg_` group +18.066 ns | R7 flat timing |
-| hold, slow and fast corners | 0 | partition +0.096 ns, top +0.124 ns, flat +0.066 ns (fast); with fill counted at worst +0.074, +0.124, +0.058 ns | R9 (ECO), `make eco1-fill-timing` |
-| scan shift at 25 MHz, setup and hold | 0 | flat +4.371 ns setup, +0.103 ns hold (fast) | R7 flat timing |
-| ADC inputs, 2.4 ns input delay | met | flat `adc` group +2.246 ns setup, +0.172 ns hold | R7 flat timing |
-| output stream and `out_ready`, 3.3 ns | met | flat `out_` group +0.552 ns setup, +0.189 ns hold | R7 flat timing |
-| partition ports within their budget, every context | budget table | all, least margin 0.172 ns without fill and 0.076 ns with it (`u_chan0` `cfg_rdata`) | R8 `make fill-timing` |
-| insertion delay, flat | 5.1 ns | 3.355 ns | R8 flat timing |
-| partition-to-top port register skew | 0.8 ns | 0.086 .. 0.302 ns | R8 flat timing |
+| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.542 ns, top +0.145 ns, flat +0.072 ns on the hand-off extraction; with fill counted at worst +0.493, +0.124, +0.072 ns | R10, `make fill-timing` |
+| `rclk` setup, 27 MHz, register port at 16.7 ns | 37.037 ns | flat `reg_` group +18.059 ns | R10 flat timing |
+| hold, slow and fast corners | 0 | partition +0.115 ns, top +0.121 ns, flat +0.049 ns (fast); with fill counted at worst +0.112, +0.121, +0.038 ns | R10, `make fill-timing` |
+| scan shift at 25 MHz, setup and hold | 0 | flat +5.596 ns setup, +0.049 ns hold (fast) | R10 flat timing |
+| ADC inputs, 2.4 ns input delay | met | flat `adc` group +2.261 ns setup, +0.204 ns hold | R10 flat timing |
+| output stream and `out_ready`, 3.3 ns | met | flat `out_` group +0.985 ns setup, +0.221 ns hold | R10 flat timing |
+| partition ports within their budget, every context | budget table | all, least margin 0.125 ns without fill (`u_chan0` `cfg_rdata`) | R10 flat timing |
+| insertion delay, flat | 5.1 ns | 3.189 ns | R10 flat timing |
+| partition-to-top port register skew | 0.8 ns | 0.403 .. 0.484 ns slow, 0.196 .. 0.236 ns fast | R10 flat timing |
+| partition power at the workload | goal 25.1 mW, 20% under release 1.4 | 29.19 mW (open, after three attempts, run record PW2) | R10 sign-off |
+| clock gates | enables from registers inside the partition, none through a port (BR-1) | 10 new, 67 a partition, 66 at the top; every enable timed, worst +0.964 ns | R10 flat timing |
+| spare cells | a cluster within about 100 um of every logic cell | partition 50 clusters, within 97.3 um; top 45, within 99.2 um, 5 flops on `rclk` | R10 floorplan check |
 | die area, keep-out included | 7.0 mm2 (goal 6.9034 mm2) | 6.717 mm2 (3,167.52 x 2,120.58 um) | R7 |
 | partition area | goal 1.2862 mm2 | 1.2837 mm2 (771.84 x 1,663.20 um) | R7 |
 | landscape die of about 3:2 | 1.35 .. 1.65 | 1.494 | R7 floorplan check |
 | PLL keep-out, 400 x 400 um at the south-west corner | no cells, routes or straps | clean | R7 floorplan check |
 | channels between partitions | 30 um | 20 um | R7 |
-| utilization | 62% | partition 59.6% placed, 63.9% routed; top region 42.5% placed (open) | R7 |
+| utilization | 62% | partition 60.8% placed with its spares; top region 43.7% placed (open); partition 63.9% routed in R7 | R10 floorplan check, R7 |
 | layers | signals Metal1 .. Metal5; grid Metal5 and TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | signals up to Metal5; grid TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | R7 sign-off |
-| static IR drop | 3% a rail, 1.5% at each level | partition 0.278% (0.101% without the decaps, which sign-off's solver misreads, run record IR1), top 0.107%; top 0.661% when fed only at the strap ends that a chip reaches | R9 sign-off, R8 `make ir-chip-feed`, IR1 |
-| router violations, antennas | 0 | 0 at both levels | R7 |
-| DRC, LVS | clean | clean at both levels, fill included | R8 sign-off |
-| throughput, `line_cycles` | at most 4,480 | 4,480 | R7, `test=workload` |
-| equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R7 bench |
-| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released (DC gain up to 0.55% and 0.85% against 0.24% and 0.49%) (open) | R9, `make eco1-bench` |
-| ECO 1 `[frozen]` against release 1.3 | goals from the ECO's estimate | 38 cells added, 10 removed, 0 resized, 0 moved, 94 nets routed again | R9 sign-off of `vdec_channel_eco1` |
-| cells | partition about 28,000, top about 16,000, about 130,000 in all | partition 25,830, top 7,226, 110,546 in all after synthesis (138,299 placed with scan, tree and repair) | R7 |
-| testbench | every run passes | 12 of 12 main-bench runs at both levels, 7 of 7 partition runs, seeds 1 .. 8 in CI | R7 |
-| coverage | 90% lines, 90% branches | partition 98.5%, 96.1%; top 98.7%, 96.5% | R7 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 86.7% and 85%, top 90% and 80% | R7 sign-off |
-| chip abstract of `vdec` | pins, obstructions and keep-out as the routed layout | 242 pins equal, 36.5 million shapes covered, keep-out and strap ends open, footprint without the keep-out | R7, `make check-abstract` |
-| density, assembled block | kit's rules, global and every 800-um window | pass: Activ 38.97%, Metal1 .. Metal5 38.02 .. 42.04%, TopMetal1 38.34%, TopMetal2 46.92% | R8 sign-off |
-| timing models of `vdec` | each pin as the flat layout, slow and fast corners | all 234 data pins within 24.1 ps, setup and hold, at three corners in `func` and two in `shift`, check at 30 ps | R7, `make check-models` |
+| static IR drop | 3% a rail, 1.5% at each level | partition 0.108%, top 0.099%; top 0.616% when fed only at the strap ends that a chip reaches | R10 sign-off, `make ir-chip-feed` |
+| router violations, antennas | 0 | 0 at both levels | R10 sign-off |
+| DRC, LVS | clean | clean at both levels, fill included | R10 sign-off |
+| throughput, `line_cycles` | at most 4,480 | 4,480 | R10, `test=workload` |
+| equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R10 bench |
+| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released (DC gain up to 0.55% and 0.85% against 0.24% and 0.49%) (open) | R10, `make eq-bench` |
+| cells | partition about 28,000, top about 16,000, about 130,000 in all | after synthesis partition 25,730, top 7,226; placed without spares partition 28,264, top 10,105, with 750 and 675 spare cells beside them | R10 |
+| testbench | every run passes | 12 of 12 main-bench runs at both levels, 7 of 7 partition runs and 2 of 2 gating runs; seeds 1 .. 8 in CI | R10 |
+| coverage | 90% lines, 90% branches | partition 98.6%, 96.1%; top 98.7%, 96.5% | R10 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 100%, top 93.3% and 85% | R10 sign-off |
+| chip abstract of `vdec` | pins, obstructions and keep-out as the routed layout | 242 pins equal, keep-out and strap ends open, footprint without the keep-out | R10, `make check-abstract` |
+| density, assembled block | kit's rules, global and every 800-um window | pass: Activ 38.96%, Metal1 .. Metal5 37.39 .. 41.70%, TopMetal1 38.05%, TopMetal2 46.92% | R10 sign-off |
+| timing models of `vdec` | each pin as the flat layout, slow and fast corners | every data pin within 17.8 ps, setup and hold, at three corners in `func` and two in `shift`, check at 30 ps | R10, `make check-models` |
 
 Release 1.0 (R5) met the same targets but two. Its die is 1.86:1, and its
 top joins the FIFO SRAMs to the grid with Metal5 straps, which puts power on
@@ -85,6 +80,42 @@ SRAMs from TopMetal2 by via stacks. In R5 the top region was at 33.9% placed
 and the partition at 64.8% routed.
 
 ## What is closed and what is open
+
+Closed in release 1.5 (the Flensburg-VDEC design review, section Next base
+revision, rows BR-1 .. BR-4, and run records PW1, PW2 and R10): functional
+ECO 1 in the sources, with the ECO's bench runs as the project's own
+equalizer runs (`make eq-bench`, `make eq-trace`) and the locked benches
+equal to release 1.4's; the power estimate, committed before the RTL change;
+ten clock gates by the plan's rules, none on an enable through a port, each
+enable's slack reported in the flat run; spare cells in both levels with
+their reach, contents and clocks held by the floorplan check and its
+self-test, their flops in the scan chains; and the whole design laid out
+afresh and signed off in one pass. Open from it: the partition's power goal
+(29.19 mW against 25.1 mW), which leaves both levels' sign-off open, listed
+in `signoff/pending` with its cause.
+
+Release 1.5 against release 1.4, power and clock (R9's ECO'd tree against
+R10; `runs/r10_release.rst` has the whole table):
+
+| figure | release 1.4 (R9) | release 1.5 (R10) |
+|---|---|---|
+| partition power at the workload | 31.45 mW | 29.19 mW |
+| partition clock network / flops | 8.31 / 19.29 mW | 7.71 / 17.60 mW |
+| top's own power (`vdec` less four partitions) | 12.50 mW | 13.38 mW |
+| `vdec` power | 138.29 mW | 130.15 mW |
+| clock gates, partition / top | 57 / 66 | 67 / 66 |
+| clock tree cells, partition | 731 (532 leaf) | 762 (561 leaf) |
+| clock tree cells, top | 648 (420 leaf) | 686 (444 leaf) |
+| partition insertion delay / skew / port skew | 1.735 / 0.460 / 0.367 ns | 1.460 / 0.138 / 0.076 ns |
+| top insertion delay / skew / port skew | 3.003 / 0.248 / 0.109 ns | 2.858 / 0.210 / 0.062 ns |
+| flat insertion delay, slow | 3.355 ns | 3.189 ns |
+| flat port register skew, slow / fast | 0.201 .. 0.302 / 0.086 .. 0.174 ns | 0.403 .. 0.484 / 0.196 .. 0.236 ns |
+| clock slew at typical, partition / top | 65.3 / 66.3 ps | 68.3 / 64.8 ps |
+| spare cells, partition / top | none | 750 in 50 clusters / 675 in 45 |
+
+The top's own power rose by 0.88 mW with its 45 spare flops on the tree and a
+tree of 38 more cells. The partition's tree came out 0.27 ns shorter, which
+widened the flat port register skew within its 0.8-ns limit.
 
 Closed in release 1.4 (the Flensburg-VDEC design review, section Functional
 ECO 1, and run records E1, IR1 and R9): the equalizer's largest step, traced
@@ -134,8 +165,10 @@ Open, listed in `signoff/pending` with its figures: the top region is at
 over the PLL keep-out, not by the top's cells. The best figure of each
 outline tried was 33.9% with release 1.0's frozen outline (R5, 1.86:1),
 49.1% with `u_chan0` east of the keep-out (F1d, 2.30:1) and 42.5% with the
-derivative (R6, 1.494:1). Also not met: the partition is at 63.9% routed
-against 62% (59.6% placed, within the floorplan check's window). The
+derivative (R6, 1.494:1); R10 reads 43.7% placed, with the top's spare
+cells. Also not met: the partition is at 63.9% routed against 62% (R7; 59.6%
+placed then, 60.8% placed with its spare cells in R10, within the floorplan
+check's window). The partition's power goal is open as said above. The
 weaknesses that probes, reviews and the runs found are listed in the design
 plan, section Known weaknesses.
 
@@ -170,10 +203,16 @@ command's lock, design, bench, coverage and mutant checks at both levels, the
 main bench at seeds 1 to 8, the flow through detailed routing with its route
 check, early sign-off on the placed designs, the floorplan and scan check,
 equivalence of the last netlists with the RTL, and the project's own
-four-state, scan shift and flat timing checks.
+four-state, scan shift and flat timing checks, and the floorplan check's
+self-test on the spare reach.
 
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
-views and runs the whole sign-off of each level and the project's own checks.
+views and runs the whole sign-off of each level and the project's own checks:
+four-state, scan shift, flat timing with every gate enable's slack, fill
+timing, the floorplan of both levels with its self-test, the top through the
+partition's views (`make model-timing`), the top's drop as a chip feeds it
+(`make ir-chip-feed`), the clock tree cells (`make clock-tree`) and the
+equalizer runs.
 `make views` builds the hand-off views into `build/views/` (see the
 Flensburg-VDEC integration notes), the chip's abstract and timing models of
 `vdec` among them, and runs the checks of those two: `make check-abstract`
@@ -189,7 +228,9 @@ and judges each figure against its bound (`build/eq/bench/table.txt`), and
 run. CI runs both. Functional ECO 1's own targets (`make eco1-src`,
 `eco1-layout`, `eco1-views`, `eco1-checks`, `eco1-bench` and
 `eco1-additive-selftest`) are in release 1.4's commit. `make
-ir-decaps` solves the partition's drop with and without its decaps. Other
+ir-decaps` solves the partition's drop with and without its decaps, and
+`scripts/power_groups.py` groups a sign-off power run's flops by register,
+clock and activity (run record PW1). Other
 targets: `make place`, `make route`, `make gds`, `make synth`, `make
 equiv`, `make fourstate`, `make scan-shift`, `make flat-timing`, `make
 model-timing`, `make bench-seeds`.
@@ -203,11 +244,12 @@ extracts the hand-off parasitics, and KLayout streams the GDS.
 ## Releases
 
 Each release is named by its commit. A fresh clone of the main branch holds
-no tags, so check a release out by its commit (`git checkout 489c709`), and set
+no tags, so check a release out by its commit (`git checkout 56c3d01`), and set
 a local tag on it if that is handy.
 
 | release | commit | run | what it is |
 |---|---|---|---|
+| 1.5 | 56c3d01 | R10 | the next base revision from RTL: ECO 1 in the sources, ten clock gates, spare cells in both levels; open on the partition's power goal |
 | 1.4 | 168ad9a | R9 | functional ECO 1 on release 1.3's partition: the equalizer's moves at 4 and 8 LSBs wait near the target; hand-off views are the ECO'd ones |
 | 1.3 | 489c709 | R8 | release 1.2 with metal and Activ fill at both levels, decaps in the free rows, and timing with the fill counted |
 | 1.2 | 8387397 | R7 | release 1.1's layout with the chip's abstract and timing models of `vdec` and their checks |

@@ -1921,6 +1921,15 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   the read enable returns the written data) and one bank's BIST clock
   inverted (the access moves by half a cycle). With sound SRAMs none of them
   reaches a port.
+* Release 1.5 does not keep release 1.4's pin places, which the plan asks
+  for: the pin placer placed the pins afresh within their edges, layers and
+  ranges, and 213 of the top's 240 signal pins moved by up to 77.8 um, 105 of
+  the partition's 134 too (run record R10, section Pins). A floorplan that
+  places every pin at its release 1.4 place from R9's DEFs was tried after
+  R10: the partition closed, but the top's FIFO 3 BIST address pins did not
+  (hold +0.002 ns, slew up to 1.64 ns against 0.595 ns, from route-ECO delay
+  cells placed on the far side of the macro), and three fixes tried there
+  did not close it. It was not committed.
 * The partition misses its power goal: 29.19 mW at the workload against
   25.1 mW (R10), after three attempts (run record PW2). Half the flops that
   mostly hold, 747 of 1,485, hold because the workload's data holds and have

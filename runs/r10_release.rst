@@ -119,3 +119,30 @@ clusters, 675 spare cells beside 10,105 (6.7%), every logic cell within
 partition's chains hold 952, 952, 952 and 950 flops (939 each in release
 1.4, with the 50 spare flops), and the top's 844, 844, 839 and 101. Scan
 shift passes through every chain of the routed layout.
+
+Pins
+----
+
+Release 1.5 does not keep release 1.4's pin places. The floorplan stage ran
+the pin placer on the new netlists within each group's edge, layer and range,
+as every release before did, and the places follow the netlist: against
+release 1.4's abstract, 213 of the top's 240 signal pins moved (ADC buses by
+up to 77.8 um, the register port by up to 64.7 um, the output stream by up to
+36.5 um, the scan pins by up to 27.8 um; ``vclk`` and ``vrst_n`` stayed), and
+105 of the partition's 134. Edges, layers, ranges and names are unchanged,
+and the abstract check holds R10's abstract to R10's layout.
+
+After R10, the floorplan stage was made to place every signal pin at its
+release 1.4 place, from lists written out of R9's routed DEFs, in a working
+tree that was not committed. Both levels then had release 1.4's pins line for
+line. The partition closed as before (sign-off timing +0.597 / +0.105 ns,
+29.42 mW), but the top did not within the session: the top's hold at the FIFO
+3 SRAM's BIST address pins came out at +0.002 ns in sign-off, and the route
+ECO's two delay cells there were placed 134 to 168 um from the pins, on the
+far side of the macro, which broke the pins' slew limit (1.64 ns against
+0.595 at the slow corner). Three fixes were tried on that build: placing the
+delay cell at the row fill nearest its load pin (slew 1.05 ns and a hold
+miss of 0.007 ns on a third pin), a buffer in place of the delay cell
+(slew 1.07 ns against 1.0 on the hold cell before it) and placing the cell at
+the row fill nearest its driver (slew 1.64 ns, legalization moved it
+174 um). None was kept, and the pin places stay open for the next revision.

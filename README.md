@@ -27,7 +27,13 @@ and only its power goal open, and `vdec` SIGNOFF OPEN with 30 passed and only
 `signoff/pending` with its cause, half the holding flops holding with the
 workload's data and having no load condition for a gate. The project's own
 checks pass on the new layout, with the two items listed as before (the top
-region's utilization and the equalizer runs' bounds).
+region's utilization and the equalizer runs' bounds). **The pins are not
+release 1.4's places**: they keep their edges, layers, ranges and names, but
+the pin placer placed them afresh, and 213 of the top's 240 signal pins moved
+by up to 77.8 um; a floorplan at release 1.4's places was tried after R10
+and left the top's FIFO 3 BIST address pins unclosed (run record R10,
+section Pins). A chip floorplan made against release 1.4's abstract must
+take R10's places (integration notes, section Pins).
 
 ## Targets and results
 
@@ -92,7 +98,8 @@ their reach, contents and clocks held by the floorplan check and its
 self-test, their flops in the scan chains; and the whole design laid out
 afresh and signed off in one pass. Open from it: the partition's power goal
 (29.19 mW against 25.1 mW), which leaves both levels' sign-off open, listed
-in `signoff/pending` with its cause.
+in `signoff/pending` with its cause; and the pin places, which moved within
+their ranges instead of staying release 1.4's.
 
 Release 1.5 against release 1.4, power and clock (R9's ECO'd tree against
 R10; `runs/r10_release.rst` has the whole table):

@@ -58,7 +58,7 @@ partition setup / hold                   +0.557 / +0.096 ns     +0.542 / +0.115 
 top setup / hold                         +0.265 / +0.124 ns     +0.145 / +0.121 ns
 flat setup / hold, hand-off extraction   +0.220 / +0.066 ns     +0.072 / +0.049 ns
 flat, fill counted                       +0.220 / +0.058 ns     +0.072 / +0.038 ns
-least port budget margin, no fill        0.172 ns (R8)          0.125 ns (cfg_rdata)
+least port budget margin, fill counted   0.076 ns (cfg_rdata)   0.125 ns (cfg_rdata)
 partition clock latency / skew           1.735 / 0.460 ns       1.460 / 0.138 ns
 partition port skew (sign-off)           0.367 ns               0.076 ns
 top clock latency / skew                 3.003 / 0.248 ns       2.858 / 0.210 ns

@@ -50,7 +50,7 @@ and their records are in `runs/`.
 | scan shift at 25 MHz, setup and hold | 0 | flat +5.596 ns setup, +0.049 ns hold (fast) | R10 flat timing |
 | ADC inputs, 2.4 ns input delay | met | flat `adc` group +2.261 ns setup, +0.204 ns hold | R10 flat timing |
 | output stream and `out_ready`, 3.3 ns | met | flat `out_` group +0.985 ns setup, +0.221 ns hold | R10 flat timing |
-| partition ports within their budget, every context | budget table | all, least margin 0.125 ns without fill (`u_chan0` `cfg_rdata`) | R10 flat timing |
+| partition ports within their budget, every context | budget table | all, least margin 0.125 ns on the hand-off extraction, which counts the fill (`u_chan0` `cfg_rdata`) | R10 flat timing |
 | insertion delay, flat | 5.1 ns | 3.189 ns | R10 flat timing |
 | partition-to-top port register skew | 0.8 ns | 0.403 .. 0.484 ns slow, 0.196 .. 0.236 ns fast | R10 flat timing |
 | partition power at the workload | goal 25.1 mW, 20% under release 1.4 | 29.19 mW (open, after three attempts, run record PW2) | R10 sign-off |

@@ -146,3 +146,11 @@ miss of 0.007 ns on a third pin), a buffer in place of the delay cell
 (slew 1.07 ns against 1.0 on the hold cell before it) and placing the cell at
 the row fill nearest its driver (slew 1.64 ns, legalization moved it
 174 um). None was kept, and the pin places stay open for the next revision.
+
+Continuous integration
+----------------------
+
+The CI script ran on a clean clone of commit f98c00c (release 1.5 with its
+records and documents) with an empty HOME: 12 passed, 2 open
+(``check-floorplan-vdec`` and ``eq-bench``, both in ``signoff/pending``),
+0 failed, in 1,012 s.

@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Write a level's pin table from a routed DEF.
+
+The pin table is the level's pin contract (design plan, section Pin contract): one signal pin a
+row with its edge, layer, centre and size. This script wrote the committed tables once, from the
+routed DEFs of release 1.4; from then on the tables are the source and are edited by hand.
+
+Each signal pin must have exactly one rectangle on one layer, placed in orientation N, and touch
+exactly one edge of the die. Supply pins (USE POWER or GROUND) are left out: the grid makes them.
+Anything else stops the script.
+
+usage: pin_table.py --def DEF --level NAME --source TEXT --out TABLE
+"""
+import argparse
+import re
+import sys
+
+PIN_START = re.compile(r"^\s*-\s+(\S+)\s+\+\s+NET\s+(\S+)(.*)$")
+LAYER = re.compile(r"\+\s*LAYER\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+PLACED = re.compile(r"\+\s*(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+def fail(text):
+    print(f"pin_table: ERROR {text}", file=sys.stderr)
+    sys.exit(1)
+
+
+def read_def(path):
+    units = None
+    die = None
+    pins = []
+    in_pins = False
+    current = None
+    with open(path) as handle:
+        for line in handle:
+            if units is None:
+                match = re.match(r"^UNITS DISTANCE MICRONS (\d+) ;", line)
+                if match:
+                    units = int(match.group(1))
+                    continue
+            if die is None:
+                match = re.match(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", line)
+                if match:
+                    die = tuple(int(v) for v in match.groups())
+                    continue
+            if re.match(r"^PINS \d+ ;", line):
+                in_pins = True
+                continue
+            if not in_pins:
+                continue
+            if line.startswith("END PINS"):
+                break
+            match = PIN_START.match(line)
+            if match:
+                current = {"name": match.group(1), "text": match.group(3), "layers": [], "place": None}
+                pins.append(current)
+                continue
+            if current is None:
+                if line.strip():
+                    fail(f"unread line in the PINS section: {line.rstrip()}")
+                continue
+            current["text"] += " " + line.strip()
+            match = LAYER.search(line)
+            if match:
+                current["layers"].append((match.group(1), *(int(v) for v in match.groups()[1:])))
+            match = PLACED.search(line)
+            if match:
+                current["place"] = (int(match.group(2)), int(match.group(3)), match.group(4))
+    if units is None or die is None or not pins:
+        fail(f"{path}: no UNITS, DIEAREA or PINS section")
+    return units, die, pins
+
+
+def natural(name):
+    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--def", dest="def_path", required=True)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--source", required=True, help="what the DEF is, for the table's head")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    units, die, pins = read_def(args.def_path)
+    dx0, dy0, dx1, dy1 = die
+    rows = []
+    for pin in pins:
+        if re.search(r"\+\s*USE\s+(POWER|GROUND)", pin["text"]):
+            continue
+        if len(pin["layers"]) != 1:
+            fail(f"{pin['name']}: {len(pin['layers'])} rectangles, one expected")
+        if pin["place"] is None:
+            fail(f"{pin['name']}: not placed")
+        layer, rx0, ry0, rx1, ry1 = pin["layers"][0]
+        px, py, orient = pin["place"]
+        if orient != "N":
+            fail(f"{pin['name']}: orientation {orient}, N expected")
+        x0, y0, x1, y1 = px + rx0, py + ry0, px + rx1, py + ry1
+        edges = []
+        if y0 == dy0:
+            edges.append("bottom")
+        if y1 == dy1:
+            edges.append("top")
+        if x0 == dx0:
+            edges.append("left")
+        if x1 == dx1:
+            edges.append("right")
+        if len(edges) != 1:
+            fail(f"{pin['name']}: touches {len(edges)} die edges, one expected")
+        edge = edges[0]
+        if edge in ("bottom", "top"):
+            width, depth = x1 - x0, y1 - y0
+        else:
+            width, depth = y1 - y0, x1 - x0
+        if (x0 + x1) % 2 or (y0 + y1) % 2:
+            fail(f"{pin['name']}: centre off the database grid")
+        rows.append((pin["name"], edge, layer, (x0 + x1) // 2, (y0 + y1) // 2, width, depth))
+
+    def um(value):
+        return f"{value / units:.3f}"
+
+    with open(args.out, "w") as out:
+        out.write(f"# Pin table of {args.level}: the level's pin contract (design plan, section Pin contract)\n")
+        out.write(f"# Generated by scripts/pin_table.py from {args.source}.\n")
+        out.write("# From then on this table is the source: a pin added or moved is edited here by hand, with\n")
+        out.write("# a comment line above its row that gives the reason.\n")
+        out.write("# Units are um. x and y are the centre of the pin's rectangle; width runs along the edge and\n")
+        out.write("# depth into the die. Supply pins are made by the grid and have no row.\n")
+        out.write(f"# die {um(dx0)} {um(dy0)} {um(dx1)} {um(dy1)}\n")
+        out.write("# name edge layer x y width depth\n")
+        for name, edge, layer, x, y, width, depth in sorted(rows, key=lambda row: natural(row[0])):
+            out.write(f"{name} {edge} {layer} {um(x)} {um(y)} {um(width)} {um(depth)}\n")
+    print(f"pin_table: {len(rows)} signal pins of {args.level} written to {args.out}")
+
+
+if __name__ == "__main__":
+    main()

@@ -71,7 +71,7 @@ run_stage = mkdir -p $(PNR_BUILD)/$(1) && start=$$(date +%s) && \
 define level_rules
 $(1)_SETTINGS := flow/settings/$(1).tcl $(FLOW_COMMON)
 
-$(PNR_BUILD)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(SDC_INPUTS_$(1)) flow/floorplan/floorplan.tcl flow/floorplan/$(1).tcl \
+$(PNR_BUILD)/$(1)/1_floorplan.odb: $(NETLIST_$(1)) $(SDC_$(1)) $(SDC_INPUTS_$(1)) flow/floorplan/floorplan.tcl flow/floorplan/$(1).tcl flow/floorplan/pins.tcl constraints/pins/$(1).pins \
   flow/scan/cells.tcl $$($(1)_SETTINGS) $(2)
 	$$(call run_stage,$(1),floorplan/floorplan,1_floorplan)
 
@@ -96,7 +96,7 @@ doc/images/$(1)_routed.png: build/$(1)/final.def flow/image/routed.tcl
 	$(VIEWER) flow/image/routed.tcl
 	magick $$@ -colors 32 $$@
 
-check-floorplan-$(1): $(PNR_BUILD)/$(1)/4_place.def
+check-floorplan-$(1): $(PNR_BUILD)/$(1)/4_place.def constraints/pins/$(1).pins
 	LEVEL=$(1) DEF=$$< PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) $(VIEWER) scripts/check_floorplan.tcl
 
 early-$(1): $(PNR_BUILD)/$(1)/4_place.def $(2)
@@ -151,10 +151,12 @@ $(eval $(call level_rules,vdec_channel,))
 $(eval $(call level_rules,vdec,$(PARTITION_VIEWS) $(CORNER_VIEWS) $(BUDGET_VIEWS),$(PARTITION_GDS),$(word 1,$(PARTITION_VIEWS))))
 
 # A copy of the placed partition without the spare cluster nearest its centre must fail the check
-# on the spare reach, and on no line that the placed partition passes.
+# on the spare reach, and a copy with one pin moved two tracks on the pin table, each on no line
+# that the placed partition passes.
 .PHONY: check-floorplan-selftest
 FLOORPLAN_BAD := build/checks/floorplan
-check-floorplan-selftest: $(PNR_BUILD)/vdec_channel/4_place.def tests/floorplan/drop_cluster.tcl scripts/check_floorplan.tcl
+check-floorplan-selftest: $(PNR_BUILD)/vdec_channel/4_place.def tests/floorplan/drop_cluster.tcl tests/floorplan/move_pin.tcl \
+  scripts/check_floorplan.tcl constraints/pins/vdec_channel.pins
 	@rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
 	DEF=$< BAD_DEF=$(FLOORPLAN_BAD)/vdec_channel.def $(VIEWER) tests/floorplan/drop_cluster.tcl
 	@LEVEL=vdec_channel DEF=$< $(VIEWER) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/placed.txt 2>&1; \
@@ -166,7 +168,14 @@ check-floorplan-selftest: $(PNR_BUILD)/vdec_channel/4_place.def tests/floorplan/
 	  || { echo "check-floorplan-selftest: FAIL, the copy did not fail on the spare reach"; exit 1; }
 	@test $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/dropped.txt) -eq $$(( $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/placed.txt) + 1 )) \
 	  || { echo "check-floorplan-selftest: FAIL, the copy failed on other lines too"; grep '^FAIL:' $(FLOORPLAN_BAD)/dropped.txt; exit 1; }
-	@echo "check-floorplan-selftest: passed, the check fails on the spare reach without one cluster"
+	DEF=$< BAD_DEF=$(FLOORPLAN_BAD)/moved.def PIN=cfg_rdata[0] $(VIEWER) tests/floorplan/move_pin.tcl
+	@if LEVEL=vdec_channel DEF=$(FLOORPLAN_BAD)/moved.def $(VIEWER) scripts/check_floorplan.tcl \
+	  > $(FLOORPLAN_BAD)/moved.txt 2>&1; then echo "check-floorplan-selftest: FAIL, the check passed the moved pin"; exit 1; fi
+	@grep '^FAIL: pins as in the pin table, 1 not so: cfg_rdata\[0\] at' $(FLOORPLAN_BAD)/moved.txt \
+	  || { echo "check-floorplan-selftest: FAIL, the moved pin did not fail the pin table"; grep '^FAIL:' $(FLOORPLAN_BAD)/moved.txt; exit 1; }
+	@test $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/moved.txt) -eq $$(( $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/placed.txt) + 1 )) \
+	  || { echo "check-floorplan-selftest: FAIL, the moved pin failed other lines too"; grep '^FAIL:' $(FLOORPLAN_BAD)/moved.txt; exit 1; }
+	@echo "check-floorplan-selftest: passed, the check fails on the spare reach without one cluster and on one moved pin"
 
 # the top's own clock trunk
 $(PNR_BUILD)/vdec/5_cts.odb: flow/cts/trunk.tcl
@@ -216,17 +225,19 @@ $(VIEWS)/vdec/vdec.lef: $(PNR_BUILD)/vdec/8_finish.odb flow/views/abstract.tcl f
 	$(call view_step,vdec,$(PNR),abstract,10_abstract)
 
 
-# The abstract held to the routed DEF and the merged GDS: pins, keep-out and cover of every shape.
-# The self-test damages copies of the built abstract, and each must fail for its own reason.
+# The abstract held to the routed DEF and the merged GDS (pins, keep-out and cover of every shape)
+# and its signal pins to the pin table. The self-test damages copies of the built abstract, and
+# each must fail for its own reason.
 .PHONY: check-abstract check-abstract-selftest
 ABSTRACT_CHECK := build/checks/abstract
 ABSTRACT_GDS := $(VIEWS)/vdec/vdec.gds
+ABSTRACT_PINS := constraints/pins/vdec.pins
 abstract_check = $(PYTHON_EXE) scripts/check_abstract.py --lef $(1) --def build/vdec/final.def \
-  --gds $(2) --settings flow/settings/vdec.tcl --threads $(CHECKS_THREADS)
+  --gds $(2) --pins $(ABSTRACT_PINS) --settings flow/settings/vdec.tcl --threads $(CHECKS_THREADS)
 
 check-abstract: $(ABSTRACT_CHECK)/vdec.pass
 
-$(ABSTRACT_CHECK)/vdec.pass: $(VIEWS)/vdec/vdec.lef build/vdec/final.def $(ABSTRACT_GDS) \
+$(ABSTRACT_CHECK)/vdec.pass: $(VIEWS)/vdec/vdec.lef build/vdec/final.def $(ABSTRACT_GDS) $(ABSTRACT_PINS) \
   flow/settings/vdec.tcl scripts/check_abstract.py
 	@mkdir -p $(@D) && rm -f $@
 	$(call abstract_check,$<,$(ABSTRACT_GDS)) > $(ABSTRACT_CHECK)/vdec.txt 2>&1; status=$$?; \

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# The top's chip abstract held to its routed DEF and merged GDS
+# The top's chip abstract held to its routed DEF, merged GDS and pin table
 import argparse
 import os
 import re
@@ -374,6 +374,114 @@ def read_def_straps(stream, strap_layer):
 
 
 # -----------------------------------------------------------------------------------------------
+# pin table: one signal pin a row, centre, width along the edge and depth into the die, in um
+
+# where each edge lies in a box (x0, y0, x1, y1)
+EDGES = {"left": 0, "bottom": 1, "right": 2, "top": 3}
+SUPPLY = ("POWER", "GROUND")
+# Half a width or depth may fall between two grid points, so corners are compared to 1 dbu.
+TABLE_TOLERANCE_DBU = 1
+
+
+def table_number(text, dbu, where):
+    try:
+        return float(text) * dbu
+    except ValueError:
+        raise Unreadable(f"{where}: '{text}' is not a number") from None
+
+
+def read_pin_table(path, dbu):
+    try:
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}") from None
+    table = {"die": None, "rows": {}}
+    for number, line in enumerate(lines, 1):
+        where = f"{path}, line {number}"
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0].startswith("#"):
+            if fields[:2] == ["#", "die"]:
+                if table["die"] is not None or len(fields) != 6:
+                    raise Unreadable(f"{where}: die line not read")
+                table["die"] = [table_number(value, dbu, where) for value in fields[2:]]
+            continue
+        if len(fields) != 7:
+            raise Unreadable(f"{where}: {len(fields)} fields, 7 expected (name edge layer x y width depth)")
+        name, edge, layer = fields[:3]
+        if edge not in EDGES:
+            raise Unreadable(f"{where}: edge '{edge}' not read")
+        if name in table["rows"]:
+            raise Unreadable(f"{where}: {name} given twice")
+        x, y, width, depth = (table_number(value, dbu, where) for value in fields[3:])
+        if width <= 0 or depth <= 0:
+            raise Unreadable(f"{where}: width and depth must be positive")
+        across, along = (width, depth) if edge in ("bottom", "top") else (depth, width)
+        table["rows"][name] = {"edge": edge, "layer": layer,
+                               "box": (x - across / 2, y - along / 2, x + across / 2, y + along / 2)}
+    if table["die"] is None:
+        raise Unreadable(f"{path}: no '# die x0 y0 x1 y1' line")
+    if not table["rows"]:
+        raise Unreadable(f"{path}: no rows")
+    return table
+
+
+# three decimals, where :g would round coordinates above 1000 um to two
+def micron(value):
+    return f"{round(value, 3) + 0.0:.3f}".rstrip("0").rstrip(".")
+
+
+def near(first, second):
+    return all(abs(a - b) <= TABLE_TOLERANCE_DBU + 1e-6 for a, b in zip(first, second))
+
+
+def table_differences(table, outline, lef_pins, dbu):
+    """One text for each row or signal pin of the abstract that the other does not match."""
+    def text(values):
+        return "(" + " ".join(micron(value / dbu) for value in values) + ")"
+
+    differences = []
+    die = table["die"]
+    corners_of_outline = (outline.left, outline.bottom, outline.right, outline.top)
+    if not near(die, corners_of_outline):
+        differences.append(f"the table's die {text(die)} um is not the abstract's outline "
+                           f"{text(corners_of_outline)} um")
+    for name, row in table["rows"].items():
+        box = row["box"]
+        edge = EDGES[row["edge"]]
+        if not near([box[edge]], [die[edge]]):
+            differences.append(f"{name}: its row {row['layer']} {text(box)} um does not reach the {row['edge']} edge")
+            continue
+        pin = lef_pins.get(name)
+        if pin is None:
+            differences.append(f"{name} has a row but no pin in the abstract")
+            continue
+        if pin["use"] in SUPPLY:
+            differences.append(f"{name} has a row but is a {pin['use']} pin in the abstract")
+            continue
+        shapes = [(layer, shape) for layer, boxes in pin["shapes"].items() for shape in boxes]
+        if len(shapes) != 1:
+            differences.append(f"{name} has {len(shapes)} rectangles in the abstract, "
+                               f"its row one on {row['layer']} {text(box)} um")
+            continue
+        layer, shape = shapes[0]
+        drawn = (shape.left, shape.bottom, shape.right, shape.top)
+        if layer != row["layer"] or not near(drawn, box):
+            offset = ""
+            if layer == row["layer"]:
+                shift_x = (drawn[0] + drawn[2] - box[0] - box[2]) / 2 / dbu
+                shift_y = (drawn[1] + drawn[3] - box[1] - box[3]) / 2 / dbu
+                offset = f", moved by ({micron(shift_x)}, {micron(shift_y)}) um"
+            differences.append(f"{name} on {layer} at {text(drawn)} um, its row {row['layer']} {text(box)} um{offset}")
+    for name, pin in sorted(lef_pins.items()):
+        if pin["use"] not in SUPPLY and name not in table["rows"]:
+            differences.append(f"{name} of the abstract has no row")
+    return differences
+
+
+# -----------------------------------------------------------------------------------------------
 # settings and layer map
 
 def settings(path):
@@ -460,6 +568,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--settings", required=True, help="the top's layout settings, for keepout and supply_pin_layers")
+    parser.add_argument("--pins", help="the level's pin table, to which the abstract's signal pins are held")
     parser.add_argument("--top", default="vdec")
     parser.add_argument("--layer-properties",
                         default=os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"),
@@ -475,6 +584,7 @@ def main():
     try:
         keepout_um, strap_layer = settings(arguments.settings)
         lef = read_lef(arguments.lef)
+        table = read_pin_table(arguments.pins, lef["dbu"]) if arguments.pins else None
         routed = read_def(arguments.def_file, strap_layer)
         numbers, purposes = layer_numbers(arguments.layer_properties)
         fills = fill_sources(purposes, arguments.layer_properties)
@@ -532,6 +642,13 @@ def main():
             difference = region(pin["shapes"].get(layer, [])) ^ region(shapes.get(layer, []))
             if not difference.is_empty():
                 fail("pin mismatch", f"{name} on {layer} differs from {what} at {um(difference.bbox(), dbu)}")
+
+    # signal pins against the pin table
+    if table is not None:
+        lef_outline = db.Box(0, 0, *macro["size"]) if "size" in macro else outline
+        table_report = table_differences(table, lef_outline, lef_pins, dbu)
+        for difference in table_report:
+            fail("pin table", difference)
 
     # antenna figures, which the chip's antenna check needs at every signal pin
     for name, pin in sorted(lef_pins.items()):
@@ -681,6 +798,12 @@ def main():
 
     # summary
     print(f"abstract {arguments.lef}: {len(lef_pins)} pins, {compared} compared with {arguments.def_file}")
+    if table is not None:
+        signals = sum(pin["use"] not in SUPPLY for pin in lef_pins.values())
+        print(f"pin table {arguments.pins}: {len(table['rows'])} rows, {signals} signal pins in the abstract, "
+              f"{len(table_report)} differ")
+    else:
+        print("pin table not given, so the pins are held to the routed DEF alone")
     print(f"keep-out {um(keepout, dbu)}, outline {um(outline, dbu)}, straps on {strap_layer}")
     print(f"footprint on {OVERLAP}: {footprint.count()} rectangles, {footprint.area() / dbu ** 2:,.0f} um2")
     print(f"{'layer':<10} {'obstructions':>12} {'pin shapes':>10} {'shapes judged':>14} {'to keep-out':>12}  by purpose")

@@ -293,6 +293,82 @@ if {$level eq "vdec_channel"} {
   pins_on {scan_* test_mode} top 0 $out_west
 }
 
+# pins against the level's pin table: same set of names, and each on its row's layer and rectangle
+proc table_faults {path} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [dict create]
+  set faults {}
+  set file [open $path]
+  set number 0
+  foreach line [split [read $file] \n] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[llength $line] != 7} {
+      lappend faults "$path line $number unread"
+      continue
+    }
+    lassign $line name edge layer x y width depth
+    if {$edge in {bottom top}} {
+      lassign [list $width $depth] w h
+    } elseif {$edge in {left right}} {
+      lassign [list $depth $width] w h
+    } else {
+      lappend faults "$name: edge $edge"
+      continue
+    }
+    dict set rows $name [list $layer [expr {round(($x - $w / 2.0) * $dbu)}] [expr {round(($y - $h / 2.0) * $dbu)}] \
+      [expr {round(($x + $w / 2.0) * $dbu)}] [expr {round(($y + $h / 2.0) * $dbu)}]]
+  }
+  close $file
+  if {![dict size $rows]} { lappend faults "$path has no rows" }
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    lappend seen $name
+    if {![dict exists $rows $name]} {
+      lappend faults "$name has no row"
+      continue
+    }
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if {$shapes ne [list [dict get $rows $name]]} {
+      lappend faults "$name at [lmap shape $shapes {lmap v $shape {expr {[string is integer $v] ? $v / double($dbu) : $v}}}]"
+    }
+  }
+  foreach name [dict keys $rows] {
+    if {$name ni $seen} { lappend faults "row $name has no pin" }
+  }
+  return $faults
+}
+set pin_table $root/constraints/pins/$level.pins
+set faults [table_faults $pin_table]
+result [expr {[llength $faults] == 0}] "pins as in the pin table[expr {[llength $faults] ? ", [llength $faults] not so: [join [lrange $faults 0 3] {; }]" : ""}]"
+
+# sites in front of the pins that the level keeps clear: no spare or other fixed cell there
+if {[info exists spare_keep_clear]} {
+  source $root/flow/common/keep_clear.tcl
+  set boxes [keep_clear_boxes $spare_keep_clear]
+  set intruders {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
+    set box [$inst getBBox]
+    foreach clear $boxes {
+      lassign $clear x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        lappend intruders [$inst getName]
+      }
+    }
+  }
+  result [expr {[llength $boxes] > 0 && [llength $intruders] == 0}] \
+    "[llength $boxes] boxes in front of [lindex $spare_keep_clear 0] pins free of fixed cells[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
+}
+
 # signal routing and supply layers
 set top_signal [lindex [split $signal_layers -] end]
 set layers [[[ord::get_db] getTech] getLayers]

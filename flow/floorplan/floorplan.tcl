@@ -70,6 +70,8 @@ proc free_row_area {{extra {}}} {
   return $area
 }
 
+source $flow_dir/floorplan/pins.tcl
+set pin_table [file normalize $flow_dir/../constraints/pins/$level.pins]
 source $flow_dir/floorplan/$level.tcl
 set_routing_layers -signal $signal_layers
 

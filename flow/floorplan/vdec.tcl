@@ -138,8 +138,7 @@ foreach box $blocked {
   [odb::dbBlockage_create $block {*}[lmap value $box {um $value}]] setSoft
 }
 
-# pins: ADC under each partition's own ADC pins, clock and video reset beside the keep-out,
-# register port east, output stream north over the FIFO channel with scan west of it
+# span of a partition's pins, for the ADC port buffers packed under it
 proc pin_span {inst pattern} {
   set master [$inst getMaster]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -171,20 +170,10 @@ proc matching {patterns} {
   return $names
 }
 
-foreach inst $partitions {
-  regexp {(\d+)$} [$inst getName] -> index
-  lassign [pin_span $inst adc_data*] low high
-  set low [expr {max($low - $adc_pin_margin, $keep_x1 + $clock_reset_span)}]
-  set high [expr {max($high + $adc_pin_margin, $low + 2 * $adc_pin_margin)}]
-  set_io_pin_constraint -pin_names [matching "adc${index}_data*"] -region bottom:$low-$high
-}
-set_io_pin_constraint -pin_names [matching {vclk vrst_n}] -region bottom:$keep_x1-[expr {$keep_x1 + $clock_reset_span}]
-set_io_pin_constraint -pin_names [matching {rclk rrst_n reg_*}] -region right:$region_y0-$height
-set center [cluster_centre]
-set out_low [expr {$center - $output_span / 2}]
-set_io_pin_constraint -pin_names [matching out_*] -region top:$out_low-[expr {$center + $output_span / 2}]
-set_io_pin_constraint -pin_names [matching {scan_* test_mode}] -region top:$keep_x1-[expr {$out_low - 10}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# pins at their places in the level's pin table (design plan, section Pin contract): ADC under each
+# partition's own ADC pins, clock and video reset beside the keep-out, register port east, output
+# stream north over the FIFO channel with scan west of it
+place_table_pins $pin_table $signal_layers
 
 buffer_ports
 

@@ -84,32 +84,9 @@ if {[info exists frozen_height]} {
 make_layer_tracks
 [odb::dbBlockage_create $block {*}[lmap value [corridor_box] {expr {round($value * $dbu)}}]] setSoft
 
-# pins: ADC and clock on the east half of the south edge, the rest on the east half of the north edge
-set south {}
-set north {}
-foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set on_south 0
-  foreach pattern $south_pins {
-    if {[string match $pattern $name]} { set on_south 1 }
-  }
-  if {$on_south} { lappend south $name } else { lappend north $name }
-}
-set half [expr {$width / 2}]
-set_io_pin_constraint -pin_names $south -region bottom:$half-$width
-set_io_pin_constraint -pin_names $north -region top:$half-$width
-
-# North pins stand over the pair channel and the corridor, where rows reach the edge, and not over
-# the banks, whose halo leaves no rows under the north band.
-set over_banks {}
-foreach bank $banks {
-  set box [$bank getBBox]
-  set x0 [expr {[$box xMin] / double($dbu) - $macro_halo}]
-  set x1 [expr {[$box xMax] / double($dbu) + $macro_halo}]
-  if {$x1 > $half} {
-    lappend over_banks -exclude top:[expr {max($x0, $half)}]-$x1
-  }
-}
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical {*}$over_banks
+# pins at their places in the level's pin table (design plan, section Pin contract): ADC and clock
+# on the east half of the south edge, the rest on the east half of the north edge, over the pair
+# channel and the corridor and not over the banks
+place_table_pins $pin_table $signal_layers
 
 buffer_ports

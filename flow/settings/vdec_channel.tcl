@@ -20,7 +20,6 @@ set bank_channel 98.28
 set pair_gap 7.56
 set macro_halo 7.56
 set row_min_width 20.0
-set south_pins {vclk rst_n adc_data*}
 set pin_layer_vertical Metal4
 set pin_layer_horizontal Metal3
 set signal_layers Metal2-Metal5

@@ -7,8 +7,8 @@ import sys
 
 import klayout.db as db
 
-LEF_CASES = ["pin_moved", "pin_layer", "keepout", "uncovered", "pin_covered", "strap_end", "footprint", "antenna",
-             "truncated"]
+LEF_CASES = ["pin_moved", "pin_off_table", "pin_layer", "keepout", "uncovered", "pin_covered", "strap_end", "footprint",
+             "antenna", "truncated"]
 # cases that damage the merged GDS and leave the abstract as built
 GDS_CASES = ["fill_halo"]
 CASES = LEF_CASES + GDS_CASES
@@ -28,8 +28,8 @@ def units(lines):
     sys.exit("damage: no DATABASE MICRONS")
 
 
-def first_signal_pin(lines):
-    """Name, layer line, rectangle line and rectangle of the first signal pin with one shape."""
+def signal_pins(lines):
+    """Name, layer line, rectangle line and rectangle of each signal pin with one shape."""
     for number, line in enumerate(lines):
         match = re.match(r"\s*PIN (\S+)$", line)
         if not match:
@@ -41,8 +41,17 @@ def first_signal_pin(lines):
         rects = [index for index, text in enumerate(body) if re.match(r"\s*RECT ", text)]
         if "    USE SIGNAL ;" in body and len(layers) == 1 and len(rects) == 1:
             values = [float(value) for value in body[rects[0]].split()[1:5]]
-            return name, number + layers[0], number + rects[0], values
+            yield name, number + layers[0], number + rects[0], values
+
+
+def first_signal_pin(lines):
+    for pin in signal_pins(lines):
+        return pin
     sys.exit("damage: no signal pin with one shape")
+
+
+def micron(value):
+    return f"{value:.3f}".rstrip("0").rstrip(".")
 
 
 def obstructions(lines):
@@ -123,7 +132,7 @@ def plant_fill(lines, gds, output):
 
 
 def rect(values):
-    return "      RECT " + " ".join(f"{value:g}" for value in values) + " ;"
+    return "      RECT " + " ".join(micron(value) for value in values) + " ;"
 
 
 def damage(lines, case):
@@ -140,6 +149,21 @@ def damage(lines, case):
         shifted = [pin[0] + 0.96, pin[1], pin[2] + 0.96, pin[3]]
         lines[rect_line] = "  " + rect(shifted)
         return lines, f"pin mismatch: {name} on {layer} differs"
+
+    if case == "pin_off_table":
+        # The last signal pin, moved along its edge. The routed DEF comparison fails on it as well,
+        # and the case asks for the pin table's own message.
+        name, layer_line, rect_line, pin = list(signal_pins(lines))[-1]
+        layer = lines[layer_line].split()[1]
+        height = float(next(line for line in lines if line.strip().startswith("SIZE")).split()[3])
+        step = 4.8
+        if pin[1] <= 0 or pin[3] >= height:
+            shifted = [pin[0] + step, pin[1], pin[2] + step, pin[3]]
+        else:
+            shifted = [pin[0], pin[1] + step, pin[2], pin[3] + step]
+        lines[rect_line] = "  " + rect(shifted)
+        moved, row = (" ".join(micron(value) for value in values) for values in (shifted, pin))
+        return lines, f"pin table: {name} on {layer} at ({moved}) um, its row {layer} ({row}) um"
 
     if case == "pin_layer":
         others = sorted(item for item in pin_layers(lines) if item != layer and item.startswith("Metal"))

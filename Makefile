@@ -35,7 +35,7 @@ SDC_vdec ?= constraints/vdec.func.sdc
 IMAGE_WIDTH_vdec_channel := 320
 IMAGE_WIDTH_vdec := 800
 
-FLOW_COMMON := flow/common/load.tcl flow/common/save.tcl
+FLOW_COMMON := flow/common/load.tcl flow/common/save.tcl flow/common/keep_clear.tcl
 FILL_SCRIPTS := flow/fill/fill.tcl flow/fill/metal.tcl flow/fill/tiles.py
 # The top is laid out against budget views of the partition. The routed-layout check and
 # sign-off read the partition's own views, and the flat run holds the top to the budget.
@@ -106,7 +106,7 @@ $(PNR_BUILD)/$(1)/5_cts.odb $(PNR_BUILD)/$(1)/6_global.odb $(PNR_BUILD)/$(1)/7_r
   $(PNR_BUILD)/$(1)/7_fill.odb $(PNR_BUILD)/$(1)/7_eco.odb $(PNR_BUILD)/$(1)/8_finish.odb build/$(1)/final.odb \
   build/$(1)/final.def check-route-$(1): PNR := $(PNR_LATE)
 
-$(PNR_BUILD)/$(1)/5_cts.odb: $(PNR_BUILD)/$(1)/4_place.odb flow/cts/cts.tcl $$($(1)_SETTINGS)
+$(PNR_BUILD)/$(1)/5_cts.odb: $(PNR_BUILD)/$(1)/4_place.odb flow/cts/cts.tcl flow/cts/macro_hold.tcl $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),cts/cts,5_cts)
 
 $(PNR_BUILD)/$(1)/6_global.odb: $(PNR_BUILD)/$(1)/5_cts.odb flow/route/global.tcl flow/route/block_antennas.tcl $$($(1)_SETTINGS)

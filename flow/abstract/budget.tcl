@@ -58,6 +58,24 @@ set early_mean [expr {[tcl::mathop::+ {*}[dict values $early_arrivals]] / [dict 
 puts [format "budget: %d port registers, mean clock arrival %.4f ns late, %.4f ns early" \
   [dict size $late_arrivals] $late_mean $early_mean]
 
+# mean over every vclk register of the partition, which the top's layout sees only through the view
+set registers 0
+set late_sum 0.0
+set early_sum 0.0
+foreach pin [all_registers -rise_clock [get_clocks vclk] -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
+  incr registers
+  set late_sum [expr {$late_sum + [get_property $pin arrival_max_rise]}]
+  set early_sum [expr {$early_sum + [get_property $pin arrival_min_rise]}]
+}
+if {!$registers} { error "budget: no vclk registers found" }
+set file [open [file rootname $::env(BUDGET_VIEW)].registers w]
+puts $file [list registers $registers late [expr {$late_sum / $registers}] early [expr {$early_sum / $registers}]]
+close $file
+puts [format "budget: %d vclk registers, mean clock arrival %.4f ns late, %.4f ns early" \
+  $registers [expr {$late_sum / $registers}] [expr {$early_sum / $registers}]]
+
 # Targets of every budgeted port bit at the closing slews and load, counted as the flat run counts
 # the budget: from the mean clock arrival at the port registers, to the first cell pin inside for an
 # input and from the last one for an output.

@@ -37,6 +37,41 @@ if {$level eq "vdec"} {
   read_lef $::env(PARTITION_LEF)
 }
 
+# The top's layout sees the partitions' registers only through their views, and its constraints count
+# the port budgets from its own registers, which arrive up to 0.7 ns after the partitions' ones.
+# Flat timing counts them from the mean over all registers. The ADC inputs end in the partitions, so
+# once the wires are estimated or extracted, the flow takes the difference between its reference and
+# each partition's registers (mean latency from the budget views' step) off their input delays.
+proc count_adc_from_partitions {} {
+  set late_file [file rootname $::env(PARTITION_LIB)].registers
+  set early_file [string map {_slow.registers _fast.registers} $late_file]
+  foreach file [list $late_file $early_file] key {late early} {
+    if {![file readable $file]} { error "adc budgets: no partition registers in $file" }
+    set channel [open $file]
+    set $key [dict get [read $channel] $key]
+    close $channel
+  }
+  set file [open $::env(SDC)]
+  set text [read $file]
+  close $file
+  foreach side {max min} {
+    if {![regexp "set_input_delay \\{\\*\\}\\\$video -$side (\\S+) \\\$adc" $text -> delay($side)]} {
+      error "adc budgets: no -$side input delay of the ADC ports in $::env(SDC)"
+    }
+  }
+  set reference [lindex [at_mean_arrival vclk] end]
+  for {set index 0} {$index < 4} {incr index} {
+    set pin [get_pins u_chan$index/vclk]
+    set ahead_late [expr {[get_property $reference arrival_max_rise] - [get_property $pin arrival_max_rise] - $late}]
+    set ahead_early [expr {[get_property $reference arrival_min_rise] - [get_property $pin arrival_min_rise] - $early}]
+    set ports [get_ports adc${index}_data*]
+    set_input_delay -clock vclk -reference_pin $reference -max [expr {$delay(max) - $ahead_late}] $ports
+    set_input_delay -clock vclk -reference_pin $reference -min [expr {$delay(min) - $ahead_early}] $ports
+    puts [format "adc budgets: adc%d counted from u_chan%d's registers, %.3f ns late and %.3f ns early before %s" \
+      $index $index $ahead_late $ahead_early [get_full_name $reference]]
+  }
+}
+
 if {[info exists stage_input]} {
   read_db $results/$stage_input.odb
 } else {

@@ -32,8 +32,12 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 estimate_parasitics -placement
+if {$level eq "vdec"} { count_adc_from_partitions }
 repair_design
 repair_timing -setup
+if {[info exists macro_hold_master]} {
+  source $flow_dir/cts/macro_hold.tcl
+}
 set hold_options [expr {[info exists hold_setup_margin] ? [list -setup_margin $hold_setup_margin] : {}}]
 if {![info exists hold_after_routes] || !$hold_after_routes} {
   repair_timing -hold -hold_margin $hold_margin {*}$hold_options

@@ -3,8 +3,17 @@ set stage_input 3_power
 source [file join [file dirname [info script]] .. common load.tcl]
 source $flow_dir/common/save.tcl
 
-global_placement -density $place_density
+# Rows in front of the FIFO SRAMs' pins stay empty until the clock-tree stage, where the delay
+# cells for the pins' hold take them.
 set block [ord::get_db_block]
+if {[info exists macro_hold_strip]} {
+  source $flow_dir/common/keep_clear.tcl
+  foreach box [keep_clear_boxes $macro_hold_strip] {
+    odb::dbBlockage_create $block {*}$box
+  }
+}
+
+global_placement -density $place_density
 source $flow_dir/place/read_registers.tcl
 source $flow_dir/place/port_buffers.tcl
 

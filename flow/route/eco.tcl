@@ -23,6 +23,8 @@ proc eco_extract {tag} {
     close $file
     read_spef -corner $name $scaled
   }
+  global level
+  if {$level eq "vdec"} { count_adc_from_partitions }
   report_worst_slack -max
   report_worst_slack -min
 }
@@ -35,25 +37,28 @@ proc placement_snapshot {} {
   }
   return $snapshot
 }
-# Places and routes what a round changed: row fill gives way to new and resized cells, every net of
+# Places and routes what a round changed, in two steps: row fill gives way to new and resized cells, every net of
 # a new, resized, moved or rewired instance is routed again, and the fill taken out round the
 # touched nets is laid again after. Fill goes on the routing layers and Metal1, where cells moved,
 # and comes back on the routing layers; Metal1 stays open for the fill cells.
-proc eco_apply {tag before touched_nets} {
-  global eco_row_fill_clearance eco_fill_clearance results fill_layers
+proc eco_place {before} {
+  global eco_row_fill_clearance eco_new_cell_clearance
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} continue
-    lappend changed [$inst getBBox]
+    # a new cell stands at its load pin, which may lie at a macro's edge beyond the halo's rows
+    set clearance [expr {[dict exists $before $name] ? $eco_row_fill_clearance : $eco_new_cell_clearance}]
+    lappend changed [list [$inst getBBox] [expr {round($clearance * $dbu)}]]
   }
-  set grow [expr {round($eco_row_fill_clearance * [$block getDbUnitsPerMicron])}]
   set freed 0
   foreach inst [$block getInsts] {
     if {![string match ROWFILL_* [$inst getName]]} continue
     set box [$inst getBBox]
-    foreach other $changed {
+    foreach entry $changed {
+      lassign $entry other grow
       if {[$box xMax] > [$other xMin] - $grow && [$box xMin] < [$other xMax] + $grow &&
           [$box yMax] > [$other yMin] - $grow && [$box yMin] < [$other yMax] + $grow} {
         odb::dbInst_destroy $inst
@@ -62,11 +67,15 @@ proc eco_apply {tag before touched_nets} {
       }
     }
   }
-  puts "eco $tag: $freed row fill cells taken out beside [llength $changed] new or resized cells"
+  puts "eco: $freed row fill cells taken out beside [llength $changed] new or resized cells"
 
   detailed_placement
   check_placement
+}
 
+proc eco_route {tag before touched_nets} {
+  global eco_fill_clearance results fill_layers
+  set block [ord::get_db_block]
   set after [placement_snapshot]
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -156,6 +165,7 @@ proc eco_size_drivers {} {
 eco_extract before
 set before [placement_snapshot]
 set touched_nets {}
+set eco_hold_loads [dict create]
 
 # Hold repair on the global routes read the clock tree of the top region up to 0.4 ns later than
 # extraction does, and some of its cells landed on paths that now miss setup or come close. A hold
@@ -221,15 +231,43 @@ foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count
     puts [format "eco: hold %.3f ns at %s left, setup slack %.3f" [get_property $path slack] [get_full_name $pin] $setup]
     continue
   }
-  set cell [insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] -buffer_name eco_hold -net_name eco_hold_net]
+  set box [[$block findITerm [get_full_name $pin]] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / [$block getDbUnitsPerMicron]}] \
+    [expr {([$box yMin] + [$box yMax]) / 2.0 / [$block getDbUnitsPerMicron]}]]
+  set cell [insert_buffer -buffer_cell $eco_hold_cell -load_pins [list $pin] -location $location \
+    -buffer_name eco_hold -net_name eco_hold_net]
   lappend touched_nets [[[$block findInst [get_full_name $cell]] findITerm A] getNet] getName]
+  dict set eco_hold_loads [get_full_name $cell] [get_full_name $pin]
   incr added
   puts [format "eco: %s before %s, hold %.3f ns, setup slack %.3f" [get_full_name $cell] [get_full_name $pin] \
     [get_property $path slack] $setup]
 }
 puts "eco: $added hold cells added"
+eco_place $before
 
-eco_apply hold $before $touched_nets
+# A delay cell legalized far from its load drives the rest of the way itself, and its slew at the
+# pin can break the limit (1.64 ns at a FIFO SRAM's BIST address). Such a cell is refused and
+# taken out again, which leaves its hold miss to be seen.
+set refused 0
+dict for {name load} $eco_hold_loads {
+  set inst [$block findInst $name]
+  set cell [$inst getBBox]
+  set box [[$block findITerm $load] getBBox]
+  set distance [expr {(abs(([$box xMin] + [$box xMax] - [$cell xMin] - [$cell xMax]) / 2.0) +
+    abs(([$box yMin] + [$box yMax] - [$cell yMin] - [$cell yMax]) / 2.0)) / [$block getDbUnitsPerMicron]}]
+  if {$distance <= $eco_hold_max_distance} {
+    puts [format "eco: %s legalized %.1f um from %s" $name $distance $load]
+    continue
+  }
+  puts [format "eco: refused %s, legalized %.1f um from its load %s, more than %.1f um" $name $distance $load $eco_hold_max_distance]
+  remove_buffers [list $name]
+  lappend touched_nets [[[$block findITerm $load] getNet] getName]
+  incr refused
+}
+puts "eco: $refused hold cells refused"
+if {$refused} { detailed_placement }
+
+eco_route hold $before $touched_nets
 
 # Round 2, on the wires of round 1 extracted again: setup, then slew and load, by sizing alone,
 # where the joined nets and the fill left them short
@@ -240,6 +278,7 @@ global_route -start_incremental
 # against crosstalk, and those buffers cost the top's reset recovery 1.35 ns.
 repair_timing -setup -setup_margin $eco_setup_target -sequence size
 eco_size_drivers
-eco_apply repair $before {}
+eco_place $before
+eco_route repair $before {}
 
 save_stage 7_eco

@@ -65,6 +65,9 @@ set spare_outside_blockages 1
 # A cluster this near a register of the register port carries its flop on rclk, so that a fix there
 # needs no new crossing.
 set spare_near_clock {rclk 100.0}
+# Sites in front of each FIFO SRAM's address and control band take no cluster, so that the delay
+# cells at those pins legalize next to them: master, pins, margin along the edge and depth (um).
+set spare_keep_clear {RM_IHPSG13_1P_256x64_c2_bm_bist {A_ADDR* A_BIST_ADDR* A_CLK A_BIST_CLK *EN} 10.0 30.0}
 
 # scan
 set scan_chains {{vclk 16 17 18} {rclk 19}}
@@ -89,6 +92,17 @@ set pocket_delay {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd3_1
 # Hold is repaired on the global routes only. The placement estimates read u_chan0's buses too
 # short, and hold cells placed on them at this stage stayed on its setup-critical read-data paths.
 set hold_after_routes 1
+# Paths that end at the FIFO SRAMs' input pins are the exception: their hold is repaired at this
+# stage by delay cells at the pins. Left to the route ECO, their cells were legalized up to 170 um
+# away on the far side of the macro, and the pins' slew rose to 1.76 ns.
+set macro_hold_master RM_IHPSG13_1P_256x64_c2_bm_bist
+# Two rows beyond the halo along each SRAM's pin edge stay empty through placement and take the
+# delay cells here: master, pins, margin along the edge and depth from the macro (um).
+set macro_hold_strip {RM_IHPSG13_1P_256x64_c2_bm_bist {A_*} 0.0 15.12}
+set macro_hold_count 4
+# the level's hold margin, and 0.05 ns for what routing and extraction took from these pins (up to
+# 0.03 ns in the trial runs)
+set macro_hold_target 0.25
 set cts_cluster_size 8
 set cts_buffer_distance 300.0
 set cts_max_skew 0.4
@@ -127,6 +141,10 @@ set eco_hold_setup_room 1.0
 # New and resized cells take the place of the row fill this close, and touched nets route through
 # fill taken out this far round their pins and old wires.
 set eco_row_fill_clearance 5.0
+# A new delay cell starts at its load pin, beyond the macro halo's 7.56 um where that is a macro.
+set eco_new_cell_clearance 15.0
+# and is refused where it was legalized farther from its load than this (um)
+set eco_hold_max_distance 40.0
 # hold cells that drive more wire than this stay (um)
 set eco_hold_max_wire 150.0
 set eco_fill_clearance 2.0

@@ -101,6 +101,9 @@ set eco_hold_setup_room 1.0
 # New and resized cells take the place of the row fill this close, and touched nets route through
 # fill taken out this far round their pins and old wires.
 set eco_row_fill_clearance 5.0
+# New delay cells start at their load pins, and one legalized farther from its load is refused (um).
+set eco_new_cell_clearance 15.0
+set eco_hold_max_distance 40.0
 # hold cells that drive more wire than this stay (um)
 set eco_hold_max_wire 150.0
 set eco_fill_clearance 2.0

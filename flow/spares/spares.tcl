@@ -4,6 +4,7 @@
 # takes each spare flop into a chain of the level's clock by place. Every input is tied through a
 # tie cell of its own cluster, so that a change cuts one connection, and every output stays open.
 
+source $flow_dir/common/keep_clear.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -138,6 +139,19 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || ![$inst isFixed]} continue
   set box [$inst getBBox]
   dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Sites in front of the pins that the level keeps clear take no cluster either.
+if {[info exists spare_keep_clear]} {
+  foreach box [keep_clear_boxes $spare_keep_clear] {
+    lassign $box kx0 ky0 kx1 ky1
+    foreach piece $spare_pieces {
+      lassign $piece x0 x1 y0 y1
+      if {$y1 > $ky0 && $y0 < $ky1 && $x1 > $kx0 && $x0 < $kx1} {
+        dict lappend taken $y0 [list [expr {max($x0, $kx0)}] [expr {min($x1, $kx1)}]]
+      }
+    }
+  }
 }
 
 # The nearest free run of sites to (x, y) for a group of the given width: the row and its left edge.

@@ -9,6 +9,9 @@ FILL_LEVELS := vdec_channel vdec
 FILL_VARIANTS := none all data clock
 FILL_MODES := func shift
 FILL_CORNERS := slow fast
+# the SRAM macro, and its Liberty's max_transition on every input at each corner
+FILL_SRAM := RM_IHPSG13_1P_256x64_c2_bm_bist
+FILL_SRAM_SLEW := slow=0.5952 fast=0.38
 
 FILL_DEF_vdec_channel ?= build/vdec_channel/final.def
 FILL_DEF_vdec ?= build/vdec/final.def
@@ -24,7 +27,7 @@ fill_spef = $(FILL_TIMING)/spef/$(1)/$(2)/$(2)_$(3).spef
 # fill_session: LEVEL, MODE, CORNER, SPEF
 fill_session = env -u SDC_SCAN_FREE FILL_LEVEL=$(1) FILL_MODE=$(2) FILL_CORNER=$(3) FILL_SPEF=$(4) \
   FILL_DEF=$(FILL_DEF_$(1)) FILL_SDC=constraints/$(1).$(2).sdc FILL_LEF_FILES="$(FILL_LEF_$(1))" \
-  FILL_PARTITION_LIB="$(FILL_LIB_$(1)_$(3))"
+  FILL_PARTITION_LIB="$(FILL_LIB_$(1)_$(3))" FILL_SRAM=$(FILL_SRAM)
 
 .PHONY: fill-timing fill-timing-selftest
 
@@ -117,17 +120,19 @@ FILL_FLAT_RESULTS := $(foreach variant,$(FILL_VARIANTS),$(foreach run,$(FILL_RUN
 fill_files = $(foreach item,$(1),$(word 2,$(subst =, ,$(item))))
 
 # fill_table: TABLE, FILL LOGS, LEVEL RESULTS
-fill_table = python3 scripts/fill_timing_table.py --table $(1) $(addprefix --fill ,$(2)) \
+fill_table = python3 scripts/fill_timing_table.py --table $(1) $(addprefix --sram-slew-limit ,$(FILL_SRAM_SLEW)) $(addprefix --fill ,$(2)) \
   $(addprefix --level ,$(3)) $(addprefix --flat ,$(FILL_FLAT_RESULTS))
 
 fill-timing: $(call fill_files,$(FILL_LEVEL_RESULTS) $(FILL_FLAT_RESULTS)) scripts/fill_timing_table.py
 	@$(call fill_table,$(FILL_TIMING)/fill_timing.txt,$(FILL_LOGS),$(FILL_LEVEL_RESULTS))
 
 # The check must fail on a top SPEF without one of its clock nets, on a partition DEF without fill
-# handed in as filled, and on a level result without its hold slack, each for its own reason.
+# handed in as filled, on a level result without its hold slack, and on a FIFO SRAM pin over its
+# slew limit, each for its own reason.
 FILL_BAD := $(FILL_TIMING)/bad
 FILL_BAD_CLOCK = $$(grep -v -m1 '\\' $(FILL_TIMING)/vdec.clock_nets)
 FILL_BAD_RESULT := $(FILL_TIMING)/level/none/vdec_channel_func_fast.txt
+FILL_BAD_SRAM := $(FILL_TIMING)/level/all/vdec_func_slow.txt
 
 fill-timing-selftest: $(call fill_files,$(FILL_LEVEL_RESULTS) $(FILL_FLAT_RESULTS)) $(FILL_TIMING)/vdec.clock_nets scripts/fill_timing_table.py
 	@rm -rf $(FILL_BAD) && mkdir -p $(FILL_BAD)/spef
@@ -154,7 +159,12 @@ fill-timing-selftest: $(call fill_files,$(FILL_LEVEL_RESULTS) $(FILL_FLAT_RESULT
 	  > /dev/null; then echo "fill-timing-selftest: FAIL, the check passed a result without its hold slack"; exit 1; fi
 	@grep -x "fault: $(FILL_BAD)/result.txt: no hold slack" $(FILL_BAD)/unread.txt \
 	  || { echo "fill-timing-selftest: FAIL, the result without hold slack failed for another reason"; tail -5 $(FILL_BAD)/unread.txt; exit 1; }
-	@echo "fill-timing-selftest: passed, a missing clock net, a DEF without fill and a result without hold slack each fail the check"
+	sed -E 's/^(macro u_fifo3\S* hold \S+ slew) \S+/\1 0.9000/' $(FILL_BAD_SRAM) > $(FILL_BAD)/sram.txt
+	@if $(call fill_table,$(FILL_BAD)/sram_table.txt,$(FILL_LOGS),$(subst $(FILL_BAD_SRAM),$(FILL_BAD)/sram.txt,$(FILL_LEVEL_RESULTS))) \
+	  > /dev/null; then echo "fill-timing-selftest: FAIL, the check passed an SRAM pin over its slew limit"; exit 1; fi
+	@grep -E "^fault: u_fifo3\S* in vdec, func at slow: hold \S+ ns, slew 0.900 ns" $(FILL_BAD)/sram_table.txt \
+	  || { echo "fill-timing-selftest: FAIL, the SRAM slew failed for another reason"; tail -5 $(FILL_BAD)/sram_table.txt; exit 1; }
+	@echo "fill-timing-selftest: passed, a missing clock net, a DEF without fill, a result without hold slack and an SRAM pin over its slew limit each fail the check"
 
 # The ECO's own extraction of each level's filled database, with the fill and without: make eco-fill-cap
 ECO_FILL_CAP := build/checks/eco_fill_cap

@@ -98,5 +98,20 @@ foreach {delay check} {max setup min hold} {
   puts $out [list slack $check [format %.4f [expr {$worst * 1e9}]] failing [sta::endpoint_violation_count $delay]]
 }
 
+# SRAM input pins: worst hold slack and slew of each macro
+set srams [get_cells -quiet -filter "ref_name == $::env(FILL_SRAM)"]
+if {![llength $srams]} { stop "no instance of $::env(FILL_SRAM)" }
+foreach sram [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} $srams] {
+  set hold Inf
+  set slew 0.0
+  foreach pin [get_pins -of_objects $sram -filter "direction == input"] {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack]} { set hold [expr {min($hold, $slack)}] }
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$hold == Inf} { stop "[get_full_name $sram] has no hold check at its inputs" }
+  puts $out [list macro [get_full_name $sram] hold [format %.4f $hold] slew [format %.4f $slew]]
+}
+
 close $out
 puts "fill timing: $level, $corner corner, $mode mode, written to $::env(FILL_RESULT)"

@@ -27,15 +27,20 @@ def read_level_result(path):
         raise ResultError(f"{path}: no run line")
     run = dict(zip(lines[0][1::2], lines[0][2::2]))
     slack = {}
+    macros = {}
     for line in lines[1:]:
         if line[0] == "slack" and len(line) == 5 and line[3] == "failing":
             slack[line[1]] = (float(line[2]), int(line[4]))
+        elif line[0] == "macro" and len(line) == 6 and line[2] == "hold" and line[4] == "slew":
+            macros[line[1]] = (float(line[3]), float(line[5]))
         elif line[0] != "annotation":
             raise ResultError(f"{path}: unread line: {' '.join(line)}")
     for check in ("setup", "hold"):
         if check not in slack:
             raise ResultError(f"{path}: no {check} slack")
-    return run, slack
+    if not macros:
+        raise ResultError(f"{path}: no SRAM input pins")
+    return run, slack, macros
 
 
 def read_fill(level, counted_log, left_out_log):
@@ -68,6 +73,8 @@ def main():
     parser.add_argument("--fill", action="append", default=[], help="LEVEL=COUNTED_LOG,LEFT_OUT_LOG")
     parser.add_argument("--level", action="append", default=[], help="VARIANT:LEVEL:MODE:CORNER=FILE")
     parser.add_argument("--flat", action="append", default=[], help="VARIANT:MODE:CORNER=FILE")
+    parser.add_argument("--sram-slew-limit", action="append", required=True,
+                        help="CORNER=NS, the SRAM inputs' max_transition at that corner")
     arguments = parser.parse_args()
 
     faults = []
@@ -81,15 +88,19 @@ def main():
 
     # rows: (level, mode, corner) -> variant -> (setup, hold, failing setup, failing hold)
     rows = {}
+    sram_rows = []
     for item in arguments.level:
         key, _, path = item.partition("=")
         variant, level, mode, corner = key.split(":")
         try:
-            run, slack = read_level_result(path)
+            run, slack, macros = read_level_result(path)
             if (run.get("level"), run.get("mode"), run.get("corner")) != (level, mode, corner):
                 raise ResultError(f"{path}: holds {run.get('level')} {run.get('mode')} at {run.get('corner')}")
             rows.setdefault((level, mode, corner), {})[variant] = (
                 slack["setup"][0], slack["hold"][0], slack["setup"][1], slack["hold"][1])
+            if variant == "all":
+                for name, (hold, slew) in sorted(macros.items()):
+                    sram_rows.append((level, mode, corner, name, hold, slew))
         except (ResultError, ValueError) as error:
             faults.append(str(error))
     for item in arguments.flat:
@@ -154,6 +165,22 @@ def main():
                 worst = min(found, key=lambda variant: found[variant][index])
                 columns += [f"{found['none'][index]:10.3f}", f"{found[worst][index]:10.3f} {'(' + worst + ')':7}"]
             lines.append(f"{level:13} {mode + ' ' + corner:11} " + " ".join(columns))
+    lines.append("")
+
+    limits = {corner: float(value) for corner, _, value in (item.partition("=") for item in arguments.sram_slew_limit)}
+    lines += ["SRAM input pins with all fill counted: worst hold slack and slew, in ns (slew limits "
+              + ", ".join(f"{corner} {value:.4f}" for corner, value in sorted(limits.items())) + ")", "",
+              f"{'level':13} {'run':11} {'SRAM':32} {'hold':>7} {'slew':>7}"]
+    for level, mode, corner, name, hold, slew in sram_rows:
+        if corner not in limits:
+            faults.append(f"no SRAM slew limit for the {corner} corner")
+            continue
+        mark = " *" if hold < 0 or slew > limits[corner] else ""
+        lines.append(f"{level:13} {mode + ' ' + corner:11} {name:32} {hold:7.3f} {slew:7.3f}{mark}")
+        if mark:
+            faults.append(f"{name} in {level}, {mode} at {corner}: hold {hold:.3f} ns, slew {slew:.3f} ns")
+    if not sram_rows:
+        faults.append("no SRAM input pins in the runs with all fill counted")
     lines.append("")
 
     if failing:

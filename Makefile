@@ -276,33 +276,78 @@ $(VIEWS)/vdec_channel/vdec_channel.budget.csv: $(VIEWS)/vdec_channel/vdec_channe
   flow/views/budget_table.tcl
 	tclsh flow/views/budget_table.tcl $< $@
 
-# The top timed alone through the partition's timing views, beside the flat run on the same
-# extraction, so that integrators can see how far the views can be trusted.
-.PHONY: model-timing
+# The top timed alone through the partition's timing views, beside the flat layout on the same
+# extraction, so that integrators can see how far the views can be trusted. The flat run counts the
+# port budgets from the register that the view run counted them from, which the view run can only
+# pick among the top's own registers.
+.PHONY: model-timing model-timing-selftest
 MODEL := build/checks/model
 MODEL_RUNS := $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(mode)_%))
 MODEL_FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+# the same bound as for the chip models
+MODEL_TOLERANCE_NS := 0.030
+MODEL_VIEW_LIB := $(VIEWS)/vdec_channel/vdec_channel_%.lib
+
+# model_session: BLOCK, MODE, CORNER, RESULT, and the inputs of the block
+model_session = env -u SDC_SCAN_FREE MODEL_BLOCK=$(1) MODEL_MODE=$(2) MODEL_CORNER=$(3) MODEL_RESULT=$(4) \
+  MODEL_SDC=constraints/vdec.$(2).sdc $(5) $(PNR) scripts/model_timing.tcl > $(basename $(basename $(4))).log 2>&1 \
+  || { grep 'MODEL TIMING ERROR' $(basename $(basename $(4))).log || tail -5 $(basename $(basename $(4))).log; exit 1; }
 
 define model_rules
-$(MODEL)/$(1)_$(2).txt: $(VIEWS)/vdec/vdec.v $(VIEWS)/vdec/vdec_$(2).spef $(VIEWS)/vdec_channel/vdec_channel_$(2).lib \
+$(MODEL)/$(1)_$(2).txt: $(VIEWS)/vdec/vdec.v $(VIEWS)/vdec/vdec_$(2).spef $(subst %,$(2),$(MODEL_VIEW_LIB)) \
   constraints/vdec.$(1).sdc scripts/model_timing.tcl
 	@mkdir -p $$(@D)
-	env -u SDC_SCAN_FREE MODEL_MODE=$(1) MODEL_CORNER=$(2) MODEL_RESULT=$$@.part MODEL_NETLIST=$(VIEWS)/vdec/vdec.v \
-	  MODEL_SPEF=$(VIEWS)/vdec/vdec_$(2).spef MODEL_PARTITION_LIB=$(VIEWS)/vdec_channel/vdec_channel_$(2).lib \
-	  MODEL_SDC=constraints/vdec.$(1).sdc $(PNR) scripts/model_timing.tcl > $(MODEL)/$(1)_$(2).log 2>&1 \
-	  || { tail -5 $(MODEL)/$(1)_$(2).log; exit 1; }
+	$$(call model_session,view,$(1),$(2),$$@.part,MODEL_NETLIST=$(VIEWS)/vdec/vdec.v \
+	  MODEL_SPEF=$(VIEWS)/vdec/vdec_$(2).spef MODEL_PARTITION_LIB=$(subst %,$(2),$(MODEL_VIEW_LIB)))
+	@mv $$@.part $$@
+endef
+
+define model_flat_rules
+$(MODEL)/flat/$(1)_$(2).txt: $(MODEL)/$(1)_$(2).txt $(VIEWS)/vdec/vdec.v $(VIEWS)/vdec_channel/vdec_channel.v \
+  $(VIEWS)/vdec/vdec_$(2).spef $(VIEWS)/vdec_channel/vdec_channel_$(2).spef constraints/vdec.$(1).sdc scripts/model_timing.tcl
+	@mkdir -p $$(@D)
+	$$(call model_session,flat,$(1),$(2),$$@.part,MODEL_NETLIST=$(VIEWS)/vdec/vdec.v \
+	  MODEL_PARTITION_NETLIST=$(VIEWS)/vdec_channel/vdec_channel.v MODEL_SPEF=$(VIEWS)/vdec/vdec_$(2).spef \
+	  MODEL_PARTITION_SPEF=$(VIEWS)/vdec_channel/vdec_channel_$(2).spef MODEL_REFERENCE=$$<)
 	@mv $$@.part $$@
 endef
 
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rules,$(mode),$(corner)))))
+$(foreach run,$(MODEL_FLAT_RUNS),$(eval $(call model_flat_rules,$(word 1,$(subst _, ,$(run))),$(word 2,$(subst _, ,$(run))))))
 
-model-timing: $(MODEL_RUNS:%=$(MODEL)/%.txt) scripts/model_timing_table.py
-	$(MAKE) CHECK_STAGE=final FLAT=$(MODEL)/flat \
-	  $(foreach level,vdec vdec_channel,$(foreach corner,slow fast,FLAT_SPEF_$(level)_$(corner)=$(VIEWS)/$(level)/$(level)_$(corner).spef)) \
-	  $(MODEL_FLAT_RUNS:%=$(MODEL)/flat/%.txt)
-	python3 scripts/model_timing_table.py --table $(MODEL)/model_timing.txt \
-	  --view $(foreach run,$(MODEL_RUNS),$(subst _,:,$(run))=$(MODEL)/$(run).txt) \
-	  --flat $(foreach run,$(MODEL_FLAT_RUNS),$(subst _,:,$(run))=$(MODEL)/flat/$(run).txt)
+model_table = python3 scripts/model_timing_table.py --table $(1)/model_timing.txt --tolerance $(MODEL_TOLERANCE_NS) \
+  --view $(foreach run,$(MODEL_RUNS),$(subst _,:,$(run))=$(1)/$(run).txt) \
+  --flat $(foreach run,$(MODEL_FLAT_RUNS),$(subst _,:,$(run))=$(1)/flat/$(run).txt)
+
+model-timing: $(MODEL_RUNS:%=$(MODEL)/%.txt) $(MODEL_FLAT_RUNS:%=$(MODEL)/flat/%.txt) scripts/model_timing_table.py
+	$(call model_table,$(MODEL))
+
+# A copy of the slow view whose ADC hold arcs read 50 ps less hold than the layout needs must fail
+# on the adc group, and a flat run that counts from another register than the view run must stop
+# the table.
+MODEL_BAD := $(MODEL)/bad
+model-timing-selftest: $(MODEL_RUNS:%=$(MODEL)/%.txt) $(MODEL_FLAT_RUNS:%=$(MODEL)/flat/%.txt) \
+  tests/models/damage_model.py scripts/model_timing_table.py
+	@rm -rf $(MODEL_BAD) && mkdir -p $(MODEL_BAD)/hold/flat $(MODEL_BAD)/reference/flat
+	cp $(VIEWS)/vdec_channel/vdec_channel_slow.lib $(MODEL_BAD)/vdec_channel_slow.lib
+	for bit in 0 1 2 3 4 5 6 7 8 9; do python3 tests/models/damage_model.py $(MODEL_BAD)/vdec_channel_slow.lib \
+	  $(MODEL_BAD)/vdec_channel_slow.lib --pin "adc_data[$$bit]" --type hold_rising --shift -0.05 || exit 1; done
+	@for case in hold reference; do cp $(MODEL_RUNS:%=$(MODEL)/%.txt) $(MODEL_BAD)/$$case/ && \
+	  cp $(MODEL_FLAT_RUNS:%=$(MODEL)/flat/%.txt) $(MODEL_BAD)/$$case/flat/; done
+	rm $(MODEL_BAD)/hold/func_slow.txt
+	$(MAKE) -s $(MODEL_BAD)/hold/func_slow.txt MODEL=$(MODEL_BAD)/hold MODEL_VIEW_LIB=$(MODEL_BAD)/vdec_channel_%.lib
+	sed -i 's/^reference vclk .*/reference vclk {u_chan0\/u_sync.tip_level[2]$$_DFF_PN0_\/CLK} 2.431885 2.784091/' \
+	  $(MODEL_BAD)/reference/flat/func_slow.txt
+	@if $(call model_table,$(MODEL_BAD)/hold) > $(MODEL_BAD)/hold.log 2>&1; then \
+	  echo "model-timing-selftest: FAIL, the table passed the damaged view"; exit 1; fi
+	@grep -q '^miss: func adc hold at slow' $(MODEL_BAD)/hold.log && ! grep '^miss:' $(MODEL_BAD)/hold.log | grep -v '^miss: func adc hold at slow' \
+	  || { echo "model-timing-selftest: FAIL, the damaged view failed for another reason"; tail -5 $(MODEL_BAD)/hold.log; exit 1; }
+	@if $(call model_table,$(MODEL_BAD)/reference) > $(MODEL_BAD)/reference.log 2>&1; then \
+	  echo "model-timing-selftest: FAIL, the table passed runs that count from two registers"; exit 1; fi
+	@grep -q '^MODEL TIMING ERROR: func at slow: .* counts from ' $(MODEL_BAD)/reference.log \
+	  || { echo "model-timing-selftest: FAIL, the mixed references failed for another reason"; tail -5 $(MODEL_BAD)/reference.log; exit 1; }
+	@grep -h '^miss: func adc hold at slow\|^MODEL TIMING ERROR' $(MODEL_BAD)/hold.log $(MODEL_BAD)/reference.log
+	@echo "model-timing-selftest: passed, the table fails a view with moved ADC hold arcs and runs with two references"
 
 # The whole decoder as one cell for the chip: a timing model of each corner and mode, each written
 # in a session with only its own corner, from the netlists and extraction of the flat timing run.

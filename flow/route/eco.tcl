@@ -248,6 +248,8 @@ eco_place $before
 # A delay cell legalized far from its load drives the rest of the way itself, and its slew at the
 # pin can break the limit (1.64 ns at a FIFO SRAM's BIST address). Such a cell is refused and
 # taken out again, which leaves its hold miss to be seen.
+# A shorter distance can be set for a demonstration of the refusal.
+if {[info exists ::env(ECO_HOLD_MAX_DISTANCE)]} { set eco_hold_max_distance $::env(ECO_HOLD_MAX_DISTANCE) }
 set refused 0
 dict for {name load} $eco_hold_loads {
   set inst [$block findInst $name]

@@ -43,9 +43,10 @@ done
 for check in fourstate scan-shift flat-timing fill-timing; do
   step $check $check CHECK_STAGE=final
 done
+step fill-timing-selftest fill-timing-selftest CHECK_STAGE=final
 
-# floorplan of both placed levels (outline, keep-out, utilization, spare cells) and the spare reach
-# seen to fail without one cluster
+# floorplan of both placed levels (outline, keep-out, utilization, pins, spare cells), and the spare
+# reach and the pin table seen to fail without one cluster and with one pin moved
 step check-floorplan-vdec_channel check-floorplan-vdec_channel
 step check-floorplan-vdec check-floorplan-vdec
 step check-floorplan-selftest check-floorplan-selftest
@@ -53,6 +54,7 @@ step check-floorplan-selftest check-floorplan-selftest
 # the top through the partition's timing views beside the flat run, and the top's static drop as
 # a chip feeds it, from this run's sign-off power of both levels
 step model-timing model-timing
+step model-timing-selftest model-timing-selftest
 step ir-chip-feed ir-chip-feed
 
 # clock tree cells of both routed levels

@@ -221,7 +221,10 @@ puts "eco: $removed hold cells removed"
 # delay cell in front of the pin where setup has room for it. Partition pins are held to their
 # budget views and left alone here.
 set added 0
-foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+# The demonstration of the refusal below can ask for cells at ends that meet hold by less than a set
+# slack.
+set eco_hold_below [expr {[info exists ::env(ECO_HOLD_BELOW)] ? $::env(ECO_HOLD_BELOW) : 0.0}]
+foreach path [find_timing_paths -path_delay min -slack_max $eco_hold_below -group_path_count 200 -endpoint_path_count 1] {
   set pin [get_property $path endpoint]
   if {[get_property $pin is_port]} continue
   set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
@@ -248,7 +251,7 @@ eco_place $before
 # A delay cell legalized far from its load drives the rest of the way itself, and its slew at the
 # pin can break the limit (1.64 ns at a FIFO SRAM's BIST address). Such a cell is refused and
 # taken out again, which leaves its hold miss to be seen.
-# A shorter distance can be set for a demonstration of the refusal.
+# The demonstration sets a shorter distance.
 if {[info exists ::env(ECO_HOLD_MAX_DISTANCE)]} { set eco_hold_max_distance $::env(ECO_HOLD_MAX_DISTANCE) }
 set refused 0
 dict for {name load} $eco_hold_loads {

@@ -64,8 +64,10 @@ set register [at_mean_arrival rclk]
 
 # ADC inputs, south edge
 set adc [get_ports {adc0_data adc1_data adc2_data adc3_data}]
-set_input_delay {*}$video -max 2.4 $adc
-set_input_delay {*}$video -min 0.0 $adc
+set adc_late 2.4
+set adc_early 0.0
+set_input_delay {*}$video -max $adc_late $adc
+set_input_delay {*}$video -min $adc_early $adc
 
 # output stream, north edge
 set stream [get_ports {out_data out_valid out_chan out_sol out_eol out_sof}]
@@ -96,10 +98,11 @@ for {set chain 0} {$chain < 19} {incr chain} {
     lappend video_scan_out "scan_out\[$chain\]"
 }
 set video_share [expr {0.4 * 6.6138}]
+set video_share_early 0.0
 set_input_delay {*}$video -max $video_share [get_ports $video_scan_in]
-set_input_delay {*}$video -min 0.0 [get_ports $video_scan_in]
+set_input_delay {*}$video -min $video_share_early [get_ports $video_scan_in]
 set_output_delay {*}$video -max $video_share [get_ports $video_scan_out]
-set_output_delay {*}$video -min 0.0 [get_ports $video_scan_out]
+set_output_delay {*}$video -min $video_share_early [get_ports $video_scan_out]
 set register_share [expr {0.4 * 37.037}]
 set_input_delay {*}$register -max $register_share [get_ports {scan_in[19]}]
 set_input_delay {*}$register -min 0.0 [get_ports {scan_in[19]}]

@@ -39,37 +39,69 @@ if {$level eq "vdec"} {
 
 # The top's layout sees the partitions' registers only through their views, and its constraints count
 # the port budgets from its own registers, which arrive up to 0.7 ns after the partitions' ones.
-# Flat timing counts them from the mean over all registers. The ADC inputs end in the partitions, so
-# once the wires are estimated or extracted, the flow takes the difference between its reference and
-# each partition's registers (mean latency from the budget views' step) off their input delays.
-proc count_adc_from_partitions {} {
+# Flat timing counts them from the mean over all registers. Once the wires are estimated or
+# extracted, the flow takes the difference between its reference and each partition's registers
+# (their mean latency, from the budget views' step) off the input delays, and adds it to the output
+# delays, of the ports whose paths end or start in that partition: the ADC inputs and the
+# partitions' scan chains.
+proc partition_of_port {port} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $port]
+  set net [$bterm getNet]
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  for {set step 0} {$step < 20} {incr step} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $::partition_cell} { return [$inst getName] }
+      if {$input != [$iterm isInputSignal]} continue
+      set signals [lmap other [$inst getITerms] {expr {[$other getSigType] eq "SIGNAL" && [$other getNet] ne "NULL" ? $other : [continue]}}]
+      if {[llength $signals] != 2} continue
+      foreach other $signals {
+        if {$other ne $iterm} { set next [$other getNet] }
+      }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+proc count_ports_from_partitions {} {
   set late_file [file rootname $::env(PARTITION_LIB)].registers
   set early_file [string map {_slow.registers _fast.registers} $late_file]
   foreach file [list $late_file $early_file] key {late early} {
-    if {![file readable $file]} { error "adc budgets: no partition registers in $file" }
+    if {![file readable $file]} { error "port budgets: no partition registers in $file" }
     set channel [open $file]
     set $key [dict get [read $channel] $key]
     close $channel
   }
-  set file [open $::env(SDC)]
-  set text [read $file]
-  close $file
-  foreach side {max min} {
-    if {![regexp "set_input_delay \\{\\*\\}\\\$video -$side (\\S+) \\\$adc" $text -> delay($side)]} {
-      error "adc budgets: no -$side input delay of the ADC ports in $::env(SDC)"
+  set reference [at_mean_arrival vclk]
+  set groups [list adc*_data* $::adc_late $::adc_early scan_in* $::video_share $::video_share_early \
+    scan_out* $::video_share $::video_share_early]
+  set counted [dict create]
+  foreach {pattern share share_early} $groups {
+    foreach port [get_ports $pattern] {
+      set name [get_full_name $port]
+      set partition [partition_of_port $name]
+      if {$partition eq ""} continue
+      set pin [get_pins $partition/vclk]
+      set ahead_late [expr {[get_property [lindex $reference end] arrival_max_rise] - [get_property $pin arrival_max_rise] - $late}]
+      set ahead_early [expr {[get_property [lindex $reference end] arrival_min_rise] - [get_property $pin arrival_min_rise] - $early}]
+      if {[get_property $port direction] eq "input"} {
+        set_input_delay {*}$reference -max [expr {$share - $ahead_late}] $port
+        set_input_delay {*}$reference -min [expr {$share_early - $ahead_early}] $port
+      } else {
+        set_output_delay {*}$reference -max [expr {$share + $ahead_late}] $port
+        set_output_delay {*}$reference -min [expr {$share_early + $ahead_early}] $port
+      }
+      dict lappend counted $partition [format "%s %.3f/%.3f" $name $ahead_late $ahead_early]
     }
   }
-  set reference [lindex [at_mean_arrival vclk] end]
-  for {set index 0} {$index < 4} {incr index} {
-    set pin [get_pins u_chan$index/vclk]
-    set ahead_late [expr {[get_property $reference arrival_max_rise] - [get_property $pin arrival_max_rise] - $late}]
-    set ahead_early [expr {[get_property $reference arrival_min_rise] - [get_property $pin arrival_min_rise] - $early}]
-    set ports [get_ports adc${index}_data*]
-    set_input_delay -clock vclk -reference_pin $reference -max [expr {$delay(max) - $ahead_late}] $ports
-    set_input_delay -clock vclk -reference_pin $reference -min [expr {$delay(min) - $ahead_early}] $ports
-    puts [format "adc budgets: adc%d counted from u_chan%d's registers, %.3f ns late and %.3f ns early before %s" \
-      $index $index $ahead_late $ahead_early [get_full_name $reference]]
+  dict for {partition ports} $counted {
+    puts "port budgets: [llength $ports] ports of $partition counted from its registers, [lindex $ports 0] .. [lindex $ports end] ns ahead"
   }
+  if {![dict size $counted]} { error "port budgets: no port found that ends in a partition" }
 }
 
 if {[info exists stage_input]} {

@@ -32,7 +32,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 
 estimate_parasitics -placement
-if {$level eq "vdec"} { count_adc_from_partitions }
+if {$level eq "vdec"} { count_ports_from_partitions }
 repair_design
 repair_timing -setup
 if {[info exists macro_hold_master]} {

@@ -33,7 +33,7 @@ foreach name $corners {
   close $file
   read_spef -corner $name $scaled
 }
-if {$level eq "vdec"} { count_adc_from_partitions }
+if {$level eq "vdec"} { count_ports_from_partitions }
 foreach name $corners {
   puts "corner $name"
   report_clock_latency -corner $name

@@ -24,7 +24,7 @@ proc eco_extract {tag} {
     read_spef -corner $name $scaled
   }
   global level
-  if {$level eq "vdec"} { count_adc_from_partitions }
+  if {$level eq "vdec"} { count_ports_from_partitions }
   report_worst_slack -max
   report_worst_slack -min
 }

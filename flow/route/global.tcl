@@ -30,7 +30,7 @@ if {[info exists estimate_capacitance]} {
 }
 
 estimate_parasitics -global_routing
-if {$level eq "vdec"} { count_adc_from_partitions }
+if {$level eq "vdec"} { count_ports_from_partitions }
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 set hold_options [expr {[info exists hold_setup_margin] ? [list -setup_margin $hold_setup_margin] : {}}]

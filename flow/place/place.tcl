@@ -22,6 +22,8 @@ source $flow_dir/place/port_buffers.tcl
 # other cells round them, and the stitch takes their flops into the chains.
 source $flow_dir/spares/spares.tcl
 source $flow_dir/scan/stitch.tcl
+# the input buffers that the stitch gave the level's own chains
+source $flow_dir/place/port_buffers.tcl
 
 global_placement -incremental -timing_driven -density $place_density
 foreach inst [concat $read_registers $port_buffers] {

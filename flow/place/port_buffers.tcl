@@ -4,7 +4,8 @@
 # of wire to its buffer, and the chip model of so long a port net read the pin 72 ps off the flat
 # layout (design plan, section Chip views). The buffers of the ports named in port_buffer_ports go
 # into the row nearest their pin and stay there through the timing-driven placement.
-set port_buffers {}
+if {![info exists port_buffers]} { set port_buffers {} }
+set placed_buffers 0
 if {[info exists port_buffer_ports]} {
   set core [$block getCoreArea]
   set rows [$block getRows]
@@ -31,10 +32,31 @@ if {[info exists port_buffer_ports]} {
     set row [lindex $best 1]
     set box [$row getBBox]
     set site [[$row getSite] getWidth]
+    set width [[$inst getMaster] getWidth]
+    # the first free sites from the pin's x on, past the cells that stay where they are
+    set fixed {}
+    foreach other [$block getInsts] {
+      if {![$other isFixed] || [[$other getMaster] isBlock]} continue
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+        lappend fixed [list [$other_box xMin] [$other_box xMax]]
+      }
+    }
+    set left [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    for {set moved 0} {$moved < 400} {incr moved} {
+      set clear 1
+      foreach span $fixed {
+        if {[lindex $span 0] < $left + $width && [lindex $span 1] > $left} { set clear 0; break }
+      }
+      if {$clear && $left + $width <= [$box xMax]} break
+      set left [expr {$left + $site}]
+    }
+    if {$moved == 400} { error "place: no free sites for [$inst getName] in the row at its pin" }
     $inst setOrient [$row getOrient]
-    $inst setLocation [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}] [$box yMin]
+    $inst setLocation $left [$box yMin]
     $inst setPlacementStatus FIRM
     lappend port_buffers $inst
+    incr placed_buffers
   }
-  puts "place: [llength $port_buffers] port buffers at their pins"
+  puts "place: $placed_buffers port buffers at their pins"
 }

@@ -133,6 +133,18 @@ foreach spec $scan_chains {
     }
 
     set previous [port_net "scan_in\[$chain\]"]
+    # Where the level buffers its scan inputs at their pins, a chain of its own registers starts
+    # behind a buffer of its own too. Without it, repair buffered scan_in[17] next to its first
+    # flop, 640 um from the pin, and the chip model read that port up to 41 ps off the flat layout.
+    if {[info exists port_buffer_ports]} {
+      set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
+      [$input_buffer findITerm A] connect $previous
+      set previous [odb::dbNet_create $block "scan_in_buffered_$chain"]
+      [$input_buffer findITerm X] connect $previous
+      set pin [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+      $input_buffer setLocation [$pin xMin] [$pin yMin]
+      $input_buffer setPlacementStatus PLACED
+    }
     foreach inst $order {
       [$inst findITerm SCE] connect $scan_enable
       [$inst findITerm SCD] connect $previous

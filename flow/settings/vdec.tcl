@@ -42,6 +42,7 @@ set strap_topmetal2 {width 3.2 pitch 75.6 offset 18.9}
 set place_density 0.68
 # scan inputs get their buffers at the pins (flow/place/port_buffers.tcl)
 set port_buffer_ports {scan_in*}
+set port_buffer_cell sg13g2_buf_4
 
 # spare cells
 # Clusters for metal-only changes, placed with the first global placement (design plan, section

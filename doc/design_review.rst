@@ -1187,3 +1187,71 @@ holds it.
        clock and holds each to its rule.
      - ``make check-floorplan-vdec`` (spare flops by clock); sign-off's
        crossings check of ``vdec``, R10
+
+Pin contract
+------------
+
+The plan for release 1.6 (release 1.4's pin places as committed tables at both
+levels, and the FIFO SRAM hold fixed before routing) came with five findings.
+They are entered as PC-1 .. PC-5, each with the run or check that holds it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 8 34 34 17
+
+   * - id
+     - severity
+     - failing case
+     - response
+     - covered by
+   * - PC-1
+     - high
+     - Moving the extra benches' catching tests into the main bench has no
+       room: both levels' main bench is ``vdec_tb``, whose twelve runs and
+       40 s are spent, and the partition and gating benches drive the
+       partition's own ports (``cfg_ack`` within 8 cycles, ``bist_ready``
+       each cycle), which ``vdec_tb`` cannot reach.
+     - The bench item leaves release 1.6. The benches stay locked as
+       release 1.5's, and the main bench's mutant figure without the extra
+       benches (73.3% at the partition) stays in the plan's Known
+       weaknesses.
+     - none in release 1.6; listed in the plan's Known weaknesses
+   * - PC-2
+     - high
+     - Hold repair at the clock-tree stage for the whole top would undo
+       release 1.0's fix: cells placed then sat on ``u_chan0``'s
+       setup-critical ``cfg_rdata`` paths (run record R4). Moving the BIST
+       address registers cannot help, since the SRAM's slow model asks up to
+       0.85 ns of hold on its BIST address.
+     - General hold repair stays on the global routes. Only the paths that
+       end at the four FIFO SRAMs' input pins, found by query, are
+       hold-repaired at the clock-tree stage, into rows held empty in front
+       of the pins since placement. Spares keep out of the address bands,
+       and the route ECO refuses a delay cell legalized more than 40 um from
+       its load.
+     - sign-off hold and slew of ``vdec``, and the SRAM rows of
+       ``make fill-timing``, R11; the refusal shown once (run record R11,
+       section FIFO SRAM hold)
+   * - PC-3
+     - medium
+     - With the benches out of the lock, nothing would hold them to release
+       1.5's, since the add-only check of ECO 1 left main in release 1.5.
+     - Follows from PC-1: the benches stay locked.
+     - ``signoff lock`` in CI
+   * - PC-4
+     - medium
+     - The release bar on the benches cannot be measured as planned:
+       ``--release`` fails while any item stands open, and release 1.6 is
+       open on the power goal.
+     - Follows from PC-1: release 1.6 makes no release-bar claim.
+     - none
+   * - PC-5
+     - low
+     - No bench assertion can back a scan-in exception, because the chains
+       exist only in the layout and every bench holds ``scan_in`` at its
+       inserted value. The -0.008 ns of R10 was taken at release 1.5's pin
+       places; R9 read +0.229 ns at release 1.4's.
+     - The scan group is timed again at the restored places as the chip
+       drives it, with no exception added.
+     - the chip-context runs of ``make check-models`` and ``make
+       scan-shift``, R11

@@ -1696,6 +1696,113 @@ The floorplan check holds every logic cell within 100 um of a cluster, with
 spare flops by clock, and ``make check-floorplan-selftest`` sees the reach
 fail on a placed partition with one cluster taken out.
 
+Pin contract
+------------
+
+Releases 1.1 to 1.4 kept the same pin places, and the chip is floorplanned and
+routed against them. Release 1.5 ran the pin placer on its new netlists and
+moved 213 of the top's 240 signal pins (up to 77.8 um) and 105 of the
+partition's 134 (up to 194.9 um). Release 1.6 puts both levels back on release
+1.4's places and makes them a committed contract. Nothing else of release 1.5
+changes: RTL, benches, outlines, keep-out, floorplan, clock gates, spares and
+grid.
+
+Pin tables
+~~~~~~~~~~
+
+Each level has one table, ``constraints/pins/vdec.pins`` and
+``constraints/pins/vdec_channel.pins``, with a row for every signal pin: name,
+edge, layer, centre x and y, width along the edge and depth into the die, in
+um. ``scripts/pin_table.py`` wrote both once from release 1.4's routed DEFs
+(run R9), and the head of each table says so. From then on the table is the
+source; a pin that is added or moved is edited there by hand, with a comment
+line giving the reason.
+
+The floorplan stage places every signal pin from its table and runs the pin
+placer at neither level (``flow/floorplan/pins.tcl``). It stops on a netlist
+port without a row, a row without a port, a die other than the table's, a
+place off its edge or the die, a layer that is not a signal layer running
+across its edge, a centre off the layer's tracks, or two pins that overlap on
+one layer. Supply pins and strap ends are made by the grid as before.
+
+Three checks hold the pins to the tables:
+
+=====================================  ==================================================
+check                                  what it holds, and how it is seen to fail
+=====================================  ==================================================
+floorplan check, both levels           placed pins equal to the table, each by layer and
+                                       rectangle; ``make check-floorplan-selftest`` moves
+                                       one partition pin two tracks and sees only that
+                                       line fail
+abstract check (``make                 the top's abstract equal to the table, beside its
+check-abstract``)                      check against the routed DEF and merged GDS; case
+                                       ``pin_off_table`` of its self-test moves one pin
+``scripts/compare_abstract_pins.py``   two abstracts pin by pin, every rectangle of every
+                                       pin; release 1.5's against release 1.4's gives
+                                       213 top and 105 partition pins that differ
+=====================================  ==================================================
+
+Hold at the FIFO SRAM pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The SRAM's slow model asks 0.9 to 1.2 ns of hold on its data inputs and up to
+0.85 ns on its BIST address, so the paths into the four FIFO SRAMs need delay
+cells wherever their registers stand: about 600 of them. In the first trial at
+release 1.4's places they were left to the repair on the global routes and to
+the route ECO, whose two cells before ``u_fifo3``'s BIST address bits 4 and 5
+were legalized 170 um away, across the macro, and drove the pins at 1.76 ns
+of slew against 0.595 ns (hold +0.010 ns at bit 2). The cause is where the
+cells go, not how many, so release 1.6 changes where:
+
+* Two rows beyond the halo along each FIFO SRAM's pin edge (15.12 um from the
+  macro) carry a placement blockage from global placement to the clock-tree
+  stage, so logic does not fill them.
+* At the clock-tree stage, once the tree is built and setup repaired, the
+  blockages go and the paths that end at the four SRAMs' input pins, found by
+  query, are hold-repaired to 0.25 ns: every other end under that slack is
+  taken off the hold paths for this one repair and put back after
+  (``flow/cts/macro_hold.tcl``). The target is the level's hold margin of
+  0.2 ns and 0.05 ns for routing and extraction, which took up to 0.03 ns from
+  these pins in the trials.
+* The top's general hold repair stays on the global routes, since hold cells
+  placed earlier sat on ``u_chan0``'s setup-critical ``cfg_rdata`` paths (run
+  record R4).
+* Spare clusters keep out of a box 30 um deep in front of each SRAM's address
+  and control band, which FIFO 2 and FIFO 3 face across one channel; the
+  floorplan check holds the boxes free of fixed cells.
+* The route ECO inserts each delay cell at its load pin, clears the row fill
+  15 um round it, and refuses a cell legalized more than 40 um from its load,
+  naming it. Run once on R11's database with the distance cut to 1 um and
+  cells asked at ends under 0.3 ns, it placed 297 cells 3.4 to 36.5 um from
+  their loads and refused each (run record R11).
+* ``make fill-timing`` reports each SRAM's worst hold and slew at its input
+  pins, slow and fast, with all fill counted, and fails on negative hold or a
+  slew over the Liberty's limit (0.5952 ns slow, 0.38 ns fast).
+
+Port budgets in the top's flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's layout sees the partitions only through their budget views, so its
+constraints count the port budgets from the register nearest the mean over the
+top's own registers, 0.5 to 0.7 ns (slow) after the partitions' registers.
+Flat timing counts them from the mean over all registers, which the
+partitions' 15,240 dominate. On the ports whose paths end or start inside a
+partition (the ADC inputs and the partitions' scan chains) the flow was
+therefore 0.5 ns pessimistic on setup and 0.2 ns optimistic on hold: its own
+timing ended at -0.09 ns on ``adc0_data`` in the trials, and a first pass of
+R11 left ``scan_out[4]`` out of ``u_chan1`` at -0.212 ns in the flat run. Once
+wires are estimated or extracted, the flow takes the difference between its
+reference and each partition's registers off those input delays and adds it
+to those output delays (``count_ports_from_partitions``, from the mean
+latency of the partition's registers that the budget views' step measures).
+Sign-off and flat timing read the constraints as written.
+
+The top's own chains (16 to 18 on ``vclk``, 19 on ``rclk``) now start behind
+an input buffer in the row at their ``scan_in`` pin, as the partitions' chains
+already did. Without it, repair buffered ``scan_in[17]`` beside its first
+flop, 640 um from the pin, and the chip model read that port 41 ps off the
+flat layout against the check's 30 ps.
+
 Verification plan
 -----------------
 
@@ -1921,15 +2028,6 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   the read enable returns the written data) and one bank's BIST clock
   inverted (the access moves by half a cycle). With sound SRAMs none of them
   reaches a port.
-* Release 1.5 does not keep release 1.4's pin places, which the plan asks
-  for: the pin placer placed the pins afresh within their edges, layers and
-  ranges, and 213 of the top's 240 signal pins moved by up to 77.8 um, 105 of
-  the partition's 134 too (run record R10, section Pins). A floorplan that
-  places every pin at its release 1.4 place from R9's DEFs was tried after
-  R10: the partition closed, but the top's FIFO 3 BIST address pins did not
-  (hold +0.002 ns, slew up to 1.64 ns against 0.595 ns, from route-ECO delay
-  cells placed on the far side of the macro), and three fixes tried there
-  did not close it. It was not committed.
 * The partition misses its power goal: 29.19 mW at the workload against
   25.1 mW (R10), after three attempts (run record PW2). Half the flops that
   mostly hold, 747 of 1,485, hold because the workload's data holds and have
@@ -1955,24 +2053,20 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   against the plan's 40 and 28 (section Spare cells): the rows form strips
   and bands that each need their own line of clusters. Each cluster has four
   tie cells, since a tie cell drives eight pins at most.
-* The partition's tree came out 0.27 ns shorter than release 1.4's (1.460
-  against 1.735 ns), so its port registers clock further ahead of the top's:
-  flat port register skew is up to 0.48 ns against 0.30 ns in R8, within the
-  0.8-ns limit. The top's flow, timed against the budget views, ends at
-  -0.03 ns on ``adc0_data`` into ``u_chan0`` in R10's build; with the
-  partition's own views the route check (``make check-route``, on a build of
-  the same sources before R10, whose partition figures R10 repeated) reads
-  +0.070 ns, and sign-off (+0.145 ns) and the flat run (+0.072 ns) pass.
-* In the chip context of the timing models' check, with the chip's drivers
-  and loads, the ``scan`` group's setup in the functional mode reads
-  -0.008 ns flat and -0.012 ns through the model at the slow corner
-  (``scan_in[5]``, R10), against +0.229 ns in R9. These are the paths from
-  ``scan_in`` to the first flop of a chain, which the functional mode times
-  although ``scan_en`` is held low there and the flop takes its data input;
-  in the shift mode the same pins have +20.0 ns. The check itself passes,
-  since it compares the model with the flat layout (17.8 ps apart). The
-  chains' first flops moved when the stitch took in the spare flops; the
-  path was not traced further.
+* The top's flow counts the ports that end or start in a partition from each
+  partition's own registers (section Pin contract), while flat timing counts
+  them from one mean over all registers, so the two can still differ by the
+  spread between the partitions' clock pins. In R11 the flow ends at
+  +0.003 ns of hold on ``adc0_data`` in its own view, and flat timing reads
+  +0.120 ns.
+* The top's static drop rose from 0.099% (R10) to 0.154% (R11) on the same
+  grid, with its worst node beside ``u_fifo1``'s delay cell rows; the cause
+  was not traced.
+* A trial build with the clock-tree stage's SRAM repair switched off stopped
+  at the route ECO's extraction on two nets that touched other metal; that
+  variant is not used, and the fault was not traced.
+* One delay cell of the clock-tree stage's SRAM repair stood 45.1 um from its
+  load in R11; the 40-um refusal covers only the route ECO's cells.
 * The top region is at 42.5% placed against 62% (R6), because ``u_chan0``'s
   column over the keep-out sets its height. It stays in ``signoff/pending``,
   and the floorplan check fails on it. Release 1.0's frozen outline gave

@@ -63,3 +63,6 @@ R9,0cc5a92,flat,"flat timing of the ECO's tree, hand-off SPEF with fill counted"
 R10,56c3d01,vdec_channel,"whole sign-off, release 1.5 from RTL with clock gates and spare cells, clean checkout (open: power goal)",+0.542,0,+0.115,--,0,1.28
 R10,56c3d01,vdec,"whole sign-off with density, release 1.5 (open: the partition's power goal)",+0.145,0,+0.121,--,0,6.72
 R10,56c3d01,flat,"flat timing, hand-off SPEF; with fill counted +0.072 and +0.038",+0.072,0,+0.049,--,--,6.72
+R11,7d91fd9,vdec_channel,"whole sign-off, release 1.6 at release 1.4's pin places, clean checkout (open: power goal)",+0.597,0,+0.105,--,0,1.28
+R11,7d91fd9,vdec,"whole sign-off with density, release 1.6 (open: the partition's power goal)",+0.462,0,+0.134,--,0,6.72
+R11,7d91fd9,flat,"flat timing, hand-off SPEF, which counts the fill",+0.435,0,+0.120,--,--,6.72

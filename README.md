@@ -9,48 +9,43 @@ is hardened once and placed four times (`u_chan0` .. `u_chan3`) in the top
 `vdec`, which holds the register hub, four output FIFOs with their interleaver
 onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
 
-![The routed top of run R10 (release 1.5): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
+![The routed top of run R11 (release 1.6): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
 
-**Status: release 1.5, the next base revision; both levels pass every
-sign-off check but one, and are open on the partition's power goal.**
-Release 1.5 is commit 56c3d01. It folds functional ECO 1 into the RTL,
-specification, cycle model and benches, puts ten register groups that mostly
-hold behind clock gates, and carries spare cells in both levels for
-metal-only changes, laid out afresh from the RTL at release 1.4's outlines,
-pins, keep-out and floorplan (design plan, section Next base revision). One
-`make signoff` from a clean checkout (run R10, `runs/r10_release.rst`) gave
-every verdict in one pass: `vdec_channel` SIGNOFF OPEN with 28 checks passed
-and only its power goal open, and `vdec` SIGNOFF OPEN with 30 passed and only
-`levels` open, which follows the partition's verdict. The partition draws
-29.19 mW at the workload, 7% under release 1.4's 31.4 mW, against a goal of
-25.1 mW: after three attempts (run record PW2) the miss is listed in
-`signoff/pending` with its cause, half the holding flops holding with the
-workload's data and having no load condition for a gate. The project's own
-checks pass on the new layout, with the two items listed as before (the top
-region's utilization and the equalizer runs' bounds). **The pins are not
-release 1.4's places**: they keep their edges, layers, ranges and names, but
-the pin placer placed them afresh, and 213 of the top's 240 signal pins moved
-by up to 77.8 um; a floorplan at release 1.4's places was tried after R10
-and left the top's FIFO 3 BIST address pins unclosed (run record R10,
-section Pins). A chip floorplan made against release 1.4's abstract must
-take R10's places (integration notes, section Pins).
+**Status: release 1.6, the pin contract; both levels pass every sign-off
+check but one, and are open on the partition's power goal.**
+Release 1.6 is commit 7d91fd9. It puts both levels back on the pin places of
+releases 1.1 to 1.4 and makes them a committed table a level
+(`constraints/pins/`), which the floorplan stage places and three checks
+hold: the placed layout, the top's abstract and, once for this release, the
+abstract pin by pin against release 1.4's (0 of 242 top pins and 0 of 136
+partition pins differ). The FIFO SRAMs' hold is repaired at the clock-tree
+stage into rows kept empty in front of their pins, and the route ECO refuses a
+delay cell legalized more than 40 um from its load (design plan, section Pin
+contract). RTL, benches, outlines, keep-out, floorplan, gates and spares are
+release 1.5's. One `make signoff` from a clean checkout (run R11,
+`runs/r11_release.rst`, 49 min) gave every verdict in one pass:
+`vdec_channel` SIGNOFF OPEN with 28 checks passed and only its power goal
+open (29.42 mW against 25.1 mW, listed in `signoff/pending`), and `vdec`
+SIGNOFF OPEN with 30 passed and only `levels` open, which follows the
+partition's verdict. The project's own checks pass, with the top region's
+utilization and the equalizer runs' bounds listed as before.
 
 ## Targets and results
 
-Rows that name R10 come from run R10 (release 1.5, commit 56c3d01), which
+Rows that name R11 come from run R11 (release 1.6, commit 7d91fd9); rows that name R10 come from run R10 (release 1.5, commit 56c3d01), which
 laid both levels out afresh; rows that name an older run give a figure that
 R10 did not measure again, from a layout that release 1.5 replaced. The runs
 and their records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.542 ns, top +0.145 ns, flat +0.072 ns on the hand-off extraction; with fill counted at worst +0.493, +0.124, +0.072 ns | R10, `make fill-timing` |
+| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.597 ns, top +0.462 ns, flat +0.435 ns on the hand-off extraction, which counts the fill; with fill counted at worst +0.552, +0.436, +0.435 ns | R11, `make fill-timing` |
 | `rclk` setup, 27 MHz, register port at 16.7 ns | 37.037 ns | flat `reg_` group +18.059 ns | R10 flat timing |
-| hold, slow and fast corners | 0 | partition +0.115 ns, top +0.121 ns, flat +0.049 ns (fast); with fill counted at worst +0.112, +0.121, +0.038 ns | R10, `make fill-timing` |
+| hold, slow and fast corners | 0 | partition +0.105 ns, top +0.134 ns, flat +0.120 ns (fast, hand-off extraction); with fill counted at worst +0.104, +0.134, +0.104 ns; FIFO SRAM input pins +0.217 ns fast, slew at most 0.433 of 0.595 ns | R11, `make fill-timing` |
 | scan shift at 25 MHz, setup and hold | 0 | flat +5.596 ns setup, +0.049 ns hold (fast) | R10 flat timing |
 | ADC inputs, 2.4 ns input delay | met | flat `adc` group +2.261 ns setup, +0.204 ns hold | R10 flat timing |
 | output stream and `out_ready`, 3.3 ns | met | flat `out_` group +0.985 ns setup, +0.221 ns hold | R10 flat timing |
-| partition ports within their budget, every context | budget table | all, least margin 0.125 ns on the hand-off extraction, which counts the fill (`u_chan0` `cfg_rdata`) | R10 flat timing |
+| partition ports within their budget, every context | budget table | all, least margin 0.145 ns on the hand-off extraction (`u_chan0` `pix_data`) | R11 flat timing |
 | insertion delay, flat | 5.1 ns | 3.189 ns | R10 flat timing |
 | partition-to-top port register skew | 0.8 ns | 0.403 .. 0.484 ns slow, 0.196 .. 0.236 ns fast | R10 flat timing |
 | partition power at the workload | goal 25.1 mW, 20% under release 1.4 | 29.19 mW (open, after three attempts, run record PW2) | R10 sign-off |
@@ -63,7 +58,7 @@ and their records are in `runs/`.
 | channels between partitions | 30 um | 20 um | R7 |
 | utilization | 62% | partition 60.8% placed with its spares; top region 43.7% placed (open); partition 63.9% routed in R7 | R10 floorplan check, R7 |
 | layers | signals Metal1 .. Metal5; grid Metal5 and TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | signals up to Metal5; grid TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | R7 sign-off |
-| static IR drop | 3% a rail, 1.5% at each level | partition 0.108%, top 0.099%; top 0.616% when fed only at the strap ends that a chip reaches | R10 sign-off, `make ir-chip-feed` |
+| static IR drop | 3% a rail, 1.5% at each level | partition 0.112%, top 0.154%; top 0.621% when fed only at the strap ends that a chip reaches | R11 sign-off, `make ir-chip-feed` |
 | router violations, antennas | 0 | 0 at both levels | R10 sign-off |
 | DRC, LVS | clean | clean at both levels, fill included | R10 sign-off |
 | throughput, `line_cycles` | at most 4,480 | 4,480 | R10, `test=workload` |
@@ -251,11 +246,12 @@ extracts the hand-off parasitics, and KLayout streams the GDS.
 ## Releases
 
 Each release is named by its commit. A fresh clone of the main branch holds
-no tags, so check a release out by its commit (`git checkout 56c3d01`), and set
+no tags, so check a release out by its commit (`git checkout 7d91fd9`), and set
 a local tag on it if that is handy.
 
 | release | commit | run | what it is |
 |---|---|---|---|
+| 1.6 | 7d91fd9 | R11 | release 1.5 at release 1.4's pin places from committed pin tables, FIFO SRAM hold fixed at the clock-tree stage; open on the partition's power goal |
 | 1.5 | 56c3d01 | R10 | the next base revision from RTL: ECO 1 in the sources, ten clock gates, spare cells in both levels; open on the partition's power goal |
 | 1.4 | 168ad9a | R9 | functional ECO 1 on release 1.3's partition: the equalizer's moves at 4 and 8 LSBs wait near the target; hand-off views are the ECO'd ones |
 | 1.3 | 489c709 | R8 | release 1.2 with metal and Activ fill at both levels, decaps in the free rows, and timing with the fill counted |

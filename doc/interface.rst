@@ -63,9 +63,10 @@ channel come in order; a receiver sorts them by ``out_chan``.
 
 When a FIFO overflows, the words of that line from the first lost one on are
 sent as fill words, ``out_eol`` stays on word 959, ``STATUS.OVERFLOW`` of the
-channel is set and ``LOST_WORDS`` counts the lost words. A line that finds its
-FIFO's record queue full is not sent at all and is counted in ``DROPPED``; if
-it had ``out_sof``, the next line sent for that channel carries it.
+channel is set and ``LOST_WORDS`` counts the fill words sent. A line that
+finds its FIFO's record queue full is not sent at all and is counted in
+``DROPPED`` only. If it had ``out_sof``, the next line sent for that channel
+carries it.
 
 A stall of ``S`` cycles (``out_ready`` low) with all four channels live loses
 nothing if the FIFOs hold at most ``256 - 7 S / 32`` words when it begins.
@@ -86,7 +87,8 @@ The register port is a four-phase handshake on ``rclk``:
    ``reg_ack`` is seen low.
 
 Accesses are carried out in order, one at a time, so requests never meet in
-the hub. An address with no register reads 0 and ignores writes, and is
+the hub. ``rclk`` may stop while no access is in flight (``reg_req`` and
+``reg_ack`` low). An address with no register reads 0 and ignores writes, and is
 acknowledged like any other.
 
 A register written and then read returns the written value (for the bits that
@@ -104,15 +106,14 @@ may be pulsed at any time, alone or together.
   Everything on ``vclk`` returns to its reset state: the channels' registers
   and pipelines, line assembly, the global registers, the FIFOs, the
   interleaver and the BIST controller. ``out_valid`` is low from the first
-  cycle of the reset. A line that was being sent is cut short, so the
-  receiver sees a line without ``out_eol``; the stream restarts with a whole
-  line, and the first line of each channel after the reset is dropped inside
-  the channel (its half A was not captured whole). A register access that is
-  waiting or arrives while the video domain is in reset is held without an
-  acknowledge and is carried out after the reset ends; an access that had
-  begun on the video side but was not yet acknowledged is carried out again
-  after the reset. Either way its outcome is that of an access made after the
-  reset: a read returns the value after reset, and a write takes effect once.
+  cycle of the reset. A line that was being sent is cut short, so the receiver
+  sees a line without ``out_eol``; the stream restarts with a whole line, and
+  no line whose half A began before the reset is sent. A register access that
+  is waiting or arrives while the video domain is in reset is held without an
+  acknowledge and is carried out after the reset ends; an access whose
+  ``reg_ack`` had not yet risen is carried out again after the reset. Either
+  way its outcome is that of an access made after the reset: a read returns the
+  value after reset, and a write takes effect once.
 
 ``rrst_n`` alone
   The register port's own state clears, and ``reg_ack`` is low from the first
@@ -140,23 +141,28 @@ address                   name                type  reset       function
 ``0x0002``                ``STATUS``          mix   0x00000F00  bits 3:0 ``OVERFLOW`` (sticky, write 1 to clear);
                                                                 bits 11:8 FIFO empty (RO)
 ``0x0003``                ``SCRATCH``         RW    0           no function
-``0x0004`` .. ``0x0007``  ``LOST_WORDS0`` ..  RO    0           lost words of each channel in turn, 16 bits, saturating;
-                          ``LOST_WORDS3``                       cleared by any write
+``0x0004`` .. ``0x0007``  ``LOST_WORDS0`` ..  RO    0           fill words sent after an overflow, one register for
+                          ``LOST_WORDS3``                       each channel in turn, 16 bits, saturating; cleared
+                                                                by any write. A line dropped at a full record queue
+                                                                counts in ``DROPPED`` only
 ``0x0008`` .. ``0x000B``  ``DROPPED0`` ..     RO    0           lines dropped at a full record queue, 16 bits,
                           ``DROPPED3``                          saturating; cleared by any write
 ``0x0010``                ``BIST_CTRL``       WO    -           bit 8 ``START``, bits 2:0 ``GROUP`` (0 .. 3 a
-                                                                channel's banks, 4 the FIFOs)
+                                                                channel's banks, 4 the FIFOs); reads 0
 ``0x0011``                ``BIST_STATUS``     RO    0           bit 0 ``BUSY``, bit 1 ``DONE``, bit 2 ``REFUSED``,
                                                                 bits 7:4 ``FAIL`` (one for each SRAM of the group),
-                                                                bits 10:8 ``GROUP`` of the last ``START`` write
+                                                                bits 10:8 ``GROUP`` of the last ``START`` write that
+                                                                was not ignored
 ========================  ==================  ====  ==========  ==============================================
 
 ``OUT_ENABLE`` of a channel takes effect at a line start: when set, the FIFO
 takes the next line that starts; when cleared, the line being written is
 finished and no further line is taken. Lines already in the FIFO are still
-sent.
+sent. A line that is not taken is not sent, and a frame start that it carried
+is lost.
 
-A ``BIST_CTRL`` write with ``START`` while ``BUSY`` is ignored. Otherwise it
+A ``BIST_CTRL`` write without ``START``, or with ``START`` while ``BUSY``, is
+ignored. Otherwise it
 clears ``DONE``, ``REFUSED`` and ``FAIL`` and then:
 
 * group 0 .. 3 starts if that channel reports ``bist_ready`` (``CTRL.ENABLE``
@@ -181,7 +187,8 @@ bits are the ``cfg_addr`` of the channel. They are reset by ``vrst_n``.
 ====================  ===============  ====  ========  ================================================
 offset                name             type  reset     function
 ====================  ===============  ====  ========  ================================================
-``0x00``              ``CTRL``         RW    0x4       bit 0 ``ENABLE`` (video path), bit 1 ``RATE`` (0: 15
+``0x00``              ``CTRL``         RW    0x4       bit 0 ``ENABLE`` (line assembly and pixel output
+                                                       only), bit 1 ``RATE`` (0: 15
                                                        frame/s, 2,240-sample intervals; 1: 12.5 frame/s,
                                                        2,688), bit 2 ``ADAPT`` (equalizer adaptation on)
 ``0x01``              ``STATUS``       RO    0x8       bit 0 ``LOCKED``, bit 1 ``SYNC`` (sync seen in the last
@@ -191,8 +198,12 @@ offset                name             type  reset     function
                                                        LSBs; at 4 and 8 LSBs a move within ``2 * s`` codes
                                                        of the training level waits until the moves before it
                                                        show (the design plan, section Equalizer)
-``0x03``              ``LINES``        RO    0         bits 15:0 lines output, bits 31:16 lines dropped, both
-                                                       saturating; cleared by any write
+``0x03``              ``LINES``        RO    0         bits 15:0 lines output, counted at ``pix_eol``;
+                                                       bits 31:16 lines dropped while ``ENABLE`` is set:
+                                                       each half A begun out of lock, cut by a loss of
+                                                       lock, or begun while the line before still needs
+                                                       banks 0 and 1, and each half B that follows no
+                                                       half A. Both saturating; cleared by any write
 ``0x04``              ``SEAM``         RO    0x4000    bits 15:0 gain ``g`` of the last line (Q2.14), bits
                                                        31:16 offset ``o`` (signed luma codes)
 ``0x05``              ``SYNC_HEIGHT``  RO    0         bits 9:0 of the last half A, bits 25:16 of the last
@@ -205,8 +216,11 @@ offset                name             type  reset     function
 ====================  ===============  ====  ========  ================================================
 
 While ``ENABLE`` is clear the channel sends no pixels; clearing it takes effect
-at the end of the line being read. A write to ``CTRL`` during a BIST session of
-the channel is kept and takes effect when the session ends.
+at the end of the line being read. The clamp, equalizer, sync separator, line
+lock and chroma loop run whenever the channel is out of reset (its ``rst_n``
+high), whatever ``ENABLE`` is, so ``LOCKED`` holds across a disable. A write to
+``CTRL`` during a BIST session of the channel is kept and takes effect when the
+session ends.
 
 ``LOCKED`` also falls when the sync separator has taken no new levels for
 16,384 samples, for example after a spurious pulse one line period after
@@ -267,4 +281,6 @@ BIST
   and ``A_BIST_MEN`` low in the cycle before and the cycle after the change. ``bist_fail`` is cleared when
   ``bist_mode`` rises and is final from the fourth cycle after the last read.
   While ``bist_mode`` is high the channel sends no pixels, and when it falls
-  the line assembly starts empty.
+  the line assembly starts empty. A line being read when ``bist_mode`` rises
+  is cut short without ``pix_eol``, and a half A being written is dropped
+  without a count.

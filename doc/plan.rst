@@ -206,27 +206,29 @@ write, and no bank is read and written in the same cycle.
 
 A line is output only if its half A was written whole (all 1,928 pixels) while
 the line lock held. Reset, loss of lock and a BIST session clear that
-condition, so a half A in progress at any of them is dropped and counted. A
-vertical sync does not drop a line: the first half A after it is normally
-whole. Once the read of a line has started, it always sends 3,840 pixels
-with ``pix_eol`` on the last. Half-B pixels written while the lock held are
-counted, and any half-B pixel at or beyond that count is sent as the fill
-pixel (``0x8010``, black). A half B that never arrives gives a line whose
-second part is all fill. The first line output after a vertical sync carries
-``pix_sof``.
+condition, so a half A in progress at any of them is dropped. Only a loss of
+lock counts it: a reset clears the counter, and a BIST session holds the count
+off. A vertical sync does not drop a line: the first half A after it is
+normally whole. Once the read of a line has started, it sends 3,840 pixels with
+``pix_eol`` on the last, unless ``bist_mode`` rises. Half-B pixels written
+while the lock held are counted, and any half-B pixel at or beyond that count
+is the fill pixel (``0x8010``, black), in the overlap blend too. A half B that
+never arrives gives a line whose second part is all fill. The first line output
+after a vertical sync carries ``pix_sof``. A vertical sync seen while
+``ENABLE`` is clear counts, and a BIST session forgets one seen before it ends.
 
 A half A may also follow a half A, when noise on the cable hides a sync or
-makes a tag read wrong. The line being read then goes on as a line without
-half B and is fill from pixel 1,928 on. The new half A begins while that read
-still needs banks 0 and 1, and it is not written. Its line could only start
-once the read of the line before has ended, about 4,400 cycles after it began,
-and by then the next half A would be overwriting banks 0 and 1. So a half A
-that begins while the line being read still needs banks 0 and 1 is dropped and
+makes a tag read wrong. The line being read then goes on as a line without half
+B and is fill from pixel 1,927 on. The new half A begins while that read still
+needs banks 0 and 1, and it is not written. Its line could only start once the
+read of the line before has ended, about 4,400 cycles after it began, and by
+then the next half A would be overwriting banks 0 and 1. So a half A that
+begins while the line being read still needs banks 0 and 1 is dropped and
 counted, and the half A after it starts a line as usual. In normal operation
-the read leaves banks 0 and 1 about 1,340 cycles before the next half A
-begins. For example, with the intervals A0, A1, A1, B1, A2, B2, line 0 is
-sent with fill from pixel 1,928, the first A1 is dropped, and lines 1 and 2
-are sent whole.
+the read leaves banks 0 and 1 about 1,340 cycles before the next half A begins.
+For example, with the intervals A0, A1, A1, B1, A2, B2, line 0 is sent with
+fill from pixel 1,927, the first A1 is dropped, and lines 1 and 2 are sent
+whole.
 
 Disabling the channel (``CTRL.ENABLE`` = 0) takes effect at the end of the line
 being read: the line in progress is completed, no new line starts, and
@@ -1538,8 +1540,9 @@ run passed on the ECO's RTL at both levels, but for the first frame after a
 reset in the top bench's sweep, and failed on release 1.3's. At 1 and 2 LSBs
 both RTLs gave the same figures, since the ECO leaves those steps as
 released, and the DC gain misses its bound of one move by the swing of the
-released loop (up to 0.55% and 0.85%), while tags, seam and sync heights stay
-in bounds. In the first frame after a reset at 8 LSBs the top's sweep reads a
+released loop, while tags, seam and sync heights stay in bounds. That swing is
+about five moves, about 1% at 1 LSB and 1.5 to 2% at 2 LSBs (section
+Equalizer). The bench's own cables show less of it, up to 0.55% and 0.85%. In the first frame after a reset at 8 LSBs the top's sweep reads a
 DC gain departure of 2.15%, a seam gain error of 2.62% and a sync height
 error of 6 codes, because half A's sync height is taken while the tip trains,
 and its line tags stay within 3 codes. ``make eq-bench`` runs them all on the
@@ -1612,21 +1615,21 @@ enable), and no port changes its behaviour in any cycle.
 
 Release 1.5 adds ten gates, all in the partition; the top takes none:
 
-=======================  ========================================  =====  ============
-gate                     enable                                    flops  enable duty
-=======================  ========================================  =====  ============
-``u_assembly``           the bank's read issued two cycles before  4 x    0.025 ..
-``u_bank_q_gate0`` .. 3  (from ``tag2``), or BIST mode (its         64     0.029
+=======================  ========================================  =======  ============
+gate                     enable                                    flops    enable duty
+=======================  ========================================  =======  ============
+``u_assembly``           the bank's read issued two cycles before  4 x      0.025 ..
+``u_bank_q_gate0`` .. 3  (from ``tag2``) or BIST mode (its         64       0.029
                          registered copy ``bist_mode_q``)
-``u_assembly``           the stage before it holds a valid pixel   32,    0.428
+``u_assembly``           the stage before it holds a valid pixel   32,      0.428
 ``u_stage5_gate`` .. 7   (``tag4`` .. ``tag6``)                    32, 16
-``u_assembly``           ``overlap_take``                          11     0.004
+``u_assembly``           ``overlap_take``                          11       0.004
 ``u_overlap_gate``
-``u_sync``               ``level_lost | searching``                34     under 0.0001
+``u_sync``               ``level_lost | searching``                34       under 0.0001
 ``u_search_gate``
-``u_lock``               ``sync_missing | edge_valid``             12     0.0005
+``u_lock``               ``sync_missing | edge_valid``             12       0.0005
 ``u_lock_gate``
-=======================  ========================================  =====  ============
+=======================  ========================================  =======  ============
 
 A bank's read register may now hold between its own reads, since the macro
 holds its output until the next read, as the released design already relied on
@@ -1734,8 +1737,8 @@ floorplan check, both levels           placed pins equal to the table, each by l
                                        rectangle; ``make check-floorplan-selftest`` moves
                                        one partition pin two tracks and sees only that
                                        line fail
-abstract check (``make                 the top's abstract equal to the table, beside its
-check-abstract``)                      check against the routed DEF and merged GDS; case
+abstract check                         the top's abstract equal to the table, beside its
+(``make check-abstract``)              check against the routed DEF and merged GDS; case
                                        ``pin_off_table`` of its self-test moves one pin
 ``scripts/compare_abstract_pins.py``   two abstracts pin by pin, every rectangle of every
                                        pin; release 1.5's against release 1.4's gives
@@ -2002,8 +2005,9 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   lose their line tags in release 1.3, because the specified loop ran on past
   its target (run record E1). Functional ECO 1 fixes it in release 1.4 at 4
   and 8 LSBs. At 1 and 2 LSBs the loop is left as released, and its DC gain
-  departs from its mean by up to 0.55% and 0.85% against one move (0.24% and
-  0.49%), with tags, seam and sync heights in bounds. In the first frame after
+  swings about five moves against one (0.24% and 0.49%), about 1% at 1 LSB and
+  1.5 to 2% at 2 LSBs, with tags, seam and sync heights in bounds. The bench's
+  own cables give up to 0.55% and 0.85%. In the first frame after
   a reset at 8 LSBs the top bench's sweep reads a seam gain error of 2.62%
   against 2.06% and a sync height error of 6 codes against 4.62, because half
   A's sync height is taken while the tip trains. Both stand in
@@ -2524,10 +2528,10 @@ Each update leaves ``1 - b cos e`` of the gain error for a burst at ``b`` times
 its nominal level, so at the nominal level the first reference burst with the
 phase within 2 degrees sets the gain within 0.1%.
 
-After an enable the lock needs its first sync and four good periods, so the
-testbench judges chroma from the half A whose own burst is the tenth counted
-from the sixth interval after the enable. It judges earlier lines on framing
-and luma only.
+The lock does not wait for an enable. After a reset it needs its first sync and
+four good periods, so the testbench judges chroma from the half A whose own
+burst is the tenth counted from the sixth interval after the reset. It judges
+earlier lines on framing and luma only.
 
 Latency
 ~~~~~~~

@@ -63,7 +63,7 @@ and their records are in `runs/`.
 | DRC, LVS | clean | clean at both levels, fill included | R10 sign-off |
 | throughput, `line_cycles` | at most 4,480 | 4,480 | R10, `test=workload` |
 | equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R10 bench |
-| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released (DC gain up to 0.55% and 0.85% against 0.24% and 0.49%) (open) | R10, `make eq-bench` |
+| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released, the DC gain swinging about five moves against one, about 1% and 1.5 to 2% against 0.24% and 0.49% (the bench's cables give up to 0.55% and 0.85%) (open) | R10, `make eq-bench` |
 | cells | partition about 28,000, top about 16,000, about 130,000 in all | after synthesis partition 25,730, top 7,226; placed without spares partition 28,264, top 10,105, with 750 and 675 spare cells beside them | R10 |
 | testbench | every run passes | 12 of 12 main-bench runs at both levels; the 7 partition-bench and 2 gating-bench runs pass in the coverage and mutant checks' clean runs; seeds 1 .. 8 in CI | R10 |
 | coverage | 90% lines, 90% branches | partition 98.6%, 96.1%; top 98.7%, 96.5% | R10 sign-off |

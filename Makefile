@@ -160,22 +160,28 @@ check-floorplan-selftest: $(PNR_BUILD)/vdec_channel/4_place.def tests/floorplan/
 	@rm -rf $(FLOORPLAN_BAD) && mkdir -p $(FLOORPLAN_BAD)
 	DEF=$< BAD_DEF=$(FLOORPLAN_BAD)/vdec_channel.def $(VIEWER) tests/floorplan/drop_cluster.tcl
 	@LEVEL=vdec_channel DEF=$< $(VIEWER) scripts/check_floorplan.tcl > $(FLOORPLAN_BAD)/placed.txt 2>&1; \
-	  grep -q '^pass: spare reach' $(FLOORPLAN_BAD)/placed.txt \
+	  grep -q '^pass spare_reach: ' $(FLOORPLAN_BAD)/placed.txt \
 	  || { echo "check-floorplan-selftest: FAIL, the placed partition does not pass the spare reach"; exit 1; }
 	@if LEVEL=vdec_channel DEF=$(FLOORPLAN_BAD)/vdec_channel.def $(VIEWER) scripts/check_floorplan.tcl \
 	  > $(FLOORPLAN_BAD)/dropped.txt 2>&1; then echo "check-floorplan-selftest: FAIL, the check passed the copy"; exit 1; fi
-	@grep '^FAIL: spare reach' $(FLOORPLAN_BAD)/dropped.txt \
+	@grep '^FAIL spare_reach: ' $(FLOORPLAN_BAD)/dropped.txt \
 	  || { echo "check-floorplan-selftest: FAIL, the copy did not fail on the spare reach"; exit 1; }
-	@test $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/dropped.txt) -eq $$(( $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/placed.txt) + 1 )) \
-	  || { echo "check-floorplan-selftest: FAIL, the copy failed on other lines too"; grep '^FAIL:' $(FLOORPLAN_BAD)/dropped.txt; exit 1; }
+	@test $$(grep -c '^FAIL ' $(FLOORPLAN_BAD)/dropped.txt) -eq $$(( $$(grep -c '^FAIL ' $(FLOORPLAN_BAD)/placed.txt) + 1 )) \
+	  || { echo "check-floorplan-selftest: FAIL, the copy failed on other lines too"; grep '^FAIL ' $(FLOORPLAN_BAD)/dropped.txt; exit 1; }
 	DEF=$< BAD_DEF=$(FLOORPLAN_BAD)/moved.def PIN=cfg_rdata[0] $(VIEWER) tests/floorplan/move_pin.tcl
 	@if LEVEL=vdec_channel DEF=$(FLOORPLAN_BAD)/moved.def $(VIEWER) scripts/check_floorplan.tcl \
 	  > $(FLOORPLAN_BAD)/moved.txt 2>&1; then echo "check-floorplan-selftest: FAIL, the check passed the moved pin"; exit 1; fi
-	@grep '^FAIL: pins as in the pin table, 1 not so: cfg_rdata\[0\] at' $(FLOORPLAN_BAD)/moved.txt \
-	  || { echo "check-floorplan-selftest: FAIL, the moved pin did not fail the pin table"; grep '^FAIL:' $(FLOORPLAN_BAD)/moved.txt; exit 1; }
-	@test $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/moved.txt) -eq $$(( $$(grep -c '^FAIL:' $(FLOORPLAN_BAD)/placed.txt) + 1 )) \
-	  || { echo "check-floorplan-selftest: FAIL, the moved pin failed other lines too"; grep '^FAIL:' $(FLOORPLAN_BAD)/moved.txt; exit 1; }
+	@grep '^FAIL pin_table: pins as in the pin table, 1 not so: cfg_rdata\[0\] at' $(FLOORPLAN_BAD)/moved.txt \
+	  || { echo "check-floorplan-selftest: FAIL, the moved pin did not fail the pin table"; grep '^FAIL ' $(FLOORPLAN_BAD)/moved.txt; exit 1; }
+	@test $$(grep -c '^FAIL ' $(FLOORPLAN_BAD)/moved.txt) -eq $$(( $$(grep -c '^FAIL ' $(FLOORPLAN_BAD)/placed.txt) + 1 )) \
+	  || { echo "check-floorplan-selftest: FAIL, the moved pin failed other lines too"; grep '^FAIL ' $(FLOORPLAN_BAD)/moved.txt; exit 1; }
 	@echo "check-floorplan-selftest: passed, the check fails on the spare reach without one cluster and on one moved pin"
+
+# The verdict of ci.sh and signoff.sh on a failing project check against signoff/pending, on the
+# stored output of the top's floorplan check and the equalizer runs and on copies with faults put in
+.PHONY: pending-selftest
+pending-selftest: scripts/pending_verdict.py scripts/eq_bench_table.py tests/pending/selftest.sh
+	tests/pending/selftest.sh build/checks/pending $(EQ_BENCH_RUNS)
 
 # the top's own clock trunk
 $(PNR_BUILD)/vdec/5_cts.odb: flow/cts/trunk.tcl

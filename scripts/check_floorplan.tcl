@@ -16,13 +16,17 @@ read_def $::env(DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set failures 0
+set results 0
 
-proc result {ok text} {
-  global failures
+# One line per result under a key of its own. signoff/pending may list a failing key as
+# check-floorplan-LEVEL/KEY, and the closing count tells a finished check from a crash.
+proc result {key ok text} {
+  global failures results
+  incr results
   if {$ok} {
-    puts "pass: $text"
+    puts "pass $key: $text"
   } else {
-    puts "FAIL: $text"
+    puts "FAIL $key: $text"
     incr failures
   }
 }
@@ -71,7 +75,7 @@ set percent [expr {100.0 * $cell_area / $free}]
 set planned [expr {100.0 * $utilization}]
 set routed [expr {100.0 * $routed_utilization}]
 set lowest [expr {$planned - 1.0}]
-result [expr {$percent >= $lowest && $percent <= $routed}] \
+result utilization [expr {$percent >= $lowest && $percent <= $routed}] \
   [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows), planned %.1f%% at the floorplan for %.0f%% routed" \
     $percent $cell_area $free $planned $routed]
 
@@ -103,7 +107,7 @@ proc pins_matching {patterns} {
   }
   return $names
 }
-proc pins_on {patterns edge low high} {
+proc pins_on {key patterns edge low high} {
   set names [pins_matching $patterns]
   set bad {}
   foreach name $names {
@@ -111,7 +115,7 @@ proc pins_on {patterns edge low high} {
     set along [expr {$edge in {top bottom} ? ($x0 + $x1) / 2 : ($y0 + $y1) / 2}]
     if {[edge_of $name] ne $edge || $along < $low || $along > $high} { lappend bad $name }
   }
-  result [expr {[llength $names] > 0 && [llength $bad] == 0}] \
+  result $key [expr {[llength $names] > 0 && [llength $bad] == 0}] \
     [format "%d pins %s on the %s edge within %.1f .. %.1f um%s" [llength $names] $patterns $edge $low $high \
       [expr {[llength $bad] ? ", not so: [lrange $bad 0 4]" : ""}]]
 }
@@ -191,10 +195,10 @@ proc turned_pairs {banks} {
 set srams [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
 if {$level eq "vdec_channel"} {
   set half [expr {$die_width / 2}]
-  pins_on {vclk rst_n adc_data*} bottom $half $die_width
+  pins_on south_pins {vclk rst_n adc_data*} bottom $half $die_width
   set north {pix_* cfg_* bist_* scan_* test_mode}
-  pins_on $north top $half $die_width
-  result [expr {[llength [pins_matching *]] == [llength [pins_matching {vclk rst_n adc_data*}]] + [llength [pins_matching $north]]}] \
+  pins_on north_pins $north top $half $die_width
+  result pin_sides [expr {[llength [pins_matching *]] == [llength [pins_matching {vclk rst_n adc_data*}]] + [llength [pins_matching $north]]}] \
     "every pin is a south or a north pin"
 
   set faults [list "[llength $srams] banks"]
@@ -206,7 +210,7 @@ if {$level eq "vdec_channel"} {
       lappend faults [format "a bank top %.2f um below the north edge" [expr {$die_height - $lowest_top}]]
     }
   }
-  result [expr {![llength $faults]}] \
+  result banks [expr {![llength $faults]}] \
     "four banks at the north edge as two pairs, R90 west of MXR90, channels [join $channels { and }] um, A_DOUT pins facing in one bit order[expr {[llength $faults] ? ", not so: [join [lrange $faults 0 3] {; }]" : ""}]"
 } else {
   lassign $keepout kx0 ky0 kx1 ky1
@@ -220,29 +224,29 @@ if {$level eq "vdec_channel"} {
   lassign [lindex $spans 1] c1x0 c1y0 c1x1 c1y1 c1o
   lassign [lindex $spans 2] c2x0 c2y0 c2x1 c2y1 c2o
   lassign [lindex $spans 3] c3x0 c3y0 c3x1 c3y1 c3o
-  result [expr {[llength $parts] == 4 && $c0o eq "R0" && abs($c0x0 - 10.0) < 0.01 && $c0y0 >= $ky1 && $c0y0 <= $ky1 + 30.0}] \
+  result u_chan0_place [expr {[llength $parts] == 4 && $c0o eq "R0" && abs($c0x0 - 10.0) < 0.01 && $c0y0 >= $ky1 && $c0y0 <= $ky1 + 30.0}] \
     "u_chan0 R0 at x 10 directly above the keep-out"
-  result [expr {$c1o eq "R0" && $c2o eq "MY" && $c3o eq "MY" && abs($c1y0 - 30.0) < 0.01 && abs($c2y0 - 30.0) < 0.01 \
+  result partition_places [expr {$c1o eq "R0" && $c2o eq "MY" && $c3o eq "MY" && abs($c1y0 - 30.0) < 0.01 && abs($c2y0 - 30.0) < 0.01 \
     && abs($c3y0 - 30.0) < 0.01}] "u_chan1 R0, u_chan2 and u_chan3 MY, 30 um above the south edge"
   set gaps [list [expr {$c1x0 - $c0x1}] [expr {$c2x0 - $c1x1}] [expr {$c3x0 - $c2x1}]]
-  result [expr {[lindex [lsort -real $gaps] end] <= 30.0 + 1e-6 && [lindex [lsort -real $gaps] 0] > 0.0}] \
+  result partition_channels [expr {[lindex [lsort -real $gaps] end] <= 30.0 + 1e-6 && [lindex [lsort -real $gaps] 0] > 0.0}] \
     [format "channels between the partitions %.2f, %.2f and %.2f um, 30 um at most" {*}$gaps]
-  result [expr {$die_width * $die_height <= 7.0e6}] [format "die %.2f x %.2f um, %.4f mm2, 7.0 mm2 at most" \
+  result die_area [expr {$die_width * $die_height <= 7.0e6}] [format "die %.2f x %.2f um, %.4f mm2, 7.0 mm2 at most" \
     $die_width $die_height [expr {$die_width * $die_height / 1e6}]]
 
   # The die must be a landscape rectangle of about 3:2. We read "about" as within 10% of 1.5,
   # which admits the first planned outline of 3,320 x 2,100 um (1.58).
   set aspect [expr {$die_width / $die_height}]
-  result [expr {$aspect >= 1.35 && $aspect <= 1.65}] \
+  result aspect_ratio [expr {$aspect >= 1.35 && $aspect <= 1.65}] \
     [format "die aspect ratio %.3f, landscape 3:2 within 10%% (1.35 .. 1.65)" $aspect]
 
-  result [expr {[llength $srams] == 4 && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 0 1]] \
+  result fifo_pairs [expr {[llength $srams] == 4 && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 0 1]] \
     && [facing_pairs [lrange [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams] 2 3]] \
     && [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] yMin]}]] 0] >= $c1y1}] \
     "FIFO SRAMs as a 2x2 cluster in the top region, R0 over MX, pins facing the shared channel"
   set cluster_x0 [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] xMin]}]] 0]
   set cluster_x1 [lindex [lsort -real [lmap inst $srams {um [[$inst getBBox] xMax]}]] end]
-  result [expr {[llength $srams] && $cluster_x0 >= $c1x0 && $cluster_x1 <= $c3x1}] \
+  result fifo_cluster [expr {[llength $srams] && $cluster_x0 >= $c1x0 && $cluster_x1 <= $c3x1}] \
     [format "FIFO cluster at x %.2f .. %.2f um, within u_chan1 .. u_chan3 at %.2f .. %.2f um, clear of u_chan0" \
       $cluster_x0 $cluster_x1 $c1x0 $c3x1]
 
@@ -268,7 +272,7 @@ if {$level eq "vdec_channel"} {
       }
     }
   }
-  result [expr {[llength $intruders] == 0}] "keep-out free of cells, rows, pins and straps[expr {[llength $intruders] ? ": [lrange [lsort -unique $intruders] 0 4]" : ""}]"
+  result keep_out_cells [expr {[llength $intruders] == 0}] "keep-out free of cells, rows, pins and straps[expr {[llength $intruders] ? ": [lrange [lsort -unique $intruders] 0 4]" : ""}]"
   set covered {}
   foreach obstruction [$block getObstructions] {
     if {[overlaps [$obstruction getBBox] $kx0 $ky0 $kx1 $ky1] && [um [[$obstruction getBBox] xMax]] >= $kx1 && [um [[$obstruction getBBox] yMax]] >= $ky1} {
@@ -279,18 +283,18 @@ if {$level eq "vdec_channel"} {
   foreach layer [[[ord::get_db] getTech] getLayers] {
     if {[$layer getType] eq "ROUTING" && [$layer getName] ni $covered} { lappend open [$layer getName] }
   }
-  result [expr {[llength $open] == 0}] "keep-out closed to routing on every layer[expr {[llength $open] ? ", open: $open" : ""}]"
+  result keep_out_routing [expr {[llength $open] == 0}] "keep-out closed to routing on every layer[expr {[llength $open] ? ", open: $open" : ""}]"
 
   # pins
   foreach inst $parts span $spans {
     regexp {(\d+)$} [$inst getName] -> index
-    pins_on "adc${index}_data*" bottom [expr {max([lindex $span 0], $kx1)}] [lindex $span 2]
+    pins_on adc${index}_pins "adc${index}_data*" bottom [expr {max([lindex $span 0], $kx1)}] [lindex $span 2]
   }
-  pins_on {vclk vrst_n} bottom $kx1 [expr {$kx1 + 50.0}]
-  pins_on {rclk rrst_n reg_*} right $c1y1 $die_height
-  pins_on {out_*} top $cluster_x0 $cluster_x1
+  pins_on clock_reset_pins {vclk vrst_n} bottom $kx1 [expr {$kx1 + 50.0}]
+  pins_on register_pins {rclk rrst_n reg_*} right $c1y1 $die_height
+  pins_on output_pins {out_*} top $cluster_x0 $cluster_x1
   set out_west [lindex [lsort -real [lmap name [pins_matching out_*] {lindex [pin_box $name] 0}]] 0]
-  pins_on {scan_* test_mode} top 0 $out_west
+  pins_on scan_pins {scan_* test_mode} top 0 $out_west
 }
 
 # pins against the level's pin table: same set of names, and each on its row's layer and rectangle
@@ -348,7 +352,7 @@ proc table_faults {path} {
 }
 set pin_table $root/constraints/pins/$level.pins
 set faults [table_faults $pin_table]
-result [expr {[llength $faults] == 0}] "pins as in the pin table[expr {[llength $faults] ? ", [llength $faults] not so: [join [lrange $faults 0 3] {; }]" : ""}]"
+result pin_table [expr {[llength $faults] == 0}] "pins as in the pin table[expr {[llength $faults] ? ", [llength $faults] not so: [join [lrange $faults 0 3] {; }]" : ""}]"
 
 # sites in front of the pins that the level keeps clear: no spare or other fixed cell there
 if {[info exists spare_keep_clear]} {
@@ -365,7 +369,7 @@ if {[info exists spare_keep_clear]} {
       }
     }
   }
-  result [expr {[llength $boxes] > 0 && [llength $intruders] == 0}] \
+  result pin_keep_clear [expr {[llength $boxes] > 0 && [llength $intruders] == 0}] \
     "[llength $boxes] boxes in front of [lindex $spare_keep_clear 0] pins free of fixed cells[expr {[llength $intruders] ? ": [lrange $intruders 0 4]" : ""}]"
 }
 
@@ -374,7 +378,7 @@ set top_signal [lindex [split $signal_layers -] end]
 set layers [[[ord::get_db] getTech] getLayers]
 set top_signal_level [[[[ord::get_db] getTech] findLayer $top_signal] getRoutingLevel]
 set supply_level [[[[ord::get_db] getTech] findLayer [lindex $supply_pin_layers end]] getRoutingLevel]
-result [expr {$top_signal eq "Metal5"}] "signal routing up to $top_signal, planned Metal5"
+result signal_layers [expr {$top_signal eq "Metal5"}] "signal routing up to $top_signal, planned Metal5"
 set high_pins {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -388,7 +392,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-result [expr {[llength $high_pins] == 0}] "signal pins at or under $top_signal, supply pins on [lindex $supply_pin_layers end]"
+result pin_layers [expr {[llength $high_pins] == 0}] "signal pins at or under $top_signal, supply pins on [lindex $supply_pin_layers end]"
 set high_straps 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
@@ -397,7 +401,7 @@ foreach net [$block getNets] {
     }
   }
 }
-result [expr {$high_straps == 0}] "no supply strap above [lindex $supply_pin_layers end]"
+result supply_straps [expr {$high_straps == 0}] "no supply strap above [lindex $supply_pin_layers end]"
 
 # scan chains: port to port through scan flops, passing the buffers, inverter pairs and delay cells of repair
 proc is_repeater {inst} {
@@ -478,9 +482,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set clocks [lsort -unique $clocks]
   if {$error eq "" && $length > 0 && $clocks ne [list $expected]} { set error "clocks $clocks, planned $expected" }
   if {$error eq "" && $length == 0 && $clocks ne "partition"} { set error "no flops" }
-  result [expr {$error eq ""}] "scan chain $chain: [expr {$length ? "$length flops" : "through the partition"}][expr {$error ne "" ? ", $error" : ""}]"
+  result scan_chain_$chain [expr {$error eq ""}] "scan chain $chain: [expr {$length ? "$length flops" : "through the partition"}][expr {$error ne "" ? ", $error" : ""}]"
 }
-result [expr {[dict size $seen] == [llength $scan_flops]}] "[dict size $seen] of [llength $scan_flops] scan flops in chains"
+result scan_flops [expr {[dict size $seen] == [llength $scan_flops]}] "[dict size $seen] of [llength $scan_flops] scan flops in chains"
 
 # scan enable: every scan flop, through a buffer tree of even polarity
 set enabled 0
@@ -511,7 +515,7 @@ proc count_tree {net} {
   set widest [expr {max($widest, $fanout)}]
 }
 count_tree [[$block findBTerm scan_en] getNet]
-result [expr {$enabled >= [llength $scan_flops] && $inverted == 0 && $tree > 0 && $widest <= 8}] \
+result scan_enable [expr {$enabled >= [llength $scan_flops] && $inverted == 0 && $tree > 0 && $widest <= 8}] \
   "scan_en reaches $enabled scan enable pins ($inverted inverted) through a tree of $tree buffers and inverters, widest fanout $widest"
 
 # spare clusters: the cells of each, its ties, and the reach from every logic cell
@@ -589,7 +593,7 @@ dict for {cluster insts} $clusters {
 dict for {type count} [lsort -stride 2 -index 0 $by_type] {
   puts "spares: $count $type"
 }
-result [expr {[dict size $clusters] > 0 && ![llength $faults]}] \
+result spare_clusters [expr {[dict size $clusters] > 0 && ![llength $faults]}] \
   "[dict size $clusters] spare clusters, each with its planned cells, inputs on its own tie cells, outputs open[expr {[llength $faults] ? ", not so: [join [lrange $faults 0 3] {; }]" : ""}]"
 
 # Every logic cell of the grid's area must have a cluster's centre within reach. Where the level
@@ -638,7 +642,7 @@ foreach inst [$block getInsts] {
     set farthest [format "%s at (%.1f, %.1f)" [$inst getName] $x $y]
   }
 }
-result [expr {$held > 0 && [llength $centre_list] > 0 && $beyond == 0}] \
+result spare_reach [expr {$held > 0 && [llength $centre_list] > 0 && $beyond == 0}] \
   [format "spare reach: a cluster within %.1f um of every one of %d logic cells (largest, %s), limit %.0f + %.0f um%s%s" \
     $largest $held $farthest $spare_reach $spare_tolerance [expr {$beyond ? ", $beyond cells beyond it" : ""}] \
     [expr {$apart ? ", $apart cells in the blocked zones left out" : ""}]]
@@ -672,11 +676,11 @@ if {[info exists spare_near_clock]} {
       }
     }
   }
-  result [expr {[llength $registers] > 0 && ![llength $wrong]}] \
+  result spare_flops [expr {[llength $registers] > 0 && ![llength $wrong]}] \
     [format "spare flops: %d on %s, in the clusters within %.0f um (+/- %.0f) of its %d registers, the others on %s%s" \
       $near_count $near_clock $near_reach $spare_tolerance [llength $registers] $spare_clock \
       [expr {[llength $wrong] ? ", not so: [join [lrange $wrong 0 3] {; }]" : ""}]]
 }
 
-puts [expr {$failures ? "floorplan check of $level: $failures FAILED" : "floorplan check of $level: passed"}]
+puts "floorplan check of $level: $failures of $results results failed"
 exit [expr {$failures ? 1 : 0}]

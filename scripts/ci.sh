@@ -12,20 +12,25 @@ run() {
   shift
   local log=build/ci/$name.log
   local start=$SECONDS
-  if "$@" >"$log" 2>&1; then
-    passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
-    return 0
-  fi
-  # A project check that signoff/pending lists under its own name is an open item, not a failure.
-  if grep -q "^$name[[:space:]]" signoff/pending; then
-    open=$((open + 1))
-    echo "OPEN $name ($((SECONDS - start)) s): $(grep "^$name[[:space:]]" signoff/pending | sed "s/^$name[[:space:]]*//")"
-    return 0
-  fi
-  failed=$((failed + 1))
-  echo "FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-  tail -25 "$log" | sed 's/^/    /'
+  local status=0
+  "$@" >"$log" 2>&1 || status=$?
+  local verdict
+  verdict=$(scripts/pending_verdict.py "$name" "$status" "$log")
+  case "$verdict" in
+    PASS*)
+      passed=$((passed + 1))
+      echo "PASS $name ($((SECONDS - start)) s)${verdict#PASS}"
+      ;;
+    OPEN*)
+      open=$((open + 1))
+      echo "OPEN $name ($((SECONDS - start)) s)${verdict#OPEN}"
+      ;;
+    *)
+      failed=$((failed + 1))
+      echo "FAIL $name ($((SECONDS - start)) s)${verdict#FAIL}, last lines of $log:"
+      tail -25 "$log" | sed 's/^/    /'
+      ;;
+  esac
 }
 
 # function: lock, design description, testbench, coverage and mutants on the RTL.
@@ -64,6 +69,9 @@ run check-floorplan-vdec make check-floorplan-vdec
 # the spare reach seen to fail on a placed partition with one cluster taken out
 run check-floorplan-selftest make check-floorplan-selftest
 
+# open items of project checks judged on logs with unlisted failures and a crash
+run pending-selftest make pending-selftest
+
 # the last netlist of the flow against the RTL
 run equiv-last make equiv-last
 
@@ -72,6 +80,6 @@ run fourstate make fourstate
 run scan-shift make scan-shift CHECK_STAGE=final
 run flat-timing make flat-timing CHECK_STAGE=final
 
-[ "$open" -eq 0 ] || echo "$open open, listed in signoff/pending"
+[ "$open" -eq 0 ] || echo "$open open, each failing result listed in signoff/pending"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -25,14 +25,16 @@ sign_off() {
 step() {
   local name=$1
   shift
-  if make "$@" >build/signoff-$name.log 2>&1; then
-    echo "$name: PASS"
-  elif grep -q "^$name[[:space:]]" signoff/pending; then
-    echo "$name: OPEN, listed in signoff/pending (build/signoff-$name.log)"
-  else
-    echo "$name: FAIL (build/signoff-$name.log)"
-    status=1
-  fi
+  local log=build/signoff-$name.log
+  local code=0
+  make "$@" >"$log" 2>&1 || code=$?
+  local verdict
+  verdict=$(scripts/pending_verdict.py "$name" "$code" "$log")
+  echo "$name: ${verdict:-FAIL: no verdict} ($log)"
+  case "$verdict" in
+    PASS*|OPEN*) ;;
+    *) status=1 ;;
+  esac
 }
 
 # both levels
@@ -63,5 +65,8 @@ step clock-tree clock-tree
 # the equalizer's runs at every EQ_STEP, and the cycle model on the probe's trace
 step eq-bench eq-bench
 step eq-trace eq-trace
+
+# open items of project checks judged on logs with unlisted failures and a crash
+step pending-selftest pending-selftest
 
 exit $status

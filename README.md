@@ -126,8 +126,8 @@ ECO on the released database, with its own sign-off configurations, bench
 runs with measured figures on both RTLs, and a check that its bench patch
 only adds lines; and the partition's rise of static drop from 0.101% to
 0.278%, a reading of sign-off's solver at the decaps. Open from it: the ECO's
-acceptance misses named above, listed in `signoff/pending` under
-`eq-bench`, and the top's placement and base layers held by a comparison
+acceptance misses named above, listed in `signoff/pending` one figure a
+row under `eq-bench/`, and the top's placement and base layers held by a comparison
 of its DEF with release 1.3's rather than by the sign-off command's
 `[frozen]` table, which refuses a start equal to the final layout.
 
@@ -208,13 +208,25 @@ equivalence of the last netlists with the RTL, and the project's own
 four-state, scan shift and flat timing checks, and the floorplan check's
 self-test on the spare reach.
 
+A project check that fails is open, not failed, only when it ran to its
+closing count and every result that failed is listed in `signoff/pending`
+under the check's target and the result's key, for example
+`check-floorplan-vdec/utilization` or
+`eq-bench/vdec_tb_eq_sweep/sweep_seam_gain`. The floorplan check and
+`make eq-bench` print one line for each result under its key, and
+`scripts/pending_verdict.py` gives the verdict for both CI and `make
+signoff`. Any other failure of the same check, a crash, a time-out or a row
+whose result did not fail fails.
+`make pending-selftest`, which both run, feeds that verdict stored logs of
+both checks with an unlisted failure, a crash and a cut log.
+
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views and runs the whole sign-off of each level and the project's own checks:
 four-state, scan shift, flat timing with every gate enable's slack, fill
 timing, the floorplan of both levels with its self-test, the top through the
 partition's views (`make model-timing`), the top's drop as a chip feeds it
-(`make ir-chip-feed`), the clock tree cells (`make clock-tree`) and the
-equalizer runs.
+(`make ir-chip-feed`), the clock tree cells (`make clock-tree`), the
+equalizer runs and the open-item self-test.
 `make views` builds the hand-off views into `build/views/` (see the
 Flensburg-VDEC integration notes), the chip's abstract and timing models of
 `vdec` among them, and runs the checks of those two: `make check-abstract`

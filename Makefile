@@ -544,3 +544,45 @@ include fill_timing.mk
 
 # the equalizer's runs at every EQ_STEP and its trace against the cycle model: eq-bench, eq-trace
 include tools/eq.mk
+
+# Registers of each clock that the other domain's reset assertion reaches between clock edges,
+# which the sign-off crossing check leaves out. video_seq takes cross_seq, which rrst_n clears, and
+# feeds only the status synchronizer, and the register side compares it only with a request issued
+# after the reset.
+.PHONY: check-reset-reach
+RESET_REACH := $(PYTHON_EXE) scripts/check_reset_reach.py build/vdec/synth.v \
+  --liberty $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --hold scan_en=0 --hold test_mode=0 \
+  --first-stage '*.stage1*'
+check-reset-reach: build/vdec/synth.v scripts/check_reset_reach.py
+	$(RESET_REACH) --reset vrst_n --clock rclk
+	$(RESET_REACH) --reset rrst_n --clock vclk --allow 'u_hub.video_seq*'
+
+# the same check on crossing control that vrst_n clears at once, which must fail on reg_ack
+.PHONY: check-reset-reach-selftest
+check-reset-reach-selftest: tests/reset_reach/crossing_reset.v scripts/check_reset_reach.py
+	@mkdir -p build/checks
+	@if $(subst build/vdec/synth.v,$<,$(RESET_REACH)) --reset vrst_n --clock rclk > build/checks/reset_reach_bad.txt 2>&1; then \
+	  echo "check-reset-reach-selftest: FAIL, the check passed the bad crossing"; exit 1; fi
+	@grep -q '^REACHED register reg_ack_reg (data): accept_gate/A <- cross_req_reg/RESET_B <- vrst_n$$' build/checks/reset_reach_bad.txt \
+	  || { echo "check-reset-reach-selftest: FAIL, reg_ack_reg not reached"; cat build/checks/reset_reach_bad.txt; exit 1; }
+	@echo "check-reset-reach-selftest: passed, the check fails on an acknowledge behind crossing control that vrst_n clears"
+
+# Sign-off's coverage, mutant and gate-level checks need every run of the main bench to pass, and
+# the held bench's test=vreset fails on the register port's reset rule (signoff/pending). These
+# targets run those checks once more on a copy of each level's configuration whose bench list
+# leaves that one run out. They are a diagnostic beside sign-off, not a sign-off result.
+DIAG := build/diag
+DIAG_CHECKS ?= bench,coverage,mutants
+DIAG_CORES ?= 6
+$(DIAG)/%.json: designs/%.json
+	@mkdir -p $(@D)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+	  d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if p != "+test=vreset"]; \
+	  json.dump(d, open(sys.argv[2], "w"), indent=1)' $< $@
+$(DIAG)/%_without_vreset.toml: signoff/%.toml $(DIAG)/%.json
+	sed 's#^design = "designs/$*.json"#design = "$(DIAG)/$*.json"#' $< > $@
+	grep -q '^design = "$(DIAG)/$*.json"' $@
+.PHONY: function-without-vreset
+function-without-vreset: $(DIAG)/vdec_channel_without_vreset.toml $(DIAG)/vdec_without_vreset.toml
+	signoff run $(DIAG)/vdec_channel_without_vreset.toml --only $(DIAG_CHECKS) -j $(DIAG_CORES) --out $(DIAG)/vdec_channel
+	signoff run $(DIAG)/vdec_without_vreset.toml --only $(DIAG_CHECKS) -j $(DIAG_CORES) --out $(DIAG)/vdec

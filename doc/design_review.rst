@@ -76,7 +76,15 @@ the same way, and its findings are added here.
        specification, section Resets, states what each reset alone does to an
        access in flight.
      - ``test=rreset`` and ``test=vreset``, each with its reset alone in
-       mid-traffic and an access in the first cycle after the reset ends
+       mid-traffic and an access in the first cycle after the reset ends.
+       Since ``vrst_n`` reaches the register side through a synchronizer,
+       ``test=vreset`` fails where its sweep asserts ``vrst_n`` within two
+       ``rclk`` edges of an acknowledge, which then carries the outcome from
+       before the reset, as the interface specification now states. The
+       extra bench ``vdec_reset_tb`` sweeps ``vrst_n`` across ``rclk`` around
+       a waiting access and stops ``rclk`` around a reset, and ``make
+       check-reset-reach`` finds no ``rclk`` register that the assertion of
+       ``vrst_n`` reaches between edges
    * - DR-4
      - serious
      - Reset ends, or lock returns, during a half A. The first half under lock

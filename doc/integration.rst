@@ -462,15 +462,17 @@ the block through a two-flop synchronizer on its own clock, so its clock must
 run for two cycles before the release takes effect. The partitions get the
 synchronized video reset from the top.
 
-The two resets are independent and may be released in either order. The
-chip may also pulse either one alone at any time. The interface
-specification, section Resets, states what happens to a register access or a
-line in flight. A register access made while ``vrst_n`` is asserted is held
-without an acknowledge until the video side leaves reset. After ``vrst_n``
-every channel and every FIFO output is disabled (``ENABLE`` and
-``OUT_ENABLE`` are 0), so software enables them again. In shift mode the
-tester holds both resets released, because ``test_mode`` bypasses the
-synchronizers.
+The two resets are independent and may be released in either order. The chip
+may also pulse either one alone at any time. The interface specification,
+section Resets, states what happens to a register access or a line in flight.
+A register access made while ``vrst_n`` is asserted is held without an
+acknowledge until the video side leaves reset. The register port sees
+``vrst_n`` on ``rclk``, through a synchronizer, so an acknowledge may still
+rise on the first two ``rclk`` edges after ``vrst_n`` falls, with the outcome
+from before the reset. After ``vrst_n`` every channel and every FIFO output is
+disabled (``ENABLE`` and ``OUT_ENABLE`` are 0), so software enables them
+again. In shift mode the tester holds both resets released, because
+``test_mode`` bypasses the synchronizers.
 
 Power
 -----

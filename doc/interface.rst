@@ -108,12 +108,16 @@ may be pulsed at any time, alone or together.
   interleaver and the BIST controller. ``out_valid`` is low from the first
   cycle of the reset. A line that was being sent is cut short, so the receiver
   sees a line without ``out_eol``; the stream restarts with a whole line, and
-  no line whose half A began before the reset is sent. A register access that
-  is waiting or arrives while the video domain is in reset is held without an
-  acknowledge and is carried out after the reset ends; an access whose
-  ``reg_ack`` had not yet risen is carried out again after the reset. Either
-  way its outcome is that of an access made after the reset: a read returns the
-  value after reset, and a write takes effect once.
+  no line whose half A began before the reset is sent. The register port sees
+  the reset on ``rclk``: an acknowledge that rises on one of the first two
+  rising edges of ``rclk`` after ``vrst_n`` is asserted belongs to an access
+  made before the reset, and a write acknowledged so is undone by the reset.
+  Any other access that is waiting or arrives while the video domain is in
+  reset is held without an acknowledge and is carried out after the reset ends,
+  and one that had begun on the video side is carried out again. Either way its
+  outcome is that of an access made after the reset: a read returns the value
+  after reset, and a write takes effect once. A pulse of any width on
+  ``vrst_n`` is seen, also while ``rclk`` stands.
 
 ``rrst_n`` alone
   The register port's own state clears, and ``reg_ack`` is low from the first

@@ -86,7 +86,9 @@ The channel runs at one ADC sample per cycle and has no backpressure.
   as the mean of the back porch (``n`` = 72 .. 95) of the same interval and
   applied from ``n`` = 96 on, so that blanking reads 0 and the sync tip about
   -224. The sync pulse itself is clamped with the previous interval's level.
-  Output is 11-bit signed.
+  A vertical sync interval takes its level from ``n`` = 1,800 .. 1,823,
+  after the broad pulse, and applies it from ``n`` = 1,824. Output is 11-bit
+  signed.
 
 ``cable_eq``
   FIR equalizer of ``EQ_TAPS`` taps (cursor at tap 2) with 14-bit
@@ -106,7 +108,8 @@ The channel runs at one ADC sample per cycle and has no backpressure.
   LMS training gate and the clamp window, and the edge and interval type to
   the line lock. Slicer levels, sync height and clamp are taken only from a
   sync that comes one line period (within 8 samples) after the previous one,
-  so that a spurious pulse in active video cannot move them. Such a pulse
+  so that a spurious pulse in active video cannot move them. A broad pulse
+  that comes on time sets the clamp alone (section Clamp). Such a pulse
   still reaches the line lock, which loses lock as it should and regains it
   after four good intervals. Levels that have not been taken for too long
   are dropped and measured afresh (section Sync separator).
@@ -115,8 +118,9 @@ The channel runs at one ADC sample per cycle and has no backpressure.
   A digital loop locked to the horizontal sync. It measures the distance
   between sync edges to a sixteenth of a sample and steers the increment of a
   phase accumulator (nominally 0.98 pixel per sample) that updates every
-  cycle. The accumulator is restarted at the sync edge of half A only and runs
-  on through half B, so the seam lands at the same sub-pixel phase. Near the
+  cycle. The accumulator is restarted at the sync edge of half A only, unless
+  the lock rejects that edge as more than eight samples off the period, and
+  runs on through half B, so the seam lands at the same sub-pixel phase. Near the
   end of every interval the pixel count drops by the nominal 0.98 T pixels,
   which puts half B's pixels on half A's grid. Lock is
   declared after four intervals with a period error under one sample, and
@@ -125,7 +129,8 @@ The channel runs at one ADC sample per cycle and has no backpressure.
 ``resampler``
   6-tap polyphase interpolator with 64 phases, driven by the phase
   accumulator, one output pixel and ``valid`` for each accumulator wrap. Each
-  pixel also takes the carrier angle at its own instant.
+  pixel also takes the carrier angle at its own instant. Pixel 0 of a half is
+  marked only once a restart has set the grid after a reset.
 
 ``yc_sep``
   Separates luma from chroma at the pixel rate: a notch at the subcarrier for
@@ -307,6 +312,18 @@ pocket beside the clock entry, and its output reaches the four partitions as
 ``rst_n`` along the south strip. The two resets are independent, and the
 Flensburg-VDEC interface specification, section Resets, states what each does
 alone.
+
+``vrst_n`` has a second ``reset_sync`` on ``rclk`` in ``reg_hub``, which
+resets no register of the crossing itself. A ``sync_2ff`` behind it gives
+the level that withdraws the request and holds back acknowledges and new
+requests, so a video reset changes the register side only on an ``rclk``
+edge, never between two. An acknowledge already in the status synchronizer
+can therefore still rise on the first two ``rclk`` edges after ``vrst_n``
+falls. The reset synchronizer catches a pulse of any width, also while
+``rclk`` stands. After its own reset the video side takes a request only once
+it has seen the request level low, so a request withdrawn by the reset is
+carried out once, when the register side issues it again. The request
+synchronizer on ``vclk`` resets to a raised request for that reason.
 
 The modes are ``func``, with ``scan_en`` and ``test_mode`` low, and ``shift``,
 with both high. In ``shift`` the reset synchronizers are bypassed, so the
@@ -781,19 +798,16 @@ buffers of the north pins. Over the banks it has none. The halo takes 7.56 um
 of the band, and the row cut removes the rest with it (the floorplan's 866 rows
 are 224 whole rows and 214 cut into three).
 
-The cells, with the flops counted as scan flops, take 449,753 um2, which
-is 57.2% of the free rows at the floorplan against the planned 56.3%. For
-56.3% the floorplan stage would need 798,681 um2 of rows, which it reaches at
-a height of 1,682.10 um, five rows more and 1,298,312 um2, over the goal. The
-outline is therefore frozen at 1,663.20 um under the rule of section Outline
-at RTL freeze (within one point of the planned utilization), and the stage
-stops on a netlist that needs more. At this height the width has about 2 um to
-spare. Each site column less takes 406 um2 from the south region, and five
-columns less would put the floorplan at 57.32%, outside the window. With
-release 1.0's growth of 10.1% through tree and repair, the routed cells would
-fill about 63% of the rows, a point over the 62% that the rows are planned
-for. Placement, at about 61%, stays within the floorplan check's window of
-55.3 to 62%.
+The cells of release 1.7, with the flops counted as scan flops, fill 57.7% of
+the free rows at the floorplan (about 454,000 um2) against the planned 56.3%.
+For 56.3% the floorplan stage would need about 806,000 um2 of rows, seven rows
+more, over the goal. The outline is therefore frozen at 1,663.20 um under the
+rule of section Outline at RTL freeze, and the stage stops on a netlist whose
+cells fill the rows more than 1.5 points off the planned utilization. At this
+height the width has about 2 um to spare. With release 1.0's growth of 10.1%
+through tree and repair, the routed cells would fill about 63.5% of the rows,
+over the 62% that the rows are planned for. Placement, at 61.4%, stays within
+the floorplan check's window of 55.3 to 62%.
 
 Pins
 ~~~~
@@ -2241,8 +2255,12 @@ Clamp
 ``adc_input`` sums the 24 back porch samples and divides by 24 with one
 constant multiplication, ``(sum + 12) * 10923 / 2^18``, which is exact for
 every sum of 24 codes. The mean is taken while sample 95 is in the pin
-register, so the new level applies from ``n`` = 96. Broad pulses leave the
-level as it was, because their back porch lies inside the sync tip.
+register, so the new level applies from ``n`` = 96. A broad pulse's back porch
+lies inside its tip. A vertical sync interval whose pulse came one line period
+after the sync before it therefore takes the mean of ``n`` = 1,800 .. 1,823,
+which lies as far after the end of the pulse (``n`` = 1,791) as the usual
+window lies after a sync. The level applies from ``n`` = 1,824, so the front
+porch before the next pulse reads 0 in every interval.
 
 Equalizer
 ~~~~~~~~~
@@ -2325,28 +2343,31 @@ the same sample moves the coefficients on every cycle.
 Sync separator
 ~~~~~~~~~~~~~~
 
-The slice is half-way between the tip and blanking means of the last
-horizontal sync (reset values -224 and 0). A sync is confirmed once 32
-samples in a row are below it, and the falling crossing before it is the
-edge. We place the crossing from the area under the edge rather than by a
-straight line through the two samples beside the slice, whose error depends
-on the sub-sample phase of the edge. Over the 8 samples from 3 before the
-last sample above the slice (``t0``), the samples sum to ``S = (t0 + 4.5 -
-crossing) * tip`` for any band-limited edge from the front porch at 0 to the
-tip. The front porch was clamped with its own interval's level, so it sits
-at 0 even when the halves differ in offset, and we divide by the tip level
-of the same interval once it is measured. The division runs at ``n`` = 90 ..
-98, and the edge goes to the line lock at ``n`` = 100, within two samples
-either side of ``t0`` in 1/16 sample. The sync edge itself is taken half a
-sample after the crossing, which puts it on sample 0 of an ideal sampled
-step.
+The slice is half-way between the tip and blanking means of the last horizontal
+sync (reset values -224 and 0). A sync is confirmed once 32 samples in a row
+are below it, and the falling crossing before it is the edge. We place the
+crossing from the area under the edge rather than by a straight line through
+the two samples beside the slice, whose error depends on the sub-sample phase
+of the edge. Over the 8 samples from 3 before the last sample above the slice
+(``t0``), the samples sum to ``S = (t0 + 4.5 - crossing) * tip`` for any
+band-limited edge from the front porch at 0 to the tip. The front porch was
+clamped with its own interval's level, a vertical sync interval's included
+(section Clamp). It therefore sits at 0 even when the halves differ in offset,
+also across the vertical sync. We divide by the tip mean of the same pulse
+(``n`` = 16 .. 47), which a broad pulse has as well, although no slicer level
+is taken from it. The division runs at ``n`` = 90 .. 98, and the edge goes to
+the line lock at ``n`` = 100, within two samples either side of ``t0`` in 1/16
+sample. The sync edge itself is taken half a sample after the crossing, which
+puts it on sample 0 of an ideal sampled step.
 
 ==========================  ==================  ===================================
 window (``n``)              samples             use
 ==========================  ==================  ===================================
-16 .. 47                    32                  tip mean
+16 .. 47                    32                  tip mean, divisor of the edge area
 72 .. 87                    16                  blanking mean, sync height
 72 .. 95 (ADC samples)      24                  clamp level
+1,800 .. 1,823 (ADC         24                  clamp level of a vertical sync
+samples)                                        interval
 176 .. 207                  32                  tag, against 150 and 450 codes
 ==========================  ==================  ===================================
 
@@ -2412,11 +2433,15 @@ pulses do not disturb the equalizer, because neither of them may train it.
 Line lock
 ~~~~~~~~~
 
-The accumulator holds the position of the current equalized sample in pixels
-of the half. Once the tag is read, at ``n`` = 209, the lock compares it with
-the position that the edge gives for the next sample,
-``p = (n - t_edge - 240) * inc``, which it has worked out bit-serially from
-the edge fraction. On half A it loads that position, which is the restart.
+The accumulator holds the position of the current equalized sample in pixels of
+the half. Once the tag is read, at ``n`` = 209, the lock compares it with the
+position that the edge gives for the next sample, ``p = (n - t_edge - 240) *
+inc``, which it has worked out bit-serially from the edge fraction. On half A
+it loads that position, which is the restart, unless the lock rejected the edge
+as more than eight samples off the period of the edge before it. A spurious
+pulse read as half A therefore leaves the grid where the last restart put it.
+From a reset to the first restart the index runs from 0 on a grid of its own,
+so the resampler marks no pixel 0 until a restart has set the grid.
 
 Half B keeps half A's grid by renumbering, not by reloading. When the index
 reaches 1,944 (past the last pixel that line assembly uses) it drops by the
@@ -2459,15 +2484,25 @@ Demodulation and scaling
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The products of chroma with the sine and cosine of the pixel's angle are kept
-in quarter codes. Over the burst (pixels -136 .. -73 of the half, 64 pixels)
-they sum to about ``8192 cos e`` and ``8192 sin e`` for a carrier error
-``e``. After each burst we correct the NCO phase by ``320 * S_cos`` in units
-of 2^-24 cycle and its frequency by 1/4,096 of that, or turn it by a quarter
-or a half cycle when the error is that large. The chroma gain moves by
-``(8192 - S_sin) / 8`` after each burst of a reference interval, so what the
-equalizer leaves of the cable's loss at the subcarrier is taken out. It is
-steered on half A and blanking intervals only, because half B keeps its own
-gain for seam matching.
+in quarter codes. Over the burst window (pixels -136 .. -73 of the half) each
+pixel adds its own products and those of the pixel two places on, and the
+totals are halved, so pixels -136 .. -71 count with weights 1/2, 1/2, 1, ...,
+1, 1/2, 1/2. The sums are then about ``8192 cos e`` and ``8192 sin e`` for a
+carrier error ``e``. A plain 64-pixel sum holds 8.16 subcarrier cycles and
+would leave the products at twice the subcarrier at up to 1.9% of the sum.
+Pairing pixels two apart puts a null there (0.255 cycles a pixel, gain 0.03)
+and keeps them under 0.1%.
+
+After each burst we correct the NCO phase by ``320 * S_cos`` in units of 2^-24
+cycle and its frequency by 1/4,096 of that, or turn it by a quarter or a half
+cycle when the error is that large (section Acquisition). The chroma gain is
+steered towards ``S_sin`` = 8192 after each burst of a reference interval, so
+what the equalizer leaves of the cable's loss at the subcarrier is taken out.
+It moves by ``(8192 - S_sin) / 8`` until this burst and the one of the last
+update both have ``|S_cos| < S_sin / 16``, and whenever ``|8192 - S_sin|`` is
+128 or more. Otherwise it moves by ``(8208 - S_sin) / 32``, a quarter of the
+error, rounded. It is steered on half A and blanking intervals only, because
+half B keeps its own gain for seam matching.
 
 The low-pass ``(1, 4, 8, 12, 14, 12, 8, 4, 1) / 64`` has a near null at twice
 the subcarrier (0.255 cycles a pixel, gain 0.0002). Then ``Y = 16 + L * 1281 /
@@ -2497,10 +2532,19 @@ since ``S_cos`` is about ``8192 sin e``. The frequency step of 1/4,096 of it
 drifts the phase by ``Ki = Kp * T / 4096`` of that error over the next
 interval, 0.54 at 15 frame/s and 0.64 at 12.5 frame/s. The error from one burst
 to the next then follows ``z^2 - (2 - Kp - Ki) z + (1 - Kp)``, whose slower root
-is 0.44 at 15 frame/s and 0.32 at 12.5 frame/s. An error beyond 45 degrees
-takes a quarter or half turn instead, which corrects no frequency. At 200 ppm
+is 0.44 at 15 frame/s and 0.32 at 12.5 frame/s. At 200 ppm
 the phase moves by 20 degrees an interval at 15 frame/s and by 24 degrees at
 12.5 frame/s, and three intervals go by without a burst at each frame start.
+
+A burst takes a fine correction while ``S_sin`` is not negative and ``|S_cos|
+<= 1.125 S_sin``, which is up to 48.4 degrees, a quarter turn beyond that while
+``|S_cos| > |S_sin|``, and a half turn beyond 135 degrees. Turns correct no
+frequency. A quarter turn does not move the measured angle by exactly 90
+degrees, because the ADC codes of the burst and the table's rounding leave each
+reading up to about 1 degree off. The 3.4 degrees between 45 and 48.4 degrees
+keep a turned error from being turned back. Every turn lands within 45 degrees
+plus that error, inside the fine region, so the boundary at 135 degrees needs
+no margin of its own.
 
 The chroma loop must be acquired by the tenth burst under lock. From the
 interval of that burst on, the carrier phase error stays within 2 degrees over
@@ -2517,16 +2561,17 @@ finds at most these bursts under lock whose intervals still miss a tolerance:
 ===============  ==============
 offset           bursts
 ===============  ==============
-0 .. 150 ppm     6
-200 ppm          8
+0 .. 200 ppm     6
 ===============  ==============
 
-This leaves two bursts for the noise of the sums and the resampler's ripple.
-The gain is steered from the phase-reduced sine sum while the phase still
-moves, so during acquisition it can be off by up to 41% (1 / cos 45 degrees).
-Each update leaves ``1 - b cos e`` of the gain error for a burst at ``b`` times
-its nominal level, so at the nominal level the first reference burst with the
-phase within 2 degrees sets the gain within 0.1%.
+While the phase still moves, each gain update leaves ``1 - b cos e`` of the
+gain error for a burst at ``b`` times its nominal level, so the gain can be off
+by up to 50% (1 / cos 48.4 degrees). The first update at which this burst and
+the last one both lie within 3.6 degrees sets the gain within 0.2% of what the
+burst reads. The rounding of the 64-code burst to ADC codes leaves that reading
+up to 0.7% off, and at some offsets this error moves only slowly from burst to
+burst. Later updates therefore take a quarter of an error under 1.6%, which
+holds the gain within 1% of its final value.
 
 The lock does not wait for an enable. After a reset it needs its first sync and
 four good periods, so the testbench judges chroma from the half A whose own

@@ -370,7 +370,8 @@ def write_cases(folder):
 
 
 # Carrier loop, per burst: phase by 320 * S_cos units of 2^-24 cycle, frequency by 1/4,096 of
-# that, quarter and half turns for large errors, and the chroma gain on reference intervals
+# that up to 48.4 degrees (|S_cos| <= 1.125 S_sin), quarter and half turns beyond, and the chroma
+# gain on reference intervals, by a quarter of a small error once the phase has settled
 BURST_NOMINAL = 8192
 BURST_PRESENT = 2048
 FINE_LIMIT = 7000
@@ -378,6 +379,7 @@ PHASE_STEP = 320
 FREQUENCY_SHIFT = 12
 PHASE_TOLERANCE = 2.0
 GAIN_TOLERANCE = 0.01
+GAIN_CLOSE = 128
 
 
 def acquisition_trace(interval, ppm, phase, kinds, burst=1.0):
@@ -387,20 +389,28 @@ def acquisition_trace(interval, ppm, phase, kinds, burst=1.0):
     error = phase
     drift = 0.125 * ppm * 1e-6
     gain = 1024
+    gain_settled = False
     trace = []
     for kind in kinds:
         if kind != "v":
             scale = BURST_NOMINAL * burst * gain / 1024
             sine_sum = round(scale * math.cos(2 * math.pi * error))
             cosine_sum = round(scale * math.sin(2 * math.pi * error))
-            fine = sine_sum >= 0 and sine_sum >= abs(cosine_sum)
+            fine = sine_sum >= 0 and sine_sum + (sine_sum >> 3) >= abs(cosine_sum)
+            settled = abs(cosine_sum) < (abs(sine_sum) >> 4)
             if abs(sine_sum) + abs(cosine_sum) >= BURST_PRESENT:
                 if fine:
                     correction = PHASE_STEP * min(FINE_LIMIT, max(-FINE_LIMIT, cosine_sum))
                     error -= correction / 2 ** 24
                     drift -= (correction >> FREQUENCY_SHIFT) / 2 ** 24
                     if kind in "ka":
-                        gain = min(4095, max(512, gain + ((BURST_NOMINAL - sine_sum) >> 3)))
+                        gain_error = BURST_NOMINAL - sine_sum
+                        if settled and gain_settled and -GAIN_CLOSE <= gain_error < GAIN_CLOSE:
+                            step = (gain_error + 16) >> 5
+                        else:
+                            step = gain_error >> 3
+                        gain = min(4095, max(512, gain + step))
+                        gain_settled = settled
                 elif abs(cosine_sum) > abs(sine_sum):
                     error -= 0.25 if cosine_sum >= 0 else -0.25
                 else:

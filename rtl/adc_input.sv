@@ -1,7 +1,8 @@
 // ADC pin register and blanking clamp.
 // The blanking level is the mean of the back porch (n = 72 .. 95) of the same interval. We take
 // the mean while the last porch sample is in the pin register, so the new level applies from
-// n = 96 on and the next sync pulse is still clamped with it. Broad pulses keep the old level.
+// n = 96 on and the next sync pulse is still clamped with it. A broad pulse's back porch lies
+// inside its tip, so it takes the mean of n = 1,800 .. 1,823, after the pulse, instead.
 module adc_input (
   input  logic               clk,
   input  logic               rst_n,

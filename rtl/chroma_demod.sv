@@ -157,36 +157,54 @@ module chroma_demod (
   end
 
   // burst sums
+  logic signed [14:0] line_sine [LPF_TAPS];
+  logic signed [14:0] line_cosine [LPF_TAPS];
+  // Each burst pixel q (-136 .. -73) adds its own products and those of pixel q + 2, and the sums
+  // are halved. The pair nulls the double-frequency products (0.255 cycles a pixel), which a plain
+  // 64-pixel sum leaves at up to 1.9% of the sum.
+  logic signed [21:0] pair_sine;
+  logic signed [21:0] pair_cosine;
+  logic signed [21:0] burst_sine_double;
+  logic signed [21:0] burst_cosine_double;
   logic signed [20:0] burst_sine;
   logic signed [20:0] burst_cosine;
   logic               burst_previous;
+  logic [1:0]         burst_late;
   logic               burst_done;
   logic               burst_clk;
 
-  clock_gate u_burst_gate (.clk(clk), .en(valid_b & flags_b[2]), .test_en(scan_en), .gclk(burst_clk));
+  assign pair_sine    = 22'(product_sine) + 22'(line_sine[1]);
+  assign pair_cosine  = 22'(product_cosine) + 22'(line_cosine[1]);
+  assign burst_sine   = 21'(burst_sine_double >>> 1);
+  assign burst_cosine = 21'(burst_cosine_double >>> 1);
+
+  clock_gate u_burst_gate (.clk(clk), .en(valid_b & burst_late[0]), .test_en(scan_en), .gclk(burst_clk));
 
   always_ff @(posedge burst_clk or negedge rst_n) begin
     if (!rst_n) begin
-      burst_sine   <= '0;
-      burst_cosine <= '0;
-    end else if (!burst_previous) begin
-      burst_sine   <= 21'(product_sine);
-      burst_cosine <= 21'(product_cosine);
+      burst_sine_double   <= '0;
+      burst_cosine_double <= '0;
+    end else if (!burst_late[1]) begin
+      burst_sine_double   <= pair_sine;
+      burst_cosine_double <= pair_cosine;
     end else begin
-      burst_sine   <= burst_sine + 21'(product_sine);
-      burst_cosine <= burst_cosine + 21'(product_cosine);
+      burst_sine_double   <= burst_sine_double + pair_sine;
+      burst_cosine_double <= burst_cosine_double + pair_cosine;
     end
   end
 
+  // burst flags of the pixels one, two and three places back
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_previous <= 1'b0;
+      burst_late     <= '0;
       burst_done     <= 1'b0;
     end else begin
       if (valid_b) begin
         burst_previous <= flags_b[2];
+        burst_late     <= {burst_late[0], burst_previous};
       end
-      burst_done <= valid_b && burst_previous && !flags_b[2];
+      burst_done <= valid_b && burst_late[0] && !burst_previous;
     end
   end
 
@@ -196,7 +214,9 @@ module chroma_demod (
   logic [20:0]        sine_magnitude_sum;
   logic [20:0]        cosine_magnitude_sum;
   logic               burst_present;
+  logic signed [21:0] fine_bound;
   logic               fine;
+  logic               settled;
   logic signed [13:0] fine_error;
   logic signed [23:0] correction;
   logic               frequency_clk;
@@ -204,7 +224,12 @@ module chroma_demod (
   assign sine_magnitude_sum   = burst_sine[20] ? 21'(-burst_sine) : 21'(burst_sine);
   assign cosine_magnitude_sum = burst_cosine[20] ? 21'(-burst_cosine) : 21'(burst_cosine);
   assign burst_present        = sine_magnitude_sum + cosine_magnitude_sum >= 21'(BURST_PRESENT);
-  assign fine                 = !burst_sine[20] && sine_magnitude_sum >= cosine_magnitude_sum;
+  // A quarter turn does not move the measured angle by exactly 90 degrees, so the fine region
+  // reaches 3.4 degrees past 45 (|S_cos| up to 1.125 S_sin) to keep a turned error from being turned
+  // back. The bound is taken from the signed sine sum, which keeps its magnitude off the path.
+  assign fine_bound           = 22'(burst_sine) + 22'(burst_sine >>> 3);
+  assign fine                 = !burst_sine[20] && fine_bound >= 22'(signed'({1'b0, cosine_magnitude_sum}));
+  assign settled              = cosine_magnitude_sum < (sine_magnitude_sum >> 4);
   assign fine_error           = burst_cosine > 21'(FINE_LIMIT) ? 14'(FINE_LIMIT) :
                                 burst_cosine < -21'(FINE_LIMIT) ? -14'(FINE_LIMIT) : 14'(burst_cosine);
 
@@ -212,6 +237,7 @@ module chroma_demod (
   logic               decided;
   logic               present_q;
   logic               fine_q;
+  logic               settled_q;
   logic               quarter_q;
   logic               quarter_back_q;
   logic signed [13:0] fine_error_q;
@@ -223,12 +249,14 @@ module chroma_demod (
     if (!rst_n) begin
       present_q      <= 1'b0;
       fine_q         <= 1'b0;
+      settled_q      <= 1'b0;
       quarter_q      <= 1'b0;
       quarter_back_q <= 1'b0;
       fine_error_q   <= '0;
     end else begin
       present_q      <= burst_present;
       fine_q         <= fine;
+      settled_q      <= settled;
       quarter_q      <= cosine_magnitude_sum > sine_magnitude_sum;
       quarter_back_q <= burst_cosine[20];
       fine_error_q   <= fine_error;
@@ -300,30 +328,42 @@ module chroma_demod (
   assign carrier_phase = carrier[23:14];
 
   // chroma gain (Q2.10), steered towards the nominal burst sum on half A and blanking intervals
+  // An update takes out the whole error of the sum until this burst and the one of the last update
+  // both lie within 3.6 degrees. From then on an error under 128 moves the gain by a quarter of it,
+  // rounded, because the ADC codes of one burst leave its sum up to about 1% off.
+  logic signed [20:0] burst_error;
+  logic               gain_close;
+  logic               gain_settled;
+  logic signed [8:0]  close_error;
   logic signed [13:0] gain_error;
   logic signed [13:0] gain_next;
   logic               gain_clk;
 
-  assign gain_error = 14'((21'(BURST_NOMINAL) - burst_sine) >>> 3);
-  assign gain_next  = 14'(chroma_gain) + gain_error;
+  assign burst_error = 21'(BURST_NOMINAL) - burst_sine;
+  assign gain_close  = burst_error[20:7] == '0 || burst_error[20:7] == '1;
+  assign close_error = 9'(burst_error) + 9'sd16;
+  assign gain_error  = settled_q && gain_settled && gain_close ? 14'(close_error >>> 5) : 14'(burst_error >>> 3);
+  assign gain_next   = 14'(chroma_gain) + gain_error;
 
   clock_gate u_gain_gate (.clk(clk), .en(correct_frequency & reference_interval), .test_en(scan_en), .gclk(gain_clk));
 
   always_ff @(posedge gain_clk or negedge rst_n) begin
     if (!rst_n) begin
-      chroma_gain <= GAIN_ONE;
-    end else if (gain_next < 14'(GAIN_LEAST)) begin
-      chroma_gain <= 12'(GAIN_LEAST);
-    end else if (gain_next > 14'(GAIN_MOST)) begin
-      chroma_gain <= 12'(GAIN_MOST);
+      chroma_gain  <= GAIN_ONE;
+      gain_settled <= 1'b0;
     end else begin
-      chroma_gain <= 12'(gain_next);
+      gain_settled <= settled_q;
+      if (gain_next < 14'(GAIN_LEAST)) begin
+        chroma_gain <= 12'(GAIN_LEAST);
+      end else if (gain_next > 14'(GAIN_MOST)) begin
+        chroma_gain <= 12'(GAIN_MOST);
+      end else begin
+        chroma_gain <= 12'(gain_next);
+      end
     end
   end
 
   // low-pass lines for both products, and luma and flags to the centre
-  logic signed [14:0] line_sine [LPF_TAPS];
-  logic signed [14:0] line_cosine [LPF_TAPS];
   logic signed [10:0] line_luma [LPF_CENTRE + 1];
   logic [1:0]         line_flags [LPF_CENTRE + 1];
   logic               line_clk;

@@ -18,6 +18,7 @@ module line_lock #(
   input  logic               sync_missing,
   output logic               pixel_event,
   output logic signed [12:0] pixel_index,
+  output logic               pixel_grid,
   output logic [11:0]        pixel_fraction,
   output logic               locked,
   output logic               edge_steady,
@@ -46,6 +47,7 @@ module line_lock #(
   logic signed [12:0] index_step;
   logic               renumber;
   logic               restart;
+  logic               edge_rejected;
   logic signed [36:0] restart_position;
   logic signed [36:0] next_position;
 
@@ -81,6 +83,17 @@ module line_lock #(
   assign pixel_index    = index;
   assign pixel_fraction = fraction[23:12];
 
+  // grid set by a restart
+  // From a reset to the first restart the index runs free and passes 0 wherever it happens to,
+  // so the resampler marks pixel 0 only once a restart has set the grid.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_grid <= 1'b0;
+    end else if (restart) begin
+      pixel_grid <= 1'b1;
+    end
+  end
+
   // restart position: -(m * inc) / 16 with m = 16 (240 - n - 1) - 8 + f, a bit a cycle
   logic [9:0]  multiplier;
   logic [3:0]  multiply_step;
@@ -115,7 +128,9 @@ module line_lock #(
   end
 
   assign restart_position = 37'(product >>> 4);
-  assign restart          = half_valid && interval_half == 2'd1;
+  // An edge more than the loss limit off the one before, such as a spurious pulse read as half A,
+  // leaves the grid where the last good restart put it.
+  assign restart          = half_valid && interval_half == 2'd1 && !edge_rejected;
 
   // position error at every tagged edge, registered, and its change over the interval
   logic signed [36:0] position_error;
@@ -249,15 +264,18 @@ module line_lock #(
       good_count        <= '0;
       locked            <= 1'b0;
       edge_steady       <= 1'b0;
+      edge_rejected     <= 1'b0;
     end else if (sync_missing) begin
-      edge_steady  <= 1'b0;
-      period_valid <= 1'b0;
-      good_count   <= '0;
-      locked       <= 1'b0;
+      edge_steady   <= 1'b0;
+      edge_rejected <= 1'b0;
+      period_valid  <= 1'b0;
+      good_count    <= '0;
+      locked        <= 1'b0;
     end else begin
       period_valid      <= 1'b1;
       fraction_previous <= edge_fraction;
       edge_steady       <= locked && period_valid && error_steady;
+      edge_rejected     <= period_valid && error_large;
       if (period_valid && error_small) begin
         if (good_count == 3'(LOCK_INTERVALS - 1)) begin
           locked <= 1'b1;

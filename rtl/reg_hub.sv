@@ -8,16 +8,17 @@
 // once the request level has fallen and the acknowledge is down again.
 //
 // The register side issues a request only when the video side reports idle.
-// The report passes a synchronizer that resets to busy, so after a reset of
-// either domain we wait until an access abandoned on the video side has
-// finished before reusing the sequence bit. A video reset, synchronized into
-// rclk, clears the crossing's control, so an access it cut short is issued
-// again once the video side is out of reset and idle.
+// The report passes a synchronizer that resets to busy, so after a register
+// reset we wait until an access abandoned on the video side has finished before
+// reusing the sequence bit. A video reset is caught on rclk and synchronized
+// before it clears the crossing's control, and the video side takes no request
+// after its reset until it has seen the request level low, so an access that
+// the reset cut short is issued again once the video side is out of reset and
+// idle, and carried out once.
 module reg_hub (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
-  input  logic        reg_rst_pin_n,
-  input  logic        video_rst_n,
+  input  logic        video_rst_pin_n,
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -58,15 +59,24 @@ module reg_hub (
   // register clock side
   //--------------------------------------------------------------------------
 
-  // Crossing control is reset by either domain's reset, asserted at once and
-  // released on rclk.
-  logic cross_rst_n;
+  // Video reset on the register side. It is caught at once and released on
+  // rclk, and a synchronizer passes it on, so that it reaches the crossing
+  // control only on an rclk edge and never changes accept between edges.
+  logic video_reset_caught_n;
+  logic video_running;
 
-  reset_sync u_cross_reset (
+  reset_sync u_video_reset (
     .clk       (reg_clk),
-    .rst_n_in  (reg_rst_pin_n & video_rst_n),
+    .rst_n_in  (video_rst_pin_n),
     .test_mode (test_mode),
-    .rst_n_out (cross_rst_n)
+    .rst_n_out (video_reset_caught_n)
+  );
+
+  sync_2ff u_video_reset_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (video_reset_caught_n),
+    .q     (video_running)
   );
 
   // video side status
@@ -79,7 +89,7 @@ module reg_hub (
 
   sync_2ff #(.WIDTH(3)) u_status_sync (
     .clk   (reg_clk),
-    .rst_n (cross_rst_n),
+    .rst_n (reg_rst_n),
     .d     ({video_idle, video_ack, video_seq}),
     .q     ({idle_seen, ack_seen, ack_seq_seen})
   );
@@ -102,11 +112,15 @@ module reg_hub (
   logic issue;
   logic accept;
 
-  assign issue  = req_seen & ~reg_ack & ~loaded & ~cross_req & idle_seen;
-  assign accept = cross_req & ack_seen & (ack_seq_seen == cross_seq);
+  // From the rclk edge at which the video reset is seen, no acknowledge is taken
+  // until the access has been issued again.
+  assign issue  = req_seen & ~reg_ack & ~loaded & ~cross_req & idle_seen & video_running;
+  assign accept = cross_req & ack_seen & (ack_seq_seen == cross_seq) & video_running;
 
-  always_ff @(posedge reg_clk or negedge cross_rst_n) begin
-    if (!cross_rst_n) begin
+  // A video reset withdraws the request. The sequence bit keeps its value, since
+  // the next issue turns it anyway.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
       loaded    <= 1'b0;
       cross_req <= 1'b0;
       cross_seq <= 1'b0;
@@ -115,7 +129,9 @@ module reg_hub (
       if (issue) begin
         cross_seq <= ~cross_seq;
       end
-      if (loaded) begin
+      if (!video_running) begin
+        cross_req <= 1'b0;
+      end else if (loaded) begin
         cross_req <= 1'b1;
       end else if (accept) begin
         cross_req <= 1'b0;
@@ -176,14 +192,31 @@ module reg_hub (
   // video clock side
   //--------------------------------------------------------------------------
 
+  // The synchronizer resets to a raised request, so that the request is not
+  // seen low before its real level has come through after a reset.
   logic req_level;
 
-  sync_2ff u_req_sync (
+  sync_2ff #(.RESET_VALUE(1'b1)) u_req_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (cross_req),
     .q     (req_level)
   );
+
+  // A request still raised from before a video reset is left until the register
+  // side has withdrawn it and issues it again, so it is never carried out twice.
+  logic req_armed;
+  logic req_new;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_armed <= 1'b0;
+    end else if (!req_level) begin
+      req_armed <= 1'b1;
+    end
+  end
+
+  assign req_new = req_level & req_armed;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -202,7 +235,7 @@ module reg_hub (
   logic        x_clk;
   logic        capture;
 
-  assign capture = (state == IDLE) & req_level;
+  assign capture = (state == IDLE) & req_new;
 
   clock_gate u_x_gate (
     .clk     (clk),
@@ -281,7 +314,7 @@ module reg_hub (
   always_comb begin
     state_next = state;
     case (state)
-      IDLE: if (req_level) state_next = EXEC;
+      IDLE: if (req_new) state_next = EXEC;
       EXEC: state_next = is_chan ? CHAN : ACK;
       CHAN: if (chan_ack) state_next = ACK;
       ACK:  if (!req_level) state_next = IDLE;

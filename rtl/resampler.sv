@@ -2,7 +2,7 @@
 // A pixel lies nu = fraction / inc samples before the sample in which the accumulator carried.
 // We wait two samples for the taps after it, then multiply, sum and saturate in three
 // registered stages. Each pixel takes the carrier angle at its own instant and flags from its
-// index.
+// index, pixel 0 only on a grid that a restart has set.
 module resampler (
   input  logic               clk,
   input  logic               rst_n,
@@ -10,6 +10,7 @@ module resampler (
   input  logic signed [10:0] equalized,
   input  logic               pixel_event,
   input  logic signed [12:0] pixel_index,
+  input  logic               pixel_grid,
   input  logic [11:0]        pixel_fraction,
   input  logic [9:0]         carrier_phase,
   output logic               out_valid,
@@ -66,7 +67,7 @@ module resampler (
   logic [2:0] flags_now;
 
   assign flags_now[0] = pixel_index >= 13'(BURST_FIRST) && pixel_index <= 13'(BURST_LAST);
-  assign flags_now[1] = pixel_index == 13'sd0;
+  assign flags_now[1] = pixel_grid && pixel_index == 13'sd0;
   assign flags_now[2] = pixel_index >= 13'sd0 && pixel_index <= 13'(ACTIVE_LAST);
 
   always_ff @(posedge clk or negedge rst_n) begin

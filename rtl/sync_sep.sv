@@ -42,6 +42,8 @@ module sync_sep #(
   localparam int BLANK_LAST    = 87;
   localparam int CLAMP_FIRST   = 72;
   localparam int CLAMP_LAST    = 95;
+  localparam int BROAD_FIRST   = 1800;
+  localparam int BROAD_LAST    = 1823;
   localparam int TAG_FIRST     = 176;
   localparam int TAG_LAST      = 207;
   localparam int MISSING_SLACK = 48;
@@ -53,6 +55,8 @@ module sync_sep #(
 
   logic signed [10:0] threshold;
   logic signed [10:0] tip_level;
+  logic [15:0]        tip_sum;
+  logic signed [10:0] tip_mean;
   logic signed [10:0] blank_level;
   logic signed [10:0] previous;
   logic               low;
@@ -107,7 +111,7 @@ module sync_sep #(
   // samples either side of the slice errs by an amount that depends on the sub-sample phase.
   // The front porch before the edge was clamped to 0 with its own interval's level, but the tip
   // after it may sit elsewhere when the halves differ in gain and offset, so we divide by this
-  // interval's own tip level once it is known.
+  // pulse's own tip mean. A broad pulse has one too, although its levels are never taken.
   typedef enum logic [1:0] {AREA_IDLE, AREA_SUM, AREA_DIVIDE} area_state_t;
 
   area_state_t        area_state;
@@ -157,7 +161,7 @@ module sync_sep #(
       quotient       <= '0;
     end else if (divide_start) begin
       area_remainder <= area_numerator < 0 ? 17'd0 : 17'({area_numerator, 4'b0000});
-      area_divisor   <= 17'(-12'(tip_level)) << 7;
+      area_divisor   <= 17'(-12'(tip_mean)) << 7;
       area_step      <= '0;
       area_state     <= AREA_DIVIDE;
     end else if (falling) begin
@@ -209,7 +213,6 @@ module sync_sep #(
   assign fraction      = fraction_wide < -9'sd32 ? -6'sd32 : fraction_wide > 9'sd31 ? 6'sd31 : 6'(fraction_wide);
 
   // sync tip, blanking and tag sums
-  logic [15:0] tip_sum;
   logic [15:0] blank_sum;
   logic [15:0] tag_sum;
   logic        tip_window;
@@ -375,7 +378,6 @@ module sync_sep #(
   // levels and sync height, once per horizontal sync
   // A fresh sync also moves the clamp, which brings its blanking to 0 from n = 96 on, so we keep
   // its levels as they will stand after that move.
-  logic signed [10:0] tip_mean;
   logic signed [10:0] blank_mean;
   logic signed [11:0] height;
   logic signed [10:0] fresh_tip;
@@ -437,9 +439,19 @@ module sync_sep #(
   end
 
   // events and gates
+  // A broad pulse has no back porch of its own, so its clamp window lies as far after the end of
+  // the pulse (n = 1,791) as the usual one lies after a sync. Without it the front porch before
+  // the next pulse would keep the last half B's offset, and that pulse's edge would be placed from
+  // a porch away from 0.
   logic [11:0] clamp_count;
+  logic        sync_window;
+  logic        broad_window;
+  logic        broad_last;
 
-  assign clamp_count = count + 12'(1 + ADC_LEAD);
+  assign clamp_count  = count + 12'(1 + ADC_LEAD);
+  assign sync_window  = clamp_count >= 12'(CLAMP_FIRST) && clamp_count <= 12'(CLAMP_LAST);
+  assign broad_window = vertical && clamp_count >= 12'(BROAD_FIRST) && clamp_count <= 12'(BROAD_LAST);
+  assign broad_last   = vertical && on_time && !low && clamp_count == 12'(BROAD_LAST);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -452,8 +464,8 @@ module sync_sep #(
       sync_seen     <= 1'b0;
     end else begin
       edge_valid   <= count == 12'(EDGE_REPORT - 1);
-      clamp_last   <= count != '1 && clamp_count == 12'(CLAMP_LAST) && qualified;
-      clamp_gate   <= count != '1 && clamp_count >= 12'(CLAMP_FIRST) && clamp_count <= 12'(CLAMP_LAST);
+      clamp_last   <= count != '1 && ((clamp_count == 12'(CLAMP_LAST) && qualified) || broad_last);
+      clamp_gate   <= count != '1 && (sync_window || broad_window);
       vsync        <= low && run == 11'(VSYNC_RUN) && !vertical_previous;
       sync_missing <= count == missing_count || level_lost;
       if (count == 12'(EDGE_REPORT - 1)) begin

@@ -204,8 +204,7 @@ module vdec (
   reg_hub u_hub (
     .reg_clk         (rclk),
     .reg_rst_n       (reg_rst_n),
-    .reg_rst_pin_n   (rrst_n),
-    .video_rst_n     (vrst_n),
+    .video_rst_pin_n (vrst_n),
     .clk             (vclk),
     .rst_n           (video_rst_n),
     .scan_en         (scan_en),

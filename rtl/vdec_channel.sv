@@ -61,6 +61,7 @@ module vdec_channel #(
   logic               reference_interval;
   logic               pixel_event;
   logic signed [12:0] pixel_index;
+  logic               pixel_grid;
   logic [11:0]        pixel_fraction;
   logic               locked;
   logic               edge_steady;
@@ -130,6 +131,7 @@ module vdec_channel #(
     .sync_missing   (sync_missing),
     .pixel_event    (pixel_event),
     .pixel_index    (pixel_index),
+    .pixel_grid     (pixel_grid),
     .pixel_fraction (pixel_fraction),
     .locked         (locked),
     .edge_steady    (edge_steady),
@@ -150,6 +152,7 @@ module vdec_channel #(
     .equalized      (equalized),
     .pixel_event    (pixel_event),
     .pixel_index    (pixel_index),
+    .pixel_grid     (pixel_grid),
     .pixel_fraction (pixel_fraction),
     .carrier_phase  (carrier_phase),
     .out_valid      (resampled_valid),

@@ -52,6 +52,10 @@ echo "function checks of both levels side by side: $((SECONDS - start)) s"
 run function-vdec finished function-vdec
 run function-vdec_channel finished function-vdec_channel
 
+# coverage and mutants of both levels without the held run test=vreset, which keeps sign-off's own
+# from running (signoff/pending): a diagnostic, not a sign-off result
+run function-without-vreset make function-without-vreset DIAG_CHECKS=coverage,mutants DIAG_CORES=7
+
 # the equalizer's runs at every EQ_STEP, and the cycle model on the probe's trace
 run eq-bench make eq-bench
 run eq-trace make eq-trace
@@ -74,6 +78,11 @@ run pending-selftest make pending-selftest
 
 # the last netlist of the flow against the RTL
 run equiv-last make equiv-last
+
+# no register of either clock takes the other domain's reset assertion between its edges, which
+# the sign-off crossing check does not judge, and the check seen to fail on a bad crossing
+run check-reset-reach make check-reset-reach
+run check-reset-reach-selftest make check-reset-reach-selftest
 
 # the project's own checks on the routed design
 run fourstate make fourstate

@@ -62,6 +62,15 @@ step ir-chip-feed ir-chip-feed
 # clock tree cells of both routed levels
 step clock-tree clock-tree
 
+# registers that the other domain's reset assertion reaches between clock edges, which the
+# sign-off crossing check does not judge, and the check seen to fail on a bad crossing
+step check-reset-reach check-reset-reach
+step check-reset-reach-selftest check-reset-reach-selftest
+
+# coverage, mutants and gate-level runs of both levels without the held run test=vreset, which
+# keeps sign-off's own from running (signoff/pending): a diagnostic, not a sign-off result
+step function-without-vreset function-without-vreset DIAG_CHECKS=coverage,mutants,gatesim DIAG_CORES=$cores
+
 # the equalizer's runs at every EQ_STEP, and the cycle model on the probe's trace
 step eq-bench eq-bench
 step eq-trace eq-trace

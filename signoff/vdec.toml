@@ -84,7 +84,7 @@ load_ff = 20
 scheme = "reset"
 from = ["vrst_n", "rrst_n"]
 modes = ["func"]
-reason = "each reset pin asserts asynchronously and is released through its own two-flop reset synchronizer"
+reason = "each reset pin asserts asynchronously into two-flop reset synchronizers that release it on a clock edge: vrst_n on vclk and on rclk, rrst_n on rclk. On rclk the video reset reaches the crossing control only through a two-flop synchronizer, so it acts there on an rclk edge"
 
 # register port handshake between rclk and vclk
 [[crossing]]
@@ -106,6 +106,13 @@ reason = "held from issue to acknowledge, and loaded on vclk only once the synch
 scheme = "qualified"
 from = ["u_hub.rdata_hold"]
 reason = "held while the acknowledge is up, and loaded on rclk only on the synchronized acknowledge"
+
+# vrst_n swept across the phases of rclk around an access that waits for its acknowledge, and a
+# video reset while rclk stands
+[[extra_bench]]
+top = "vdec_reset_tb"
+files = ["tests/faults/vdec_reset_tb.sv"]
+plusargs = ["+test=vrst_access", "+test=rclk_stop"]
 
 # bad inputs for the project's checks of the chip views
 [[fault]]

@@ -78,6 +78,22 @@ top = "vdec_channel_gating_tb"
 files = ["tests/gating/vdec_channel_gating_tb.sv"]
 plusargs = ["+test=seam", "+test=bist_idle"]
 
+# Carrier loop from start errors next to the boundaries between a fine correction, a quarter turn
+# and a half turn, at both rates, and the chroma gain line by line at +/-200 ppm and near 0 ppm, each
+# judged from the half A of the tenth burst under lock.
+[[extra_bench]]
+top = "vdec_channel_chroma_tb"
+files = ["tests/faults/vdec_channel_chroma_tb.sv"]
+plusargs = ["+test=chroma_band", "+test=chroma_gain"]
+
+# PHASE_INC and half B's grid across the vertical sync with half B at its own offset or gain, and
+# LINES after a reset that ends near the tag read before a half A, or after a spurious pulse read
+# as half A.
+[[extra_bench]]
+top = "vdec_channel_lock_tb"
+files = ["tests/faults/vdec_channel_lock_tb.sv"]
+plusargs = ["+test=halfb_level", "+test=reset_index", "+test=spurious_a"]
+
 # Channel registers take write data only in bits 2:0 (CTRL, EQ_STEP), so bits 31:3 of the 32-bit
 # cfg bus are unread inside the partition.
 [[allow]]

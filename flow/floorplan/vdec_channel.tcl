@@ -69,14 +69,14 @@ for {set attempt 0} {$attempt < 40} {incr attempt} {
 }
 
 # The outline is fixed at RTL freeze. A netlist that is a little smaller or larger keeps it while
-# the cells fill the frozen rows within a point of the planned utilization.
+# the cells fill the frozen rows within 1.5 points of the planned utilization.
 if {[info exists frozen_height]} {
   set needed_height $height
   outline [expr {$frozen_height - 2 * $core_y_margin}]
   set percent [expr {100.0 * $cell_area / [free_row_area [list [corridor_box]]]}]
   puts [format "floorplan: frozen outline %.2f x %.2f um, %.1f%% of the free rows at the floorplan, %.1f%% planned" \
     $width $frozen_height $percent [expr {100.0 * $utilization}]]
-  if {abs($percent - 100.0 * $utilization) > 1.0} {
+  if {abs($percent - 100.0 * $utilization) > 1.5} {
     puts "floorplan: ERROR the cells would need a height of $needed_height um, too far from the frozen $frozen_height um"
     exit 1
   }

@@ -119,8 +119,13 @@ proc eco_route {tag before touched_nets} {
 
 # Slew and load limits broken on the extracted wires: each net's driver one size up, up to three
 # times. The slew repair also buffered reset nets against crosstalk wherever it ran, and those
-# buffers cost the top's reset recovery up to 1.35 ns, so it is not used here.
+# buffers cost the top's reset recovery up to 1.35 ns, so it is not used here. A driver with no
+# larger size, such as a delay cell that repair left on a long net (1.08 ns at a hub gate), gets a
+# buffer beside it for the whole net instead.
 proc eco_size_drivers {} {
+  global eco_slew_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   for {set round 1} {$round <= 3} {incr round} {
     set broken [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
     puts "eco: $broken slew and capacitance violations"
@@ -148,7 +153,17 @@ proc eco_size_drivers {} {
           set larger [list $size $other]
         }
       }
-      if {$larger eq {}} continue
+      if {$larger eq {}} {
+        set output [get_pins -quiet -of_objects $cell -filter "direction == output"]
+        if {[llength $output] != 1} continue
+        set box [[$block findInst $name] getBBox]
+        set location [list [expr {[$box xMax] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+        set buffer [insert_buffer -buffer_cell $eco_slew_buffer -net [get_nets -of_objects $output] \
+          -location $location -buffer_name eco_slew -net_name eco_slew_net]
+        puts "eco: [get_full_name $buffer] after $name ($master)"
+        incr sized
+        continue
+      }
       replace_cell $name [lindex $larger 1]
       puts "eco: $name $master to [lindex $larger 1]"
       incr sized

@@ -98,6 +98,8 @@ set eco_hold_margin 0.1
 # is at least the room given.
 set eco_hold_cell sg13g2_dlygate4sd1_1
 set eco_hold_setup_room 1.0
+# a driver on a net over the slew limit that has no larger size gets this buffer beside it
+set eco_slew_buffer sg13g2_buf_4
 # New and resized cells take the place of the row fill this close, and touched nets route through
 # fill taken out this far round their pins and old wires.
 set eco_row_fill_clearance 5.0

@@ -220,6 +220,23 @@ whose result did not fail fails.
 `make pending-selftest`, which both run, feeds that verdict stored logs of
 both checks with an unlisted failure, a crash and a cut log.
 
+Sign-off's crossing check follows clock crossings but does not judge where a
+reset's asynchronous assertion reaches registers of the other clock that it
+does not reset. `make check-reset-reach` stands in for that on the top's
+synthesized netlist, for `vrst_n` into `rclk` registers and `rrst_n` into
+`vclk` registers, and `make check-reset-reach-selftest` sees it fail on a
+small netlist whose acknowledge follows crossing control that `vrst_n` clears
+at once. CI and `make signoff` run both.
+
+The held top bench's run `test=vreset` fails on the register port's reset
+rule of the interface specification, section Resets, which its sweep predates
+(listed in `signoff/pending`). Sign-off runs coverage, mutants and the
+gate-level runs only when every run of the main bench passes, so at both
+levels those three stay open. `make function-without-vreset` runs them on a
+copy of each level's configuration whose bench list leaves that one run out,
+as a diagnostic beside sign-off. CI runs it for coverage and mutants, and
+`make signoff` with the gate-level runs as well.
+
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views and runs the whole sign-off of each level and the project's own checks:
 four-state, scan shift, flat timing with every gate enable's slack, fill

@@ -582,7 +582,11 @@ $(DIAG)/%.json: designs/%.json
 $(DIAG)/%_without_vreset.toml: signoff/%.toml $(DIAG)/%.json
 	sed 's#^design = "designs/$*.json"#design = "$(DIAG)/$*.json"#' $< > $@
 	grep -q '^design = "$(DIAG)/$*.json"' $@
-.PHONY: function-without-vreset
-function-without-vreset: $(DIAG)/vdec_channel_without_vreset.toml $(DIAG)/vdec_without_vreset.toml
-	signoff run $(DIAG)/vdec_channel_without_vreset.toml --only $(DIAG_CHECKS) -j $(DIAG_CORES) --out $(DIAG)/vdec_channel
-	signoff run $(DIAG)/vdec_without_vreset.toml --only $(DIAG_CHECKS) -j $(DIAG_CORES) --out $(DIAG)/vdec
+# The two levels run side by side, DIAG_CORES each.
+.PHONY: function-without-vreset diag-force
+.PRECIOUS: $(DIAG)/%.json $(DIAG)/%_without_vreset.toml
+function-without-vreset:
+	$(MAKE) -j 2 function-without-vreset-vdec_channel function-without-vreset-vdec
+function-without-vreset-%: $(DIAG)/%_without_vreset.toml diag-force
+	signoff run $< --only $(DIAG_CHECKS) -j $(DIAG_CORES) --out $(DIAG)/$* > $(DIAG)/$*.log 2>&1; \
+	  status=$$?; tail -40 $(DIAG)/$*.log; exit $$status

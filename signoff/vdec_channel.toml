@@ -80,7 +80,9 @@ plusargs = ["+test=seam", "+test=bist_idle"]
 
 # Carrier loop from start errors next to the boundaries between a fine correction, a quarter turn
 # and a half turn, at both rates, and the chroma gain line by line at +/-200 ppm and near 0 ppm, each
-# judged from the half A of the tenth burst under lock.
+# judged from the half A of the tenth burst under lock. The gain runs give the half-A bursts 0.5% more
+# and less by turns, hold the gain's steps within a frame to a quarter of the error, and compare the
+# mean Cb and Cr over a colour ramp on which they are equal.
 [[extra_bench]]
 top = "vdec_channel_chroma_tb"
 files = ["tests/faults/vdec_channel_chroma_tb.sv"]

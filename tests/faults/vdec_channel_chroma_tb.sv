@@ -1,4 +1,4 @@
-// Channel partition testbench: chroma loop acquisition at the decision boundaries, and chroma gain under lock
+// Channel partition testbench: chroma loop acquisition at the decision boundaries, and chroma gain and Cb against Cr under lock
 `timescale 1ns/1ps
 
 module vdec_channel_chroma_tb;
@@ -112,6 +112,7 @@ module vdec_channel_chroma_tb;
   int src_picture = 0;
   real src_phase = 0.0;
   real src_step = 0.125;
+  real src_burst_swing = 0.0;
   longint src_count = 0;
 
   function automatic int frame_intervals();
@@ -138,8 +139,9 @@ module vdec_channel_chroma_tb;
   endfunction
 
   // The picture: a tag block of line % 16 at each end, and fields of chroma magnitude 100 codes
-  // between. The band pictures are colour bars at four hues in each half. The gain picture is one
-  // magenta field.
+  // between. The band pictures are colour bars at four hues in each half. The gain picture is a
+  // magenta field up to pixel RAMP_FIRST and then a ramp through grey on which Cb and Cr are equal,
+  // rising on even lines and falling on odd ones.
   localparam int TAG_PIXELS = 256;
   localparam int BAR_PIXELS = 400;
   localparam int BARS = 4;
@@ -147,6 +149,9 @@ module vdec_channel_chroma_tb;
   localparam real BAR_HUE [0:BARS-1] = '{30.0, 120.0, 210.0, 300.0};
   localparam real MAGENTA_HUE = 36.87;
   localparam int FIELD_LUMA = 128;
+  localparam int RAMP_FIRST = 2048;
+  localparam int RAMP_PIXELS = LINE_PIXELS - TAG_PIXELS - RAMP_FIRST;
+  localparam real RAMP_SIZE = 70.0;
 
   function automatic int tag_luma(int tag);
     return 30 + 12 * tag;
@@ -161,12 +166,18 @@ module vdec_channel_chroma_tb;
     return (half == 0 ? TAG_PIXELS : LINE_PIXELS - TAG_PIXELS - BARS * BAR_PIXELS) + k * BAR_PIXELS;
   endfunction
 
-  // hue of pixel p of a line, or -1 for grey
+  // Cb and Cr of the ramp at pixel p of a line, less 128, odd about the ramp's centre
+  function automatic real ramp_level(int line_number, int p);
+    return (line_number % 2 == 0 ? RAMP_SIZE : -RAMP_SIZE) * real'(2 * (p - RAMP_FIRST) + 1 - RAMP_PIXELS)
+           / real'(RAMP_PIXELS);
+  endfunction
+
+  // hue of pixel p of a line, or -1 for grey; -2 for the ramp
   function automatic real pixel_hue(int p);
     if (p < TAG_PIXELS || p >= LINE_PIXELS - TAG_PIXELS)
       return -1.0;
     if (src_picture == 1)
-      return MAGENTA_HUE;
+      return p < RAMP_FIRST ? MAGENTA_HUE : -2.0;
     for (int half = 0; half < 2; half++)
       if (p >= bar_first(half, 0) && p < bar_first(half, BARS))
         return BAR_HUE[(p - bar_first(half, 0)) / BAR_PIXELS];
@@ -192,7 +203,11 @@ module vdec_channel_chroma_tb;
     end else if (n < SYNC_END) begin
       level = SYNC_TIP;
     end else if (n >= 96 && n < 176) begin
-      level = BLANK + BURST_AMPLITUDE * $sin(phase);
+      real amplitude;
+      amplitude = BURST_AMPLITUDE;
+      if (kind == KIND_A)
+        amplitude *= line_of(position / src_interval) % 2 == 0 ? 1.0 + src_burst_swing : 1.0 - src_burst_swing;
+      level = BLANK + amplitude * $sin(phase);
     end else if (n >= 176 && n < 208) begin
       level = BLANK + (kind == KIND_A ? 300 : kind == KIND_B ? 600 : 0);
     end else if (n >= ACTIVE_FIRST && n < ACTIVE_END && kind >= KIND_A) begin
@@ -209,7 +224,10 @@ module vdec_channel_chroma_tb;
       if (p > LINE_PIXELS - 1)
         p = LINE_PIXELS - 1;
       hue = pixel_hue(p);
-      if (hue < 0.0) begin
+      if (hue == -2.0) begin
+        level = BLANK + luma_code(FIELD_LUMA)
+                + 2.0 * ramp_level(line_of(position / src_interval), p) * ($sin(phase) + $cos(phase));
+      end else if (hue < 0.0) begin
         level = BLANK + luma_code(tag_luma(line_of(position / src_interval) % 16));
       end else begin
         // Cb = 128 + C sin(hue), Cr = 128 + C cos(hue)
@@ -246,6 +264,7 @@ module vdec_channel_chroma_tb;
   int out_line [0:MAX_LINES-1];
   real out_phase [0:MAX_LINES-1][0:1];
   real out_gain [0:MAX_LINES-1][0:1];
+  real out_offset [0:MAX_LINES-1];
 
   function automatic real mean_luma(int first, int last);
     int sum;
@@ -313,6 +332,26 @@ module vdec_channel_chroma_tb;
     gain = $sqrt(sum_decoded / sum_wanted);
   endfunction
 
+  // Mean Cb less mean Cr over the ramp, from windows with the same centre, so that the ramp itself
+  // cancels
+  localparam int RAMP_EDGE = 48;
+
+  function automatic real ramp_offset();
+    int first;
+    int last;
+    real cb;
+    real cr;
+    first = RAMP_FIRST + RAMP_EDGE;
+    last = RAMP_FIRST + RAMP_PIXELS - RAMP_EDGE - 2;
+    cb = 0.0;
+    cr = 0.0;
+    for (int p = first; p <= last; p += 2)
+      cb += real'(line[p][15:8]);
+    for (int p = first + 1; p <= last - 1; p += 2)
+      cr += real'(line[p][15:8]);
+    return cb / real'((last - first) / 2 + 1) - cr / real'((last - first) / 2);
+  endfunction
+
   function automatic void line_out();
     int number;
     number = line_number();
@@ -321,7 +360,10 @@ module vdec_channel_chroma_tb;
       return;
     out_line[out_count] = number;
     judge_half(0, out_phase[out_count][0], out_gain[out_count][0]);
-    judge_half(1, out_phase[out_count][1], out_gain[out_count][1]);
+    if (src_picture == 1)
+      out_offset[out_count] = ramp_offset();
+    else
+      judge_half(1, out_phase[out_count][1], out_gain[out_count][1]);
     out_count++;
   endfunction
 
@@ -524,10 +566,31 @@ module vdec_channel_chroma_tb;
   localparam real GAIN_PPM [0:GAIN_CASES-1] = '{200.0, -200.0, 3.0};
   localparam real GAIN_START [0:GAIN_CASES-1] = '{10.0, -70.0, 0.0};
 
+  // The burst of each half A is 0.5% strong on even lines and weak on odd ones, less than the error
+  // that the ADC codes leave in one burst's sum. Once settled, an update takes a quarter of an error
+  // under 128, at most 4/1024 of gain, so two lines of a frame one reference burst apart differ by at
+  // most 0.39%, plus up to 0.3% by which one field reads a line's gain near 0 ppm. An update that took
+  // the whole error would follow the bursts by 1%. The first update after the judged line may still
+  // take the whole error, so steps are judged from the line after next.
+  localparam real BURST_SWING = 0.005;
+  localparam real GAIN_STEP = 0.0075;
+
+  // Cb and Cr come from the same arithmetic on the sine and cosine products, so over the ramp the
+  // floors leave them the same offset. A line pair, one rising and one falling, cancels what the
+  // filters make of the slope. Rounding leaves about 0.01 code in the mean over all pairs.
+  localparam real OFFSET_TOLERANCE = 0.03;
+
+  real worst_step = 0.0;
+
   task automatic run_gain();
     int intervals [0:1];
+    real offset_sum;
+    int offset_lines;
     intervals = '{T15, T12};
     src_picture = 1;
+    src_burst_swing = BURST_SWING;
+    offset_sum = 0.0;
+    offset_lines = 0;
     foreach (intervals[r])
       for (int k = 0; k < GAIN_CASES; k++) begin
         int judged_from;
@@ -565,14 +628,46 @@ module vdec_channel_chroma_tb;
         $display("%s: %0d lines judged from line %0d, gain mean %.4f, worst departure %.2f%%", where, judged,
                  judged_from, mean, 100.0 * worst);
         for (int j = 0; j < out_count; j++)
-          $display("  line %0d: gain %.4f %.4f, phase %.2f %.2f", out_line[j], out_gain[j][0], out_gain[j][1],
-                   out_phase[j][0], out_phase[j][1]);
+          $display("  line %0d: gain %.4f, phase %.2f, ramp Cb - Cr %.4f", out_line[j], out_gain[j][0],
+                   out_phase[j][0], out_offset[j]);
         if (GAIN_PPM[k] < 10.0 && GAIN_PPM[k] > -10.0 && (mean > 1.0 + GAIN_TOLERANCE || mean < 1.0 - GAIN_TOLERANCE))
           fail($sformatf("%s: chroma gain mean %.4f, more than 1%% from 1", where, mean));
         if (worst > worst_gain)
           worst_gain = worst;
+
+        // gain steps between lines of a frame
+        for (int j = 1; j < out_count; j++) begin
+          real step;
+          if (out_line[j] < judged_from + 2 || out_line[j - 1] != out_line[j] - 1 || out_line[j] % src_lines == 0)
+            continue;
+          step = out_gain[j][0] / out_gain[j - 1][0] - 1.0;
+          step = step < 0.0 ? -step : step;
+          if (step > worst_step)
+            worst_step = step;
+          if (step > GAIN_STEP)
+            fail($sformatf("%s: chroma gain moves by %.2f%% from line %0d to line %0d", where, 100.0 * step,
+                           out_line[j - 1], out_line[j]));
+        end
+
+        // ramp offsets of whole line pairs
+        for (int j = 0; j + 1 < out_count; j++)
+          if (out_line[j] >= judged_from && out_line[j + 1] == out_line[j] + 1) begin
+            offset_sum += out_offset[j] + out_offset[j + 1];
+            offset_lines += 2;
+            j++;
+          end
       end
     $display("FIGURE worst_gain_departure_pct %.2f", 100.0 * worst_gain);
+    $display("FIGURE worst_gain_step_pct %.2f", 100.0 * worst_step);
+    if (offset_lines < 40) begin
+      fail($sformatf("%0d lines on the ramp, at least 40 expected", offset_lines));
+    end else begin
+      real offset;
+      offset = offset_sum / offset_lines;
+      $display("FIGURE ramp_cb_less_cr %.4f over %0d lines", offset, offset_lines);
+      if (offset > OFFSET_TOLERANCE || offset < -OFFSET_TOLERANCE)
+        fail($sformatf("mean Cb less mean Cr over the ramp %.4f code, not within %.2f", offset, OFFSET_TOLERANCE));
+    end
   endtask
 
   // ---------------------------------------------------------------------------

@@ -213,4 +213,11 @@ bench-seeds:
 	  [print(run.ljust(10) + ''.join(f'{verdict[run, s][:4]:>6}' for s in seeds)) for run in runs]" | tee $(SEEDS)/table.txt
 	@grep FAIL $(SEEDS)/results.txt | sort -k2,2n -k1,1; \
 	  total=$$(wc -l < $(SEEDS)/results.txt); failed=$$(grep -c FAIL $(SEEDS)/results.txt); \
-	  echo "bench-seeds: $$((total - failed)) passed, $$failed failed"; test $$failed -eq 0
+	  echo "bench-seeds: $$((total - failed)) passed, $$failed failed"
+	@python3 -c "import sys; rows = [l.split(None, 2) for l in open('$(SEEDS)/results.txt')]; \
+	  runs = sorted({r[0] for r in rows}); \
+	  bad = {run: sorted((int(r[1]), r[2].strip()) for r in rows if r[0] == run and r[2].startswith('FAIL')) for run in runs}; \
+	  [print(f'FAIL {run}: seeds {\" \".join(str(s) for s, _ in bad[run])} failed, first {bad[run][0][1]}' if bad[run] \
+	    else f'pass {run}: every seed passed') for run in runs]; \
+	  failed = sum(1 for run in runs if bad[run]); \
+	  print(f'bench-seeds: {failed} of {len(runs)} results failed'); sys.exit(1 if failed or not runs else 0)"

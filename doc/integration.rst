@@ -15,47 +15,51 @@ specification. The floorplan, clocking and budgets are derived in the
 Flensburg-VDEC design plan.
 
 Every figure below names the run that made it and the report it comes from.
-The figures come from run R11, one clean ``make signoff`` of commit 7d91fd9,
-which is release 1.6. A figure from an older run is kept only where R11 did
-not measure it, and names that run. Run record R11 sets R11's figures against
-R10's, which are release 1.5's. Release 1.4's ECO'd views are built from
+The figures come from run R12, one clean ``make signoff`` of commit 44d7cd7,
+which is release 1.7. A figure from an older run is kept only where R12 did
+not measure it, and names that run. Release 1.4's ECO'd views are built from
 release 1.4's commit 168ad9a.
 
-Release 1.6 is release 1.5 with release 1.4's pin places restored. For an
-integrator it keeps the outline, keep-out, floorplan, pin names, edges and
-layers, and the timing view formats of releases 1.4 and 1.5. What changes:
+Release 1.7 is release 1.6 with five faults of the RTL mended. For an
+integrator it keeps the outline, keep-out, floorplan, every pin place (from the
+committed pin tables) and the timing view formats of release 1.6. What
+changes:
 
-* Every signal pin stands where it stood in releases 1.1 to 1.4, and both
-  levels now place their pins from a committed pin table. Against release 1.5,
-  213 of the top's 240 signal pins move back (section Pins).
-* The paths into the four FIFO SRAMs get their hold delay cells at the
-  clock-tree stage, in rows kept free in front of the SRAM pins (section Hold
-  at the FIFO SRAM pins).
-* The top's own scan chains start behind an input buffer at their
-  ``scan_in`` pins, as the partitions' chains already did (section Scan
-  ports).
-* The power, clock, IR-drop, density and timing figures are R11's.
+* The chroma demodulator's loop and gain.
+* The sync edges across the vertical sync, in the sync separator and the ADC
+  input.
+* The first pixel after a reset and spurious pulses, in the line lock and the
+  resampler.
+* The register hub, where ``vrst_n`` reaches the ``rclk`` side only through a
+  reset synchronizer and a two-flop synchronizer on ``rclk`` (section Resets).
+  Its two added ``rclk`` flops change the length of scan chain 19 (section
+  Scan).
+* The power, clock, IR-drop, density and timing figures are R12's.
 
-The RTL, the benches, the clock gates and the spare cells are those of release
-1.5, which added ten clock gates to the partition (section Clock gates) and
-spare cells to both levels, whose spare flops lengthen the scan chains
-(sections Spare cells and Scan).
+The clock gates and the spare cells are those of release 1.5, which added ten
+clock gates to the partition (section Clock gates) and spare cells to both
+levels, whose spare flops lengthen the scan chains (sections Spare cells and
+Scan).
 
-In R11 neither level signs off, as in R10. The partition's verdict is SIGNOFF
-OPEN, with 28 checks passed and only its power goal open (29.42 mW against
-25.1 mW, listed in ``signoff/pending``). The top's verdict is SIGNOFF OPEN
-with 30 checks passed, because its levels check reads the partition's open
-verdict. Every other sign-off check of both levels passed. Of the project's
-own checks, the abstract check, the check of the models, the four-state
-simulation, scan shift, flat timing, fill timing and its self-test, the
-partition's floorplan check, the floorplan self-test, ``make model-timing`` and
-its self-test, ``make ir-chip-feed``, ``make clock-tree`` and the equalizer
-trace passed. The top's floorplan check (top region utilization) and the
-equalizer's runs (``make eq-bench``) are open, as in releases 1.4 and 1.5, and
-listed in ``signoff/pending`` (section Open items).
+In R12 neither level signs off. The partition's verdict is SIGNOFF OPEN with
+24 checks passed, and the top's is SIGNOFF OPEN with 26. Both levels are open
+on the top bench's reset sweep (``test=vreset``), which fails their bench and
+gate-level checks and keeps coverage and mutants from being judged, because
+sign-off takes those only from runs that all pass (section Open items). The
+partition is also open on its power goal (30.13 mW against 25.1 mW), and the
+top on its levels check, which reads the partition's open verdict. Every other
+sign-off check of both levels passed, and every open item is listed in
+``signoff/pending``. Of the project's own checks, the abstract check, the
+check of the models, the four-state simulation, scan shift, flat timing, fill
+timing and its self-test, the partition's floorplan check, the floorplan
+self-test, ``make model-timing`` and its self-test, ``make ir-chip-feed``,
+``make clock-tree``, and the reset reach check and its self-test passed. The
+top's floorplan check (top region utilization) is open, as in releases 1.4 to
+1.6, and listed in ``signoff/pending``. The equalizer's runs (``make
+eq-bench``) are open with R12's figures (section Open items).
 
 Release 1.4 changed the equalizer's training at ``EQ_STEP`` settings of 4
-and 8 LSBs (design plan, section Functional ECO 1), and releases 1.5 and 1.6
+and 8 LSBs (design plan, section Functional ECO 1), and releases 1.5 to 1.7
 keep that function. Release 1.3 added the metal fill and release 1.2 the
 chip's abstract and timing models of the whole block (section Chip
 integration). Release 1.1 changed the partition's shape and the place of its
@@ -64,16 +68,16 @@ banks, so the outline and most pin places differ from release 1.0's.
 Outline and keep-out
 --------------------
 
-The outline, the floorplan and every place in this section are those of R11's
+The outline, the floorplan and every place in this section are those of R12's
 layouts, which keep release 1.4's. The block is 3,167.52 x 2,120.58 um
-(6.717 mm2 with the keep-out, R11, sign-off of ``vdec``), within the 7.0 mm2
+(6.717 mm2 with the keep-out, R12, sign-off of ``vdec``), within the 7.0 mm2
 that the die plan allows. Its aspect ratio is 1.494:1, within the landscape
-window of 1.35 to 1.65 (R11, floorplan check of ``vdec``). The partition is
-771.84 x 1,663.20 um (R11, sign-off of ``vdec_channel``). The four instances
+window of 1.35 to 1.65 (R12, floorplan check of ``vdec``). The partition is
+771.84 x 1,663.20 um (R12, sign-off of ``vdec_channel``). The four instances
 stand in a row with 20-um channels between them. ``u_chan0`` stands above the
 keep-out at y 420 um, and ``u_chan1`` .. ``u_chan3`` sit 30 um above the
 south edge. ``u_chan0`` and ``u_chan1`` are placed as drawn, ``u_chan2`` and
-``u_chan3`` mirrored about the vertical axis (R11, floorplan log of ``vdec``).
+``u_chan3`` mirrored about the vertical axis (R12, floorplan log of ``vdec``).
 
 ===========  ===========  =======================  =====================
 instance     orientation  x, um                    y, um
@@ -88,7 +92,7 @@ The PLL keep-out is the square from (0, 0) to (400, 400) um in the block's
 own coordinates. The block puts no cells, no routing on any layer and no
 power straps there. The floorplan check found it free of cells, rows, pins
 and straps and closed to routing on every layer, and the abstract check
-confirms it on the merged GDS (R11, both). The chip places the video PLL and
+confirms it on the merged GDS (R12, both). The chip places the video PLL and
 its guard ring in it, and keeps its own wires and straps out of it too,
 except those of the PLL.
 
@@ -103,7 +107,7 @@ and ``u_bank3``. The two pairs stand 7.56 um apart, and a corridor of
 90.24 um (bank halo included) along the east side of the stack carries the
 nets between the north pins and the logic in the south. The banks obstruct
 Metal1 to Metal4, so no vertical wire crosses the stack. Places are in the
-partition's own coordinates (R11, floorplan log of ``vdec_channel``).
+partition's own coordinates (R12, floorplan log of ``vdec_channel``).
 
 ===========  ===========  =====  ===================  ====================
 bank         orientation  pair   x, um                y, um
@@ -116,9 +120,9 @@ bank         orientation  pair   x, um                y, um
 
 Each read register stands in the row at the height of its own ``A_DOUT`` pin,
 just past the halo. The longest distance from pin to register is 24.7 um
-after placement, with a median of 22.4 um (R11, placement log of
-``vdec_channel``), and 38.5 um once the clock tree and repair have moved some
-(R11, finish log), against 35.7 um in release 1.5 (R10) and 28.5 um in release
+after placement, with a median of 22.4 um (R12, placement log of
+``vdec_channel``), and 38.1 um once the clock tree and repair have moved some
+(R12, finish log), against 35.7 um in release 1.5 (R10) and 28.5 um in release
 1.4 (R9, finish log of each).
 
 All partition pins are on the east half of its edges (x 385.92 um and up).
@@ -127,7 +131,7 @@ stand only over pair 1's channel and over the corridor, never over a bank or
 its halo, because the north band has rows for their port buffers only there.
 The partition's pins stand where they stood in releases 1.1 to 1.4. Their
 places come from the partition's pin table, which the floorplan stage reads,
-and R11's layout and LEF equal that table pin by pin. The places below are
+and R12's layout and LEF equal that table pin by pin. The places below are
 rounded to the micron. In the mirrored ``u_chan2`` and ``u_chan3`` they are
 counted from the instance's east edge.
 
@@ -151,12 +155,12 @@ Top region and FIFO cluster
 The top's own logic sits mainly in the top region above ``u_chan1`` .. ``u_chan3``
 (from y 1,693.20 um to the north edge) and in the strip above ``u_chan0``.
 The region's height is held at 420 um by ``u_chan0``'s column and the FIFO
-cluster, where the top's cells alone would need 361.2 um (R11, floorplan log
+cluster, where the top's cells alone would need 361.3 um (R12, floorplan log
 of ``vdec``). The four FIFO SRAMs form a 2x2 cluster under the north edge, R0
 over MX, with their pins facing a shared 98.28-um channel. The cluster is
 centred over ``u_chan1`` .. ``u_chan3``, not on the die, because centred on
 the die it would reach over ``u_chan0``'s column. The output stream pins
-stand over the cluster (R11, floorplan log and floorplan check of ``vdec``).
+stand over the cluster (R12, floorplan log and floorplan check of ``vdec``).
 
 ===========  ===========  =======================  =======================
 FIFO         orientation  x, um                    y, um
@@ -180,22 +184,22 @@ clusters keep out of the bands in front of the address and control pins, and
 the route ECO refuses a delay cell placed more than 40 um from its load
 (design plan, section Pin contract).
 
-In R11 the repair found 414 of the four SRAMs' 1,128 input pins under 0.25 ns
-and gave them 548 delay cells, the farthest 45.1 um from its load, and the
-route ECO added none (R11, clock-tree and route ECO logs of ``vdec``). The
-floorplan check found the four bands free of fixed cells (R11). With the fill
+In R12 the repair found 421 of the four SRAMs' 1,128 input pins under 0.25 ns
+and gave them 711 delay cells, the farthest 57.5 um from its load, and the
+route ECO added none (R12, clock-tree and route ECO logs of ``vdec``). The
+floorplan check found the four bands free of fixed cells (R12). With the fill
 counted on every net, the SRAMs' input pins keep this worst hold slack and
-slew in functional mode (R11, ``make fill-timing``). Shift mode reads the
-same slews and more hold.
+slew in functional mode (R12, ``make fill-timing``). Shift mode reads more
+hold and no higher slew.
 
 ===========  ==============  =========  ==============  =========
 FIFO         hold, slow      slew,      hold, fast      slew,
                              slow                       fast
 ===========  ==============  =========  ==============  =========
-``u_fifo0``  +0.607 ns       0.293 ns   +0.217 ns       0.111 ns
-``u_fifo1``  +0.557 ns       0.433 ns   +0.236 ns       0.157 ns
-``u_fifo2``  +0.607 ns       0.279 ns   +0.223 ns       0.105 ns
-``u_fifo3``  +0.624 ns       0.240 ns   +0.221 ns       0.094 ns
+``u_fifo0``  +0.575 ns       0.309 ns   +0.216 ns       0.116 ns
+``u_fifo1``  +0.560 ns       0.298 ns   +0.168 ns       0.133 ns
+``u_fifo2``  +0.600 ns       0.349 ns   +0.246 ns       0.118 ns
+``u_fifo3``  +0.593 ns       0.278 ns   +0.237 ns       0.104 ns
 limit        0 ns            0.595 ns   0 ns            0.38 ns
 ===========  ==============  =========  ==============  =========
 
@@ -236,10 +240,10 @@ The pins stand where they stood in releases 1.1 to 1.4. Each level keeps its
 pin places in a committed pin table, written once from release 1.4's layouts,
 and the floorplan stage places every signal pin from it without running the
 pin placer (design plan, section Pin contract). The places above are the
-table's, rounded to the micron. R11's routed layout and the abstract
-``vdec.lef`` equal the table pin by pin, in layer and rectangle (R11, abstract
+table's, rounded to the micron. R12's routed layout and the abstract
+``vdec.lef`` equal the table pin by pin, in layer and rectangle (R12, abstract
 check). A chip floorplan made against any of releases 1.1 to 1.4 therefore
-fits release 1.6 as it is. One made against release 1.5 must take the pins
+fits release 1.7 as it is. One made against release 1.5 must take the pins
 listed below back to these places.
 
 Note that the output stream pins moved east with the FIFO cluster in release
@@ -250,9 +254,9 @@ Pins that move against release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 let the pin placer place the pins afresh on its new netlists,
-each within its edge, its layer and its group's range. Release 1.6 puts them
-back, so against release 1.5's routed layouts (R10) 213 of the top's 240
-signal pins move, by up to 77.8 um (bit 3 of every ADC bus). Every pin keeps
+each within its edge, its layer and its group's range. Releases 1.6 and 1.7
+put them back, so against release 1.5's routed layouts (R10) 213 of the top's
+240 signal pins move, by up to 77.8 um (bit 3 of every ADC bus). Every pin keeps
 its name, edge, layer and size and moves only along its edge. The moves below
 were found by setting each signal pin's rectangle in R10's routed DEF beside
 its row in the pin table.
@@ -321,39 +325,39 @@ the tester.
 =====================================================  ======  =======  =================  =================================
 figure                                                 corner  limit    value              run
 =====================================================  ======  =======  =================  =================================
-insertion delay, ``vclk`` pin to any register or SRAM  slow    5.1 ns   3.200 ns           R11, flat timing
-insertion delay, ``vclk`` pin to any register or SRAM  fast    5.1 ns   1.442 ns           R11, flat timing
-skew between partition and top port registers          slow    0.8 ns   0.283 .. 0.366 ns  R11, flat timing
-skew between partition and top port registers          fast    0.8 ns   0.117 .. 0.162 ns  R11, flat timing
-mean clock latency of the top's registers              slow    \-       2.853 ns           R11, sign-off of ``vdec``
-mean clock latency of the top's registers              fast    \-       1.237 ns           R11, sign-off of ``vdec``
-mean latency inside the partition, from its clock pin  slow    2.0 ns   1.598 ns           R11, sign-off of ``vdec_channel``
-mean latency inside the partition, from its clock pin  fast    \-       0.676 ns           R11, sign-off of ``vdec_channel``
-port registers from their mean, partition              slow    0.5 ns   0.089 ns           R11, sign-off of ``vdec_channel``
-port registers from their mean, top, ``vclk``          slow    0.5 ns   0.063 ns           R11, sign-off of ``vdec``
-port registers from their mean, top, ``rclk``          slow    1.11 ns  0.005 ns           R11, sign-off of ``vdec``
+insertion delay, ``vclk`` pin to any register or SRAM  slow    5.1 ns   3.515 ns           R12, flat timing
+insertion delay, ``vclk`` pin to any register or SRAM  fast    5.1 ns   1.595 ns           R12, flat timing
+skew between partition and top port registers          slow    0.8 ns   0.528 .. 0.651 ns  R12, flat timing
+skew between partition and top port registers          fast    0.8 ns   0.235 .. 0.292 ns  R12, flat timing
+mean clock latency of the top's registers              slow    \-       3.115 ns           R12, sign-off of ``vdec``
+mean clock latency of the top's registers              fast    \-       1.351 ns           R12, sign-off of ``vdec``
+mean latency inside the partition, from its clock pin  slow    2.0 ns   1.600 ns           R12, sign-off of ``vdec_channel``
+mean latency inside the partition, from its clock pin  fast    \-       0.661 ns           R12, sign-off of ``vdec_channel``
+port registers from their mean, partition              slow    0.5 ns   0.081 ns           R12, sign-off of ``vdec_channel``
+port registers from their mean, top, ``vclk``          slow    0.5 ns   0.215 ns           R12, sign-off of ``vdec``
+port registers from their mean, top, ``rclk``          slow    1.11 ns  0.136 ns           R12, sign-off of ``vdec``
 =====================================================  ======  =======  =================  =================================
 
-The partition's tree is 0.137 ns shorter than release 1.4's (1.735 ns in R9,
-sign-off of ``vdec_channel_eco1``) and 0.138 ns longer than release 1.5's
+The partition's tree is 0.135 ns shorter than release 1.4's (1.735 ns in R9,
+sign-off of ``vdec_channel_eco1``) and 0.140 ns longer than release 1.5's
 (1.460 ns in R10). The flat skew at the slow corner was 0.201 .. 0.302 ns in
 R9 and 0.403 .. 0.484 ns in R10, and is now as above, within the 0.8-ns limit.
 The clock reaches the port registers at both ends of the paths across the
-partition pins as follows, in ns from the ``vclk`` pin (R11, flat timing). The
+partition pins as follows, in ns from the ``vclk`` pin (R12, flat timing). The
 functional and shift modes give the same figures.
 
 ===========  ======  ==========================  ======================  =====
 instance     corner  partition's port registers  top's port registers    skew
                      (mean)                      (mean)
 ===========  ======  ==========================  ======================  =====
-``u_chan0``  slow    2.907 .. 3.008 (2.959)      3.023 .. 3.189 (3.097)  0.283
-``u_chan1``  slow    2.823 .. 2.924 (2.875)      3.032 .. 3.189 (3.109)  0.366
-``u_chan2``  slow    2.825 .. 2.926 (2.877)      3.048 .. 3.189 (3.102)  0.365
-``u_chan3``  slow    2.880 .. 2.981 (2.931)      3.041 .. 3.189 (3.098)  0.310
-``u_chan0``  fast    1.266 .. 1.303 (1.290)      1.315 .. 1.389 (1.342)  0.122
-``u_chan1``  fast    1.225 .. 1.262 (1.249)      1.315 .. 1.386 (1.345)  0.161
-``u_chan2``  fast    1.226 .. 1.263 (1.250)      1.315 .. 1.388 (1.343)  0.162
-``u_chan3``  fast    1.253 .. 1.290 (1.277)      1.311 .. 1.370 (1.338)  0.117
+``u_chan0``  slow    2.920 .. 2.982 (2.960)      3.321 .. 3.448 (3.387)  0.528
+``u_chan1``  slow    2.837 .. 2.898 (2.877)      3.294 .. 3.486 (3.412)  0.649
+``u_chan2``  slow    2.839 .. 2.901 (2.879)      3.341 .. 3.491 (3.418)  0.651
+``u_chan3``  slow    2.895 .. 2.957 (2.935)      3.341 .. 3.448 (3.394)  0.552
+``u_chan0``  fast    1.270 .. 1.297 (1.287)      1.444 .. 1.505 (1.472)  0.235
+``u_chan1``  fast    1.229 .. 1.256 (1.246)      1.435 .. 1.521 (1.480)  0.292
+``u_chan2``  fast    1.230 .. 1.257 (1.247)      1.463 .. 1.522 (1.487)  0.292
+``u_chan3``  fast    1.258 .. 1.285 (1.275)      1.455 .. 1.505 (1.477)  0.247
 ===========  ======  ==========================  ======================  =====
 
 ``make clock-tree`` counts the buffers and inverters on each routed level's
@@ -362,24 +366,25 @@ from the upper tree, and the clock gates. Release 1.4's figures come from the
 same count on R9's layouts (the ECO'd partition and release 1.3's top).
 
 =========  ===================================  ===================================  ===================================
-level      release 1.4 (R9 layouts)             release 1.5 (R10)                    release 1.6 (R11)
+level      release 1.4 (R9 layouts)             release 1.5 (R10)                    release 1.7 (R12)
 =========  ===================================  ===================================  ===================================
-partition  731 (532 leaf, 199 upper), 57 gates  762 (561 leaf, 201 upper), 67 gates  767 (564 leaf, 203 upper), 67 gates
-top        648 (420 leaf, 228 upper), 66 gates  686 (444 leaf, 242 upper), 66 gates  676 (442 leaf, 234 upper), 66 gates
+partition  731 (532 leaf, 199 upper), 57 gates  762 (561 leaf, 201 upper), 67 gates  789 (578 leaf, 211 upper), 67 gates
+top        648 (420 leaf, 228 upper), 66 gates  686 (444 leaf, 242 upper), 66 gates  726 (433 leaf, 293 upper), 66 gates
 =========  ===================================  ===================================  ===================================
 
 Release 1.5's trees grew over release 1.4's. The partition's also serves the
 ten new gates, each with a tree of its own below it, and 50 spare flops, and
-the top's serves 45 spare flops. Release 1.6 changes the trees by a few cells
-only. The worst clock slew at the typical corner is 64.7 ps in the partition
-and 70.7 ps at the top, against sign-off's 150 ps (R11, sign-off of each
+the top's serves 45 spare flops. Release 1.7's partition tree has 27 cells
+more than release 1.5's, and the top's upper tree 51 more. The cause was not
+traced. The worst clock slew at the typical corner is 65.2 ps in the partition
+and 67.4 ps at the top, against sign-off's 150 ps (R12, sign-off of each
 level).
 
 Clock gates
 ~~~~~~~~~~~
 
 Release 1.5 added ten clock gates to the partition, so each instance has 67,
-and none to the top, which keeps its 66 (R11, flat timing). Release 1.6 keeps
+and none to the top, which keeps its 66 (R12, flat timing). Release 1.7 keeps
 them. They gate 393 flops that hold in most cycles of the workload, each with
 a load condition that the RTL already has (design plan, section Clock
 gating):
@@ -399,13 +404,14 @@ Every enable comes from registers inside the partition, none through a port,
 and the top's registers that capture the partitions' outputs stay on the
 free-running clock. The flat run times each gate's enable against its own
 gate's clock in every instance. All 334 gates of the block are timed, and the
-least slack of a new gate is +1.620 ns (``u_overlap_gate``, every instance),
-and of any gate +0.851 ns (the top's ``u_fifo1.u_pre_gate``, a gate of
-release 1.4) at the slow corner (R11, ``make flat-timing``,
+least slack of a new gate is +1.533 ns (``u_overlap_gate``, every instance),
+and of any gate +0.565 ns (the top's ``u_fifo1.u_pre_gate``, a gate of
+release 1.4) at the slow corner (R12, ``make flat-timing``,
 ``gate_enables.txt``). Scan shift opens every gate through its test enable,
 and no port changes its behaviour in any cycle. The released testbench passed
-unchanged on the RTL and on both levels' netlists (R11, sign-off of each
-level).
+unchanged on the RTL and on both levels' netlists except for its reset sweep
+(``test=vreset``), which fails on all three by the changed reset rule of the
+register port (R12, sign-off of each level, section Open items).
 
 Clock alignment
 ~~~~~~~~~~~~~~~
@@ -414,8 +420,8 @@ The specification counts the port budgets from the mean arrival of the clock
 at the block's registers, not from the clock pin. The chip's tree must
 therefore deliver the clock of the ADCs and of the packetizer about one mean
 latency later than it delivers ``vclk`` to the block's pin. For example, at
-the slow corner with the mean of 2.725 ns (R11, flat timing), a packetizer
-clocked at the same time as the block's ``vclk`` pin would lose about 2.7 ns
+the slow corner with the mean of 2.771 ns (R12, flat timing), a packetizer
+clocked at the same time as the block's ``vclk`` pin would lose about 2.8 ns
 of its 3.3 ns on ``out_data``, and ADCs clocked that way would change their
 data before the block samples it.
 
@@ -424,34 +430,33 @@ that alignment may be. Their arcs count from the ``vclk`` and ``rclk`` pins,
 so the chip's own timing run sees the block's registers where they are, and
 the chip needs no mean figure of its own. The check of the models clocks the
 ADCs, the packetizer and the register master with the register nearest the
-mean (slow corner 2.537 .. 2.914 ns early to late, fast corner 1.092 ..
-1.279 ns, after the block's ``vclk`` pin, R11) and gives them these slacks:
+mean (slow corner 2.591 .. 2.952 ns early to late, fast corner 1.107 ..
+1.279 ns, after the block's ``vclk`` pin, R12) and gives them these slacks:
 
 ========================  ===========  ===========  ===========  ===========
 port group                setup, slow  hold, slow   setup, fast  hold, fast
 ========================  ===========  ===========  ===========  ===========
-ADC inputs                +1.961       +0.700       +3.145       +0.213
-output stream             +0.970       +0.562       +2.266       +0.157
-register port             +18.036      +0.601       +18.847      +0.201
-scan pins                 +0.542       +0.601       +2.515       +0.148
+ADC inputs                +2.009       +0.676       +3.177       +0.214
+output stream             +0.697       +0.717       +2.166       +0.246
+register port             +17.574      +0.233       +18.608      +0.029
+scan pins                 +0.477       +0.519       +2.394       +0.143
 ========================  ===========  ===========  ===========  ===========
 
-(R11, ``make chip-views``, ``chip_timing.txt``, functional mode, the
-models' slack.) Every group meets its budget at both corners. The scan pins,
-which missed their functional-mode budget by 12 ps at the slow corner in R10,
-keep +0.542 ns on ``scan_out[12]``, which chain 12 drives from ``u_chan3``'s
-chain 0. The flat layout under the same chip constraints reads +0.552 ns on
+(R12, ``make chip-views``, ``chip_timing.txt``, functional mode, the
+models' slack.) Every group meets its budget at both corners. The scan pins
+keep +0.477 ns on ``scan_out[2]``, which chain 2 drives from ``u_chan0``'s
+chain 2. The flat layout under the same chip constraints reads +0.483 ns on
 that pin, and sign-off's flat run, which credits the clock path that the port
-register shares with its reference register, reads +0.689 ns on the group. In
+register shares with its reference register, reads +0.622 ns on the group. In
 shift mode the scan pins keep about 20 ns (section Scan ports).
 
 A chip tree that clocks these devices earlier or later than the reference
 trades setup for hold on each group. Hold leaves the least room, because the
-minimum delays are 0 ns. At the fast corner the scan pins keep 0.148 ns, the
-output stream 0.157 ns, the register port 0.201 ns and the ADC inputs
-0.213 ns. The chip should plan its tree against the means of 2.725 ns at the
-slow corner and 1.186 ns at the fast corner (R11, flat timing) and then close
-on the models.
+minimum delays are 0 ns. At the fast corner the register port keeps
+0.029 ns, the scan pins 0.143 ns, the ADC inputs 0.214 ns and the output
+stream 0.246 ns. The chip should plan its tree against the means of 2.771 ns
+at the slow corner and 1.193 ns at the fast corner (R12, flat timing) and then
+close on the models.
 
 Resets
 ------
@@ -480,9 +485,9 @@ Power
 The block has one supply (``VDD``) and one ground (``VSS``). The SRAMs'
 ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to
 ``VSS`` inside the block. Neither level has Metal5 straps. The table gives
-the grids of the R11 layouts, which are those of releases 1.4 and 1.5, and
+the grids of the R12 layouts, which are those of releases 1.4 to 1.6, and
 the supply pin shapes are those that the static IR check of each level's
-sign-off counted in R11.
+sign-off counted in R12.
 
 =========  ==========================================  ===========================================
 level      grid layers                                 supply pins
@@ -506,22 +511,21 @@ the ``VDD!`` span, a ``VSS`` strap over the gap, a ``VDD`` strap over the
 ``VDDARRAY!`` span and a ``VSS`` strap near the back edge, 19.4, 42.1, 82.1
 and 100.4 um from the pin edge. Each pair channel and the corridor get one
 ``VDD`` and one ``VSS`` strap as well, and every strap runs the height of the
-core (R11 layout, whose partition straps equal release 1.4's). The straps
+core (R12 layout). The straps
 reach the strips by via stacks from Metal4. The power stage found every strip
 of every bank joined to a strap of its net, 68 ``VDD!``, 64 ``VDDARRAY!`` and
-68 ``VSS!`` strips a bank (R11, power stage log of ``vdec_channel``).
+68 ``VSS!`` strips a bank (R12, power stage log of ``vdec_channel``).
 
 The top's TopMetal2 straps cross the partition's TopMetal1 straps and join
 them by one TopVia2 at each crossing, 484 on each of ``u_chan1`` ..
-``u_chan3`` and 506 on ``u_chan0`` (R11 layout). The top's own TopMetal1
+``u_chan3`` and 506 on ``u_chan0`` (R12 layout). The top's own TopMetal1
 straps stay outside the partitions, whose abstract obstructs Metal1 to
 TopMetal1. The FIFO SRAMs take their supply from TopMetal2 too. Each TopMetal2
 strap drops a via stack (Via4, TopVia1 and TopVia2) onto every Metal4 supply
 stripe of its net that it crosses. Two more ``VDD`` straps, at y 1,997.73 and
 2,073.33 um, serve the ``VDD!`` and ``VDDARRAY!`` strips of the upper SRAMs,
 which the regular pitch misses. All 800 supply stripes of the four SRAMs have
-a stack (R11, power stage log of ``vdec``), 960 stacks in all (R11 layout).
-R11's supply wiring at both levels equals R10's shape for shape.
+a stack (R12, power stage log of ``vdec``), 960 stacks in all (R12 layout).
 
 Signals use Metal1 to Metal5 at both levels. No strap enters the PLL
 keep-out.
@@ -534,19 +538,17 @@ straps. The chip's own drop up to those straps is outside this figure.
 =================  =======  ========  ==========================================
 level              limit    drop      run
 =================  =======  ========  ==========================================
-``vdec_channel``   1.5%     0.112%    R11, sign-off of ``vdec_channel``
-``vdec``           1.5%     0.154%    R11, sign-off of ``vdec``
+``vdec_channel``   1.5%     0.169%    R12, sign-off of ``vdec_channel``
+``vdec``           1.5%     0.102%    R12, sign-off of ``vdec``
 =================  =======  ========  ==========================================
 
-Both figures are on ``VDD``, and ``VSS`` reads less (0.086% and 0.099%). The
+Both figures are on ``VDD``, and ``VSS`` reads less (0.127% and 0.101%). The
 partition read 0.278% in releases 1.3 and 1.4, which the design plan, section
 Known weaknesses, traces to the solver's reading of decap supply pins that
-overlap by 5 nm, not to the grid. Release 1.5's layout read 0.108% (R10) and
-release 1.6's reads 0.112%, near release 1.2's 0.101%. Whether their decaps
-still overlap was not traced. The top's ``VDD`` figure rose from 0.099% in R10
-to 0.154% on the same grid. Its worst node is a repair buffer
-(``load_slew3517``) at x 1,102, y 1,830 um, just west of ``u_fifo1``, while
-R10's worst lay over ``u_chan1``. The cause was not traced.
+overlap by 5 nm, not to the grid. Release 1.7's layout reads 0.169%, with its
+worst node at a clock buffer (``clkbuf_leaf_173_vclk``) at x 157, y 1,549 um.
+Whether its decaps still overlap was not traced. The top's worst ``VDD`` node
+lies over ``u_chan1``, at x 1,184, y 862 um (R12, sign-off of each level).
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -557,34 +559,34 @@ check counts each partition instance at the partition's own figure. Release
 1.4's figures are those of its hand-off configurations in R9.
 
 ======================================  ================  =================  =================
-figure                                  release 1.4 (R9)  release 1.5 (R10)  release 1.6 (R11)
+figure                                  release 1.4 (R9)  release 1.5 (R10)  release 1.7 (R12)
 ======================================  ================  =================  =================
-partition                               31.4 mW           29.19 mW           29.42 mW
-partition, clock power                  8.31 mW           7.71 mW            7.95 mW
-partition, sequential cells             19.29 mW          17.60 mW           17.59 mW
-partition, combinational cells          3.72 mW           3.74 mW            3.74 mW
-top's own (``vdec`` less four           12.5 mW           13.4 mW            13.1 mW
+partition                               31.4 mW           29.19 mW           30.13 mW
+partition, clock power                  8.31 mW           7.71 mW            8.56 mW
+partition, sequential cells             19.29 mW          17.60 mW           17.63 mW
+partition, combinational cells          3.72 mW           3.74 mW            3.80 mW
+top's own (``vdec`` less four           12.5 mW           13.4 mW            13.3 mW
 partitions)
-top's own clock power                   4.43 mW           5.09 mW            4.75 mW
-``vdec`` in all                         138.3 mW          130.2 mW           130.8 mW
+top's own clock power                   4.43 mW           5.09 mW            4.91 mW
+``vdec`` in all                         138.3 mW          130.2 mW           133.8 mW
 ======================================  ================  =================  =================
 
 (Sign-off of ``vdec_channel_eco1`` and ``vdec_eco1`` in R9, of
-``vdec_channel`` and ``vdec`` in R10 and R11.) Against release 1.4 the
-partition draws 2.0 mW less (-6%) and the block 7.5 mW less (-5%). Against
-release 1.5 the partition draws 0.23 mW more, nearly all of it clock power,
-and the block 0.6 mW more. The cause of the partition's rise was not traced.
+``vdec_channel`` and ``vdec`` in R10 and R12.) Against release 1.4 the
+partition draws 1.3 mW less (-4%) and the block 4.5 mW less (-3%). Against
+release 1.5 the partition draws 0.94 mW more, 0.85 mW of it clock power, and
+the block 3.6 mW more. The cause of the partition's rise was not traced.
 
-The partition's goal is 25.1 mW, 20% under release 1.4, and R11's 29.42 mW
-misses it by 4.3 mW. After three attempts (run record PW2) the miss is
+The partition's goal is 25.1 mW, 20% under release 1.4, and R12's 30.13 mW
+misses it by 5.0 mW. After three attempts (run record PW2) the miss is
 listed in ``signoff/pending`` with its best figure and cause. The gating rules
 gave ten gates and about 3.2 mW, as estimated before the RTL change (run
 record PW1). Half the flops that mostly hold (747 of 1,485) hold because the
 workload's data holds and have no load condition in the RTL, so the rules give
 them no gate. The spare cells take about 0.74 mW of the partition's figure
-(run record PW2). The top's own power rose by 0.6 mW over release 1.4's,
+(run record PW2). The top's own power rose by 0.8 mW over release 1.4's,
 most of it clock power, with its 45 spare flops on the tree. For the chip's
-supply plan the block draws 130.8 mW, or 109.0 mA on each rail at 1.2 V (R11,
+supply plan the block draws 133.8 mW, or 111.5 mA on each rail at 1.2 V (R12,
 ``make ir-chip-feed``).
 
 Partition constraints and budgets
@@ -594,9 +596,9 @@ One constraint set serves all four partition instances. The partition is
 closed against one budget table, which gives the top's share of each
 ``vclk`` cycle on every partition port, counted from the mean clock arrival
 at the partition's port registers. The table was moved once, after the flat
-run of R2, and R6 to R11 closed both levels against it unchanged. The table
-below is the one in R11's hand-off views, which equals those of releases 1.4
-and 1.5.
+run of R2, and R6 to R12 closed both levels against it unchanged. The table
+below is the one in R12's hand-off views, which equals those of releases 1.4
+to 1.6.
 
 =======  ==================================================  ====  ===========  ===============
 group    ports                                               dir   top's share  partition's
@@ -622,15 +624,15 @@ The partition's share is the period (6.6138 ns) less the top's, before the
 The flat run confirms the single set in every context. It times the top and
 all four partition netlists together with their extracted parasitics, and it
 measures the time that the top takes on every partition port of every
-instance, counted as the budget counts it. In R11 every port fitted its share
-in every context, and the least margin was 0.145 ns, on ``u_chan0``'s
-``pix_data`` (3.155 ns of 3.3), against 0.125 ns in R10 and 0.076 ns in R9.
-The worst flat slack was +0.435 ns of setup at the slow corner, on the top's
-internal paths, and +0.120 ns of hold at the fast corner, on the partitions'
-internal paths. The ``scan`` groups kept +0.689 ns of setup (``u_chan1``'s
-and the top's, which share the path) and the top's ``scan`` group +0.134 ns of
-hold. On the partitions' internal paths the least was +0.552 ns of setup. The
-top's ``out_`` group kept +0.969 ns of setup and +0.194 ns of hold (R11, flat
+instance, counted as the budget counts it. In R12 every port fitted its share
+in every context, and the least margin was 0.220 ns, on ``u_chan1``'s
+``adc_data`` (2.980 ns of 3.2), against 0.125 ns in R10 and 0.076 ns in R9.
+The worst flat slack was +0.416 ns of setup at the slow corner and +0.096 ns
+of hold at the fast corner, both on the top's internal paths. The ``scan``
+groups kept +0.622 ns of setup (``u_chan3``'s and the top's, which share the
+path) and the top's ``scan`` group +0.132 ns of hold. On the partitions'
+internal paths the least was +0.505 ns of setup and +0.132 ns of hold. The
+top's ``out_`` group kept +0.696 ns of setup and +0.264 ns of hold (R12, flat
 timing). The worst flat slack was +0.072 ns of setup and +0.049 ns of hold in
 R10, and +0.220 ns and +0.066 ns in R9. The run record of R3 gives the slack
 of every instance and port group before and after the rebudget.
@@ -638,10 +640,10 @@ of every instance and port group before and after the rebudget.
 Hand-off views
 --------------
 
-The hand-off views of release 1.6 are those that ``make views`` writes
+The hand-off views of release 1.7 are those that ``make views`` writes
 under ``build/views/``, one folder for each level, from the routed and filled
 layouts of both levels. The top's GDS view becomes the top's GDS once it is
-seen to hold the partition four times and the SRAMs (R11, ``vdec_channel``
+seen to hold the partition four times and the SRAMs (R12, ``vdec_channel``
 4 times and ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 4 times). ``make views`` then
 runs the abstract check and ``make chip-views``, which writes the five timing
 models of ``vdec`` from the flat netlists and extractions and checks them in a
@@ -679,13 +681,13 @@ budget table   partition           ``vdec_channel/vdec_channel.budget.csv``
 The GDS of the top holds the partition's layout as a cell of its own, placed
 four times, and the chip's merge needs nothing else. Sign-off's LVS of the
 top takes the partition as a black box, and accepts it only because the
-partition's own sign-off passed LVS on the same GDS (R11). The LEF abstract
+partition's own sign-off passed LVS on the same GDS (R12). The LEF abstract
 gives the partition's size (771.84 x 1,663.2 um), its 134 signal pins on
 Metal4, obstructions over the whole outline on Metal1 to TopMetal1, and
 ``VDD`` and ``VSS`` as 11 TopMetal1 straps each, which is how the top joins
-them from TopMetal2 (R11, partition LEF). The top's layout was made with this
+them from TopMetal2 (R12, partition LEF). The top's layout was made with this
 abstract, and sign-off of ``vdec`` found no difference between it and the
-partition's views (R11, macros check).
+partition's views (R12, macros check).
 
 The netlists are the routed ones, with the scan chains, the clock tree, the
 spare cells and the decap cells in the free rows, and without fill cells. The
@@ -697,7 +699,7 @@ slow corner and 0.88 times at the fast corner, and the resistance is left as
 it is. A timing run with these files therefore repeats sign-off's parasitics
 with the fill added. The logic spares' 2,450 open outputs (500 in each
 partition and 450 at the top) drive no net, and the flat run lists 2,451
-drivers without parasitics, none of them with a load, against one in R9 (R11
+drivers without parasitics, none of them with a load, against one in R9 (R12
 and R9, flat timing). The SDC files are the committed constraints as sign-off
 reads them on the routed design, one for each mode, with every port budget
 bound to the register pin at the mean clock arrival. The reasons for the
@@ -712,12 +714,12 @@ times the top alone through these views and sets the result beside the flat
 run of the same layouts. The port budgets count from the register nearest
 the mean clock arrival. The view run sees only the top's own registers and
 finds that register among them, so the flat run now counts from the same
-register, and both runs time every group from one clock edge. In R11 the
+register, and both runs time every group from one clock edge. In R12 the
 views read every group of every instance, ``adc`` and ``scan`` included, at
-most 0.004 ns better and 0.005 ns worse than the flat run did, in both modes
-and at both corners, against the check's 0.030 ns (R11, ``make
+most 0.011 ns better and 0.005 ns worse than the flat run did, in both modes
+and at both corners, against the check's 0.030 ns (R12, ``make
 model-timing``). The flat layout's own reference register, found among all
-registers, clocks 0.154 to 0.167 ns earlier at the slow corner. In R10 the
+registers, clocks 0.348 to 0.403 ns earlier at the slow corner. In R10 the
 flat run still counted from its own reference, and the 0.26 to 0.30 ns by
 which the views read the ``adc`` and ``scan`` groups differently came from
 that, not from errors in the views.
@@ -736,7 +738,7 @@ Placing the block
 The abstract is the macro ``vdec`` of class BLOCK, 3,167.52 x 2,120.58 um
 with its origin at the south-west corner. It has 240 signal pins, 155 on
 Metal4 on the south and north edges and 85 on Metal3 on the east edge, with
-the names, directions and shapes of the routed top (R11, abstract check). The
+the names, directions and shapes of the routed top (R12, abstract check). The
 block may be placed as drawn or mirrored about either axis (``N``, ``FN``,
 ``FS`` and ``S``), and the abstract says so (``SYMMETRY X Y``). Its width is
 6,599 tracks of 0.48 um and its height 5,049 of 0.42 um, so a copy whose
@@ -753,13 +755,13 @@ therefore route over the block on no layer, except in two kinds of opening.
 The first is the keep-out, the 400 x 400 um square at the south-west corner.
 The second is the strip between each end of a ``VDD`` or ``VSS`` strap and
 the block's edge on TopMetal2 (see below). Neither holds a shape of the
-block, as the abstract check confirms on the merged GDS (R11).
+block, as the abstract check confirms on the merged GDS (R12).
 
 PLL and keep-out
 ~~~~~~~~~~~~~~~~
 
 The keep-out is part of the block's outline and area, but the block draws
-nothing in it on any layer and its abstract obstructs nothing there (R11,
+nothing in it on any layer and its abstract obstructs nothing there (R12,
 abstract check). The chip places the video PLL with its guard ring in that
 square and may route to it on every layer, Metal1 to TopMetal2. The PLL's
 output reaches the block's ``vclk`` pin, which with ``vrst_n`` stands on the
@@ -771,7 +773,7 @@ The abstract gives the block's footprint, the outline without the keep-out,
 on the overlap layer, so a PLL placed in the keep-out does not overlap the
 block for the chip's checks. Its SIZE still covers the whole rectangle. The
 chip's shapes in the keep-out must keep each layer's spacing to the block's
-nearest shapes, which lie this far outside its edge (R11, abstract check on
+nearest shapes, which lie this far outside its edge (R12, abstract check on
 the merged GDS):
 
 ==================================  ==========
@@ -796,24 +798,23 @@ Supply
 ``VDD`` and ``VSS`` are pins whose shapes are the top's TopMetal2 straps, 32
 of ``VDD`` and 30 of ``VSS``, each 3.2 um wide, running east to west at a
 pitch of 75.6 um for each net, with four more and two short ones where the
-FIFO SRAMs and the keep-out need them (R11, abstract, whose supply pins equal
-those of releases 1.4 and 1.5). Of the 62, 59 end 0.96 um short of the east
-edge, and three short ones end inside the block, at x 400, 456.16 and 796.36
-um. Those above the keep-out start 0.96 um from the west edge, and those
-beside it start at x 402 um (one at 755.36 um). The abstract leaves the strip
-between each end of a strap and the edge that it faces open on TopMetal2, so
-the chip's grid joins a strap by running TopMetal2 of the same net and width
-along it from the block's edge onto the pin, from the east, from the west or
-through the keep-out. The chip's TopMetal2 may not cross the block elsewhere,
-and nothing lies above TopMetal2.
+FIFO SRAMs and the keep-out need them (R12, abstract). Of the 62, 59 end 0.96
+um short of the east edge, and three short ones end inside the block, at x
+400, 456.16 and 796.36 um. Those above the keep-out start 0.96 um from the
+west edge, and those beside it start at x 402 um (one at 755.36 um). The
+abstract leaves the strip between each end of a strap and the edge that it
+faces open on TopMetal2, so the chip's grid joins a strap by running TopMetal2
+of the same net and width along it from the block's edge onto the pin, from
+the east, from the west or through the keep-out. The chip's TopMetal2 may not
+cross the block elsewhere, and nothing lies above TopMetal2.
 
 Sign-off feeds the straps along their whole length, which the chip cannot.
-Fed only at the strap ends, the top drops 0.621% on ``VDD`` and 0.609% on
-``VSS`` at the workload's 130.8 mW, against sign-off's 0.154%, with 109.0 mA
-on each rail and at most 4.9 mA at one strap end (R11, ``make
-ir-chip-feed``). With the partition's own 0.112% (R11, sign-off of
-``vdec_channel``) the block then takes about 0.73% of the specification's 3%
-a rail, and the chip's grid up to the strap ends may drop about 2.3%.
+Fed only at the strap ends, the top drops 0.636% on ``VDD`` and 0.624% on
+``VSS`` at the workload's 133.8 mW, against sign-off's 0.102%, with 111.5 mA
+on each rail and at most 5.0 mA at one strap end (R12, ``make
+ir-chip-feed``). With the partition's own 0.169% (R12, sign-off of
+``vdec_channel``) the block then takes about 0.81% of the specification's 3%
+a rail, and the chip's grid up to the strap ends may drop about 2.2%.
 
 Metal fill
 ~~~~~~~~~~
@@ -826,25 +827,25 @@ and decap cells fill the free rows. The chip's fill must not enter the
 outline, except in the keep-out and, on TopMetal2, in the open strap-end
 strips, which the abstract leaves open. Sign-off judged the density of the
 assembled block, as the chip receives it, on every global figure and every
-800-um window, and it passed (R11, sign-off of ``vdec``, density deck):
+800-um window, and it passed (R12, sign-off of ``vdec``, density deck):
 
 ==========  ==============  ===========
 layer       rule, global    ``vdec``
 ==========  ==============  ===========
-Activ       35 .. 55%       38.96%
-GatPoly     15% or more     21.34%
-Metal1      35 .. 60%       41.78%
-Metal2      35 .. 60%       38.19%
-Metal3      35 .. 60%       39.69%
-Metal4      35 .. 60%       41.13%
-Metal5      35 .. 60%       37.30%
-TopMetal1   25 .. 70%       37.43%
+Activ       35 .. 55%       38.99%
+GatPoly     15% or more     21.27%
+Metal1      35 .. 60%       41.77%
+Metal2      35 .. 60%       37.79%
+Metal3      35 .. 60%       38.97%
+Metal4      35 .. 60%       40.62%
+Metal5      35 .. 60%       37.02%
+TopMetal1   25 .. 70%       38.28%
 TopMetal2   25 .. 70%       46.92%
 ==========  ==============  ===========
 
 No fill of the block lies within 3 um of the keep-out, of a strap-end strip
 or of the outline, on any layer, Activ included. The abstract check stops on
-fill inside that halo (R11, abstract check on the merged GDS). The chip's
+fill inside that halo (R12, abstract check on the merged GDS). The chip's
 fill treats the block's obstructions as drawn metal, as for any hard block,
 and keeps the filler-to-metal spacing from them (MFil.c 0.42 um, TM1Fil.c
 and TM2Fil.c 3 um). It may fill the keep-out, the strips and its own area
@@ -859,15 +860,15 @@ grounded metal. Sign-off's own extraction leaves it out, so the project
 times each level and the block flat on four extractions, without fill, with
 fill on every net, and with clock and data nets filled apart, and every
 timing target holds on all four (design plan, section Metal fill). The
-worst case of the four is what the block keeps (R11, ``make fill-timing``):
+worst case of the four is what the block keeps (R12, ``make fill-timing``):
 
 ========================  ===========  ===========================
 figure                    no fill      worst of the four
 ========================  ===========  ===========================
-flat setup, slow          +0.461 ns    +0.435 ns (fill on all nets)
-flat hold, fast           +0.105 ns    +0.104 ns (fill on clocks)
-partition setup, slow     +0.597 ns    +0.552 ns (fill on all nets)
-partition hold, fast      +0.105 ns    +0.104 ns (fill on clocks)
+flat setup, slow          +0.440 ns    +0.416 ns (fill on all nets)
+flat hold, fast           +0.096 ns    +0.096 ns (every variant)
+partition setup, slow     +0.543 ns    +0.505 ns (fill on all nets)
+partition hold, fast      +0.102 ns    +0.100 ns (fill on clocks)
 ========================  ===========  ===========================
 
 The SPEF files carry no net of the fill: each fill shape's capacitance is
@@ -894,9 +895,9 @@ model                mode    corner  use
 An input has a setup and a hold arc to its clock pin, an output a
 clock-to-output arc from its clock pin, and ``vclk`` and ``rclk`` carry the
 block's insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path``. With a sharp rising edge at the pin that is 2.44 to
-2.99 ns on ``vclk`` at the slow corner and 1.05 to 1.35 ns at the fast
-corner, and 0.40 to 0.44 ns and 0.17 to 0.20 ns on ``rclk`` (R11, models).
+``max_clock_tree_path``. With a sharp rising edge at the pin that is 2.42 to
+3.29 ns on ``vclk`` at the slow corner and 1.04 to 1.50 ns at the fast
+corner, and 1.80 to 2.10 ns and 0.77 to 0.91 ns on ``rclk`` (R12, models).
 
 The setup and hold arcs hold the specification's 5% on-chip variation
 already. The clock-to-output arcs hold none, so the chip's cell-delay
@@ -907,17 +908,17 @@ chip's constraints name its own clocks and drivers. The models were checked
 with ``sg13g2_buf_4`` driving every input and 20 fF on every output, as the
 budgets assume.
 
-The check of the models times a chip netlist that holds only ``vdec`` with
-the specification's port delays, and the flat layout under the same
-constraints, and compares every data pin's setup and hold slack at the slow,
-typical and fast corners in both modes. In R11 every pin of every model lay
-within 25.2 ps of the flat layout (``scan_in[19]`` at the slow corner), and
-the check allows 30 ps (R11, ``make chip-views``). The design plan, section
-Chip views, derives that tolerance. The check compares the model with the
-flat layout only, and does not judge the sign of the slack (see Clock
-alignment). Note that the sign-off flat run reads some groups up to
-0.137 ns better than a chip will (the ``scan`` group's setup at the slow
-corner, and 0.079 ns on ``out_`` hold at the slow corner, R11). It
+The check of the models times a chip netlist that holds only ``vdec`` with the
+specification's port delays, and the flat layout under the same constraints,
+and compares every data pin's setup and hold slack at the slow, typical and
+fast corners in both modes. In R12 every pin of every model lay within 22.4 ps
+of the flat layout (``scan_in[17]`` at the slow corner), and the check allows
+30 ps (R12, ``make chip-views``). The design plan, section Chip views, derives
+that tolerance. The check compares the model with the flat layout only, and
+does not judge the sign of the slack (see Clock alignment). Note that the
+sign-off flat run reads some groups up to 0.269 ns better than a chip will
+(the ``reg_`` group's hold at the slow corner, and 0.139 ns on the ``scan``
+group's setup and 0.079 ns on ``out_`` hold at the slow corner, R12). It
 credits the clock path that a port register shares with its reference
 register, and the chip's devices share none.
 
@@ -930,16 +931,16 @@ tester drives ``scan_en`` and ``test_mode`` high and both clocks at 25 MHz,
 and the specification gives the tester 40% of the 40-ns period on every pin
 (16 ns). The chip times shift with ``vdec_shift_slow`` and
 ``vdec_shift_fast``, whose arcs hold the same case analysis. In the check of
-the models the scan pins keep +20.574 ns of setup at the slow corner and
-+0.148 ns of hold at the fast corner, the other pins at least +21.656 ns and
-+0.157 ns (R11, ``make chip-views``, shift mode). In functional mode the
+the models the scan pins keep +20.509 ns of setup at the slow corner and
++0.143 ns of hold at the fast corner, the other pins at least +21.237 ns and
++0.029 ns (R12, ``make chip-views``, shift mode). In functional mode the
 scan pins are held to the same 40% of the ``vclk`` period, which they meet
-with +0.542 ns at the slow corner in a chip context (section Clock
+with +0.477 ns at the slow corner in a chip context (section Clock
 alignment), and the chip holds ``scan_en`` and ``test_mode`` low.
 
-In release 1.6 each of the top's own chains (16 to 19) starts behind an
-input buffer placed in the row at its ``scan_in`` pin, as each partition chain
-starts behind one at the partition's pin (R11, placement log of ``vdec``).
+Each of the top's own chains (16 to 19) starts behind an input buffer placed
+in the row at its ``scan_in`` pin, as each partition chain starts behind one
+at the partition's pin (R12, placement log of ``vdec``).
 Without it, repair had buffered ``scan_in[17]`` beside its first flop, 640 um
 from the pin, and that pin's model read 41 ps off the flat layout in a trial
 (design plan, section Pin contract).
@@ -954,10 +955,10 @@ What the models leave out
   synchronizers within one ``vclk`` period, counted without clock latency.
   The models' reset arcs count from the clock pin, so they read more slack
   than the block has, by up to the insertion delay of the reset's clock
-  (``rrst_n`` +3.143 ns against the flat run's +2.703 ns at the slow corner,
-  R11, ``make chip-views``). Both resets assert asynchronously, so the
+  (``vrst_n`` +7.807 ns against the flat run's +6.047 ns at the slow corner,
+  R12, ``make chip-views``). Both resets assert asynchronously, so the
   chip should not read the models' reset slack. Counted from the block's
-  pin, the flat run leaves +2.703 ns at the slow corner and +4.866 ns at the
+  pin, the flat run leaves +6.047 ns at the slow corner and +6.397 ns at the
   fast corner, and that is what the chip's reset wiring up to the pin may
   take.
 * ``scan_en`` and ``test_mode``, which each mode holds constant. In ``func``
@@ -1004,25 +1005,25 @@ Since release 1.6 the boxes kept free in front of the FIFO SRAMs' address and
 control pins cut the band between the SRAMs into more pieces, so the top's
 rows give 57 grid points, against 47 in release 1.5, of which 45 remain once
 those that others cover are dropped. The pocket, the south strip and the
-channels hold only the clock trunk, reset and port buffers and take none (R11,
+channels hold only the clock trunk, reset and port buffers and take none (R12,
 placement log of each level).
 
 =========  ========  ===========  =========================  ==========================
 level      clusters  spare cells  cells without the spares   farthest logic cell from
                                                              a cluster
 =========  ========  ===========  =========================  ==========================
-partition  50        750 (2.6%)   28,327                     97.1 um
-top        45        675 (6.7%)   10,073                     96.8 um
+partition  50        750 (2.6%)   28,710                     97.1 um
+top        45        675 (6.7%)   10,083                     96.6 um
 =========  ========  ===========  =========================  ==========================
 
-(R11, floorplan check of each level, at placement.) The check holds every
+(R12, floorplan check of each level, at placement.) The check holds every
 logic cell within 100 um of a cluster, with 10 um for the cluster's own size.
-At the top it leaves out the 92 cells of its blocked zones (the pocket, the
+At the top it leaves out the 99 cells of its blocked zones (the pocket, the
 south strip and the channels). Its self-test takes one cluster (``SPARE_32``)
-out of the placed partition and sees the check fail, with 271 cells beyond
-reach (R11, ``make check-floorplan-selftest``). Sign-off's size check counts the
-synthesized netlist, which holds no spares (25,271 cells in the partition and
-6,915 at the top, buffers and ties aside, R11, sign-off of each level).
+out of the placed partition and sees the check fail, with 264 cells beyond
+reach (R12, ``make check-floorplan-selftest``). Sign-off's size check counts the
+synthesized netlist, which holds no spares (25,687 cells in the partition and
+6,951 at the top, buffers and ties aside, R12, sign-off of each level).
 
 Every spare is named by its cluster, its cell and its number, from
 ``SPARE_00`` upwards at each level, for example ``SPARE_07_nand2_1``,
@@ -1049,19 +1050,19 @@ fix in the register port's logic needs no new crossing.
 level      clock   spare flops  chains
 =========  ======  ===========  ======================================================
 partition  vclk    50           12, 7, 12 and 19 in the instance's chains 0 .. 3
-top        vclk    40           21, 8 and 11 in chains 16 .. 18
-top        rclk    5            chain 19, from ``SPARE_23``, ``24``, ``25``, ``30`` and
-                                ``31``, 7.2 to 55.1 um from a register of the port
+top        vclk    41           21, 7 and 13 in chains 16 .. 18
+top        rclk    4            chain 19, from ``SPARE_18``, ``25``, ``30`` and ``31``,
+                                9.0 to 64.2 um from a register of the port
 =========  ======  ===========  ======================================================
 
 The clocks come from the floorplan check of each level and the placement log
 of ``vdec``, and the counts by chain were taken from the routed netlist of
-each level (R11). The number of the top's spare flops on ``rclk`` follows the
+each level (R12). The number of the top's spare flops on ``rclk`` follows the
 legalized places of the register port's registers, and was 4 to 7 in trial
-builds (design plan, section Known weaknesses). R11 moved five, as R10 did,
-but from other clusters. The floorplan check therefore holds each spare flop
-to the rule, not to a count, and found the five on ``rclk`` in the clusters
-within 100 um of the port's 96 registers and the others on ``vclk`` (R11).
+builds (design plan, section Known weaknesses). R12 moved four. The floorplan
+check therefore holds each spare flop to the rule, not to a count, and found
+the four on ``rclk`` in the clusters within 100 um of the port's 98 registers
+and the others on ``vclk`` (R12).
 
 A metal-only change that uses a logic spare cuts its inputs from the tie net
 and joins them to the new logic, and connects its output. One that uses a
@@ -1135,21 +1136,20 @@ The SRAMs are not in the chains. They are tested by BIST.
 =========  ===========  ========  ========================
 chains     level        clock     flops in each chain
 =========  ===========  ========  ========================
-0 .. 3     ``u_chan0``  ``vclk``  952, 952, 952, 950
-4 .. 7     ``u_chan1``  ``vclk``  952, 952, 952, 950
-8 .. 11    ``u_chan2``  ``vclk``  952, 952, 952, 950
-12 .. 15   ``u_chan3``  ``vclk``  952, 952, 952, 950
-16 .. 18   top          ``vclk``  844, 844, 839
-19         top          ``rclk``  101
+0 .. 3     ``u_chan0``  ``vclk``  954, 954, 954, 952
+4 .. 7     ``u_chan1``  ``vclk``  954, 954, 954, 952
+8 .. 11    ``u_chan2``  ``vclk``  954, 954, 954, 952
+12 .. 15   ``u_chan3``  ``vclk``  954, 954, 954, 952
+16 .. 18   top          ``vclk``  845, 844, 840
+19         top          ``rclk``  102
 =========  ===========  ========  ========================
 
-The chains hold 17,852 flops in all, 245 of them spare flops (R11, scan shift
-check), as in release 1.5 and against release 1.4's 17,607. Each partition's
-chains hold 3,806 flops against 3,756, the top's ``vclk`` chains 2,527 against
-2,487 and chain 19 holds 101 against 96, and the difference is the spare flops
-of each level (section Spare cells). The stitch balances the chains by place, so a chain's
-length follows its spares only in sum. The check shifts 1,208 cycles through
-every chain and passes (R11).
+The chains hold 17,887 flops in all, 245 of them spare flops (R12, scan shift
+check). Each partition's chains hold 3,814 flops, 50 of them spares, the top's
+``vclk`` chains 2,529 with 41 spares, and chain 19 holds 98 ``rclk`` registers
+and 4 spares (section Spare cells). The stitch balances the chains by place,
+so a chain's length follows its spares only in sum. The check shifts 1,210
+cycles through every chain and passes (R12).
 
 In shift mode the tester drives ``scan_en`` and ``test_mode`` high and both
 clocks at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so
@@ -1161,69 +1161,79 @@ is not timed.
 Open items
 ----------
 
-Neither level signs off in R11. The partition is open on its power goal, and
-the top on the partition's verdict alone. The die's aspect ratio, which
-release 1.0 missed, is within the specification's window (1.494:1, R11). The
-scan pins' miss in a chip context, which R10 listed here at release 1.5's pin
-places, is closed in R11 (+0.542 ns, section Clock alignment). These items
-stay open, each with its figure.
+Neither level signs off in R12. The partition is open on its power goal and
+the top on the partition's verdict, and both levels on the top bench's reset
+sweep. The die's aspect ratio, which release 1.0 missed, is within the
+specification's window (1.494:1, R12). These items stay open, each with its
+figure.
 
 +----------------------------------------------------------------+------------------------+----------------------+
 | item                                                           | figure                 | run                  |
 +================================================================+========================+======================+
-| The partition misses its power goal at the workload after      | 29.42 mW against       | R11, sign-off of     |
+| The partition misses its power goal at the workload after      | 30.13 mW against       | R12, sign-off of     |
 | three attempts (run record PW2), because half the flops that   | 25.1 mW                | ``vdec_channel``     |
 | mostly hold have no load condition to gate on. Its sign-off is |                        |                      |
 | open on it, and so is the top's, which reads the partition's   |                        |                      |
 | verdict. It is listed in ``signoff/pending``.                  |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The top region stays far under the planned utilization,        | 45.4% placed, 62%      | R11, floorplan check |
+| The top bench's reset sweep (``test=vreset``) holds that a     | points 24 to 32 of the | R12, sign-off of     |
+| read acknowledged after ``vrst_n`` falls returns the reset     | sweep (10 errors), on  | ``vdec`` and         |
+| value. Because ``vrst_n`` reaches the register port only       | the RTL and both       | ``vdec_channel``     |
+| through a synchronizer on ``rclk`` (section Resets), an        | netlists               |                      |
+| acknowledge may still rise on the first two ``rclk`` edges     |                        |                      |
+| after ``vrst_n`` falls, so the points with ``vrst_n`` 11 to    |                        |                      |
+| 64 ns before the acknowledge fail. The bench is held to its    |                        |                      |
+| released text, so the bench and gate-level checks of both      |                        |                      |
+| levels fail on this run alone, and coverage and mutants, which |                        |                      |
+| sign-off takes only from runs that all pass, are not judged.   |                        |                      |
+| It is listed in ``signoff/pending``.                           |                        |                      |
++----------------------------------------------------------------+------------------------+----------------------+
+| The top region stays far under the planned utilization,        | 45.4% placed, 62%      | R12, floorplan check |
 | because its height is set by ``u_chan0``'s column over the     | planned                | of ``vdec``          |
 | keep-out and by the FIFO cluster, not by the top's cells. The  |                        |                      |
 | floorplan check fails on it, and it is listed in               |                        |                      |
 | ``signoff/pending``.                                           |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The partition is routed above the planned utilization. Its     | 65.6% routed, 60.8%    | R11, sign-off of     |
+| The partition is routed above the planned utilization. Its     | 66.2% routed, 61.3%    | R12, sign-off of     |
 | outline is held to the partition's area goal, and the cells    | placed, 62% planned    | ``vdec_channel``,    |
 | at the planned floorplan utilization would need a height of    |                        | floorplan log and    |
-| 1,682.10 um (R11, floorplan log). The routed figure is         |                        | floorplan check      |
-| sign-off's 515,819 um2 of cells, spares included, over the     |                        |                      |
+| about seven more rows (R12). The routed figure is              |                        | floorplan check      |
+| sign-off's 520,873 um2 of cells, spares included, over the     |                        |                      |
 | floorplan's 786,731 um2 of rows. The placed figure is within   |                        |                      |
 | the floorplan check's window.                                  |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| Some mutants survive, although every draw passes. In the main  | partition 27 of 30 and | R11, sign-off of     |
-| draw these are 1, 19 and 30 at the partition and 0 and 16 at   | 20 of 20, top 28 of 30 | ``vdec_channel`` and |
-| the top, and in the control draw 94, 98 and 105 at the top.    | and 17 of 20           | ``vdec``             |
-| The partition's mutant 30 reaches no output, and the top's two |                        |                      |
-| of the main draw reach no port with sound SRAMs (design plan,  |                        |                      |
-| section Known weaknesses). By the partition's own bench alone  |                        |                      |
-| 73.3% of its main draw is caught, against the release bar of   |                        |                      |
-| 85%.                                                           |                        |                      |
+| Sign-off does not judge mutants or coverage at either level,   | partition 28 of 30 and | CI dry run of        |
+| since the held run ``test=vreset`` fails (section Open items). | 20 of 20, top 27 of 30 | 2c9ac0b, make        |
+| Without that run, as a diagnostic, every draw passes and some  | and 16 of 20           | function-without-    |
+| mutants survive: at the partition ``u_assembly.tag7`` and      |                        | vreset               |
+| ``u_sync.run`` never reset, which load their reset value at    |                        |                      |
+| the first clock edge inside any reset, and at the top three of |                        |                      |
+| the main draw and four of the control draw (run record R12).   |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The timing models' reset arcs read more slack than the block   | rrst_n +3.143 ns in    | R11, make chip-views |
-| has, by up to the insertion delay of the reset's clock, since  | the model, +2.703 ns   |                      |
+| The timing models' reset arcs read more slack than the block   | vrst_n +7.807 ns in    | R12, make chip-views |
+| has, by up to the insertion delay of the reset's clock, since  | the model, +6.047 ns   |                      |
 | the block's bound ignores clock latency. The chip takes the    | flat (slow)            |                      |
 | flat run's reset slack instead (section Chip integration).     |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| A model's pin slack differs from the flat layout's by up to    | 25.2 ps on             | R11, make chip-views |
-| the figure given. The check allows 30 ps. R11's largest is     | scan_in[19]            |                      |
-| nearer the limit than R10's 17.8 ps, and its cause was not     |                        |                      |
-| traced. In R9 the largest, 22.2 ps on ``scan_in[17]``, came    |                        |                      |
-| from its 0.121-pF net, which the model gives the chip's driver |                        |                      |
-| as one lumped load.                                            |                        |                      |
+| A model's pin slack differs from the flat layout's by up to    | 22.4 ps on             | R12, make chip-views |
+| the figure given. The check allows 30 ps. In R9 the largest,   | scan_in[17]            |                      |
+| 22.2 ps on the same pin, came from its 0.121-pF net, which the |                        |                      |
+| model gives the chip's driver as one lumped load. Whether      |                        |                      |
+| R12's has the same cause was not traced.                       |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| Sign-off's static IR figure of the top feeds its straps along  | 0.621% VDD, 0.609% VSS | R11, make ir-chip-   |
-| their whole length, which the chip cannot. Fed only at the     | against 0.154%         | feed                 |
+| Sign-off's static IR figure of the top feeds its straps along  | 0.636% VDD, 0.624% VSS | R12, make ir-chip-   |
+| their whole length, which the chip cannot. Fed only at the     | against 0.102%         | feed                 |
 | strap ends the top drops more.                                 |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The equalizer's runs at every ``EQ_STEP`` miss some of their   | DC gain up to 0.55%    | R11, make eq-bench   |
-| bounds. At 1 and 2 LSBs, which ECO 1 left as released, the DC  | and 0.85% against      |                      |
-| gain after a reset or a change of step departs by more than    | 0.24% and 0.49%. Sweep |                      |
-| one move, as in release 1.3. In the top bench's reset sweep at | 2.15%, 2.62% and 6     |                      |
-| 8 LSBs the first frame after a reset misses the DC gain, seam  | codes against 1.95%,   |                      |
-| gain and sync height bounds, while its line tags stay within 3 | 2.06% and 4.62 codes   |                      |
-| codes against 4 (design plan, section Functional ECO 1). They  |                        |                      |
-| are listed in ``signoff/pending``.                             |                        |                      |
+| The equalizer's runs at every ``EQ_STEP`` miss some of their   | DC gain up to 0.70%    | R12, make eq-bench   |
+| bounds. At 1 and 2 LSBs, which ECO 1 left as released, the DC  | (1 LSB) and 1.10% (2   |                      |
+| gain after a reset or a change of step departs by more than    | LSBs) against 0.24%    |                      |
+| one move, up to the loop's swing of about five moves. In the   | and 0.49%. Sweep       |                      |
+| top bench's reset sweep at 8 LSBs the first frame after a      | 2.15%, 2.62% and 6     |                      |
+| reset misses the DC gain, seam gain and sync height bounds,    | codes against 1.95%,   |                      |
+| while its line tags stay within 3 codes against 4 (design      | 2.06% and 4.62 codes   |                      |
+| plan, section Functional ECO 1). They are listed in            |                        |                      |
+| ``signoff/pending``.                                           |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The weaknesses that probes found are listed in the design      | listed there           | \-                   |
 | plan, section Known weaknesses.                                |                        |                      |

@@ -806,7 +806,7 @@ rule of section Outline at RTL freeze, and the stage stops on a netlist whose
 cells fill the rows more than 1.5 points off the planned utilization. At this
 height the width has about 2 um to spare. With release 1.0's growth of 10.1%
 through tree and repair, the routed cells would fill about 63.5% of the rows,
-over the 62% that the rows are planned for. Placement, at 61.4%, stays within
+over the 62% that the rows are planned for. Placement, at 61.3%, stays within
 the floorplan check's window of 55.3 to 62%.
 
 Pins
@@ -1556,7 +1556,7 @@ both RTLs gave the same figures, since the ECO leaves those steps as
 released, and the DC gain misses its bound of one move by the swing of the
 released loop, while tags, seam and sync heights stay in bounds. That swing is
 about five moves, about 1% at 1 LSB and 1.5 to 2% at 2 LSBs (section
-Equalizer). The bench's own cables show less of it, up to 0.55% and 0.85%. In the first frame after a reset at 8 LSBs the top's sweep reads a
+Equalizer). The benches' own cables show less of it, up to 0.70% and 1.10%. In the first frame after a reset at 8 LSBs the top's sweep reads a
 DC gain departure of 2.15%, a seam gain error of 2.62% and a sync height
 error of 6 codes, because half A's sync height is taken while the tip trains,
 and its line tags stay within 3 codes. ``make eq-bench`` runs them all on the
@@ -1988,11 +1988,29 @@ These were found by probes outside the benches' listed runs and are not fixed ye
 * The equalizer adapts only on syncs that follow a blanking interval, so it
   trains during vertical blanking only.
 * The partition mutant on bit 5 of the chroma low-pass sum (1/8 code before
-  rounding) survives every run at every seed. By its arithmetic it changes
-  about one Cr code in sixteen, by one. Cb and Cr depend on the exact carrier and resampler phase of
-  every pixel, which follow from the loops' whole history since reset, so no
-  run can expect them to the code from the ports. The exact checks (grey at
-  128, clipped at 0 and 255) meet only sums that the mutant leaves alone.
+  rounding) survives every run of the main benches at every seed. By its
+  arithmetic it changes about one Cr code in sixteen, by one. Cb and Cr depend
+  on the exact carrier and resampler phase of every pixel, which follow from
+  the loops' whole history since reset, so no run can expect them to the code
+  from the ports. The chroma bench's gain runs catch it by the mean of Cb
+  against that of Cr over a ramp on which they are equal, held within 0.03
+  code.
+* The held top bench's run ``test=vreset`` encodes the register port's reset rule
+  of release 1.6, under which an acknowledge after ``vrst_n`` falls carried the
+  outcome after the reset. A port that sees ``vrst_n`` through a synchronizer can't
+  give that within two ``rclk`` edges of the assertion, so the run fails, and
+  sign-off's coverage, mutant and gate-level checks, which need every run to
+  pass, are judged only by the diagnostic ``make function-without-vreset``.
+  These stand in ``signoff/pending``.
+* The floorplan stage packs every load of ``vrst_n``'s input buffer into the
+  pocket beside the clock entry, meant for the video reset synchronizer. Since
+  release 1.7 that includes the register hub's reset synchronizer on ``rclk``,
+  so the ``rclk`` tree reaches from the hub at the east end to the pocket at
+  the west: in R12 the top's ``rclk`` insertion in the chip models is 1.80 to
+  2.10 ns (0.40 to 0.44 ns in R11), and the register port's hold at the fast
+  corner has +0.029 ns. All checks pass. Packing only the ``vclk`` loads would
+  put that synchronizer back beside the hub. It was found after R12 and is not
+  changed in release 1.7.
 * A half A that comes in place of a half B gives the chroma gain loop one more
   burst to steer on than the same lines sent normally, so ``test=early_a``
   allows one code of Cb or Cr in the lines after it. The plan gives no bound
@@ -2021,7 +2039,7 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   and 8 LSBs. At 1 and 2 LSBs the loop is left as released, and its DC gain
   swings about five moves against one (0.24% and 0.49%), about 1% at 1 LSB and
   1.5 to 2% at 2 LSBs, with tags, seam and sync heights in bounds. The bench's
-  own cables give up to 0.55% and 0.85%. In the first frame after
+  own cables give up to 0.70% and 1.10%. In the first frame after
   a reset at 8 LSBs the top bench's sweep reads a seam gain error of 2.62%
   against 2.06% and a sync height error of 6 codes against 4.62, because half
   A's sync height is taken while the tip trains. Both stand in

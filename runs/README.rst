@@ -11,10 +11,9 @@ this table give the paths, the diagnosis and the fix.
    :file: runs.csv
    :header-rows: 1
 
-``signoff.csv`` holds the main figures of R7's whole sign-off at both levels,
-which equal R6's. The sign-off command wrote it (``make signoff`` with
-``SIGNOFF_RECORD=1``), and its record check holds later runs to within 2% of
-it.
+``signoff.csv`` holds the main figures of R12's whole sign-off at both
+levels. The sign-off command wrote it (``make signoff`` with
+``SIGNOFF_RECORD=1``).
 
 Records
 -------
@@ -84,3 +83,9 @@ Records
 * ``pw2_power_attempts.rst``: the partition's power at the workload for each
   attempt at the 25.1-mW goal, each laid out and measured by sign-off's power
   check (PW2a .. PW2g).
+* ``r12_release.rst``: release 1.7, five faults of the channel and the
+  register hub mended, each with a test that fails on release 1.6, laid out
+  once by one ``make signoff`` from a clean checkout (R12).
+  ``r12_signoff_*.txt``, ``r12_flat_timing.txt``, ``r12_fill_timing.txt``,
+  ``r12_views_timing.txt``, ``r12_ir.txt``, ``r12_clock_tree.txt`` and
+  ``r12_eq_bench.txt`` are its excerpts.

@@ -66,3 +66,6 @@ R10,56c3d01,flat,"flat timing, hand-off SPEF; with fill counted +0.072 and +0.03
 R11,7d91fd9,vdec_channel,"whole sign-off, release 1.6 at release 1.4's pin places, clean checkout (open: power goal)",+0.597,0,+0.105,--,0,1.28
 R11,7d91fd9,vdec,"whole sign-off with density, release 1.6 (open: the partition's power goal)",+0.462,0,+0.134,--,0,6.72
 R11,7d91fd9,flat,"flat timing, hand-off SPEF, which counts the fill",+0.435,0,+0.120,--,--,6.72
+R12,44d7cd7,vdec_channel,"whole sign-off, release 1.7 with five RTL faults mended, clean checkout (open: power goal; bench, coverage, mutants, gate-level runs on the held run test=vreset)",+0.543,0,+0.102,--,0,1.28
+R12,44d7cd7,vdec,"whole sign-off with density, release 1.7 (open: bench, coverage, mutants, gate-level runs on the held run test=vreset; levels)",+0.269,0,+0.096,--,0,6.72
+R12,44d7cd7,flat,"flat timing, hand-off SPEF, which counts the fill",+0.416,0,+0.096,--,--,6.72

@@ -9,46 +9,51 @@ is hardened once and placed four times (`u_chan0` .. `u_chan3`) in the top
 `vdec`, which holds the register hub, four output FIFOs with their interleaver
 onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
 
-![The routed top of run R11 (release 1.6): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
+![The routed top of run R12 (release 1.7): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
 
-**Status: release 1.6, the pin contract; both levels pass every sign-off
-check but one, and are open on the partition's power goal.**
-Release 1.6 is commit 7d91fd9. It puts both levels back on the pin places of
-releases 1.1 to 1.4 and makes them a committed table a level
-(`constraints/pins/`), which the floorplan stage places and three checks
-hold: the placed layout, the top's abstract and, once for this release, the
-abstract pin by pin against release 1.4's (0 of 242 top pins and 0 of 136
-partition pins differ). The FIFO SRAMs' hold is repaired at the clock-tree
-stage into rows kept empty in front of their pins, and the route ECO refuses a
-delay cell legalized more than 40 um from its load (design plan, section Pin
-contract). RTL, benches, outlines, keep-out, floorplan, gates and spares are
-release 1.5's. One `make signoff` from a clean checkout (run R11,
-`runs/r11_release.rst`, 49 min) gave every verdict in one pass:
-`vdec_channel` SIGNOFF OPEN with 28 checks passed and only its power goal
-open (29.42 mW against 25.1 mW, listed in `signoff/pending`), and `vdec`
-SIGNOFF OPEN with 30 passed and only `levels` open, which follows the
-partition's verdict. The project's own checks pass, with the top region's
-utilization and the equalizer runs' bounds listed as before.
+**Status: release 1.7, five faults of the channel and the register hub
+mended; both levels pass every sign-off check that could judge them, and are
+open on the partition's power goal and on one held bench run.**
+Release 1.7 is commit 44d7cd7. It mends the chroma loop near its decision
+boundaries and its gain under lock, the sync edges across the vertical sync
+when half B has its own offset or gain, a false start of half A after a reset
+or a spurious pulse, and a video reset that could change the register port's
+acknowledge logic between `rclk` edges. Each has a test in an extra bench of
+its level that fails on release 1.6 (run record R12). Pins, outlines and
+floorplan are release 1.6's. One `make signoff` from a clean checkout (run
+R12, `runs/r12_release.rst`) gave every verdict in one pass: `vdec_channel`
+SIGNOFF OPEN with 24 checks passed, `vdec` SIGNOFF OPEN with 26 passed. Open
+at both levels, listed in `signoff/pending`: the held top bench's run
+`test=vreset`, whose sweep expects a read acknowledged just after `vrst_n`
+falls to return the reset value, which a register port that sees `vrst_n`
+through a synchronizer can't give (interface specification, section Resets);
+and sign-off's coverage, mutant and gate-level checks, which run only when
+every run passes. `make function-without-vreset` runs those three without that
+one run, as a diagnostic (partition coverage 98.6% / 96.1%, mutants 28 of 30
+and 20 of 20, in the CI dry run of commit 2c9ac0b). Also open: the partition's power goal (30.13 mW against 25.1
+mW) and, at the top, `levels`, which follows the partition. The project's own
+checks pass, with the top region's utilization and the equalizer runs' listed
+figures open.
 
 ## Targets and results
 
-Rows that name R11 come from run R11 (release 1.6, commit 7d91fd9); rows that name R10 come from run R10 (release 1.5, commit 56c3d01), which
+Rows that name R12 come from run R12 (release 1.7, commit 44d7cd7); rows that name R11 come from run R11 (release 1.6, commit 7d91fd9), and rows that name R10 from run R10 (release 1.5, commit 56c3d01), which
 laid both levels out afresh; rows that name an older run give a figure that
 R10 did not measure again, from a layout that release 1.5 replaced. The runs
 and their records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.597 ns, top +0.462 ns, flat +0.435 ns on the hand-off extraction, which counts the fill; with fill counted at worst +0.552, +0.436, +0.435 ns | R11, `make fill-timing` |
+| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.543 ns, top +0.269 ns, flat +0.416 ns on the hand-off extraction, which counts the fill; with fill counted at worst +0.505, +0.261, +0.416 ns | R12, `make fill-timing` |
 | `rclk` setup, 27 MHz, register port at 16.7 ns | 37.037 ns | flat `reg_` group +18.059 ns | R10 flat timing |
-| hold, slow and fast corners | 0 | partition +0.105 ns, top +0.134 ns, flat +0.120 ns (fast, hand-off extraction); with fill counted at worst +0.104, +0.134, +0.104 ns; FIFO SRAM input pins +0.217 ns fast, slew at most 0.433 of 0.595 ns | R11, `make fill-timing` |
+| hold, slow and fast corners | 0 | partition +0.102 ns, top +0.096 ns, flat +0.096 ns (fast, hand-off extraction); with fill counted at worst +0.100, +0.096, +0.096 ns; FIFO SRAM input pins +0.168 ns fast, slew at most 0.349 of 0.595 ns | R12, `make fill-timing` |
 | scan shift at 25 MHz, setup and hold | 0 | flat +5.596 ns setup, +0.049 ns hold (fast) | R10 flat timing |
 | ADC inputs, 2.4 ns input delay | met | flat `adc` group +2.261 ns setup, +0.204 ns hold | R10 flat timing |
 | output stream and `out_ready`, 3.3 ns | met | flat `out_` group +0.985 ns setup, +0.221 ns hold | R10 flat timing |
-| partition ports within their budget, every context | budget table | all, least margin 0.145 ns on the hand-off extraction (`u_chan0` `pix_data`) | R11 flat timing |
-| insertion delay, flat | 5.1 ns | 3.189 ns | R10 flat timing |
-| partition-to-top port register skew | 0.8 ns | 0.403 .. 0.484 ns slow, 0.196 .. 0.236 ns fast | R10 flat timing |
-| partition power at the workload | goal 25.1 mW, 20% under release 1.4 | 29.19 mW (open, after three attempts, run record PW2) | R10 sign-off |
+| partition ports within their budget, every context | budget table | all, least margin 0.220 ns on the hand-off extraction (`adc_data`) | R12 flat timing |
+| insertion delay, flat | 5.1 ns | 3.515 ns | R12 flat timing |
+| partition-to-top port register skew | 0.8 ns | 0.528 .. 0.651 ns slow, 0.235 .. 0.292 ns fast | R12 flat timing |
+| partition power at the workload | goal 25.1 mW, 20% under release 1.4 | 30.13 mW (open, after three attempts, run record PW2; 29.42 mW in release 1.6, before the mended demodulator and sync separator) | R12 sign-off |
 | clock gates | enables from registers inside the partition, none through a port (BR-1) | 10 new, 67 a partition, 66 at the top; every enable timed, worst +0.964 ns | R10 flat timing |
 | spare cells | a cluster within about 100 um of every logic cell | partition 50 clusters, within 97.3 um; top 45, within 99.2 um, 5 flops on `rclk` | R10 floorplan check |
 | die area, keep-out included | 7.0 mm2 (goal 6.9034 mm2) | 6.717 mm2 (3,167.52 x 2,120.58 um) | R7 |
@@ -56,21 +61,21 @@ and their records are in `runs/`.
 | landscape die of about 3:2 | 1.35 .. 1.65 | 1.494 | R7 floorplan check |
 | PLL keep-out, 400 x 400 um at the south-west corner | no cells, routes or straps | clean | R7 floorplan check |
 | channels between partitions | 30 um | 20 um | R7 |
-| utilization | 62% | partition 60.8% placed with its spares; top region 43.7% placed (open); partition 63.9% routed in R7 | R10 floorplan check, R7 |
+| utilization | 62% | partition 61.3% placed with its spares; top region 45.4% placed (open); partition 63.9% routed in R7 | R12 floorplan check, R7 |
 | layers | signals Metal1 .. Metal5; grid Metal5 and TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | signals up to Metal5; grid TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | R7 sign-off |
-| static IR drop | 3% a rail, 1.5% at each level | partition 0.112%, top 0.154%; top 0.621% when fed only at the strap ends that a chip reaches | R11 sign-off, `make ir-chip-feed` |
-| router violations, antennas | 0 | 0 at both levels | R10 sign-off |
-| DRC, LVS | clean | clean at both levels, fill included | R10 sign-off |
-| throughput, `line_cycles` | at most 4,480 | 4,480 | R10, `test=workload` |
+| static IR drop | 3% a rail, 1.5% at each level | partition 0.169%, top 0.102%; top 0.636% when fed only at the strap ends that a chip reaches | R12 sign-off, `make ir-chip-feed` |
+| router violations, antennas | 0 | 0 at both levels | R12 sign-off |
+| DRC, LVS | clean | clean at both levels, fill included | R12 sign-off |
+| throughput, `line_cycles` | at most 4,480 | 4,480 | R12, `test=workload` |
 | equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R10 bench |
-| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released, the DC gain swinging about five moves against one, about 1% and 1.5 to 2% against 0.24% and 0.49% (the bench's cables give up to 0.55% and 0.85%) (open) | R10, `make eq-bench` |
-| cells | partition about 28,000, top about 16,000, about 130,000 in all | after synthesis partition 25,730, top 7,226; placed without spares partition 28,264, top 10,105, with 750 and 675 spare cells beside them | R10 |
-| testbench | every run passes | 12 of 12 main-bench runs at both levels; the 7 partition-bench and 2 gating-bench runs pass in the coverage and mutant checks' clean runs; seeds 1 .. 8 in CI | R10 |
-| coverage | 90% lines, 90% branches | partition 98.6%, 96.1%; top 98.7%, 96.5% | R10 sign-off |
-| mutants caught | 85% of 30, 70% of 20 in control | partition 90% and 100%, top 93.3% and 85% | R10 sign-off |
-| chip abstract of `vdec` | pins, obstructions and keep-out as the routed layout | 242 pins equal, keep-out and strap ends open, footprint without the keep-out | R10, `make check-abstract` |
+| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released, the DC gain swinging about five moves against one, about 1% and 1.5 to 2% against 0.24% and 0.49% (the benches' cables give up to 0.70% and 1.10%) (open) | R12, `make eq-bench` |
+| cells | partition about 28,000, top about 16,000, about 130,000 in all | after synthesis partition 26,157, top 7,233; placed without spares partition 28,710, top 10,083, with 750 and 675 spare cells beside them | R12 |
+| testbench | every run passes | 11 of 12 main-bench runs at both levels: the held run `test=vreset` fails on the register port's reset rule (open, `signoff/pending`); the extra benches' runs (partition bench 7, gating 2, chroma 2, lock 3, top reset 2) pass in the diagnostic coverage and mutant runs; seeds 1 .. 8 in CI, every run but `test=vreset` | R12, `make function-without-vreset` |
+| coverage | 90% lines, 90% branches | not judged by sign-off at either level while `test=vreset` fails (open); without that run partition 98.6%, 96.1%; top 98.7%, 96.5% | diagnostic `make function-without-vreset`, CI dry run of 2c9ac0b |
+| mutants caught | 85% of 30, 70% of 20 in control | not judged by sign-off at either level while `test=vreset` fails (open); without that run partition 93.3% and 100%, top 90.0% and 80.0% | diagnostic `make function-without-vreset`, CI dry run of 2c9ac0b |
+| chip abstract of `vdec` | pins, obstructions and keep-out as the routed layout | 242 pins equal, 240 signal pins as the pin table, keep-out and strap ends open, footprint without the keep-out | R12, `make check-abstract` |
 | density, assembled block | kit's rules, global and every 800-um window | pass: Activ 38.96%, Metal1 .. Metal5 37.39 .. 41.70%, TopMetal1 38.05%, TopMetal2 46.92% | R10 sign-off |
-| timing models of `vdec` | each pin as the flat layout, slow and fast corners | every data pin within 17.8 ps, setup and hold, at three corners in `func` and two in `shift`, check at 30 ps | R10, `make check-models` |
+| timing models of `vdec` | each pin as the flat layout, slow and fast corners | every data pin within 22.4 ps (`scan_in[17]`), setup and hold, at three corners in `func` and two in `shift`, check at 30 ps | R12, `make check-models` |
 
 Release 1.0 (R5) met the same targets but two. Its die is 1.86:1, and its
 top joins the FIFO SRAMs to the grid with Metal5 straps, which puts power on
@@ -81,6 +86,23 @@ SRAMs from TopMetal2 by via stacks. In R5 the top region was at 33.9% placed
 and the partition at 64.8% routed.
 
 ## What is closed and what is open
+
+Closed in release 1.7 (run record R12): the carrier loop no longer turns by
+quarter cycles back and forth after a start error just past 45 degrees, and
+the chroma gain holds within 1% under lock at +/-200 ppm
+(`vdec_channel_chroma_tb`); `PHASE_INC` no longer moves at the vertical sync
+when half B has its own offset or gain, and `LINES` no longer counts a false
+start of half A after a reset or a spurious pulse (`vdec_channel_lock_tb`);
+`vrst_n` reaches the register port's crossing control only through a
+synchronizer on `rclk` (`make check-reset-reach`, which stands in for the
+reset crossings that sign-off's crossing check does not judge); and an open
+item in `signoff/pending` now waives only the result it names (`make
+pending-selftest`). Open from it: the held run `test=vreset`, which encodes
+the register port's earlier reset rule, and with it sign-off's coverage,
+mutant and gate-level checks at both levels, run beside sign-off without that
+run by `make function-without-vreset`; the partition's power, 0.71 mW higher
+with the mended logic; and the equalizer's 1- and 2-LSB figures, which moved
+with the sync edges placed right after the vertical sync.
 
 Closed in release 1.5 (the Flensburg-VDEC design review, section Next base
 revision, rows BR-1 .. BR-4, and run records PW1, PW2 and R10): functional
@@ -275,11 +297,12 @@ extracts the hand-off parasitics, and KLayout streams the GDS.
 ## Releases
 
 Each release is named by its commit. A fresh clone of the main branch holds
-no tags, so check a release out by its commit (`git checkout 7d91fd9`), and set
+no tags, so check a release out by its commit (`git checkout 44d7cd7`), and set
 a local tag on it if that is handy.
 
 | release | commit | run | what it is |
 |---|---|---|---|
+| 1.7 | 44d7cd7 | R12 | release 1.6 with five faults of the channel and the register hub mended, each with its test; open on the partition's power goal and the held run `test=vreset` with the checks that need it |
 | 1.6 | 7d91fd9 | R11 | release 1.5 at release 1.4's pin places from committed pin tables, FIFO SRAM hold fixed at the clock-tree stage; open on the partition's power goal |
 | 1.5 | 56c3d01 | R10 | the next base revision from RTL: ECO 1 in the sources, ten clock gates, spare cells in both levels; open on the partition's power goal |
 | 1.4 | 168ad9a | R9 | functional ECO 1 on release 1.3's partition: the equalizer's moves at 4 and 8 LSBs wait near the target; hand-off views are the ECO'd ones |
@@ -290,6 +313,9 @@ a local tag on it if that is handy.
 
 The commits that follow a release's commit add its run's records and bring
 the documents to its figures, and change no design, constraint or flow file.
+After release 1.7 they also add two checks to the chroma bench, key the seed
+runs' results and run the diagnostic function checks of both levels side by
+side, none of which the layout uses.
 Every release stays buildable from its commit: after `git checkout 0891e2b`,
 for example, `make signoff` rebuilds release 1.0 from RTL to GDS with its own
 flow, and `make views` writes its hand-off views. Its README, records and

@@ -135,8 +135,8 @@ build/$(1)/final.gds: build/$(1)/final.def flow/finish/stream.py flow/finish/act
 	rm build/$(1)/stream.gds
 
 # Held to the routed database: timing ends, constraints, macros, supplies, routes, router
-# violations and slack (signoff/pending may list the level's slack).
-check-route-$(1): build/$(1)/final.odb signoff/pending scripts/check_route.tcl
+# violations and slack (tb/pending may list the level's slack).
+check-route-$(1): build/$(1)/final.odb tb/pending scripts/check_route.tcl
 	SDC_SCAN_FREE=1 LEVEL=$(1) RESULTS=$(PNR_BUILD)/$(1) SDC=$(SDC_$(1)) \
 	PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) PARTITION_LIB=$(word 2,$(PARTITION_VIEWS)) \
 	$$(PNR) scripts/check_route.tcl 2>&1 | tee $(PNR_BUILD)/$(1)/check_route.log; test $$$${PIPESTATUS[0]} -eq 0
@@ -177,7 +177,7 @@ check-floorplan-selftest: $(PNR_BUILD)/vdec_channel/4_place.def tests/floorplan/
 	  || { echo "check-floorplan-selftest: FAIL, the moved pin failed other lines too"; grep '^FAIL ' $(FLOORPLAN_BAD)/moved.txt; exit 1; }
 	@echo "check-floorplan-selftest: passed, the check fails on the spare reach without one cluster and on one moved pin"
 
-# The verdict of ci.sh and signoff.sh on a failing project check against signoff/pending, on the
+# The verdict of ci.sh and signoff.sh on a failing project check against tb/pending, on the
 # stored output of the top's floorplan check and the equalizer runs and on copies with faults put in
 .PHONY: pending-selftest
 pending-selftest: scripts/pending_verdict.py scripts/eq_bench_table.py tests/pending/selftest.sh
@@ -566,27 +566,3 @@ check-reset-reach-selftest: tests/reset_reach/crossing_reset.v scripts/check_res
 	@grep -q '^REACHED register reg_ack_reg (data): accept_gate/A <- cross_req_reg/RESET_B <- vrst_n$$' build/checks/reset_reach_bad.txt \
 	  || { echo "check-reset-reach-selftest: FAIL, reg_ack_reg not reached"; cat build/checks/reset_reach_bad.txt; exit 1; }
 	@echo "check-reset-reach-selftest: passed, the check fails on an acknowledge behind crossing control that vrst_n clears"
-
-# Sign-off's coverage, mutant and gate-level checks need every run of the main bench to pass, and
-# the held bench's test=vreset fails on the register port's reset rule (signoff/pending). These
-# targets run those checks once more on a copy of each level's configuration whose bench list
-# leaves that one run out. They are a diagnostic beside sign-off, not a sign-off result.
-DIAG := build/diag
-DIAG_CHECKS ?= bench,coverage,mutants
-DIAG_CORES ?= 6
-$(DIAG)/%.json: designs/%.json
-	@mkdir -p $(@D)
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
-	  d["bench"]["plusargs"] = [p for p in d["bench"]["plusargs"] if p != "+test=vreset"]; \
-	  json.dump(d, open(sys.argv[2], "w"), indent=1)' $< $@
-$(DIAG)/%_without_vreset.toml: signoff/%.toml $(DIAG)/%.json
-	sed 's#^design = "designs/$*.json"#design = "$(DIAG)/$*.json"#' $< > $@
-	grep -q '^design = "$(DIAG)/$*.json"' $@
-# The two levels run side by side, DIAG_CORES each.
-.PHONY: function-without-vreset diag-force
-.PRECIOUS: $(DIAG)/%.json $(DIAG)/%_without_vreset.toml
-function-without-vreset:
-	$(MAKE) -j 2 function-without-vreset-vdec_channel function-without-vreset-vdec
-function-without-vreset-%: $(DIAG)/%_without_vreset.toml diag-force
-	signoff run $< --only $(DIAG_CHECKS) -j $(DIAG_CORES) --out $(DIAG)/$* > $(DIAG)/$*.log 2>&1; \
-	  status=$$?; tail -40 $(DIAG)/$*.log; exit $$status

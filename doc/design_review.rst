@@ -227,7 +227,7 @@ the same way, and its findings are added here.
        frozen die. No arrangement of the frozen partition reaches 3:2 within
        7.0 mm2, and the only one that plans 62% at the top misses setup and
        widens the die to 2.3:1 (the design plan, section Floorplan, Aspect
-       ratio and top utilization). Both misses stay in ``signoff/pending``
+       ratio and top utilization). Both misses stay in ``tb/pending``
        with their figures.
      - Floorplan check script, seen failing on the frozen die and passing
        on a 3:2 stand-in; runs F1a .. F1e

@@ -49,13 +49,13 @@ sign-off takes those only from runs that all pass (section Open items). The
 partition is also open on its power goal (30.13 mW against 25.1 mW), and the
 top on its levels check, which reads the partition's open verdict. Every other
 sign-off check of both levels passed, and every open item is listed in
-``signoff/pending``. Of the project's own checks, the abstract check, the
+``tb/pending``. Of the project's own checks, the abstract check, the
 check of the models, the four-state simulation, scan shift, flat timing, fill
 timing and its self-test, the partition's floorplan check, the floorplan
 self-test, ``make model-timing`` and its self-test, ``make ir-chip-feed``,
 ``make clock-tree``, and the reset reach check and its self-test passed. The
 top's floorplan check (top region utilization) is open, as in releases 1.4 to
-1.6, and listed in ``signoff/pending``. The equalizer's runs (``make
+1.6, and listed in ``tb/pending``. The equalizer's runs (``make
 eq-bench``) are open with R12's figures (section Open items).
 
 Release 1.4 changed the equalizer's training at ``EQ_STEP`` settings of 4
@@ -579,7 +579,7 @@ the block 3.6 mW more. The cause of the partition's rise was not traced.
 
 The partition's goal is 25.1 mW, 20% under release 1.4, and R12's 30.13 mW
 misses it by 5.0 mW. After three attempts (run record PW2) the miss is
-listed in ``signoff/pending`` with its best figure and cause. The gating rules
+listed in ``tb/pending`` with its best figure and cause. The gating rules
 gave ten gates and about 3.2 mW, as estimated before the RTL change (run
 record PW1). Half the flops that mostly hold (747 of 1,485) hold because the
 workload's data holds and have no load condition in the RTL, so the rules give
@@ -1174,7 +1174,7 @@ figure.
 | three attempts (run record PW2), because half the flops that   | 25.1 mW                | ``vdec_channel``     |
 | mostly hold have no load condition to gate on. Its sign-off is |                        |                      |
 | open on it, and so is the top's, which reads the partition's   |                        |                      |
-| verdict. It is listed in ``signoff/pending``.                  |                        |                      |
+| verdict. It is listed in ``tb/pending``.                  |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The top bench's reset sweep (``test=vreset``) holds that a     | points 24 to 32 of the | R12, sign-off of     |
 | read acknowledged after ``vrst_n`` falls returns the reset     | sweep (10 errors), on  | ``vdec`` and         |
@@ -1186,13 +1186,13 @@ figure.
 | released text, so the bench and gate-level checks of both      |                        |                      |
 | levels fail on this run alone, and coverage and mutants, which |                        |                      |
 | sign-off takes only from runs that all pass, are not judged.   |                        |                      |
-| It is listed in ``signoff/pending``.                           |                        |                      |
+| It is listed in ``tb/pending``.                           |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The top region stays far under the planned utilization,        | 45.4% placed, 62%      | R12, floorplan check |
 | because its height is set by ``u_chan0``'s column over the     | planned                | of ``vdec``          |
 | keep-out and by the FIFO cluster, not by the top's cells. The  |                        |                      |
 | floorplan check fails on it, and it is listed in               |                        |                      |
-| ``signoff/pending``.                                           |                        |                      |
+| ``tb/pending``.                                           |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The partition is routed above the planned utilization. Its     | 66.2% routed, 61.3%    | R12, sign-off of     |
 | outline is held to the partition's area goal, and the cells    | placed, 62% planned    | ``vdec_channel``,    |
@@ -1233,7 +1233,7 @@ figure.
 | reset misses the DC gain, seam gain and sync height bounds,    | codes against 1.95%,   |                      |
 | while its line tags stay within 3 codes against 4 (design      | 2.06% and 4.62 codes   |                      |
 | plan, section Functional ECO 1). They are listed in            |                        |                      |
-| ``signoff/pending``.                                           |                        |                      |
+| ``tb/pending``.                                           |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The weaknesses that probes found are listed in the design      | listed there           | \-                   |
 | plan, section Known weaknesses.                                |                        |                      |

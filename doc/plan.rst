@@ -427,7 +427,7 @@ The specification asks for a landscape die of about 3:2. The floorplan check
 takes this as a width-to-height ratio of 1.35 to 1.65, within 10% of 1.5,
 which admits the first outline above (1.58). The outline fixed at RTL freeze
 (section Sizing) is 3,588.00 x 1,924.02 um, which is 1.86:1, and its top region
-is at 34.1% placed against 62% (R3; 33.9% in R5). Both misses are listed in ``signoff/pending``.
+is at 34.1% placed against 62% (R3; 33.9% in R5). Both misses are listed in ``tb/pending``.
 We looked for arrangements of the frozen partition (876.96 x 1,466.64 um, R0
 or MY only) that reach either target within 7.0 mm2, with the keep-out and
 with channels of 30 um or less.
@@ -989,7 +989,7 @@ die is rounded to whole rows. After the halos, the channels and
 the cluster, about 560,000 um2 of rows remain, so the floorplan stands at
 about 37% and placement at about 42% (release 1.0 went from 30.0% to 33.9%).
 The top's utilization therefore still misses 62% and stays in
-``signoff/pending`` with its figure, 42.5% placed in R6.
+``tb/pending`` with its figure, 42.5% placed in R6.
 
 The FIFO cluster (2 x 784.48 + 150 = 1,718.96 um wide and 350.96 um tall with
 the north band) no longer fits centred on the die. Centred at 1,583.76 um it
@@ -1562,7 +1562,7 @@ error of 6 codes, because half A's sync height is taken while the tip trains,
 and its line tags stay within 3 codes. ``make eq-bench`` runs them all on the
 RTL and fails unless every run passes with every figure within its bound,
 and ``make eq-trace`` holds the cycle model to the RTL on the probe's trace.
-These misses stand in ``signoff/pending`` under ``eq-bench`` and in the
+These misses stand in ``tb/pending`` under ``eq-bench`` and in the
 section Known weaknesses.
 
 From release 1.5 the RTL, this specification, the cycle model and both
@@ -1668,7 +1668,7 @@ edges aimed at 123 ps instead of the libraries' 92 ps (attempt 3), within
 sign-off's 150-ps clock slew limit at the typical corner, took 0.86 mW off and
 stay in the flow. The spare cells add 0.74 mW. The goal of 25.1 mW is missed,
 because half the holding flops hold with the workload's data and have no load
-condition; the miss is listed in ``signoff/pending`` with the release's figure.
+condition; the miss is listed in ``tb/pending`` with the release's figure.
 
 Spare cells
 ~~~~~~~~~~~
@@ -2001,7 +2001,7 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   give that within two ``rclk`` edges of the assertion, so the run fails, and
   sign-off's coverage, mutant and gate-level checks, which need every run to
   pass, are judged only by the diagnostic ``make function-without-vreset``.
-  These stand in ``signoff/pending``.
+  These stand in ``tb/pending``.
 * The floorplan stage packs every load of ``vrst_n``'s input buffer into the
   pocket beside the clock entry, meant for the video reset synchronizer. Since
   release 1.7 that includes the register hub's reset synchronizer on ``rclk``,
@@ -2043,7 +2043,7 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   a reset at 8 LSBs the top bench's sweep reads a seam gain error of 2.62%
   against 2.06% and a sync height error of 6 codes against 4.62, because half
   A's sync height is taken while the tip trains. Both stand in
-  ``signoff/pending`` under ``eq-bench``.
+  ``tb/pending`` under ``eq-bench``.
 * In release 1.4 the ECO's three new flops hung on the clock leaf
   ``clknet_leaf_10_vclk``, about 0.25 ns earlier than its neighbours, and
   the partition's sign-off read its clock skew as 0.460 ns and its port skew
@@ -2068,7 +2068,7 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   25.1 mW (R10), after three attempts (run record PW2). Half the flops that
   mostly hold, 747 of 1,485, hold because the workload's data holds and have
   no load condition in the RTL, so the gating rules give them no gate. It
-  stands in ``signoff/pending``, and the partition's sign-off is open on it,
+  stands in ``tb/pending``, and the partition's sign-off is open on it,
   so the top's is too.
 * By the partition's own bench alone, which is what sign-off counts at a
   release (``--release``), 73.3% of the drawn mutants are caught against the
@@ -2104,7 +2104,7 @@ These were found by probes outside the benches' listed runs and are not fixed ye
 * One delay cell of the clock-tree stage's SRAM repair stood 45.1 um from its
   load in R11; the 40-um refusal covers only the route ECO's cells.
 * The top region is at 42.5% placed against 62% (R6), because ``u_chan0``'s
-  column over the keep-out sets its height. It stays in ``signoff/pending``,
+  column over the keep-out sets its height. It stays in ``tb/pending``,
   and the floorplan check fails on it. Release 1.0's frozen outline gave
   33.9% at 1.86:1 (R5), and no arrangement of that partition met either
   target (section Aspect ratio and top utilization). The derivative meets the

@@ -18,7 +18,7 @@ set dbu [$block getDbUnitsPerMicron]
 set failures 0
 set results 0
 
-# One line per result under a key of its own. signoff/pending may list a failing key as
+# One line per result under a key of its own. tb/pending may list a failing key as
 # check-floorplan-LEVEL/KEY, and the closing count tells a finished check from a crash.
 proc result {key ok text} {
   global failures results

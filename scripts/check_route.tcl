@@ -158,8 +158,8 @@ foreach {match count} [regexp -all -inline {(\d+) unconstrained endpoint} $text]
 result [expr {![llength $untimed] && $counted == [llength $unread] && ![regexp -nocase {error} $text]}] \
   "timing ends: [llength $untimed] unconstrained endpoints [lrange $untimed 0 9], [llength $unread] unread inputs, $counted counted by the timer"
 
-# slack on extracted wires at each corner, unless signoff/pending lists the level's slack
-set pending [open signoff/pending]
+# slack on extracted wires at each corner, unless tb/pending lists the level's slack
+set pending [open tb/pending]
 set listed [regexp -line "^$level:slack\\s" [read $pending]]
 close $pending
 extract_parasitics -ext_model_file $extraction_rules
@@ -185,7 +185,7 @@ foreach {side corner} {max slow min slow min fast} {
   if {$worst eq "Inf"} {
     result 0 "slack: no $kind paths at $corner"
   } elseif {$worst < 0 && $listed} {
-    puts "listed: $kind slack [format %.3f $worst] ns at $corner, under $level:slack in signoff/pending"
+    puts "listed: $kind slack [format %.3f $worst] ns at $corner, under $level:slack in tb/pending"
   } else {
     result [expr {$worst >= 0}] "slack: $kind [format %.3f $worst] ns at $corner"
   }

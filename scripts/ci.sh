@@ -52,10 +52,6 @@ echo "function checks of both levels side by side: $((SECONDS - start)) s"
 run function-vdec finished function-vdec
 run function-vdec_channel finished function-vdec_channel
 
-# coverage and mutants of both levels without the held run test=vreset, which keeps sign-off's own
-# from running (signoff/pending): a diagnostic, not a sign-off result
-run function-without-vreset make function-without-vreset DIAG_CHECKS=coverage,mutants DIAG_CORES=7
-
 # the equalizer's runs at every EQ_STEP, and the cycle model on the probe's trace
 run eq-bench make eq-bench
 run eq-trace make eq-trace
@@ -89,6 +85,6 @@ run fourstate make fourstate
 run scan-shift make scan-shift CHECK_STAGE=final
 run flat-timing make flat-timing CHECK_STAGE=final
 
-[ "$open" -eq 0 ] || echo "$open open, each failing result listed in signoff/pending"
+[ "$open" -eq 0 ] || echo "$open open, each failing result listed in tb/pending"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# PASS, OPEN or FAIL of one project check, from its exit status and log, against signoff/pending
+# PASS, OPEN or FAIL of one project check, from its exit status and log, against tb/pending
 
 import argparse
 import re
@@ -44,7 +44,7 @@ def read_results(log):
     return results, closings, duplicates
 
 
-# A check that signoff/pending may list prints "pass KEY: text" or "FAIL KEY: text" for each result
+# A check that tb/pending may list prints "pass KEY: text" or "FAIL KEY: text" for each result
 # and closes with "...: F of N results failed", and a row CHECK/KEY waives that one result. The
 # check is open only when it reached its closing count, every failing key is listed and every
 # listed key failed.
@@ -61,7 +61,7 @@ def verdict(check, status, log, pending):
 
     # a row whose result did not fail in a whole run is out of date, and its record is no longer true
     stale = sorted(key for key in rows if results.get(key, True))
-    stale_reason = f"signoff/pending lists {', '.join(check + '/' + key for key in stale)}, which did not fail"
+    stale_reason = f"tb/pending lists {', '.join(check + '/' + key for key in stale)}, which did not fail"
     if status == 0:
         return ("FAIL", stale_reason) if stale else ("PASS", "")
     hint = f"; the row {check} names no result, list {check}/KEY" if whole else ""
@@ -79,7 +79,7 @@ def verdict(check, status, log, pending):
         return "FAIL", f"exit {status} with every result passed"
     unlisted = [key for key in failing if key not in rows]
     if unlisted:
-        return "FAIL", f"not in signoff/pending: {', '.join(check + '/' + key for key in unlisted)}{hint}"
+        return "FAIL", f"not in tb/pending: {', '.join(check + '/' + key for key in unlisted)}{hint}"
     if stale:
         return "FAIL", stale_reason
     return "OPEN", ", ".join(f"{check}/{key}" for key in failing)
@@ -87,7 +87,7 @@ def verdict(check, status, log, pending):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--pending", default="tb/pending")
     parser.add_argument("check", help="make target, the first part of its rows' keys")
     parser.add_argument("status", type=int, help="the check's exit status")
     parser.add_argument("log")

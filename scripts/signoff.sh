@@ -13,10 +13,10 @@ sign_off() {
   signoff run signoff/$level.toml -j "$cores" $record --out build/signoff/$level 2>&1 | tee build/signoff-$level.log
   verdict=$(tail -1 build/signoff-$level.log)
   echo "$level: $verdict"
-  # OPEN: everything that failed is listed in signoff/pending, with its reason
+  # OPEN: everything that failed is listed in tb/pending, with its reason
   case "$verdict" in
     "SIGNOFF PASS"*) ;;
-    "SIGNOFF OPEN"*) echo "$level: open items, listed in signoff/pending" ;;
+    "SIGNOFF OPEN"*) echo "$level: open items, listed in tb/pending" ;;
     *) status=1 ;;
   esac
 }
@@ -66,10 +66,6 @@ step clock-tree clock-tree
 # sign-off crossing check does not judge, and the check seen to fail on a bad crossing
 step check-reset-reach check-reset-reach
 step check-reset-reach-selftest check-reset-reach-selftest
-
-# coverage, mutants and gate-level runs of both levels without the held run test=vreset, which
-# keeps sign-off's own from running (signoff/pending): a diagnostic, not a sign-off result
-step function-without-vreset function-without-vreset DIAG_CHECKS=coverage,mutants,gatesim DIAG_CORES=$cores
 
 # the equalizer's runs at every EQ_STEP, and the cycle model on the probe's trace
 step eq-bench eq-bench

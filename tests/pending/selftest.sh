@@ -45,7 +45,7 @@ expect FAIL scan_chain_17 "floorplan, utilization and scan chain 17" check-floor
 
 # the row of the check's whole name waives nothing
 sed 's/^check-floorplan-vdec\/utilization /check-floorplan-vdec /' $stored/pending >"$folder/whole_row"
-expect FAIL "not in signoff/pending: check-floorplan-vdec/utilization" "floorplan, utilization under the check's name" check-floorplan-vdec 2 "$floorplan" "$folder/whole_row"
+expect FAIL "not in tb/pending: check-floorplan-vdec/utilization" "floorplan, utilization under the check's name" check-floorplan-vdec 2 "$floorplan" "$folder/whole_row"
 
 # a row for a result that passed
 { cat $stored/pending; echo "check-floorplan-vdec/keep_out_cells  a cell in the keep-out"; } >"$folder/stale_row"

@@ -23,7 +23,7 @@ its level that fails on release 1.6 (run record R12). Pins, outlines and
 floorplan are release 1.6's. One `make signoff` from a clean checkout (run
 R12, `runs/r12_release.rst`) gave every verdict in one pass: `vdec_channel`
 SIGNOFF OPEN with 24 checks passed, `vdec` SIGNOFF OPEN with 26 passed. Open
-at both levels, listed in `signoff/pending`: the held top bench's run
+at both levels, listed in `tb/pending`: the held top bench's run
 `test=vreset`, whose sweep expects a read acknowledged just after `vrst_n`
 falls to return the reset value, which a register port that sees `vrst_n`
 through a synchronizer can't give (interface specification, section Resets);
@@ -70,7 +70,7 @@ and their records are in `runs/`.
 | equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R10 bench |
 | equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released, the DC gain swinging about five moves against one, about 1% and 1.5 to 2% against 0.24% and 0.49% (the benches' cables give up to 0.70% and 1.10%) (open) | R12, `make eq-bench` |
 | cells | partition about 28,000, top about 16,000, about 130,000 in all | after synthesis partition 26,157, top 7,233; placed without spares partition 28,710, top 10,083, with 750 and 675 spare cells beside them | R12 |
-| testbench | every run passes | 11 of 12 main-bench runs at both levels: the held run `test=vreset` fails on the register port's reset rule (open, `signoff/pending`); the extra benches' runs (partition bench 7, gating 2, chroma 2, lock 3, top reset 2) pass in the diagnostic coverage and mutant runs; seeds 1 .. 8 in CI, every run but `test=vreset` | R12, `make function-without-vreset` |
+| testbench | every run passes | 11 of 12 main-bench runs at both levels: the held run `test=vreset` fails on the register port's reset rule (open, `tb/pending`); the extra benches' runs (partition bench 7, gating 2, chroma 2, lock 3, top reset 2) pass in the diagnostic coverage and mutant runs; seeds 1 .. 8 in CI, every run but `test=vreset` | R12, `make function-without-vreset` |
 | coverage | 90% lines, 90% branches | not judged by sign-off at either level while `test=vreset` fails (open); without that run partition 98.6%, 96.1%; top 98.7%, 96.5% | diagnostic `make function-without-vreset`, CI dry run of 2c9ac0b |
 | mutants caught | 85% of 30, 70% of 20 in control | not judged by sign-off at either level while `test=vreset` fails (open); without that run partition 93.3% and 100%, top 90.0% and 80.0% | diagnostic `make function-without-vreset`, CI dry run of 2c9ac0b |
 | chip abstract of `vdec` | pins, obstructions and keep-out as the routed layout | 242 pins equal, 240 signal pins as the pin table, keep-out and strap ends open, footprint without the keep-out | R12, `make check-abstract` |
@@ -96,7 +96,7 @@ start of half A after a reset or a spurious pulse (`vdec_channel_lock_tb`);
 `vrst_n` reaches the register port's crossing control only through a
 synchronizer on `rclk` (`make check-reset-reach`, which stands in for the
 reset crossings that sign-off's crossing check does not judge); and an open
-item in `signoff/pending` now waives only the result it names (`make
+item in `tb/pending` now waives only the result it names (`make
 pending-selftest`). Open from it: the held run `test=vreset`, which encodes
 the register port's earlier reset rule, and with it sign-off's coverage,
 mutant and gate-level checks at both levels, run beside sign-off without that
@@ -115,7 +115,7 @@ their reach, contents and clocks held by the floorplan check and its
 self-test, their flops in the scan chains; and the whole design laid out
 afresh and signed off in one pass. Open from it: the partition's power goal
 (29.19 mW against 25.1 mW), which leaves both levels' sign-off open, listed
-in `signoff/pending` with its cause; and the pin places, which moved within
+in `tb/pending` with its cause; and the pin places, which moved within
 their ranges instead of staying release 1.4's.
 
 Release 1.5 against release 1.4, power and clock (R9's ECO'd tree against
@@ -148,7 +148,7 @@ ECO on the released database, with its own sign-off configurations, bench
 runs with measured figures on both RTLs, and a check that its bench patch
 only adds lines; and the partition's rise of static drop from 0.101% to
 0.278%, a reading of sign-off's solver at the decaps. Open from it: the ECO's
-acceptance misses named above, listed in `signoff/pending` one figure a
+acceptance misses named above, listed in `tb/pending` one figure a
 row under `eq-bench/`, and the top's placement and base layers held by a comparison
 of its DEF with release 1.3's rather than by the sign-off command's
 `[frozen]` table, which refuses a start equal to the final layout.
@@ -184,7 +184,7 @@ monitor and a guard-cycle monitor at the SRAM pins in the partition bench; an
 ECO stage on the routed database; and the hand-off views with the integration
 notes.
 
-Open, listed in `signoff/pending` with its figures: the top region is at
+Open, listed in `tb/pending` with its figures: the top region is at
 42.5% placed against 62%, because its height is set by `u_chan0`'s column
 over the PLL keep-out, not by the top's cells. The best figure of each
 outline tried was 33.9% with release 1.0's frozen outline (R5, 1.86:1),
@@ -231,7 +231,7 @@ four-state, scan shift and flat timing checks, and the floorplan check's
 self-test on the spare reach.
 
 A project check that fails is open, not failed, only when it ran to its
-closing count and every result that failed is listed in `signoff/pending`
+closing count and every result that failed is listed in `tb/pending`
 under the check's target and the result's key, for example
 `check-floorplan-vdec/utilization` or
 `eq-bench/vdec_tb_eq_sweep/sweep_seam_gain`. The floorplan check and
@@ -252,7 +252,7 @@ at once. CI and `make signoff` run both.
 
 The held top bench's run `test=vreset` fails on the register port's reset
 rule of the interface specification, section Resets, which its sweep predates
-(listed in `signoff/pending`). Sign-off runs coverage, mutants and the
+(listed in `tb/pending`). Sign-off runs coverage, mutants and the
 gate-level runs only when every run of the main bench passes, so at both
 levels those three stay open. `make function-without-vreset` runs them on a
 copy of each level's configuration whose bench list leaves that one run out,

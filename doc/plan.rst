@@ -2421,10 +2421,13 @@ without a level update it acts as follows:
    even where a wrong clamp has moved the whole signal. If the period holds no
    dip of at least 112 codes, there is no sync to find (the signal is lost),
    and the reset levels are taken instead.
-3. The next horizontal sync sets the clamp and the levels without the
-   one-period check. The new clamp brings blanking to 0 from ``n`` = 96, so
-   the levels are stored as they will stand after it: blanking 0 and the tip
-   at minus the measured sync height.
+3. The next horizontal sync that the slicer confirms after the search sets
+   the clamp and the levels without the one-period check. A sync confirmed
+   before the search ended, or in its last cycle, was sliced with the levels
+   that the search replaces, so it sets neither, even where its level window
+   closes after the search. The new clamp brings blanking to 0 from ``n`` =
+   96, so the levels are stored as they will stand after it: blanking 0 and
+   the tip at minus the measured sync height.
 
 Levels are then taken as usual from the following sync. If the search finds
 no sync, the watchdog runs out again and the search is repeated. In normal

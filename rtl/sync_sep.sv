@@ -317,12 +317,13 @@ module sync_sep #(
   logic               search_found;
   logic               qualified;
   logic               level_update;
+  logic               stale;
 
   assign level_lost   = level_age == 14'(LEVEL_TIMEOUT - 1);
   assign search_done  = searching && search_count >= nominal - 12'd1;
   assign search_blank = 12'(search_minimum) + 12'(SEARCH_HEIGHT);
   assign search_found = 12'(search_maximum) - 12'(search_minimum) >= 12'(SEARCH_HEIGHT / 2);
-  assign qualified    = horizontal && (on_time || fresh);
+  assign qualified    = horizontal && !stale && (on_time || fresh);
   assign level_update = count == 12'(BLANK_LAST + 1) && qualified;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -342,6 +343,19 @@ module sync_sep #(
         searching <= 1'b0;
         fresh     <= 1'b1;
       end
+    end
+  end
+
+  // A sync confirmed before the search ended, or in its last cycle, was sliced with the levels that
+  // the search replaces, so it sets neither the levels nor the clamp, even where its level window
+  // closes after the search. The next sync confirmed is the first that may.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale <= 1'b0;
+    end else if (search_done) begin
+      stale <= 1'b1;
+    end else if (confirm) begin
+      stale <= 1'b0;
     end
   end
 

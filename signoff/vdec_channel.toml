@@ -88,13 +88,14 @@ top = "vdec_channel_chroma_tb"
 files = ["tests/faults/vdec_channel_chroma_tb.sv"]
 plusargs = ["+test=chroma_band", "+test=chroma_gain"]
 
-# PHASE_INC and half B's grid across the vertical sync with half B at its own offset or gain, and
+# PHASE_INC and half B's grid across the vertical sync with half B at its own offset or gain,
 # LINES after a reset that ends near the tag read before a half A, or after a spurious pulse read
-# as half A.
+# as half A, and LOCKED within 18 line intervals of the level update after two pulses one period
+# apart, where the level search ends just after the slicer confirmed a dip in the video.
 [[extra_bench]]
 top = "vdec_channel_lock_tb"
 files = ["tests/faults/vdec_channel_lock_tb.sv"]
-plusargs = ["+test=halfb_level", "+test=reset_index", "+test=spurious_a"]
+plusargs = ["+test=halfb_level", "+test=reset_index", "+test=spurious_a", "+test=watchdog_dip"]
 
 # Channel registers take write data only in bits 2:0 (CTRL, EQ_STEP), so bits 31:3 of the 32-bit
 # cfg bus are unread inside the partition.

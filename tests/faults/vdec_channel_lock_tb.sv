@@ -1,4 +1,5 @@
-// Channel partition testbench: the line lock against half B's own level, resets and spurious syncs
+// Channel partition testbench: the line lock against half B's own level, resets, spurious syncs and
+// the sync separator's level watchdog
 `timescale 1ns/1ps
 
 module vdec_channel_lock_tb;
@@ -20,7 +21,7 @@ module vdec_channel_lock_tb;
   localparam int KIND_A = 2;
   localparam int KIND_B = 3;
 
-  // frame: three vertical sync intervals, three blanking intervals, then the lines
+  // frame: three vertical sync intervals, three blanking intervals (src_blanks), then the lines
   localparam int FRAME_VSYNC = 3;
   localparam int FRAME_BLANK = 3;
 
@@ -115,6 +116,7 @@ module vdec_channel_lock_tb;
   bit src_alternate = 1'b1;
   int src_b_offset = 0;
   real src_b_gain = 1.0;
+  int src_blanks = FRAME_BLANK;
 
   // a spurious sync in active video, with its own back porch and tag, at sample pulse_at
   int pulse_frame = -1;
@@ -126,16 +128,22 @@ module vdec_channel_lock_tb;
     return src_alternate && frame % 2 == 0 ? 2 : 3;
   endfunction
 
+  // a bare sync-tip pulse of SYNC_END samples at sample bare_at of intervals bare_step and
+  // bare_step + 1 of frame bare_frame, and no sync at the start of the second of them
+  int bare_frame = -1;
+  int bare_step = -1;
+  int bare_at = 0;
+
   function automatic int frame_intervals(int frame);
-    return FRAME_VSYNC + FRAME_BLANK + 2 * frame_lines(frame);
+    return FRAME_VSYNC + src_blanks + 2 * frame_lines(frame);
   endfunction
 
   function automatic int step_kind(int step);
     if (step < FRAME_VSYNC)
       return KIND_VSYNC;
-    if (step < FRAME_VSYNC + FRAME_BLANK)
+    if (step < FRAME_VSYNC + src_blanks)
       return KIND_BLANK;
-    return (step - FRAME_VSYNC - FRAME_BLANK) % 2 == 0 ? KIND_A : KIND_B;
+    return (step - FRAME_VSYNC - src_blanks) % 2 == 0 ? KIND_A : KIND_B;
   endfunction
 
   // raised-cosine ramp over RAMP samples, whose spectrum has its first null at the subcarrier
@@ -184,6 +192,13 @@ module vdec_channel_lock_tb;
         level = SYNC_TIP;
       else if (n >= pulse_at + 176 && n < pulse_at + 208)
         level = BLANK + pulse_tag;
+    end
+
+    if (src_frame == bare_frame && (src_step == bare_step || src_step == bare_step + 1)) begin
+      if (src_step == bare_step + 1 && n < SYNC_END)
+        level = BLANK;
+      if (n >= bare_at && n < bare_at + SYNC_END)
+        level = SYNC_TIP;
     end
 
     // the whole half-B interval at its own gain and offset
@@ -601,6 +616,129 @@ module vdec_channel_lock_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Lock back after the level watchdog
+
+  // Frames of three vertical sync intervals, two blanking intervals and three lines. A bare pulse at
+  // the sync tip level comes at sample P of a line's half A or half B, and again at sample P of the
+  // next interval, whose own sync is missing, so the second pulse passes the one-period check and
+  // sets the levels and the clamp to video. The watchdog runs out 16,384 samples after that update
+  // and searches one line period for the tip. LOCKED must be set again at most 18 line intervals
+  // after the update, which comes after the end of the second pulse, and stay set for the next three
+  // frames, in which no line may be dropped (LINES is cleared at that deadline) and every half A that
+  // starts must come out whole. Wherever the search ends 7 to 63 samples into a line interval, the
+  // slicer has already confirmed the sync of that interval from the front porch on with the levels
+  // that the search replaces; the cases place the search's end there and around it.
+  localparam int WATCH_FRAMES = 3;
+  localparam int WATCH_POLL = 500;
+  localparam int WATCH_LIMIT = 18;
+
+  task automatic watchdog_case(int at, bit in_b);
+    logic [31:0] value;
+    int frame;
+    int first;
+    longint pulse_end;
+    longint deadline;
+    longint fell;
+    longint back;
+    longint last_poll;
+    int half_a_starts;
+    int lines_before;
+    bit locked;
+    string place;
+    place = $sformatf("pulses at n = %0d from half %s", at, in_b ? "B" : "A");
+
+    reset_at(0, T15 - 200, 4);
+    steps(6);
+    write_reg(CH_CTRL, 32'h5);
+    frame = src_frame + 2;
+    while (src_frame < frame)
+      step();
+    access(1'b0, CH_STATUS, 32'h0, value);
+    if (value[0] !== 1'b1) begin
+      fail($sformatf("%s: not locked before the pulses, STATUS %h", place, value));
+      return;
+    end
+
+    // the first half B, or the half A after it, and the next interval
+    first = FRAME_VSYNC + src_blanks + (in_b ? 1 : 2);
+    bare_frame = src_frame;
+    bare_step = first;
+    bare_at = at;
+    wait_source(first + 1, at + SYNC_END);
+    pulse_end = cycle;
+    deadline = pulse_end + WATCH_LIMIT * T15;
+
+    // LOCKED until the deadline: when it fell and when it was set again
+    fell = -1;
+    back = -1;
+    while (cycle < deadline) begin
+      last_poll = cycle;
+      access(1'b0, CH_STATUS, 32'h0, value);
+      if (value[0] !== 1'b1 && fell < 0)
+        fell = cycle;
+      if (value[0] === 1'b1 && fell >= 0 && back < 0)
+        back = cycle;
+      if (value[0] !== 1'b1)
+        back = -1;
+      while (cycle < last_poll + WATCH_POLL && cycle < deadline)
+        step();
+    end
+    access(1'b0, CH_STATUS, 32'h0, value);
+    locked = value[0] === 1'b1;
+    write_reg(CH_LINES, 32'h0);
+    lines_before = lines_seen;
+    $display("%s: LOCKED fell %.2f and was back %.2f line intervals after the second pulse's end, %s at the deadline of %0d",
+             place, fell < 0 ? -1.0 : real'(fell - pulse_end) / T15, back < 0 ? -1.0 : real'(back - pulse_end) / T15,
+             locked ? "set" : "clear", WATCH_LIMIT);
+    if (!locked)
+      fail($sformatf("%s: LOCKED clear %0d line intervals after the level update", place, WATCH_LIMIT));
+
+    // three frames: LOCKED held, no line dropped, every half A out whole
+    half_a_starts = 0;
+    frame = src_frame + WATCH_FRAMES;
+    while (src_frame < frame) begin
+      last_poll = cycle;
+      access(1'b0, CH_STATUS, 32'h0, value);
+      if (value[0] !== 1'b1 && locked) begin
+        fail($sformatf("%s: LOCKED fell %.2f line intervals after the second pulse's end", place,
+                       real'(cycle - pulse_end) / T15));
+        locked = 1'b0;
+      end
+      while (cycle < last_poll + WATCH_POLL && src_frame < frame) begin
+        step();
+        if (src_n == 1 && step_kind(src_step) == KIND_A)
+          half_a_starts++;
+      end
+    end
+    // the last half A is still in line assembly
+    steps(2 * T15);
+    access(1'b0, CH_LINES, 32'h0, value);
+    $display("%s: %0d half A started in %0d frames after the deadline, LINES %h, %0d lines seen", place,
+             half_a_starts, WATCH_FRAMES, value, lines_seen - lines_before);
+    if (value[31:16] != 16'd0)
+      fail($sformatf("%s: %0d lines dropped after the deadline", place, value[31:16]));
+    if (int'(value[15:0]) < half_a_starts)
+      fail($sformatf("%s: %0d lines out for %0d half A after the deadline", place, value[15:0], half_a_starts));
+    bare_frame = -1;
+  endtask
+
+  task automatic run_watchdog_dip();
+    int at;
+    src_alternate = 1'b0;
+    src_blanks = 2;
+    if ($value$plusargs("at=%d", at)) begin
+      watchdog_case(at, 1'b1);
+      watchdog_case(at, 1'b0);
+      return;
+    end
+    // the search ends 34 and 25 samples after the slicer confirmed grey between two bars of a half A
+    watchdog_case(875, 1'b0);
+    watchdog_case(1100, 1'b0);
+    // the search ends in a blanking interval
+    watchdog_case(993, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -619,6 +757,7 @@ module vdec_channel_lock_tb;
       "halfb_level": run_halfb_level();
       "reset_index": run_reset_index();
       "spurious_a": run_spurious_a();
+      "watchdog_dip": run_watchdog_dip();
       default: fail({"unknown test ", test_name});
     endcase
     $display("%s: %0d errors, %0d lines, %0d cycles", test_name, errors, lines_seen, cycle);

@@ -473,8 +473,9 @@ section Resets, states what happens to a register access or a line in flight.
 A register access made while ``vrst_n`` is asserted is held without an
 acknowledge until the video side leaves reset. The register port sees
 ``vrst_n`` on ``rclk``, through a synchronizer, so an acknowledge may still
-rise on the first two ``rclk`` edges after ``vrst_n`` falls, with the outcome
-from before the reset. After ``vrst_n`` every channel and every FIFO output is
+rise on the first two ``rclk`` edges after ``vrst_n`` falls (three, when
+``vrst_n`` falls within an edge's setup window), with the outcome from before
+the reset. After ``vrst_n`` every channel and every FIFO output is
 disabled (``ENABLE`` and ``OUT_ENABLE`` are 0), so software enables them
 again. In shift mode the tester holds both resets released, because
 ``test_mode`` bypasses the synchronizers.
@@ -1174,7 +1175,7 @@ figure.
 | three attempts (run record PW2), because half the flops that   | 25.1 mW                | ``vdec_channel``     |
 | mostly hold have no load condition to gate on. Its sign-off is |                        |                      |
 | open on it, and so is the top's, which reads the partition's   |                        |                      |
-| verdict. It is listed in ``tb/pending``.                  |                        |                      |
+| verdict. It is listed in ``tb/pending``.                       |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The top bench's reset sweep (``test=vreset``) holds that a     | points 24 to 32 of the | R12, sign-off of     |
 | read acknowledged after ``vrst_n`` falls returns the reset     | sweep (10 errors), on  | ``vdec`` and         |
@@ -1186,13 +1187,13 @@ figure.
 | released text, so the bench and gate-level checks of both      |                        |                      |
 | levels fail on this run alone, and coverage and mutants, which |                        |                      |
 | sign-off takes only from runs that all pass, are not judged.   |                        |                      |
-| It is listed in ``tb/pending``.                           |                        |                      |
+| It is listed in ``tb/pending``.                                |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The top region stays far under the planned utilization,        | 45.4% placed, 62%      | R12, floorplan check |
 | because its height is set by ``u_chan0``'s column over the     | planned                | of ``vdec``          |
 | keep-out and by the FIFO cluster, not by the top's cells. The  |                        |                      |
 | floorplan check fails on it, and it is listed in               |                        |                      |
-| ``tb/pending``.                                           |                        |                      |
+| ``tb/pending``.                                                |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The partition is routed above the planned utilization. Its     | 66.2% routed, 61.3%    | R12, sign-off of     |
 | outline is held to the partition's area goal, and the cells    | placed, 62% planned    | ``vdec_channel``,    |
@@ -1228,12 +1229,13 @@ figure.
 | The equalizer's runs at every ``EQ_STEP`` miss some of their   | DC gain up to 0.70%    | R12, make eq-bench   |
 | bounds. At 1 and 2 LSBs, which ECO 1 left as released, the DC  | (1 LSB) and 1.10% (2   |                      |
 | gain after a reset or a change of step departs by more than    | LSBs) against 0.24%    |                      |
-| one move, up to the loop's swing of about five moves. In the   | and 0.49%. Sweep       |                      |
-| top bench's reset sweep at 8 LSBs the first frame after a      | 2.15%, 2.62% and 6     |                      |
-| reset misses the DC gain, seam gain and sync height bounds,    | codes against 1.95%,   |                      |
-| while its line tags stay within 3 codes against 4 (design      | 2.06% and 4.62 codes   |                      |
-| plan, section Functional ECO 1). They are listed in            |                        |                      |
-| ``tb/pending``.                                           |                        |                      |
+| one move, up to the loop's swing of about 1.5% at 1 LSB and    | and 0.49%. Sweep       |                      |
+| 2.3% at 2 LSBs (about six and five moves). In the top bench's  | 2.15%, 2.62% and 6     |                      |
+| reset sweep at 8 LSBs the first frame after a reset misses the | codes against 1.95%,   |                      |
+| DC gain, seam gain and sync height bounds, while its line tags | 2.06% and 4.62 codes   |                      |
+| stay within 3 codes against 4 (design plan, section Functional |                        |                      |
+| ECO 1). They are listed in                                     |                        |                      |
+| ``tb/pending``.                                                |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The weaknesses that probes found are listed in the design      | listed there           | \-                   |
 | plan, section Known weaknesses.                                |                        |                      |

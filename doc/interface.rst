@@ -110,8 +110,9 @@ may be pulsed at any time, alone or together.
   sees a line without ``out_eol``; the stream restarts with a whole line, and
   no line whose half A began before the reset is sent. The register port sees
   the reset on ``rclk``: an acknowledge that rises on one of the first two
-  rising edges of ``rclk`` after ``vrst_n`` is asserted belongs to an access
-  made before the reset, and a write acknowledged so is undone by the reset.
+  rising edges of ``rclk`` (three, when ``vrst_n`` falls within an edge's
+  setup window) after ``vrst_n`` is asserted belongs to an access made before
+  the reset, and a write acknowledged so is undone by the reset.
   Any other access that is waiting or arrives while the video domain is in
   reset is held without an acknowledge and is carried out after the reset ends,
   and one that had begun on the video side is carried out again. Either way its

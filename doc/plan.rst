@@ -319,7 +319,7 @@ the level that withdraws the request and holds back acknowledges and new
 requests, so a video reset changes the register side only on an ``rclk``
 edge, never between two. An acknowledge already in the status synchronizer
 can therefore still rise on the first two ``rclk`` edges after ``vrst_n``
-falls. The reset synchronizer catches a pulse of any width, also while
+falls (three, when ``vrst_n`` falls within an edge's setup window). The reset synchronizer catches a pulse of any width, also while
 ``rclk`` stands. After its own reset the video side takes a request only once
 it has seen the request level low, so a request withdrawn by the reset is
 carried out once, when the register side issues it again. The request
@@ -715,8 +715,8 @@ and not by the top's 7,000 cells. After freeze an RTL change needs a reason
 from a report, a review or a failing test, and its commit names it.
 
 A later netlist keeps the outline as long as its cells fill the frozen rows
-within one point of the planned 56.3% at the floorplan, the lower edge of the
-floorplan check's window. The changes after freeze (the sync separator's
+within 1.5 points of the planned 56.3% at the floorplan, either way; the
+floorplan stage stops on any other. The changes after freeze (the sync separator's
 recovery and the rule for a half A after a half A) took the partition to 56.9% at the floorplan and 60.1% placed.
 
 Derivative outline
@@ -1473,8 +1473,9 @@ the training level, for a step of ``s`` LSBs, the error slicer gives a sign
 only when no move is still in the loop. Each move then sees the one before it,
 and training ends near the target instead of anywhere in the swing. Farther
 out the loop moves on every training sample as before, so acquisition is as
-fast as it was. At 1 and 2 LSBs the loop is left as released: its swing of
-five moves is at most 2% of gain there. Section Equalizer gives the rule,
+fast as it was. At 1 and 2 LSBs the loop is left as released, and its DC
+gain swings by up to about 1.5% at 1 LSB and 2.3% at 2 LSBs (below). Section
+Equalizer gives the rule,
 and the interface specification's ``EQ_STEP`` row refers to it. In
 ``cable_eq`` it takes two 12-bit distance
 compares and three registers that hold the moves of the last three cycles.
@@ -1554,9 +1555,14 @@ run passed on the ECO's RTL at both levels, but for the first frame after a
 reset in the top bench's sweep, and failed on release 1.3's. At 1 and 2 LSBs
 both RTLs gave the same figures, since the ECO leaves those steps as
 released, and the DC gain misses its bound of one move by the swing of the
-released loop, while tags, seam and sync heights stay in bounds. That swing is
-about five moves, about 1% at 1 LSB and 1.5 to 2% at 2 LSBs (section
-Equalizer). The benches' own cables show less of it, up to 0.70% and 1.10%. In the first frame after a reset at 8 LSBs the top's sweep reads a
+released loop, while tags, seam and sync heights stay in bounds. No bound on
+that swing follows from the loop's arithmetic. On channels 0 and 1 of the top
+behind a low-pass cable (0.2, 0.6, 0.2) and an asymmetric one (0.12, 0.2,
+0.5, 0.18), both of DC gain 1, with the taps read once a frame (runs outside
+the project's benches, releases 1.6 and 1.7 alike), the DC gain departs from
+its mean from the fourth frame on by up to about 1.5% at 1 LSB and 2.3% at
+2 LSBs, about six and five moves. The benches' own cables show less of it,
+up to 0.70% and 1.10%. In the first frame after a reset at 8 LSBs the top's sweep reads a
 DC gain departure of 2.15%, a seam gain error of 2.62% and a sync height
 error of 6 codes, because half A's sync height is taken while the tip trains,
 and its line tags stay within 3 codes. ``make eq-bench`` runs them all on the
@@ -2037,8 +2043,9 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   lose their line tags in release 1.3, because the specified loop ran on past
   its target (run record E1). Functional ECO 1 fixes it in release 1.4 at 4
   and 8 LSBs. At 1 and 2 LSBs the loop is left as released, and its DC gain
-  swings about five moves against one (0.24% and 0.49%), about 1% at 1 LSB and
-  1.5 to 2% at 2 LSBs, with tags, seam and sync heights in bounds. The bench's
+  swings by up to about 1.5% at 1 LSB and 2.3% at 2 LSBs (about six and five
+  moves) against one move (0.24% and 0.49%; section Functional ECO 1), with
+  the benches' tags, seam and sync heights in bounds. The bench's
   own cables give up to 0.70% and 1.10%. In the first frame after
   a reset at 8 LSBs the top bench's sweep reads a seam gain error of 2.62%
   against 2.06% and a sync height error of 6 codes against 4.62, because half
@@ -2064,8 +2071,8 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   the read enable returns the written data) and one bank's BIST clock
   inverted (the access moves by half a cycle). With sound SRAMs none of them
   reaches a port.
-* The partition misses its power goal: 29.19 mW at the workload against
-  25.1 mW (R10), after three attempts (run record PW2). Half the flops that
+* The partition misses its power goal: 30.13 mW at the workload against
+  25.1 mW (R12), after three attempts (run record PW2). Half the flops that
   mostly hold, 747 of 1,485, hold because the workload's data holds and have
   no load condition in the RTL, so the gating rules give them no gate. It
   stands in ``tb/pending``, and the partition's sign-off is open on it,
@@ -2344,9 +2351,10 @@ about two moves of its settled value (3% at 8 LSBs), as the tip and the
 porches each pull it by up to a move.
 
 At 1 and 2 LSBs the loop moves on every training sample as it always did.
-Its swing of five moves is then 1% and 2% of gain at most, within the 2% that
-seam matching and the line tags allow, and the tap settling that the line
-lock's increment follows stays as it was. Holding the moves at these steps as
+Its DC gain then swings by up to about 1.5% at 1 LSB and 2.3% at 2 LSBs
+(about six and five moves; section Functional ECO 1), which at 2 LSBs can
+pass the 2% that seam matching and the line tags allow, and the tap settling
+that the line lock's increment follows stays as it was. Holding the moves at these steps as
 well brought the DC gain within one move at every step, but it moved the last
 tap change in frame 1 so that ``PHASE_INC`` read 3 LSB off ``0xFAE148``
 5.6 intervals later, inside the eight intervals that section Line lock

@@ -68,7 +68,7 @@ and their records are in `runs/`.
 | DRC, LVS | clean | clean at both levels, fill included | R12 sign-off |
 | throughput, `line_cycles` | at most 4,480 | 4,480 | R12, `test=workload` |
 | equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R10 bench |
-| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released, the DC gain swinging about five moves against one, about 1% and 1.5 to 2% against 0.24% and 0.49% (the benches' cables give up to 0.70% and 1.10%) (open) | R12, `make eq-bench` |
+| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released, the DC gain swinging by up to about 1.5% and 2.3% (about six and five moves) against one move, 0.24% and 0.49% (the benches' cables give up to 0.70% and 1.10%) (open) | R12, `make eq-bench` |
 | cells | partition about 28,000, top about 16,000, about 130,000 in all | after synthesis partition 26,157, top 7,233; placed without spares partition 28,710, top 10,083, with 750 and 675 spare cells beside them | R12 |
 | testbench | every run passes | 11 of 12 main-bench runs at both levels: the held run `test=vreset` fails on the register port's reset rule (open, `tb/pending`); the extra benches' runs (partition bench 7, gating 2, chroma 2, lock 3, top reset 2) pass in the diagnostic coverage and mutant runs; seeds 1 .. 8 in CI, every run but `test=vreset` | R12, `make function-without-vreset` |
 | coverage | 90% lines, 90% branches | not judged by sign-off at either level while `test=vreset` fails (open); without that run partition 98.6%, 96.1%; top 98.7%, 96.5% | diagnostic `make function-without-vreset`, CI dry run of 2c9ac0b |

@@ -78,9 +78,9 @@ the same way, and its findings are added here.
      - ``test=rreset`` and ``test=vreset``, each with its reset alone in
        mid-traffic and an access in the first cycle after the reset ends.
        Since ``vrst_n`` reaches the register side through a synchronizer,
-       ``test=vreset`` fails where its sweep asserts ``vrst_n`` within two
-       ``rclk`` edges of an acknowledge, which then carries the outcome from
-       before the reset, as the interface specification now states. The
+       ``test=vreset`` expects an acknowledge on one of the first two
+       ``rclk`` edges after ``vrst_n`` is asserted to carry the outcome from
+       before the reset, as the interface specification states. The
        extra bench ``vdec_reset_tb`` sweeps ``vrst_n`` across ``rclk`` around
        a waiting access and stops ``rclk`` around a reset, and ``make
        check-reset-reach`` finds no ``rclk`` register that the assertion of

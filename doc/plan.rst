@@ -2001,22 +2001,15 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   from the ports. The chroma bench's gain runs catch it by the mean of Cb
   against that of Cr over a ramp on which they are equal, held within 0.03
   code.
-* The held top bench's run ``test=vreset`` encodes the register port's reset rule
-  of release 1.6, under which an acknowledge after ``vrst_n`` falls carried the
-  outcome after the reset. A port that sees ``vrst_n`` through a synchronizer can't
-  give that within two ``rclk`` edges of the assertion, so the run fails, and
-  sign-off's coverage, mutant and gate-level checks, which need every run to
-  pass, are judged only by the diagnostic ``make function-without-vreset``.
-  These stand in ``tb/pending``.
 * The floorplan stage packs every load of ``vrst_n``'s input buffer into the
   pocket beside the clock entry, meant for the video reset synchronizer. Since
   release 1.7 that includes the register hub's reset synchronizer on ``rclk``,
   so the ``rclk`` tree reaches from the hub at the east end to the pocket at
-  the west: in R12 the top's ``rclk`` insertion in the chip models is 1.80 to
-  2.10 ns (0.40 to 0.44 ns in R11), and the register port's hold at the fast
-  corner has +0.029 ns. All checks pass. Packing only the ``vclk`` loads would
-  put that synchronizer back beside the hub. It was found after R12 and is not
-  changed in release 1.7.
+  the west: in R13 the top's ``rclk`` insertion in the chip models is 1.70 to
+  2.03 ns at the slow corner (0.40 to 0.44 ns in R11), and the register
+  port's hold at the fast corner has +0.092 ns in the chip context. All checks
+  pass. Packing only the ``vclk`` loads would put that synchronizer back
+  beside the hub. Releases 1.7 and 1.8 leave it as it is.
 * A half A that comes in place of a half B gives the chroma gain loop one more
   burst to steer on than the same lines sent normally, so ``test=early_a``
   allows one code of Cb or Cr in the lines after it. The plan gives no bound
@@ -2065,14 +2058,29 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   supply pin overlaps a neighbour's by 5 nm, not a change of the grid (run
   record IR1, ``make ir-decaps``). Release 1.5's layout reads 0.108% (R10);
   whether its decaps still overlap was not traced.
-* Three top-level mutants survive every run: bit 1 of the BIST collar's
-  sticky fail inverted (it toggles on each March read and ends at 0), the
-  BIST read enable held on (the macro model writes through, so a write with
-  the read enable returns the written data) and one bank's BIST clock
-  inverted (the access moves by half a cycle). With sound SRAMs none of them
-  reaches a port.
-* The partition misses its power goal: 30.13 mW at the workload against
-  25.1 mW (R12), after three attempts (run record PW2). Half the flops that
+* Four top-level mutants of sign-off's draw reach no port in functional
+  mode with sound SRAMs, and survive. Bit 1 of the BIST collar's sticky fail
+  inverted toggles on each of a session's 1,280 March reads and ends at 0.
+  The collar's BIST write enable inverted makes every write no access and
+  every read a write of the expected bit, which the macro model returns by
+  write-through. One bank's BIST clock inverted moves each access half a
+  cycle earlier, which changes the compared data only where a read follows a
+  read, and in March C- those read the same bit. The lost reset of the sync
+  separator's ``vsync`` is loaded with 0 on the two clock edges at least that
+  the reset synchronizer always leaves inside a video reset. Capture cycles
+  in test mode during a BIST session, or a video reset in test mode with the
+  clocks stopped, reach all four, but the interface specification defines no
+  BIST session or video reset with ``test_mode`` high, so no test expects an
+  outcome there.
+* The top-level mutant that lets an output FIFO's line start ignore its BIST
+  hold reaches no port in any mode, and survives. The hold resets the write
+  side and the record queue ahead of any line start, so no record is pushed,
+  and a FIFO session starts only with ``OUT_ENABLE`` clear and the record
+  queue empty, so no line can be dropped while the hold lasts. The only other
+  load of the line start, the kept count of an unused record, is loaded again
+  before it is read.
+* The partition misses its power goal: 29.57 mW at the workload against
+  25.1 mW (R13), after three attempts (run record PW2). Half the flops that
   mostly hold, 747 of 1,485, hold because the workload's data holds and have
   no load condition in the RTL, so the gating rules give them no gate. It
   stands in ``tb/pending``, and the partition's sign-off is open on it,

@@ -69,3 +69,6 @@ R11,7d91fd9,flat,"flat timing, hand-off SPEF, which counts the fill",+0.435,0,+0
 R12,44d7cd7,vdec_channel,"whole sign-off, release 1.7 with five RTL faults mended, clean checkout (open: power goal; bench, coverage, mutants, gate-level runs on the held run test=vreset)",+0.543,0,+0.102,--,0,1.28
 R12,44d7cd7,vdec,"whole sign-off with density, release 1.7 (open: bench, coverage, mutants, gate-level runs on the held run test=vreset; levels)",+0.269,0,+0.096,--,0,6.72
 R12,44d7cd7,flat,"flat timing, hand-off SPEF, which counts the fill",+0.416,0,+0.096,--,--,6.72
+R13,94a7708,vdec_channel,"whole sign-off, release 1.8 with the sync separator's stale sync mended and the locked top bench, clean checkout (open: power goal)",+0.497,0,+0.102,--,0,1.28
+R13,94a7708,vdec,"whole sign-off with density, release 1.8 (open: levels)",+0.512,0,+0.144,--,0,6.72
+R13,94a7708,flat,"flat timing, hand-off SPEF, which counts the fill",+0.463,0,+0.122,--,--,6.72

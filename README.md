@@ -9,73 +9,69 @@ is hardened once and placed four times (`u_chan0` .. `u_chan3`) in the top
 `vdec`, which holds the register hub, four output FIFOs with their interleaver
 onto one 64-bit valid/ready stream, and the BIST controller for all 20 SRAMs.
 
-![The routed top of run R12 (release 1.7): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
+![The routed top of run R13 (release 1.8): u_chan0 above the PLL keep-out at the west end, u_chan1 .. u_chan3 along the south edge, the FIFO cluster in the top region over u_chan1 .. u_chan3](doc/images/vdec_routed.png)
 
-**Status: release 1.7, five faults of the channel and the register hub
-mended; both levels pass every sign-off check that could judge them, and are
-open on the partition's power goal and on one held bench run.**
-Release 1.7 is commit 44d7cd7. It mends the chroma loop near its decision
-boundaries and its gain under lock, the sync edges across the vertical sync
-when half B has its own offset or gain, a false start of half A after a reset
-or a spurious pulse, and a video reset that could change the register port's
-acknowledge logic between `rclk` edges. Each has a test in an extra bench of
-its level that fails on release 1.6 (run record R12). Pins, outlines and
-floorplan are release 1.6's. One `make signoff` from a clean checkout (run
-R12, `runs/r12_release.rst`) gave every verdict in one pass: `vdec_channel`
-SIGNOFF OPEN with 24 checks passed, `vdec` SIGNOFF OPEN with 26 passed. Open
-at both levels, listed in `tb/pending`: the held top bench's run
-`test=vreset`, whose sweep expects a read acknowledged just after `vrst_n`
-falls to return the reset value, which a register port that sees `vrst_n`
-through a synchronizer can't give (interface specification, section Resets);
-and sign-off's coverage, mutant and gate-level checks, which run only when
-every run passes. `make function-without-vreset` runs those three without that
-one run, as a diagnostic (partition coverage 98.6% / 96.1%, mutants 28 of 30
-and 20 of 20, in the CI dry run of commit 2c9ac0b). Also open: the partition's power goal (30.13 mW against 25.1
-mW) and, at the top, `levels`, which follows the partition. The project's own
-checks pass, with the top region's utilization and the equalizer runs' listed
-figures open.
+**Status: release 1.8; every sign-off check of both levels passes but the
+partition's power goal, which leaves both open.**
+Release 1.8 is commit 94a7708. It mends the sync separator, which could take
+its levels after the level search from a dip in the video confirmed before
+the search ended, so that lock came back later than the specified 18 line
+intervals (test `vdec_channel_lock_tb`, `test=watchdog_dip`, which fails on
+release 1.7). The top bench's reset sweep now follows the register port's
+reset rule of the interface specification, section Resets, so sign-off
+judges the bench, coverage, mutants and gate-level checks at both levels
+again, and all meet their bars. Pins, outlines, floorplan, constraints and
+flow are release 1.7's. One `make signoff` from a clean checkout (run R13,
+`runs/r13_release.rst`) gave every verdict in one pass: `vdec_channel`
+SIGNOFF OPEN with 28 checks passed, open on its power goal (29.57 mW against
+25.1 mW); `vdec` SIGNOFF OPEN with 30 passed, open on `levels`, which reads
+the partition's verdict. Both are listed in `tb/pending`. The project's own
+checks pass, with the top region's utilization and the equalizer runs'
+listed figures open.
 
 ## Targets and results
 
-Rows that name R12 come from run R12 (release 1.7, commit 44d7cd7); rows that name R11 come from run R11 (release 1.6, commit 7d91fd9), and rows that name R10 from run R10 (release 1.5, commit 56c3d01), which
-laid both levels out afresh; rows that name an older run give a figure that
-R10 did not measure again, from a layout that release 1.5 replaced. The runs
+Rows that name R13 come from run R13 (release 1.8, commit 94a7708), which
+laid both levels out afresh; rows that name R12, R11 or R10 come from releases
+1.7, 1.6 and 1.5, whose layouts R13 replaced, and give figures that R13 did
+not measure again; rows that name an older run give a figure that
+no later run measured again, from a layout that release 1.5 replaced. The runs
 and their records are in `runs/`.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.543 ns, top +0.269 ns, flat +0.416 ns on the hand-off extraction, which counts the fill; with fill counted at worst +0.505, +0.261, +0.416 ns | R12, `make fill-timing` |
-| `rclk` setup, 27 MHz, register port at 16.7 ns | 37.037 ns | flat `reg_` group +18.059 ns | R10 flat timing |
-| hold, slow and fast corners | 0 | partition +0.102 ns, top +0.096 ns, flat +0.096 ns (fast, hand-off extraction); with fill counted at worst +0.100, +0.096, +0.096 ns; FIFO SRAM input pins +0.168 ns fast, slew at most 0.349 of 0.595 ns | R12, `make fill-timing` |
-| scan shift at 25 MHz, setup and hold | 0 | flat +5.596 ns setup, +0.049 ns hold (fast) | R10 flat timing |
-| ADC inputs, 2.4 ns input delay | met | flat `adc` group +2.261 ns setup, +0.204 ns hold | R10 flat timing |
-| output stream and `out_ready`, 3.3 ns | met | flat `out_` group +0.985 ns setup, +0.221 ns hold | R10 flat timing |
-| partition ports within their budget, every context | budget table | all, least margin 0.220 ns on the hand-off extraction (`adc_data`) | R12 flat timing |
-| insertion delay, flat | 5.1 ns | 3.515 ns | R12 flat timing |
-| partition-to-top port register skew | 0.8 ns | 0.528 .. 0.651 ns slow, 0.235 .. 0.292 ns fast | R12 flat timing |
-| partition power at the workload | goal 25.1 mW, 20% under release 1.4 | 30.13 mW (open, after three attempts, run record PW2; 29.42 mW in release 1.6, before the mended demodulator and sync separator) | R12 sign-off |
-| clock gates | enables from registers inside the partition, none through a port (BR-1) | 10 new, 67 a partition, 66 at the top; every enable timed, worst +0.964 ns | R10 flat timing |
-| spare cells | a cluster within about 100 um of every logic cell | partition 50 clusters, within 97.3 um; top 45, within 99.2 um, 5 flops on `rclk` | R10 floorplan check |
+| `vclk` setup, slow corner, 5% OCV | 6.6138 ns (151.2 MHz) | partition +0.497 ns, top +0.512 ns, flat +0.463 ns on the hand-off extraction, which counts the fill; with fill counted at worst +0.463, +0.466, +0.463 ns | R13, `make fill-timing` |
+| `rclk` setup, 27 MHz, register port at 16.7 ns | 37.037 ns | flat `reg_` group +17.681 ns | R13 flat timing |
+| hold, slow and fast corners | 0 | partition +0.102 ns, top +0.144 ns, flat +0.122 ns (fast, hand-off extraction); with fill counted at worst +0.091, +0.144, +0.102 ns; FIFO SRAM input pins +0.202 ns fast, slew at most 0.338 of 0.595 ns | R13, `make fill-timing` |
+| scan shift at 25 MHz, setup and hold | 0 | flat +5.653 ns setup, +0.129 ns hold (fast) | R13 flat timing |
+| ADC inputs, 2.4 ns input delay | met | flat `adc` group +2.056 ns setup, +0.179 ns hold | R13 flat timing |
+| output stream and `out_ready`, 3.3 ns | met | flat `out_` group +0.778 ns setup, +0.191 ns hold | R13 flat timing |
+| partition ports within their budget, every context | budget table | all, least margin 0.121 ns on the hand-off extraction (`pix_data`) | R13 flat timing |
+| insertion delay, flat | 5.1 ns | 3.123 ns | R13 flat timing |
+| partition-to-top port register skew | 0.8 ns | 0.271 .. 0.378 ns slow, 0.171 .. 0.224 ns fast | R13 flat timing |
+| partition power at the workload | goal 25.1 mW, 20% under release 1.4 | 29.57 mW (open, after three attempts, run record PW2; 30.13 mW in release 1.7) | R13 sign-off |
+| clock gates | enables from registers inside the partition, none through a port (BR-1) | 10 new in release 1.5, 67 a partition, 66 at the top; every enable timed, worst +0.862 ns | R13 flat timing |
+| spare cells | a cluster within about 100 um of every logic cell | partition 50 clusters, within 98.5 um; top 45, within 96.6 um, 4 flops on `rclk` | R13 floorplan check |
 | die area, keep-out included | 7.0 mm2 (goal 6.9034 mm2) | 6.717 mm2 (3,167.52 x 2,120.58 um) | R7 |
 | partition area | goal 1.2862 mm2 | 1.2837 mm2 (771.84 x 1,663.20 um) | R7 |
 | landscape die of about 3:2 | 1.35 .. 1.65 | 1.494 | R7 floorplan check |
 | PLL keep-out, 400 x 400 um at the south-west corner | no cells, routes or straps | clean | R7 floorplan check |
 | channels between partitions | 30 um | 20 um | R7 |
-| utilization | 62% | partition 61.3% placed with its spares; top region 45.4% placed (open); partition 63.9% routed in R7 | R12 floorplan check, R7 |
+| utilization | 62% | partition 61.4% placed with its spares; top region 45.6% placed (open); partition 63.9% routed in R7 | R13 floorplan check, R7 |
 | layers | signals Metal1 .. Metal5; grid Metal5 and TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | signals up to Metal5; grid TopMetal1 (partition), TopMetal1 and TopMetal2 (top) | R7 sign-off |
-| static IR drop | 3% a rail, 1.5% at each level | partition 0.169%, top 0.102%; top 0.636% when fed only at the strap ends that a chip reaches | R12 sign-off, `make ir-chip-feed` |
-| router violations, antennas | 0 | 0 at both levels | R12 sign-off |
-| DRC, LVS | clean | clean at both levels, fill included | R12 sign-off |
-| throughput, `line_cycles` | at most 4,480 | 4,480 | R12, `test=workload` |
+| static IR drop | 3% a rail, 1.5% at each level | partition 0.157%, top 0.128%; top 0.624% when fed only at the strap ends that a chip reaches | R13 sign-off, `make ir-chip-feed` |
+| router violations, antennas | 0 | 0 at both levels | R13 sign-off |
+| DRC, LVS | clean | clean at both levels, fill included | R13 sign-off |
+| throughput, `line_cycles` | at most 4,480 | 4,480 | R13, `test=workload` |
 | equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R10 bench |
-| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released, the DC gain swinging by up to about 1.5% and 2.3% (about six and five moves) against one move, 0.24% and 0.49% (the benches' cables give up to 0.70% and 1.10%) (open) | R12, `make eq-bench` |
-| cells | partition about 28,000, top about 16,000, about 130,000 in all | after synthesis partition 26,157, top 7,233; placed without spares partition 28,710, top 10,083, with 750 and 675 spare cells beside them | R12 |
-| testbench | every run passes | 11 of 12 main-bench runs at both levels: the held run `test=vreset` fails on the register port's reset rule (open, `tb/pending`); the extra benches' runs (partition bench 7, gating 2, chroma 2, lock 3, top reset 2) pass in the diagnostic coverage and mutant runs; seeds 1 .. 8 in CI, every run but `test=vreset` | R12, `make function-without-vreset` |
-| coverage | 90% lines, 90% branches | not judged by sign-off at either level while `test=vreset` fails (open); without that run partition 98.6%, 96.1%; top 98.7%, 96.5% | diagnostic `make function-without-vreset`, CI dry run of 2c9ac0b |
-| mutants caught | 85% of 30, 70% of 20 in control | not judged by sign-off at either level while `test=vreset` fails (open); without that run partition 93.3% and 100%, top 90.0% and 80.0% | diagnostic `make function-without-vreset`, CI dry run of 2c9ac0b |
-| chip abstract of `vdec` | pins, obstructions and keep-out as the routed layout | 242 pins equal, 240 signal pins as the pin table, keep-out and strap ends open, footprint without the keep-out | R12, `make check-abstract` |
-| density, assembled block | kit's rules, global and every 800-um window | pass: Activ 38.96%, Metal1 .. Metal5 37.39 .. 41.70%, TopMetal1 38.05%, TopMetal2 46.92% | R10 sign-off |
-| timing models of `vdec` | each pin as the flat layout, slow and fast corners | every data pin within 22.4 ps (`scan_in[17]`), setup and hold, at three corners in `func` and two in `shift`, check at 30 ps | R12, `make check-models` |
+| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released, the DC gain swinging by up to about 1.5% and 2.3% (about six and five moves) against one move, 0.24% and 0.49% (the benches' cables give up to 0.70% and 1.10%) (open) | R13, `make eq-bench` (the same figures as R12) |
+| cells | partition about 28,000, top about 16,000, about 130,000 in all | after synthesis partition 26,154, top 7,233; placed without spares partition 28,781, top 10,180, with 750 and 675 spare cells beside them | R13 |
+| testbench | every run passes | every run at both levels: the 12 main-bench runs on the RTL and on the synthesized and final netlists, and the extra benches' runs (partition bench 7, gating 2, chroma 2, lock 4, top reset 2) on the RTL; the main bench at seeds 1 .. 8 | R13 sign-off; seeds in the CI dry run of b245ab8 |
+| coverage | 90% lines, 90% branches | partition 98.6%, 96.2%; top 98.7%, 96.6% | R13 sign-off |
+| mutants caught | 85% of 30, 70% of 20 in control | partition 28 of 30 (93.3%) and 20 of 20; top 28 of 30 (93.3%) and 17 of 20 (85.0%); each survivor traced in the design plan, section Known weaknesses | R13 sign-off |
+| chip abstract of `vdec` | pins, obstructions and keep-out as the routed layout | 242 pins equal, 240 signal pins as the pin table, keep-out and strap ends open, footprint without the keep-out | R13, `make check-abstract` |
+| density, assembled block | kit's rules, global and every 800-um window | pass in R13, with the density rules in the deck; R10 read Activ 38.96%, Metal1 .. Metal5 37.39 .. 41.70%, TopMetal1 38.05%, TopMetal2 46.92% | R13 sign-off, R10 |
+| timing models of `vdec` | each pin as the flat layout, slow and fast corners | every data pin within 18.8 ps (`scan_in[17]`), setup and hold, at three corners in `func` and two in `shift`, check at 30 ps | R13, `make check-models` |
 
 Release 1.0 (R5) met the same targets but two. Its die is 1.86:1, and its
 top joins the FIFO SRAMs to the grid with Metal5 straps, which puts power on
@@ -87,6 +83,17 @@ and the partition at 64.8% routed.
 
 ## What is closed and what is open
 
+Closed in release 1.8 (run record R13): the sync separator no longer takes
+its levels or its clamp from a sync that the slicer confirmed before the
+level search ended, so lock comes back within the specified 18 line intervals
+after two spurious pulses one period apart (`vdec_channel_lock_tb`,
+`test=watchdog_dip`); and the top bench's reset sweep follows the register
+port's reset rule, so sign-off's bench, coverage, mutant and gate-level
+checks judge both levels again and pass. Open from it: the survivors of
+sign-off's mutant draw, which reach no port in functional mode (design plan,
+section Known weaknesses), and the case at 12.5 frame/s, which the lock
+bench does not run.
+
 Closed in release 1.7 (run record R12): the carrier loop no longer turns by
 quarter cycles back and forth after a start error just past 45 degrees, and
 the chroma gain holds within 1% under lock at +/-200 ppm
@@ -97,12 +104,10 @@ start of half A after a reset or a spurious pulse (`vdec_channel_lock_tb`);
 synchronizer on `rclk` (`make check-reset-reach`, which stands in for the
 reset crossings that sign-off's crossing check does not judge); and an open
 item in `tb/pending` now waives only the result it names (`make
-pending-selftest`). Open from it: the held run `test=vreset`, which encodes
-the register port's earlier reset rule, and with it sign-off's coverage,
-mutant and gate-level checks at both levels, run beside sign-off without that
-run by `make function-without-vreset`; the partition's power, 0.71 mW higher
-with the mended logic; and the equalizer's 1- and 2-LSB figures, which moved
-with the sync edges placed right after the vertical sync.
+pending-selftest`). Open from it: the top bench's reset sweep, which release
+1.8 closed; the partition's power, 0.71 mW higher with the mended logic; and
+the equalizer's 1- and 2-LSB figures, which moved with the sync edges placed
+right after the vertical sync.
 
 Closed in release 1.5 (the Flensburg-VDEC design review, section Next base
 revision, rows BR-1 .. BR-4, and run records PW1, PW2 and R10): functional
@@ -250,15 +255,6 @@ synthesized netlist, for `vrst_n` into `rclk` registers and `rrst_n` into
 small netlist whose acknowledge follows crossing control that `vrst_n` clears
 at once. CI and `make signoff` run both.
 
-The held top bench's run `test=vreset` fails on the register port's reset
-rule of the interface specification, section Resets, which its sweep predates
-(listed in `tb/pending`). Sign-off runs coverage, mutants and the
-gate-level runs only when every run of the main bench passes, so at both
-levels those three stay open. `make function-without-vreset` runs them on a
-copy of each level's configuration whose bench list leaves that one run out,
-as a diagnostic beside sign-off. CI runs it for coverage and mutants, and
-`make signoff` with the gate-level runs as well.
-
 `make signoff` rebuilds both levels from RTL to GDS, writes the hand-off
 views and runs the whole sign-off of each level and the project's own checks:
 four-state, scan shift, flat timing with every gate enable's slack, fill
@@ -297,11 +293,12 @@ extracts the hand-off parasitics, and KLayout streams the GDS.
 ## Releases
 
 Each release is named by its commit. A fresh clone of the main branch holds
-no tags, so check a release out by its commit (`git checkout 44d7cd7`), and set
+no tags, so check a release out by its commit (`git checkout 94a7708`), and set
 a local tag on it if that is handy.
 
 | release | commit | run | what it is |
 |---|---|---|---|
+| 1.8 | 94a7708 | R13 | release 1.7 with the sync separator's stale sync after the level search mended, with its test, and the top bench's reset sweep from the lock; open on the partition's power goal |
 | 1.7 | 44d7cd7 | R12 | release 1.6 with five faults of the channel and the register hub mended, each with its test; open on the partition's power goal and the held run `test=vreset` with the checks that need it |
 | 1.6 | 7d91fd9 | R11 | release 1.5 at release 1.4's pin places from committed pin tables, FIFO SRAM hold fixed at the clock-tree stage; open on the partition's power goal |
 | 1.5 | 56c3d01 | R10 | the next base revision from RTL: ECO 1 in the sources, ten clock gates, spare cells in both levels; open on the partition's power goal |
@@ -315,7 +312,10 @@ The commits that follow a release's commit add its run's records and bring
 the documents to its figures, and change no design, constraint or flow file.
 After release 1.7 they also add two checks to the chroma bench, key the seed
 runs' results and run the diagnostic function checks of both levels side by
-side, none of which the layout uses.
+side, none of which the layout uses. After release 1.8 they also correct four
+statements of the documents (the equalizer's swing at 1 and 2 LSBs, the
+register port's window after a video reset, the frozen outline's window and
+the partition's power), which change no file that a build reads.
 Every release stays buildable from its commit: after `git checkout 0891e2b`,
 for example, `make signoff` rebuilds release 1.0 from RTL to GDS with its own
 flow, and `make views` writes its hand-off views. Its README, records and

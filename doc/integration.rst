@@ -15,15 +15,21 @@ specification. The floorplan, clocking and budgets are derived in the
 Flensburg-VDEC design plan.
 
 Every figure below names the run that made it and the report it comes from.
-The figures come from run R12, one clean ``make signoff`` of commit 44d7cd7,
-which is release 1.7. A figure from an older run is kept only where R12 did
+The figures come from run R13, one clean ``make signoff`` of commit 94a7708,
+which is release 1.8. A figure from an older run is kept only where R13 did
 not measure it, and names that run. Release 1.4's ECO'd views are built from
 release 1.4's commit 168ad9a.
 
-Release 1.7 is release 1.6 with five faults of the RTL mended. For an
-integrator it keeps the outline, keep-out, floorplan, every pin place (from the
-committed pin tables) and the timing view formats of release 1.6. What
-changes:
+Release 1.8 is release 1.7 with one fault of the RTL mended. In the sync
+separator, a sync confirmed before the level search ended no longer sets the
+levels or the clamp. For an integrator it keeps the outline, keep-out,
+floorplan, every pin place (from the committed pin tables) and the timing view
+formats of release 1.7. The one flop that the fix adds lengthens scan chain 3
+of each partition (section Scan), and the power, clock, IR-drop, density and
+timing figures are R13's.
+
+Release 1.7 mended five faults of release 1.6's RTL, and release 1.8 keeps
+the fixes:
 
 * The chroma demodulator's loop and gain.
 * The sync edges across the vertical sync, in the sync separator and the ADC
@@ -32,34 +38,31 @@ changes:
   resampler.
 * The register hub, where ``vrst_n`` reaches the ``rclk`` side only through a
   reset synchronizer and a two-flop synchronizer on ``rclk`` (section Resets).
-  Its two added ``rclk`` flops change the length of scan chain 19 (section
+  Its two added ``rclk`` flops changed the length of scan chain 19 (section
   Scan).
-* The power, clock, IR-drop, density and timing figures are R12's.
 
 The clock gates and the spare cells are those of release 1.5, which added ten
 clock gates to the partition (section Clock gates) and spare cells to both
 levels, whose spare flops lengthen the scan chains (sections Spare cells and
 Scan).
 
-In R12 neither level signs off. The partition's verdict is SIGNOFF OPEN with
-24 checks passed, and the top's is SIGNOFF OPEN with 26. Both levels are open
-on the top bench's reset sweep (``test=vreset``), which fails their bench and
-gate-level checks and keeps coverage and mutants from being judged, because
-sign-off takes those only from runs that all pass (section Open items). The
-partition is also open on its power goal (30.13 mW against 25.1 mW), and the
-top on its levels check, which reads the partition's open verdict. Every other
-sign-off check of both levels passed, and every open item is listed in
-``tb/pending``. Of the project's own checks, the abstract check, the
-check of the models, the four-state simulation, scan shift, flat timing, fill
-timing and its self-test, the partition's floorplan check, the floorplan
-self-test, ``make model-timing`` and its self-test, ``make ir-chip-feed``,
-``make clock-tree``, and the reset reach check and its self-test passed. The
-top's floorplan check (top region utilization) is open, as in releases 1.4 to
-1.6, and listed in ``tb/pending``. The equalizer's runs (``make
-eq-bench``) are open with R12's figures (section Open items).
+In R13 neither level signs off. The partition's verdict is SIGNOFF OPEN with
+28 checks passed, open on its power goal alone (29.57 mW against 25.1 mW). The
+top's is SIGNOFF OPEN with 30 passed, open on its levels check alone, which
+reads the partition's open verdict. Every other sign-off check of both levels
+passed, the bench, coverage, mutant and gate-level checks included (section
+Open items), and every open item is listed in ``tb/pending``. Of the project's
+own checks, the abstract check, the check of the models, the four-state
+simulation, scan shift, flat timing, fill timing and its self-test, the
+partition's floorplan check, the floorplan self-test, ``make model-timing``
+and its self-test, ``make ir-chip-feed``, ``make clock-tree``, and the reset
+reach check and its self-test passed. The top's floorplan check is open on the
+top region's utilization (45.6% placed), as in releases 1.4 to 1.7, and listed
+in ``tb/pending``. The equalizer's runs (``make eq-bench``) are open with the
+figures listed there (R13, section Open items).
 
 Release 1.4 changed the equalizer's training at ``EQ_STEP`` settings of 4
-and 8 LSBs (design plan, section Functional ECO 1), and releases 1.5 to 1.7
+and 8 LSBs (design plan, section Functional ECO 1), and releases 1.5 to 1.8
 keep that function. Release 1.3 added the metal fill and release 1.2 the
 chip's abstract and timing models of the whole block (section Chip
 integration). Release 1.1 changed the partition's shape and the place of its
@@ -68,16 +71,16 @@ banks, so the outline and most pin places differ from release 1.0's.
 Outline and keep-out
 --------------------
 
-The outline, the floorplan and every place in this section are those of R12's
+The outline, the floorplan and every place in this section are those of R13's
 layouts, which keep release 1.4's. The block is 3,167.52 x 2,120.58 um
-(6.717 mm2 with the keep-out, R12, sign-off of ``vdec``), within the 7.0 mm2
+(6.717 mm2 with the keep-out, R13, sign-off of ``vdec``), within the 7.0 mm2
 that the die plan allows. Its aspect ratio is 1.494:1, within the landscape
-window of 1.35 to 1.65 (R12, floorplan check of ``vdec``). The partition is
-771.84 x 1,663.20 um (R12, sign-off of ``vdec_channel``). The four instances
+window of 1.35 to 1.65 (R13, floorplan check of ``vdec``). The partition is
+771.84 x 1,663.20 um (R13, sign-off of ``vdec_channel``). The four instances
 stand in a row with 20-um channels between them. ``u_chan0`` stands above the
 keep-out at y 420 um, and ``u_chan1`` .. ``u_chan3`` sit 30 um above the
 south edge. ``u_chan0`` and ``u_chan1`` are placed as drawn, ``u_chan2`` and
-``u_chan3`` mirrored about the vertical axis (R12, floorplan log of ``vdec``).
+``u_chan3`` mirrored about the vertical axis (R13, floorplan log of ``vdec``).
 
 ===========  ===========  =======================  =====================
 instance     orientation  x, um                    y, um
@@ -92,7 +95,7 @@ The PLL keep-out is the square from (0, 0) to (400, 400) um in the block's
 own coordinates. The block puts no cells, no routing on any layer and no
 power straps there. The floorplan check found it free of cells, rows, pins
 and straps and closed to routing on every layer, and the abstract check
-confirms it on the merged GDS (R12, both). The chip places the video PLL and
+confirms it on the merged GDS (R13, both). The chip places the video PLL and
 its guard ring in it, and keeps its own wires and straps out of it too,
 except those of the PLL.
 
@@ -107,7 +110,7 @@ and ``u_bank3``. The two pairs stand 7.56 um apart, and a corridor of
 90.24 um (bank halo included) along the east side of the stack carries the
 nets between the north pins and the logic in the south. The banks obstruct
 Metal1 to Metal4, so no vertical wire crosses the stack. Places are in the
-partition's own coordinates (R12, floorplan log of ``vdec_channel``).
+partition's own coordinates (R13, floorplan log of ``vdec_channel``).
 
 ===========  ===========  =====  ===================  ====================
 bank         orientation  pair   x, um                y, um
@@ -120,10 +123,10 @@ bank         orientation  pair   x, um                y, um
 
 Each read register stands in the row at the height of its own ``A_DOUT`` pin,
 just past the halo. The longest distance from pin to register is 24.7 um
-after placement, with a median of 22.4 um (R12, placement log of
-``vdec_channel``), and 38.1 um once the clock tree and repair have moved some
-(R12, finish log), against 35.7 um in release 1.5 (R10) and 28.5 um in release
-1.4 (R9, finish log of each).
+after placement, with a median of 22.4 um (R13, placement log of
+``vdec_channel``), and 35.3 um once the clock tree and repair have moved some
+(R13, finish log), against 38.1 um in release 1.7 (R12), 35.7 um in release
+1.5 (R10) and 28.5 um in release 1.4 (R9, finish log of each).
 
 All partition pins are on the east half of its edges (x 385.92 um and up).
 The south edge takes the clock, the reset and the ADC bus. The 122 north pins
@@ -131,7 +134,7 @@ stand only over pair 1's channel and over the corridor, never over a bank or
 its halo, because the north band has rows for their port buffers only there.
 The partition's pins stand where they stood in releases 1.1 to 1.4. Their
 places come from the partition's pin table, which the floorplan stage reads,
-and R12's layout and LEF equal that table pin by pin. The places below are
+and R13's layout and LEF equal that table pin by pin. The places below are
 rounded to the micron. In the mirrored ``u_chan2`` and ``u_chan3`` they are
 counted from the instance's east edge.
 
@@ -155,12 +158,12 @@ Top region and FIFO cluster
 The top's own logic sits mainly in the top region above ``u_chan1`` .. ``u_chan3``
 (from y 1,693.20 um to the north edge) and in the strip above ``u_chan0``.
 The region's height is held at 420 um by ``u_chan0``'s column and the FIFO
-cluster, where the top's cells alone would need 361.3 um (R12, floorplan log
+cluster, where the top's cells alone would need 361.3 um (R13, floorplan log
 of ``vdec``). The four FIFO SRAMs form a 2x2 cluster under the north edge, R0
 over MX, with their pins facing a shared 98.28-um channel. The cluster is
 centred over ``u_chan1`` .. ``u_chan3``, not on the die, because centred on
 the die it would reach over ``u_chan0``'s column. The output stream pins
-stand over the cluster (R12, floorplan log and floorplan check of ``vdec``).
+stand over the cluster (R13, floorplan log and floorplan check of ``vdec``).
 
 ===========  ===========  =======================  =======================
 FIFO         orientation  x, um                    y, um
@@ -184,22 +187,22 @@ clusters keep out of the bands in front of the address and control pins, and
 the route ECO refuses a delay cell placed more than 40 um from its load
 (design plan, section Pin contract).
 
-In R12 the repair found 421 of the four SRAMs' 1,128 input pins under 0.25 ns
-and gave them 711 delay cells, the farthest 57.5 um from its load, and the
-route ECO added none (R12, clock-tree and route ECO logs of ``vdec``). The
-floorplan check found the four bands free of fixed cells (R12). With the fill
+In R13 the repair found 404 of the four SRAMs' 1,128 input pins under 0.25 ns
+and gave them 675 delay cells, the farthest 56.9 um from its load, and the
+route ECO added none (R13, clock-tree and route ECO logs of ``vdec``). The
+floorplan check found the four bands free of fixed cells (R13). With the fill
 counted on every net, the SRAMs' input pins keep this worst hold slack and
-slew in functional mode (R12, ``make fill-timing``). Shift mode reads more
+slew in functional mode (R13, ``make fill-timing``). Shift mode reads more
 hold and no higher slew.
 
 ===========  ==============  =========  ==============  =========
 FIFO         hold, slow      slew,      hold, fast      slew,
                              slow                       fast
 ===========  ==============  =========  ==============  =========
-``u_fifo0``  +0.575 ns       0.309 ns   +0.216 ns       0.116 ns
-``u_fifo1``  +0.560 ns       0.298 ns   +0.168 ns       0.133 ns
-``u_fifo2``  +0.600 ns       0.349 ns   +0.246 ns       0.118 ns
-``u_fifo3``  +0.593 ns       0.278 ns   +0.237 ns       0.104 ns
+``u_fifo0``  +0.486 ns       0.326 ns   +0.202 ns       0.121 ns
+``u_fifo1``  +0.596 ns       0.297 ns   +0.248 ns       0.104 ns
+``u_fifo2``  +0.570 ns       0.338 ns   +0.231 ns       0.139 ns
+``u_fifo3``  +0.576 ns       0.260 ns   +0.227 ns       0.096 ns
 limit        0 ns            0.595 ns   0 ns            0.38 ns
 ===========  ==============  =========  ==============  =========
 
@@ -240,10 +243,10 @@ The pins stand where they stood in releases 1.1 to 1.4. Each level keeps its
 pin places in a committed pin table, written once from release 1.4's layouts,
 and the floorplan stage places every signal pin from it without running the
 pin placer (design plan, section Pin contract). The places above are the
-table's, rounded to the micron. R12's routed layout and the abstract
-``vdec.lef`` equal the table pin by pin, in layer and rectangle (R12, abstract
+table's, rounded to the micron. R13's routed layout and the abstract
+``vdec.lef`` equal the table pin by pin, in layer and rectangle (R13, abstract
 check). A chip floorplan made against any of releases 1.1 to 1.4 therefore
-fits release 1.7 as it is. One made against release 1.5 must take the pins
+fits release 1.8 as it is. One made against release 1.5 must take the pins
 listed below back to these places.
 
 Note that the output stream pins moved east with the FIFO cluster in release
@@ -254,7 +257,7 @@ Pins that move against release 1.5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.5 let the pin placer place the pins afresh on its new netlists,
-each within its edge, its layer and its group's range. Releases 1.6 and 1.7
+each within its edge, its layer and its group's range. Releases 1.6 to 1.8
 put them back, so against release 1.5's routed layouts (R10) 213 of the top's
 240 signal pins move, by up to 77.8 um (bit 3 of every ADC bus). Every pin keeps
 its name, edge, layer and size and moves only along its edge. The moves below
@@ -325,39 +328,40 @@ the tester.
 =====================================================  ======  =======  =================  =================================
 figure                                                 corner  limit    value              run
 =====================================================  ======  =======  =================  =================================
-insertion delay, ``vclk`` pin to any register or SRAM  slow    5.1 ns   3.515 ns           R12, flat timing
-insertion delay, ``vclk`` pin to any register or SRAM  fast    5.1 ns   1.595 ns           R12, flat timing
-skew between partition and top port registers          slow    0.8 ns   0.528 .. 0.651 ns  R12, flat timing
-skew between partition and top port registers          fast    0.8 ns   0.235 .. 0.292 ns  R12, flat timing
-mean clock latency of the top's registers              slow    \-       3.115 ns           R12, sign-off of ``vdec``
-mean clock latency of the top's registers              fast    \-       1.351 ns           R12, sign-off of ``vdec``
-mean latency inside the partition, from its clock pin  slow    2.0 ns   1.600 ns           R12, sign-off of ``vdec_channel``
-mean latency inside the partition, from its clock pin  fast    \-       0.661 ns           R12, sign-off of ``vdec_channel``
-port registers from their mean, partition              slow    0.5 ns   0.081 ns           R12, sign-off of ``vdec_channel``
-port registers from their mean, top, ``vclk``          slow    0.5 ns   0.215 ns           R12, sign-off of ``vdec``
-port registers from their mean, top, ``rclk``          slow    1.11 ns  0.136 ns           R12, sign-off of ``vdec``
+insertion delay, ``vclk`` pin to any register or SRAM  slow    5.1 ns   3.123 ns           R13, flat timing
+insertion delay, ``vclk`` pin to any register or SRAM  fast    5.1 ns   1.424 ns           R13, flat timing
+skew between partition and top port registers          slow    0.8 ns   0.271 .. 0.378 ns  R13, flat timing
+skew between partition and top port registers          fast    0.8 ns   0.171 .. 0.224 ns  R13, flat timing
+mean clock latency of the top's registers              slow    \-       2.748 ns           R13, sign-off of ``vdec``
+mean clock latency of the top's registers              fast    \-       1.196 ns           R13, sign-off of ``vdec``
+mean latency inside the partition, from its clock pin  slow    2.0 ns   1.466 ns           R13, sign-off of ``vdec_channel``
+mean latency inside the partition, from its clock pin  fast    \-       0.608 ns           R13, sign-off of ``vdec_channel``
+port registers from their mean, partition              slow    0.5 ns   0.063 ns           R13, sign-off of ``vdec_channel``
+port registers from their mean, top, ``vclk``          slow    0.5 ns   0.162 ns           R13, sign-off of ``vdec``
+port registers from their mean, top, ``rclk``          slow    1.11 ns  0.228 ns           R13, sign-off of ``vdec``
 =====================================================  ======  =======  =================  =================================
 
-The partition's tree is 0.135 ns shorter than release 1.4's (1.735 ns in R9,
-sign-off of ``vdec_channel_eco1``) and 0.140 ns longer than release 1.5's
+The partition's tree is 0.269 ns shorter than release 1.4's (1.735 ns in R9,
+sign-off of ``vdec_channel_eco1``) and 0.006 ns longer than release 1.5's
 (1.460 ns in R10). The flat skew at the slow corner was 0.201 .. 0.302 ns in
-R9 and 0.403 .. 0.484 ns in R10, and is now as above, within the 0.8-ns limit.
+R9, 0.403 .. 0.484 ns in R10 and 0.528 .. 0.651 ns in R12, and is now as above,
+within the 0.8-ns limit.
 The clock reaches the port registers at both ends of the paths across the
-partition pins as follows, in ns from the ``vclk`` pin (R12, flat timing). The
+partition pins as follows, in ns from the ``vclk`` pin (R13, flat timing). The
 functional and shift modes give the same figures.
 
 ===========  ======  ==========================  ======================  =====
 instance     corner  partition's port registers  top's port registers    skew
                      (mean)                      (mean)
 ===========  ======  ==========================  ======================  =====
-``u_chan0``  slow    2.920 .. 2.982 (2.960)      3.321 .. 3.448 (3.387)  0.528
-``u_chan1``  slow    2.837 .. 2.898 (2.877)      3.294 .. 3.486 (3.412)  0.649
-``u_chan2``  slow    2.839 .. 2.901 (2.879)      3.341 .. 3.491 (3.418)  0.651
-``u_chan3``  slow    2.895 .. 2.957 (2.935)      3.341 .. 3.448 (3.394)  0.552
-``u_chan0``  fast    1.270 .. 1.297 (1.287)      1.444 .. 1.505 (1.472)  0.235
-``u_chan1``  fast    1.229 .. 1.256 (1.246)      1.435 .. 1.521 (1.480)  0.292
-``u_chan2``  fast    1.230 .. 1.257 (1.247)      1.463 .. 1.522 (1.487)  0.292
-``u_chan3``  fast    1.258 .. 1.285 (1.275)      1.455 .. 1.505 (1.477)  0.247
+``u_chan0``  slow    2.806 .. 2.846 (2.831)      2.876 .. 3.077 (3.000)  0.271
+``u_chan1``  slow    2.715 .. 2.755 (2.740)      2.947 .. 3.093 (3.029)  0.378
+``u_chan2``  slow    2.717 .. 2.757 (2.742)      2.947 .. 3.088 (3.046)  0.371
+``u_chan3``  slow    2.770 .. 2.810 (2.795)      2.947 .. 3.090 (3.017)  0.321
+``u_chan0``  fast    1.205 .. 1.230 (1.217)      1.248 .. 1.376 (1.314)  0.171
+``u_chan1``  fast    1.161 .. 1.186 (1.173)      1.292 .. 1.385 (1.334)  0.224
+``u_chan2``  fast    1.162 .. 1.188 (1.174)      1.292 .. 1.383 (1.346)  0.221
+``u_chan3``  fast    1.189 .. 1.214 (1.201)      1.282 .. 1.384 (1.324)  0.195
 ===========  ======  ==========================  ======================  =====
 
 ``make clock-tree`` counts the buffers and inverters on each routed level's
@@ -366,25 +370,25 @@ from the upper tree, and the clock gates. Release 1.4's figures come from the
 same count on R9's layouts (the ECO'd partition and release 1.3's top).
 
 =========  ===================================  ===================================  ===================================
-level      release 1.4 (R9 layouts)             release 1.5 (R10)                    release 1.7 (R12)
+level      release 1.4 (R9 layouts)             release 1.5 (R10)                    release 1.8 (R13)
 =========  ===================================  ===================================  ===================================
-partition  731 (532 leaf, 199 upper), 57 gates  762 (561 leaf, 201 upper), 67 gates  789 (578 leaf, 211 upper), 67 gates
-top        648 (420 leaf, 228 upper), 66 gates  686 (444 leaf, 242 upper), 66 gates  726 (433 leaf, 293 upper), 66 gates
+partition  731 (532 leaf, 199 upper), 57 gates  762 (561 leaf, 201 upper), 67 gates  775 (584 leaf, 191 upper), 67 gates
+top        648 (420 leaf, 228 upper), 66 gates  686 (444 leaf, 242 upper), 66 gates  723 (452 leaf, 271 upper), 66 gates
 =========  ===================================  ===================================  ===================================
 
 Release 1.5's trees grew over release 1.4's. The partition's also serves the
 ten new gates, each with a tree of its own below it, and 50 spare flops, and
-the top's serves 45 spare flops. Release 1.7's partition tree has 27 cells
-more than release 1.5's, and the top's upper tree 51 more. The cause was not
-traced. The worst clock slew at the typical corner is 65.2 ps in the partition
-and 67.4 ps at the top, against sign-off's 150 ps (R12, sign-off of each
+the top's serves 45 spare flops. Release 1.8's partition tree has 13 cells
+more than release 1.5's, and the top's upper tree 29 more. The cause was not
+traced. The worst clock slew at the typical corner is 62.9 ps in the partition
+and 59.4 ps at the top, against sign-off's 150 ps (R13, sign-off of each
 level).
 
 Clock gates
 ~~~~~~~~~~~
 
 Release 1.5 added ten clock gates to the partition, so each instance has 67,
-and none to the top, which keeps its 66 (R12, flat timing). Release 1.7 keeps
+and none to the top, which keeps its 66 (R13, flat timing). Release 1.8 keeps
 them. They gate 393 flops that hold in most cycles of the workload, each with
 a load condition that the RTL already has (design plan, section Clock
 gating):
@@ -404,14 +408,12 @@ Every enable comes from registers inside the partition, none through a port,
 and the top's registers that capture the partitions' outputs stay on the
 free-running clock. The flat run times each gate's enable against its own
 gate's clock in every instance. All 334 gates of the block are timed, and the
-least slack of a new gate is +1.533 ns (``u_overlap_gate``, every instance),
-and of any gate +0.565 ns (the top's ``u_fifo1.u_pre_gate``, a gate of
-release 1.4) at the slow corner (R12, ``make flat-timing``,
-``gate_enables.txt``). Scan shift opens every gate through its test enable,
-and no port changes its behaviour in any cycle. The released testbench passed
-unchanged on the RTL and on both levels' netlists except for its reset sweep
-(``test=vreset``), which fails on all three by the changed reset rule of the
-register port (R12, sign-off of each level, section Open items).
+least slack of a new gate is +1.672 ns (``u_overlap_gate``, every instance),
+and of any gate +0.862 ns (the top's ``u_hub.u_chan_rdata_gate``) at the slow
+corner (R13, ``make flat-timing``, ``gate_enables.txt``). Scan shift opens
+every gate through its test enable, and no port changes its behaviour in any
+cycle. The released testbench passed on the RTL and on both levels' netlists,
+every run (R13, sign-off of each level).
 
 Clock alignment
 ~~~~~~~~~~~~~~~
@@ -420,8 +422,8 @@ The specification counts the port budgets from the mean arrival of the clock
 at the block's registers, not from the clock pin. The chip's tree must
 therefore deliver the clock of the ADCs and of the packetizer about one mean
 latency later than it delivers ``vclk`` to the block's pin. For example, at
-the slow corner with the mean of 2.771 ns (R12, flat timing), a packetizer
-clocked at the same time as the block's ``vclk`` pin would lose about 2.8 ns
+the slow corner with the mean of 2.616 ns (R13, flat timing), a packetizer
+clocked at the same time as the block's ``vclk`` pin would lose about 2.6 ns
 of its 3.3 ns on ``out_data``, and ADCs clocked that way would change their
 data before the block samples it.
 
@@ -430,32 +432,32 @@ that alignment may be. Their arcs count from the ``vclk`` and ``rclk`` pins,
 so the chip's own timing run sees the block's registers where they are, and
 the chip needs no mean figure of its own. The check of the models clocks the
 ADCs, the packetizer and the register master with the register nearest the
-mean (slow corner 2.591 .. 2.952 ns early to late, fast corner 1.107 ..
-1.279 ns, after the block's ``vclk`` pin, R12) and gives them these slacks:
+mean (slow corner 2.437 .. 2.795 ns early to late, fast corner 1.044 ..
+1.210 ns, after the block's ``vclk`` pin, R13) and gives them these slacks:
 
 ========================  ===========  ===========  ===========  ===========
 port group                setup, slow  hold, slow   setup, fast  hold, fast
 ========================  ===========  ===========  ===========  ===========
-ADC inputs                +2.009       +0.676       +3.177       +0.214
-output stream             +0.697       +0.717       +2.166       +0.246
-register port             +17.574      +0.233       +18.608      +0.029
-scan pins                 +0.477       +0.519       +2.394       +0.143
+ADC inputs                +2.057       +0.623       +3.204       +0.180
+output stream             +0.779       +0.458       +2.224       +0.154
+register port             +17.686      +0.358       +18.664      +0.095
+scan pins                 +0.788       +0.463       +2.573       +0.146
 ========================  ===========  ===========  ===========  ===========
 
-(R12, ``make chip-views``, ``chip_timing.txt``, functional mode, the
+(R13, ``make chip-views``, ``chip_timing.txt``, functional mode, the
 models' slack.) Every group meets its budget at both corners. The scan pins
-keep +0.477 ns on ``scan_out[2]``, which chain 2 drives from ``u_chan0``'s
-chain 2. The flat layout under the same chip constraints reads +0.483 ns on
-that pin, and sign-off's flat run, which credits the clock path that the port
-register shares with its reference register, reads +0.622 ns on the group. In
+keep +0.788 ns on ``scan_out[17]``, which the top's own chain 17 drives. The
+flat layout under the same chip constraints reads +0.797 ns on that pin, and
+sign-off's flat run, which credits the clock path that the port register
+shares with its reference register, reads +0.876 ns on the group. In
 shift mode the scan pins keep about 20 ns (section Scan ports).
 
 A chip tree that clocks these devices earlier or later than the reference
 trades setup for hold on each group. Hold leaves the least room, because the
 minimum delays are 0 ns. At the fast corner the register port keeps
-0.029 ns, the scan pins 0.143 ns, the ADC inputs 0.214 ns and the output
-stream 0.246 ns. The chip should plan its tree against the means of 2.771 ns
-at the slow corner and 1.193 ns at the fast corner (R12, flat timing) and then
+0.095 ns, the scan pins 0.146 ns, the output stream 0.154 ns and the ADC
+inputs 0.180 ns. The chip should plan its tree against the means of 2.616 ns
+at the slow corner and 1.127 ns at the fast corner (R13, flat timing) and then
 close on the models.
 
 Resets
@@ -486,9 +488,9 @@ Power
 The block has one supply (``VDD``) and one ground (``VSS``). The SRAMs'
 ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` and their ``VSS!`` to
 ``VSS`` inside the block. Neither level has Metal5 straps. The table gives
-the grids of the R12 layouts, which are those of releases 1.4 to 1.6, and
+the grids of the R13 layouts, which are those of releases 1.4 to 1.7, and
 the supply pin shapes are those that the static IR check of each level's
-sign-off counted in R12.
+sign-off counted in R13.
 
 =========  ==========================================  ===========================================
 level      grid layers                                 supply pins
@@ -512,21 +514,21 @@ the ``VDD!`` span, a ``VSS`` strap over the gap, a ``VDD`` strap over the
 ``VDDARRAY!`` span and a ``VSS`` strap near the back edge, 19.4, 42.1, 82.1
 and 100.4 um from the pin edge. Each pair channel and the corridor get one
 ``VDD`` and one ``VSS`` strap as well, and every strap runs the height of the
-core (R12 layout). The straps
+core (R13 layout). The straps
 reach the strips by via stacks from Metal4. The power stage found every strip
 of every bank joined to a strap of its net, 68 ``VDD!``, 64 ``VDDARRAY!`` and
-68 ``VSS!`` strips a bank (R12, power stage log of ``vdec_channel``).
+68 ``VSS!`` strips a bank (R13, power stage log of ``vdec_channel``).
 
 The top's TopMetal2 straps cross the partition's TopMetal1 straps and join
 them by one TopVia2 at each crossing, 484 on each of ``u_chan1`` ..
-``u_chan3`` and 506 on ``u_chan0`` (R12 layout). The top's own TopMetal1
+``u_chan3`` and 506 on ``u_chan0`` (R13 layout). The top's own TopMetal1
 straps stay outside the partitions, whose abstract obstructs Metal1 to
 TopMetal1. The FIFO SRAMs take their supply from TopMetal2 too. Each TopMetal2
 strap drops a via stack (Via4, TopVia1 and TopVia2) onto every Metal4 supply
 stripe of its net that it crosses. Two more ``VDD`` straps, at y 1,997.73 and
 2,073.33 um, serve the ``VDD!`` and ``VDDARRAY!`` strips of the upper SRAMs,
 which the regular pitch misses. All 800 supply stripes of the four SRAMs have
-a stack (R12, power stage log of ``vdec``), 960 stacks in all (R12 layout).
+a stack (R13, power stage log of ``vdec``), 960 stacks in all (R13 layout).
 
 Signals use Metal1 to Metal5 at both levels. No strap enters the PLL
 keep-out.
@@ -539,17 +541,18 @@ straps. The chip's own drop up to those straps is outside this figure.
 =================  =======  ========  ==========================================
 level              limit    drop      run
 =================  =======  ========  ==========================================
-``vdec_channel``   1.5%     0.169%    R12, sign-off of ``vdec_channel``
-``vdec``           1.5%     0.102%    R12, sign-off of ``vdec``
+``vdec_channel``   1.5%     0.157%    R13, sign-off of ``vdec_channel``
+``vdec``           1.5%     0.128%    R13, sign-off of ``vdec``
 =================  =======  ========  ==========================================
 
-Both figures are on ``VDD``, and ``VSS`` reads less (0.127% and 0.101%). The
+Both figures are on ``VDD``, and ``VSS`` reads less (0.076% and 0.099%). The
 partition read 0.278% in releases 1.3 and 1.4, which the design plan, section
 Known weaknesses, traces to the solver's reading of decap supply pins that
-overlap by 5 nm, not to the grid. Release 1.7's layout reads 0.169%, with its
-worst node at a clock buffer (``clkbuf_leaf_173_vclk``) at x 157, y 1,549 um.
-Whether its decaps still overlap was not traced. The top's worst ``VDD`` node
-lies over ``u_chan1``, at x 1,184, y 862 um (R12, sign-off of each level).
+overlap by 5 nm, not to the grid. Release 1.8's layout reads 0.157%, with its
+worst node at a clock buffer (``clkbuf_leaf_0_u_assembly__0021_``) at x 484,
+y 914 um. Whether its decaps still overlap was not traced. The top's worst
+``VDD`` node lies at a clock buffer in the top region above ``u_chan1``, at
+x 1,099, y 1,875 um (R13, sign-off of each level).
 
 Power at the workload
 ~~~~~~~~~~~~~~~~~~~~~
@@ -559,35 +562,35 @@ sustained workload (``test=workload``) and leaves glitch power out. The top's
 check counts each partition instance at the partition's own figure. Release
 1.4's figures are those of its hand-off configurations in R9.
 
-======================================  ================  =================  =================
-figure                                  release 1.4 (R9)  release 1.5 (R10)  release 1.7 (R12)
-======================================  ================  =================  =================
-partition                               31.4 mW           29.19 mW           30.13 mW
-partition, clock power                  8.31 mW           7.71 mW            8.56 mW
-partition, sequential cells             19.29 mW          17.60 mW           17.63 mW
-partition, combinational cells          3.72 mW           3.74 mW            3.80 mW
-top's own (``vdec`` less four           12.5 mW           13.4 mW            13.3 mW
+======================================  ================  =================  =================  =================
+figure                                  release 1.4 (R9)  release 1.5 (R10)  release 1.7 (R12)  release 1.8 (R13)
+======================================  ================  =================  =================  =================
+partition                               31.4 mW           29.19 mW           30.13 mW           29.57 mW
+partition, clock power                  8.31 mW           7.71 mW            8.56 mW            8.07 mW
+partition, sequential cells             19.29 mW          17.60 mW           17.63 mW           17.62 mW
+partition, combinational cells          3.72 mW           3.74 mW            3.80 mW            3.74 mW
+top's own (``vdec`` less four           12.5 mW           13.4 mW            13.3 mW            13.1 mW
 partitions)
-top's own clock power                   4.43 mW           5.09 mW            4.91 mW
-``vdec`` in all                         138.3 mW          130.2 mW           133.8 mW
-======================================  ================  =================  =================
+top's own clock power                   4.43 mW           5.09 mW            4.91 mW            4.70 mW
+``vdec`` in all                         138.3 mW          130.2 mW           133.8 mW           131.3 mW
+======================================  ================  =================  =================  =================
 
 (Sign-off of ``vdec_channel_eco1`` and ``vdec_eco1`` in R9, of
-``vdec_channel`` and ``vdec`` in R10 and R12.) Against release 1.4 the
-partition draws 1.3 mW less (-4%) and the block 4.5 mW less (-3%). Against
-release 1.5 the partition draws 0.94 mW more, 0.85 mW of it clock power, and
-the block 3.6 mW more. The cause of the partition's rise was not traced.
+``vdec_channel`` and ``vdec`` in R10, R12 and R13.) Against release 1.4 the
+partition draws 1.8 mW less (-6%) and the block 7.0 mW less (-5%). Against
+release 1.5 the partition draws 0.38 mW more, 0.36 mW of it clock power, and
+the block 1.1 mW more. The cause of the partition's rise was not traced.
 
-The partition's goal is 25.1 mW, 20% under release 1.4, and R12's 30.13 mW
-misses it by 5.0 mW. After three attempts (run record PW2) the miss is
+The partition's goal is 25.1 mW, 20% under release 1.4, and R13's 29.57 mW
+misses it by 4.5 mW. After three attempts (run record PW2) the miss is
 listed in ``tb/pending`` with its best figure and cause. The gating rules
 gave ten gates and about 3.2 mW, as estimated before the RTL change (run
 record PW1). Half the flops that mostly hold (747 of 1,485) hold because the
 workload's data holds and have no load condition in the RTL, so the rules give
 them no gate. The spare cells take about 0.74 mW of the partition's figure
-(run record PW2). The top's own power rose by 0.8 mW over release 1.4's,
-most of it clock power, with its 45 spare flops on the tree. For the chip's
-supply plan the block draws 133.8 mW, or 111.5 mA on each rail at 1.2 V (R12,
+(run record PW2). The top's own power rose by 0.6 mW over release 1.4's,
+0.3 mW of it clock power, with its 45 spare flops on the tree. For the chip's
+supply plan the block draws 131.3 mW, or 109.45 mA on each rail at 1.2 V (R13,
 ``make ir-chip-feed``).
 
 Partition constraints and budgets
@@ -597,9 +600,9 @@ One constraint set serves all four partition instances. The partition is
 closed against one budget table, which gives the top's share of each
 ``vclk`` cycle on every partition port, counted from the mean clock arrival
 at the partition's port registers. The table was moved once, after the flat
-run of R2, and R6 to R12 closed both levels against it unchanged. The table
-below is the one in R12's hand-off views, which equals those of releases 1.4
-to 1.6.
+run of R2, and R6 to R13 closed both levels against it unchanged. The table
+below is the one in R13's hand-off views, which equals those of releases 1.4
+to 1.7.
 
 =======  ==================================================  ====  ===========  ===============
 group    ports                                               dir   top's share  partition's
@@ -625,26 +628,26 @@ The partition's share is the period (6.6138 ns) less the top's, before the
 The flat run confirms the single set in every context. It times the top and
 all four partition netlists together with their extracted parasitics, and it
 measures the time that the top takes on every partition port of every
-instance, counted as the budget counts it. In R12 every port fitted its share
-in every context, and the least margin was 0.220 ns, on ``u_chan1``'s
-``adc_data`` (2.980 ns of 3.2), against 0.125 ns in R10 and 0.076 ns in R9.
-The worst flat slack was +0.416 ns of setup at the slow corner and +0.096 ns
-of hold at the fast corner, both on the top's internal paths. The ``scan``
-groups kept +0.622 ns of setup (``u_chan3``'s and the top's, which share the
-path) and the top's ``scan`` group +0.132 ns of hold. On the partitions'
-internal paths the least was +0.505 ns of setup and +0.132 ns of hold. The
-top's ``out_`` group kept +0.696 ns of setup and +0.264 ns of hold (R12, flat
-timing). The worst flat slack was +0.072 ns of setup and +0.049 ns of hold in
-R10, and +0.220 ns and +0.066 ns in R9. The run record of R3 gives the slack
+instance, counted as the budget counts it. In R13 every port fitted its share
+in every context, and the least margin was 0.121 ns, on ``u_chan3``'s
+``pix_data`` (3.179 ns of 3.3), against 0.220 ns in R12, 0.125 ns in R10 and
+0.076 ns in R9. The worst flat slack was +0.463 ns of setup at the slow corner
+and +0.122 ns of hold at the fast corner, both on the partitions' internal
+paths. The top's internal paths kept +0.466 ns of setup and +0.145 ns of hold.
+The ``scan`` groups kept at least +0.876 ns of setup and +0.148 ns of hold,
+both on the top's group. The top's ``out_`` group kept +0.778 ns of setup and
++0.191 ns of hold (R13, flat timing). The worst flat slack was +0.416 ns of
+setup and +0.096 ns of hold in R12, +0.072 ns and +0.049 ns in R10, and
++0.220 ns and +0.066 ns in R9. The run record of R3 gives the slack
 of every instance and port group before and after the rebudget.
 
 Hand-off views
 --------------
 
-The hand-off views of release 1.7 are those that ``make views`` writes
+The hand-off views of release 1.8 are those that ``make views`` writes
 under ``build/views/``, one folder for each level, from the routed and filled
 layouts of both levels. The top's GDS view becomes the top's GDS once it is
-seen to hold the partition four times and the SRAMs (R12, ``vdec_channel``
+seen to hold the partition four times and the SRAMs (R13, ``vdec_channel``
 4 times and ``RM_IHPSG13_1P_256x64_c2_bm_bist`` 4 times). ``make views`` then
 runs the abstract check and ``make chip-views``, which writes the five timing
 models of ``vdec`` from the flat netlists and extractions and checks them in a
@@ -682,13 +685,13 @@ budget table   partition           ``vdec_channel/vdec_channel.budget.csv``
 The GDS of the top holds the partition's layout as a cell of its own, placed
 four times, and the chip's merge needs nothing else. Sign-off's LVS of the
 top takes the partition as a black box, and accepts it only because the
-partition's own sign-off passed LVS on the same GDS (R12). The LEF abstract
+partition's own sign-off passed LVS on the same GDS (R13). The LEF abstract
 gives the partition's size (771.84 x 1,663.2 um), its 134 signal pins on
 Metal4, obstructions over the whole outline on Metal1 to TopMetal1, and
 ``VDD`` and ``VSS`` as 11 TopMetal1 straps each, which is how the top joins
-them from TopMetal2 (R12, partition LEF). The top's layout was made with this
+them from TopMetal2 (R13, partition LEF). The top's layout was made with this
 abstract, and sign-off of ``vdec`` found no difference between it and the
-partition's views (R12, macros check).
+partition's views (R13, macros check).
 
 The netlists are the routed ones, with the scan chains, the clock tree, the
 spare cells and the decap cells in the free rows, and without fill cells. The
@@ -700,7 +703,7 @@ slow corner and 0.88 times at the fast corner, and the resistance is left as
 it is. A timing run with these files therefore repeats sign-off's parasitics
 with the fill added. The logic spares' 2,450 open outputs (500 in each
 partition and 450 at the top) drive no net, and the flat run lists 2,451
-drivers without parasitics, none of them with a load, against one in R9 (R12
+drivers without parasitics, none of them with a load, against one in R9 (R13
 and R9, flat timing). The SDC files are the committed constraints as sign-off
 reads them on the routed design, one for each mode, with every port budget
 bound to the register pin at the mean clock arrival. The reasons for the
@@ -715,12 +718,12 @@ times the top alone through these views and sets the result beside the flat
 run of the same layouts. The port budgets count from the register nearest
 the mean clock arrival. The view run sees only the top's own registers and
 finds that register among them, so the flat run now counts from the same
-register, and both runs time every group from one clock edge. In R12 the
+register, and both runs time every group from one clock edge. In R13 the
 views read every group of every instance, ``adc`` and ``scan`` included, at
-most 0.011 ns better and 0.005 ns worse than the flat run did, in both modes
-and at both corners, against the check's 0.030 ns (R12, ``make
+most 0.005 ns better and 0.004 ns worse than the flat run did, in both modes
+and at both corners, against the check's 0.030 ns (R13, ``make
 model-timing``). The flat layout's own reference register, found among all
-registers, clocks 0.348 to 0.403 ns earlier at the slow corner. In R10 the
+registers, clocks 0.154 to 0.165 ns earlier at the slow corner. In R10 the
 flat run still counted from its own reference, and the 0.26 to 0.30 ns by
 which the views read the ``adc`` and ``scan`` groups differently came from
 that, not from errors in the views.
@@ -739,7 +742,7 @@ Placing the block
 The abstract is the macro ``vdec`` of class BLOCK, 3,167.52 x 2,120.58 um
 with its origin at the south-west corner. It has 240 signal pins, 155 on
 Metal4 on the south and north edges and 85 on Metal3 on the east edge, with
-the names, directions and shapes of the routed top (R12, abstract check). The
+the names, directions and shapes of the routed top (R13, abstract check). The
 block may be placed as drawn or mirrored about either axis (``N``, ``FN``,
 ``FS`` and ``S``), and the abstract says so (``SYMMETRY X Y``). Its width is
 6,599 tracks of 0.48 um and its height 5,049 of 0.42 um, so a copy whose
@@ -756,13 +759,13 @@ therefore route over the block on no layer, except in two kinds of opening.
 The first is the keep-out, the 400 x 400 um square at the south-west corner.
 The second is the strip between each end of a ``VDD`` or ``VSS`` strap and
 the block's edge on TopMetal2 (see below). Neither holds a shape of the
-block, as the abstract check confirms on the merged GDS (R12).
+block, as the abstract check confirms on the merged GDS (R13).
 
 PLL and keep-out
 ~~~~~~~~~~~~~~~~
 
 The keep-out is part of the block's outline and area, but the block draws
-nothing in it on any layer and its abstract obstructs nothing there (R12,
+nothing in it on any layer and its abstract obstructs nothing there (R13,
 abstract check). The chip places the video PLL with its guard ring in that
 square and may route to it on every layer, Metal1 to TopMetal2. The PLL's
 output reaches the block's ``vclk`` pin, which with ``vrst_n`` stands on the
@@ -774,7 +777,7 @@ The abstract gives the block's footprint, the outline without the keep-out,
 on the overlap layer, so a PLL placed in the keep-out does not overlap the
 block for the chip's checks. Its SIZE still covers the whole rectangle. The
 chip's shapes in the keep-out must keep each layer's spacing to the block's
-nearest shapes, which lie this far outside its edge (R12, abstract check on
+nearest shapes, which lie this far outside its edge (R13, abstract check on
 the merged GDS):
 
 ==================================  ==========
@@ -799,7 +802,7 @@ Supply
 ``VDD`` and ``VSS`` are pins whose shapes are the top's TopMetal2 straps, 32
 of ``VDD`` and 30 of ``VSS``, each 3.2 um wide, running east to west at a
 pitch of 75.6 um for each net, with four more and two short ones where the
-FIFO SRAMs and the keep-out need them (R12, abstract). Of the 62, 59 end 0.96
+FIFO SRAMs and the keep-out need them (R13, abstract). Of the 62, 59 end 0.96
 um short of the east edge, and three short ones end inside the block, at x
 400, 456.16 and 796.36 um. Those above the keep-out start 0.96 um from the
 west edge, and those beside it start at x 402 um (one at 755.36 um). The
@@ -810,11 +813,11 @@ the east, from the west or through the keep-out. The chip's TopMetal2 may not
 cross the block elsewhere, and nothing lies above TopMetal2.
 
 Sign-off feeds the straps along their whole length, which the chip cannot.
-Fed only at the strap ends, the top drops 0.636% on ``VDD`` and 0.624% on
-``VSS`` at the workload's 133.8 mW, against sign-off's 0.102%, with 111.5 mA
-on each rail and at most 5.0 mA at one strap end (R12, ``make
-ir-chip-feed``). With the partition's own 0.169% (R12, sign-off of
-``vdec_channel``) the block then takes about 0.81% of the specification's 3%
+Fed only at the strap ends, the top drops 0.624% on ``VDD`` and 0.613% on
+``VSS`` at the workload's 131.3 mW, against sign-off's 0.128%, with 109.45 mA
+on each rail and at most 4.9 mA at one strap end (R13, ``make
+ir-chip-feed``). With the partition's own 0.157% (R13, sign-off of
+``vdec_channel``) the block then takes about 0.78% of the specification's 3%
 a rail, and the chip's grid up to the strap ends may drop about 2.2%.
 
 Metal fill
@@ -828,25 +831,25 @@ and decap cells fill the free rows. The chip's fill must not enter the
 outline, except in the keep-out and, on TopMetal2, in the open strap-end
 strips, which the abstract leaves open. Sign-off judged the density of the
 assembled block, as the chip receives it, on every global figure and every
-800-um window, and it passed (R12, sign-off of ``vdec``, density deck):
+800-um window, and it passed (R13, sign-off of ``vdec``, density deck):
 
 ==========  ==============  ===========
 layer       rule, global    ``vdec``
 ==========  ==============  ===========
-Activ       35 .. 55%       38.99%
-GatPoly     15% or more     21.27%
-Metal1      35 .. 60%       41.77%
-Metal2      35 .. 60%       37.79%
-Metal3      35 .. 60%       38.97%
-Metal4      35 .. 60%       40.62%
-Metal5      35 .. 60%       37.02%
-TopMetal1   25 .. 70%       38.28%
+Activ       35 .. 55%       38.96%
+GatPoly     15% or more     21.30%
+Metal1      35 .. 60%       41.76%
+Metal2      35 .. 60%       37.97%
+Metal3      35 .. 60%       39.52%
+Metal4      35 .. 60%       41.23%
+Metal5      35 .. 60%       37.91%
+TopMetal1   25 .. 70%       38.30%
 TopMetal2   25 .. 70%       46.92%
 ==========  ==============  ===========
 
 No fill of the block lies within 3 um of the keep-out, of a strap-end strip
 or of the outline, on any layer, Activ included. The abstract check stops on
-fill inside that halo (R12, abstract check on the merged GDS). The chip's
+fill inside that halo (R13, abstract check on the merged GDS). The chip's
 fill treats the block's obstructions as drawn metal, as for any hard block,
 and keeps the filler-to-metal spacing from them (MFil.c 0.42 um, TM1Fil.c
 and TM2Fil.c 3 um). It may fill the keep-out, the strips and its own area
@@ -861,15 +864,15 @@ grounded metal. Sign-off's own extraction leaves it out, so the project
 times each level and the block flat on four extractions, without fill, with
 fill on every net, and with clock and data nets filled apart, and every
 timing target holds on all four (design plan, section Metal fill). The
-worst case of the four is what the block keeps (R12, ``make fill-timing``):
+worst case of the four is what the block keeps (R13, ``make fill-timing``):
 
 ========================  ===========  ===========================
 figure                    no fill      worst of the four
 ========================  ===========  ===========================
-flat setup, slow          +0.440 ns    +0.416 ns (fill on all nets)
-flat hold, fast           +0.096 ns    +0.096 ns (every variant)
-partition setup, slow     +0.543 ns    +0.505 ns (fill on all nets)
-partition hold, fast      +0.102 ns    +0.100 ns (fill on clocks)
+flat setup, slow          +0.496 ns    +0.463 ns (fill on all nets)
+flat hold, fast           +0.102 ns    +0.102 ns (no fill)
+partition setup, slow     +0.496 ns    +0.463 ns (fill on all nets)
+partition hold, fast      +0.102 ns    +0.091 ns (fill on clocks)
 ========================  ===========  ===========================
 
 The SPEF files carry no net of the fill: each fill shape's capacitance is
@@ -896,9 +899,9 @@ model                mode    corner  use
 An input has a setup and a hold arc to its clock pin, an output a
 clock-to-output arc from its clock pin, and ``vclk`` and ``rclk`` carry the
 block's insertion delay as ``min_clock_tree_path`` and
-``max_clock_tree_path``. With a sharp rising edge at the pin that is 2.42 to
-3.29 ns on ``vclk`` at the slow corner and 1.04 to 1.50 ns at the fast
-corner, and 1.80 to 2.10 ns and 0.77 to 0.91 ns on ``rclk`` (R12, models).
+``max_clock_tree_path``. With a sharp rising edge at the pin that is 2.28 to
+3.04 ns on ``vclk`` at the slow corner and 0.97 to 1.34 ns at the fast
+corner, and 1.52 to 1.88 ns and 0.63 to 0.83 ns on ``rclk`` (R13, models).
 
 The setup and hold arcs hold the specification's 5% on-chip variation
 already. The clock-to-output arcs hold none, so the chip's cell-delay
@@ -912,14 +915,14 @@ budgets assume.
 The check of the models times a chip netlist that holds only ``vdec`` with the
 specification's port delays, and the flat layout under the same constraints,
 and compares every data pin's setup and hold slack at the slow, typical and
-fast corners in both modes. In R12 every pin of every model lay within 22.4 ps
+fast corners in both modes. In R13 every pin of every model lay within 18.8 ps
 of the flat layout (``scan_in[17]`` at the slow corner), and the check allows
-30 ps (R12, ``make chip-views``). The design plan, section Chip views, derives
+30 ps (R13, ``make chip-views``). The design plan, section Chip views, derives
 that tolerance. The check compares the model with the flat layout only, and
 does not judge the sign of the slack (see Clock alignment). Note that the
-sign-off flat run reads some groups up to 0.269 ns better than a chip will
-(the ``reg_`` group's hold at the slow corner, and 0.139 ns on the ``scan``
-group's setup and 0.079 ns on ``out_`` hold at the slow corner, R12). It
+sign-off flat run reads some groups up to 0.230 ns better than a chip will
+(the ``reg_`` group's hold at the slow corner, and 0.079 ns on the ``scan``
+group's setup and on ``out_`` hold at the slow corner, R13). It
 credits the clock path that a port register shares with its reference
 register, and the chip's devices share none.
 
@@ -932,16 +935,16 @@ tester drives ``scan_en`` and ``test_mode`` high and both clocks at 25 MHz,
 and the specification gives the tester 40% of the 40-ns period on every pin
 (16 ns). The chip times shift with ``vdec_shift_slow`` and
 ``vdec_shift_fast``, whose arcs hold the same case analysis. In the check of
-the models the scan pins keep +20.509 ns of setup at the slow corner and
-+0.143 ns of hold at the fast corner, the other pins at least +21.237 ns and
-+0.029 ns (R12, ``make chip-views``, shift mode). In functional mode the
+the models the scan pins keep +20.569 ns of setup at the slow corner and
++0.146 ns of hold at the fast corner, the other pins at least +21.349 ns and
++0.095 ns (R13, ``make chip-views``, shift mode). In functional mode the
 scan pins are held to the same 40% of the ``vclk`` period, which they meet
-with +0.477 ns at the slow corner in a chip context (section Clock
+with +0.788 ns at the slow corner in a chip context (section Clock
 alignment), and the chip holds ``scan_en`` and ``test_mode`` low.
 
 Each of the top's own chains (16 to 19) starts behind an input buffer placed
 in the row at its ``scan_in`` pin, as each partition chain starts behind one
-at the partition's pin (R12, placement log of ``vdec``).
+at the partition's pin (R13, placement log of ``vdec``).
 Without it, repair had buffered ``scan_in[17]`` beside its first flop, 640 um
 from the pin, and that pin's model read 41 ps off the flat layout in a trial
 (design plan, section Pin contract).
@@ -956,10 +959,10 @@ What the models leave out
   synchronizers within one ``vclk`` period, counted without clock latency.
   The models' reset arcs count from the clock pin, so they read more slack
   than the block has, by up to the insertion delay of the reset's clock
-  (``vrst_n`` +7.807 ns against the flat run's +6.047 ns at the slow corner,
-  R12, ``make chip-views``). Both resets assert asynchronously, so the
+  (``vrst_n`` +7.556 ns against the flat run's +6.053 ns at the slow corner,
+  R13, ``make chip-views``). Both resets assert asynchronously, so the
   chip should not read the models' reset slack. Counted from the block's
-  pin, the flat run leaves +6.047 ns at the slow corner and +6.397 ns at the
+  pin, the flat run leaves +6.053 ns at the slow corner and +6.398 ns at the
   fast corner, and that is what the chip's reset wiring up to the pin may
   take.
 * ``scan_en`` and ``test_mode``, which each mode holds constant. In ``func``
@@ -1006,25 +1009,25 @@ Since release 1.6 the boxes kept free in front of the FIFO SRAMs' address and
 control pins cut the band between the SRAMs into more pieces, so the top's
 rows give 57 grid points, against 47 in release 1.5, of which 45 remain once
 those that others cover are dropped. The pocket, the south strip and the
-channels hold only the clock trunk, reset and port buffers and take none (R12,
+channels hold only the clock trunk, reset and port buffers and take none (R13,
 placement log of each level).
 
 =========  ========  ===========  =========================  ==========================
 level      clusters  spare cells  cells without the spares   farthest logic cell from
                                                              a cluster
 =========  ========  ===========  =========================  ==========================
-partition  50        750 (2.6%)   28,710                     97.1 um
-top        45        675 (6.7%)   10,083                     96.6 um
+partition  50        750 (2.6%)   28,781                     98.5 um
+top        45        675 (6.6%)   10,180                     96.6 um
 =========  ========  ===========  =========================  ==========================
 
-(R12, floorplan check of each level, at placement.) The check holds every
+(R13, floorplan check of each level, at placement.) The check holds every
 logic cell within 100 um of a cluster, with 10 um for the cluster's own size.
-At the top it leaves out the 99 cells of its blocked zones (the pocket, the
+At the top it leaves out the 104 cells of its blocked zones (the pocket, the
 south strip and the channels). Its self-test takes one cluster (``SPARE_32``)
-out of the placed partition and sees the check fail, with 264 cells beyond
-reach (R12, ``make check-floorplan-selftest``). Sign-off's size check counts the
-synthesized netlist, which holds no spares (25,687 cells in the partition and
-6,951 at the top, buffers and ties aside, R12, sign-off of each level).
+out of the placed partition and sees the check fail, with 295 cells beyond
+reach (R13, ``make check-floorplan-selftest``). Sign-off's size check counts the
+synthesized netlist, which holds no spares (25,698 cells in the partition and
+6,951 at the top, buffers and ties aside, R13, sign-off of each level).
 
 Every spare is named by its cluster, its cell and its number, from
 ``SPARE_00`` upwards at each level, for example ``SPARE_07_nand2_1``,
@@ -1052,18 +1055,18 @@ level      clock   spare flops  chains
 =========  ======  ===========  ======================================================
 partition  vclk    50           12, 7, 12 and 19 in the instance's chains 0 .. 3
 top        vclk    41           21, 7 and 13 in chains 16 .. 18
-top        rclk    4            chain 19, from ``SPARE_18``, ``25``, ``30`` and ``31``,
-                                9.0 to 64.2 um from a register of the port
+top        rclk    4            chain 19, from ``SPARE_20``, ``25``, ``30`` and ``31``,
+                                9.7 to 70.7 um from a register of the port
 =========  ======  ===========  ======================================================
 
 The clocks come from the floorplan check of each level and the placement log
 of ``vdec``, and the counts by chain were taken from the routed netlist of
-each level (R12). The number of the top's spare flops on ``rclk`` follows the
+each level (R13). The number of the top's spare flops on ``rclk`` follows the
 legalized places of the register port's registers, and was 4 to 7 in trial
-builds (design plan, section Known weaknesses). R12 moved four. The floorplan
+builds (design plan, section Known weaknesses). R13 moved four. The floorplan
 check therefore holds each spare flop to the rule, not to a count, and found
 the four on ``rclk`` in the clusters within 100 um of the port's 98 registers
-and the others on ``vclk`` (R12).
+and the others on ``vclk`` (R13).
 
 A metal-only change that uses a logic spare cuts its inputs from the tie net
 and joins them to the new logic, and connects its output. One that uses a
@@ -1137,20 +1140,20 @@ The SRAMs are not in the chains. They are tested by BIST.
 =========  ===========  ========  ========================
 chains     level        clock     flops in each chain
 =========  ===========  ========  ========================
-0 .. 3     ``u_chan0``  ``vclk``  954, 954, 954, 952
-4 .. 7     ``u_chan1``  ``vclk``  954, 954, 954, 952
-8 .. 11    ``u_chan2``  ``vclk``  954, 954, 954, 952
-12 .. 15   ``u_chan3``  ``vclk``  954, 954, 954, 952
+0 .. 3     ``u_chan0``  ``vclk``  954, 954, 954, 953
+4 .. 7     ``u_chan1``  ``vclk``  954, 954, 954, 953
+8 .. 11    ``u_chan2``  ``vclk``  954, 954, 954, 953
+12 .. 15   ``u_chan3``  ``vclk``  954, 954, 954, 953
 16 .. 18   top          ``vclk``  845, 844, 840
 19         top          ``rclk``  102
 =========  ===========  ========  ========================
 
-The chains hold 17,887 flops in all, 245 of them spare flops (R12, scan shift
-check). Each partition's chains hold 3,814 flops, 50 of them spares, the top's
+The chains hold 17,891 flops in all, 245 of them spare flops (R13, scan shift
+check). Each partition's chains hold 3,815 flops, 50 of them spares, the top's
 ``vclk`` chains 2,529 with 41 spares, and chain 19 holds 98 ``rclk`` registers
 and 4 spares (section Spare cells). The stitch balances the chains by place,
 so a chain's length follows its spares only in sum. The check shifts 1,210
-cycles through every chain and passes (R12).
+cycles through every chain and passes (R13).
 
 In shift mode the tester drives ``scan_en`` and ``test_mode`` high and both
 clocks at 25 MHz. ``test_mode`` bypasses the reset synchronizers, so
@@ -1162,71 +1165,60 @@ is not timed.
 Open items
 ----------
 
-Neither level signs off in R12. The partition is open on its power goal and
-the top on the partition's verdict, and both levels on the top bench's reset
-sweep. The die's aspect ratio, which release 1.0 missed, is within the
-specification's window (1.494:1, R12). These items stay open, each with its
-figure.
+Neither level signs off in R13. The partition is open on its power goal alone
+and the top on the partition's verdict. The die's aspect ratio, which release
+1.0 missed, is within the specification's window (1.494:1, R13). These items
+stay open, each with its figure.
 
 +----------------------------------------------------------------+------------------------+----------------------+
 | item                                                           | figure                 | run                  |
 +================================================================+========================+======================+
-| The partition misses its power goal at the workload after      | 30.13 mW against       | R12, sign-off of     |
+| The partition misses its power goal at the workload after      | 29.57 mW against       | R13, sign-off of     |
 | three attempts (run record PW2), because half the flops that   | 25.1 mW                | ``vdec_channel``     |
 | mostly hold have no load condition to gate on. Its sign-off is |                        |                      |
 | open on it, and so is the top's, which reads the partition's   |                        |                      |
 | verdict. It is listed in ``tb/pending``.                       |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The top bench's reset sweep (``test=vreset``) holds that a     | points 24 to 32 of the | R12, sign-off of     |
-| read acknowledged after ``vrst_n`` falls returns the reset     | sweep (10 errors), on  | ``vdec`` and         |
-| value. Because ``vrst_n`` reaches the register port only       | the RTL and both       | ``vdec_channel``     |
-| through a synchronizer on ``rclk`` (section Resets), an        | netlists               |                      |
-| acknowledge may still rise on the first two ``rclk`` edges     |                        |                      |
-| after ``vrst_n`` falls, so the points with ``vrst_n`` 11 to    |                        |                      |
-| 64 ns before the acknowledge fail. The bench is held to its    |                        |                      |
-| released text, so the bench and gate-level checks of both      |                        |                      |
-| levels fail on this run alone, and coverage and mutants, which |                        |                      |
-| sign-off takes only from runs that all pass, are not judged.   |                        |                      |
-| It is listed in ``tb/pending``.                                |                        |                      |
-+----------------------------------------------------------------+------------------------+----------------------+
-| The top region stays far under the planned utilization,        | 45.4% placed, 62%      | R12, floorplan check |
+| The top region stays far under the planned utilization,        | 45.6% placed, 62%      | R13, floorplan check |
 | because its height is set by ``u_chan0``'s column over the     | planned                | of ``vdec``          |
 | keep-out and by the FIFO cluster, not by the top's cells. The  |                        |                      |
 | floorplan check fails on it, and it is listed in               |                        |                      |
 | ``tb/pending``.                                                |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The partition is routed above the planned utilization. Its     | 66.2% routed, 61.3%    | R12, sign-off of     |
+| The partition is routed above the planned utilization. Its     | 65.7% routed, 61.4%    | R13, sign-off of     |
 | outline is held to the partition's area goal, and the cells    | placed, 62% planned    | ``vdec_channel``,    |
 | at the planned floorplan utilization would need a height of    |                        | floorplan log and    |
-| about seven more rows (R12). The routed figure is              |                        | floorplan check      |
-| sign-off's 520,873 um2 of cells, spares included, over the     |                        |                      |
+| about seven more rows (R13). The routed figure is              |                        | floorplan check      |
+| sign-off's 517,256 um2 of cells, spares included, over the     |                        |                      |
 | floorplan's 786,731 um2 of rows. The placed figure is within   |                        |                      |
 | the floorplan check's window.                                  |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| Sign-off does not judge mutants or coverage at either level,   | partition 28 of 30 and | CI dry run of        |
-| since the held run ``test=vreset`` fails (section Open items). | 20 of 20, top 27 of 30 | 2c9ac0b, make        |
-| Without that run, as a diagnostic, every draw passes and some  | and 16 of 20           | function-without-    |
-| mutants survive: at the partition ``u_assembly.tag7`` and      |                        | vreset               |
-| ``u_sync.run`` never reset, which load their reset value at    |                        |                      |
-| the first clock edge inside any reset, and at the top three of |                        |                      |
-| the main draw and four of the control draw (run record R12).   |                        |                      |
+| Sign-off's coverage and mutant checks pass at both levels, and | coverage: partition    | R13, sign-off of     |
+| some mutants survive. At the partition they are                | 98.6% of lines and     | ``vdec_channel`` and |
+| ``u_assembly.tag7`` and ``u_sync.run`` never reset. At the top | 96.2% of branches, top | ``vdec``             |
+| they are bit 1 of a BIST collar's sticky fail inverted, a      | 98.7% and 96.6%.       |                      |
+| collar's BIST write enable inverted, one bank's BIST clock     | Mutants: partition 28  |                      |
+| inverted, a channel's ``vsync`` never reset, and an output     | of 30 and 20 of 20 in  |                      |
+| FIFO's line start that ignores its BIST hold. None of them     | control, top 28 of 30  |                      |
+| reaches a port in functional mode (design plan, section Known  | and 17 of 20           |                      |
+| weaknesses).                                                   |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The timing models' reset arcs read more slack than the block   | vrst_n +7.807 ns in    | R12, make chip-views |
-| has, by up to the insertion delay of the reset's clock, since  | the model, +6.047 ns   |                      |
+| The timing models' reset arcs read more slack than the block   | vrst_n +7.556 ns in    | R13, make chip-views |
+| has, by up to the insertion delay of the reset's clock, since  | the model, +6.053 ns   |                      |
 | the block's bound ignores clock latency. The chip takes the    | flat (slow)            |                      |
 | flat run's reset slack instead (section Chip integration).     |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| A model's pin slack differs from the flat layout's by up to    | 22.4 ps on             | R12, make chip-views |
+| A model's pin slack differs from the flat layout's by up to    | 18.8 ps on             | R13, make chip-views |
 | the figure given. The check allows 30 ps. In R9 the largest,   | scan_in[17]            |                      |
 | 22.2 ps on the same pin, came from its 0.121-pF net, which the |                        |                      |
 | model gives the chip's driver as one lumped load. Whether      |                        |                      |
-| R12's has the same cause was not traced.                       |                        |                      |
+| R13's has the same cause was not traced.                       |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| Sign-off's static IR figure of the top feeds its straps along  | 0.636% VDD, 0.624% VSS | R12, make ir-chip-   |
-| their whole length, which the chip cannot. Fed only at the     | against 0.102%         | feed                 |
+| Sign-off's static IR figure of the top feeds its straps along  | 0.624% VDD, 0.613% VSS | R13, make ir-chip-   |
+| their whole length, which the chip cannot. Fed only at the     | against 0.128%         | feed                 |
 | strap ends the top drops more.                                 |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The equalizer's runs at every ``EQ_STEP`` miss some of their   | DC gain up to 0.70%    | R12, make eq-bench   |
+| The equalizer's runs at every ``EQ_STEP`` miss some of their   | DC gain up to 0.70%    | R13, make eq-bench   |
 | bounds. At 1 and 2 LSBs, which ECO 1 left as released, the DC  | (1 LSB) and 1.10% (2   |                      |
 | gain after a reset or a change of step departs by more than    | LSBs) against 0.24%    |                      |
 | one move, up to the loop's swing of about 1.5% at 1 LSB and    | and 0.49%. Sweep       |                      |

@@ -2005,9 +2005,9 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   pocket beside the clock entry, meant for the video reset synchronizer. Since
   release 1.7 that includes the register hub's reset synchronizer on ``rclk``,
   so the ``rclk`` tree reaches from the hub at the east end to the pocket at
-  the west: in R13 the top's ``rclk`` insertion in the chip models is 1.70 to
-  2.03 ns at the slow corner (0.40 to 0.44 ns in R11), and the register
-  port's hold at the fast corner has +0.092 ns in the chip context. All checks
+  the west: in R13 the top's ``rclk`` insertion in the chip models is 1.52 to
+  1.88 ns at the slow corner (0.40 to 0.44 ns in R11), and the register
+  port's hold at the fast corner has +0.095 ns in the models. All checks
   pass. Packing only the ``vclk`` loads would put that synchronizer back
   beside the hub. Releases 1.7 and 1.8 leave it as it is.
 * A half A that comes in place of a half B gives the chroma gain loop one more

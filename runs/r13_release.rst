@@ -146,9 +146,9 @@ three-cell change, which moved its power and setup within their usual spread
 between runs, and the top's clock tree balanced 0.39 ns shorter. That was not
 traced. The ``rclk`` tree still reaches from the hub to the pocket, where the
 floorplan packs the hub's reset synchronizer (design plan, section Known
-weaknesses): the chip models read an ``rclk`` insertion of 1.70 to 2.03 ns at
-the slow corner, and the register port's hold at the fast corner is +0.092 ns
-in the chip context (+0.029 ns in R12).
+weaknesses): the chip models read an ``rclk`` insertion of 1.52 to 1.88 ns at
+the slow corner (1.80 to 2.10 ns in R12), and the register port's hold at the
+fast corner is +0.095 ns in the models (+0.029 ns in R12).
 
 Not run or not checked here: the equalizer's swing behind other cables than
 the benches' own, whose figures in the design plan come from runs outside the

@@ -327,11 +327,11 @@ release are listed in its integration notes, section Hand-off views.
 | folder | what |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `model/`, `tests/` | testbenches, Python reference model, test inputs and the own checks' harnesses |
+| `tb/`, `model/`, `tests/` | testbenches and the open-item list (`tb/pending`), Python reference model, test inputs and the own checks' harnesses |
 | `constraints/` | SDC by level and mode, and the partition budget table |
 | `flow/` | the layout flow, one Tcl script per stage, settings per level, view scripts |
 | `scripts/` | own checks, generators and the CI and sign-off scripts |
-| `signoff/` | sign-off configurations, locked limits and the open-item list |
+| `signoff/` | sign-off configurations and locked limits |
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | design plan, interface specification, design review, integration notes |
 | `runs/` | the run table and records |

@@ -47,3 +47,29 @@ eq-trace: tests/trace/eq_trace.sv model/eq_cycle.py model/eq_cycle_selftest.sh
 	    tail -3 $(EQ_TRACE)/no_wait.model.txt; exit 1; fi
 	model/eq_cycle_selftest.sh $(EQ_TRACE)/rtl.csv --near-wait
 	@echo "eq-trace: passed, the model with --near-wait follows the RTL and the model without it departs"
+
+# The partition bench's equalizer runs at tap counts 4 to 16, clean and with noise, on a copy of the
+# bench that sets the tap count and adds uniform noise to every sample (run record E2). The table
+# gives the worst of the seeds and fails on a crashed or cut run; the figures are not judged.
+EQ_TAPS_OUT := $(EQ_OUT)/taps
+EQ_TAPS_JOBS ?= 8
+EQ_TAPS_COUNTS ?= 4 6 8 10 12 14 16
+EQ_TAPS_SEEDS ?= 1 2 3 4
+EQ_TAPS_RUNS := $(foreach taps,$(EQ_TAPS_COUNTS),eq_sweep:$(taps):0:- \
+  $(foreach step,0 1 2 3,$(foreach noise,0 2,eq_step:$(taps):$(noise):$(step))))
+
+.PHONY: eq-taps
+eq-taps: tests/eq_taps/bench.patch scripts/eq_taps_table.py
+	@rm -rf $(EQ_TAPS_OUT) && mkdir -p $(EQ_TAPS_OUT)
+	patch -s -o - tb/vdec_channel_tb.sv tests/eq_taps/bench.patch > $(EQ_TAPS_OUT)/bench.sv
+	@printf '%s\n' +define+FUNCTIONAL $(KIT_CELL_MODELS) $(SRAM_MODELS) $(call check_rtl,vdec_channel) \
+	  $(EQ_TAPS_OUT)/bench.sv > $(EQ_TAPS_OUT)/bench.f
+	@for seed in $(EQ_TAPS_SEEDS); do for run in $(EQ_TAPS_RUNS); do echo $$run:$$seed; done; done | \
+	  xargs -P $(EQ_TAPS_JOBS) -n 1 sh -c 'set -- $$(echo $$0 | tr : " "); \
+	    test=$$1; taps=$$2; noise=$$3; step=$$4; seed=$$5; name=$${test}_t$${taps}_n$${noise}_s$${step}_r$${seed}; \
+	    step_arg=$$(test "$$step" = - || echo "+eq_step=$$step"); \
+	    timeout $(CHECK_TIMEOUT) poppy sim --threads 1 --build-threads 1 --seed $$seed -nospecify \
+	      --cache $(EQ_TAPS_OUT)/cache.$$name -f $(EQ_TAPS_OUT)/bench.f +define+TAPS=$$taps --top vdec_channel_tb \
+	      +test=$$test $$step_arg +seed=$$seed +noise=$$noise +period_ns=6.6138 > $(EQ_TAPS_OUT)/$$name.log 2>&1; \
+	    echo "exit $$?" >> $(EQ_TAPS_OUT)/$$name.log; rm -rf $(EQ_TAPS_OUT)/cache.$$name'
+	python3 scripts/eq_taps_table.py --out $(EQ_TAPS_OUT)/table.txt --seeds "$(EQ_TAPS_SEEDS)" $(EQ_TAPS_OUT) $(EQ_TAPS_RUNS)

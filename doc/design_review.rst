@@ -528,10 +528,11 @@ or run of the project that covers it.
      - The outline is 771.84 x 1,663.20 um (1,283,723 um2) on the grid, with
        release 1.0's 98.28-um pair channels and a corridor of 90.24 um, halo
        included. Its rows give 786,731 um2 to the cells, 57.2% at the
-       floorplan against the planned 56.3%, within the one point that a
-       frozen outline allows.
-     - The partition's floorplan stage, which stops when the frozen outline
-       is more than a point off the plan, and the outline goal in sign-off
+       floorplan against the planned 56.3%, within the 1.5 points either
+       way that a frozen outline allows.
+     - The partition's floorplan stage, which stops when the cells fill the
+       frozen outline's rows more than 1.5 points off the plan, and the
+       outline goal in sign-off
    * - DV-8
      - medium
      - Turned banks. VDD! covers only the 38.8 um next to the pin edge, so

@@ -1218,16 +1218,22 @@ stay open, each with its figure.
 | their whole length, which the chip cannot. Fed only at the     | against 0.128%         | feed                 |
 | strap ends the top drops more.                                 |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
-| The equalizer's runs at every ``EQ_STEP`` miss some of their   | DC gain up to 0.70%    | R13, make eq-bench   |
-| bounds. At 1 and 2 LSBs, which ECO 1 left as released, the DC  | (1 LSB) and 1.10% (2   |                      |
-| gain after a reset or a change of step departs by more than    | LSBs) against 0.24%    |                      |
-| one move, up to the loop's swing of about 1.5% at 1 LSB and    | and 0.49%. Sweep       |                      |
-| 2.3% at 2 LSBs (about six and five moves). In the top bench's  | 2.15%, 2.62% and 6     |                      |
-| reset sweep at 8 LSBs the first frame after a reset misses the | codes against 1.95%,   |                      |
-| DC gain, seam gain and sync height bounds, while its line tags | 2.06% and 4.62 codes   |                      |
-| stay within 3 codes against 4 (design plan, section Functional |                        |                      |
-| ECO 1). They are listed in                                     |                        |                      |
-| ``tb/pending``.                                                |                        |                      |
+| The equalizer's runs at every ``EQ_STEP`` miss some of their   | DC gain up to 0.70% (1 | R13, make eq-bench;  |
+| bounds. At 1 and 2 LSBs, which ECO 1 left as released, the DC  | LSB) and 1.10% (2      | E2, make eq-taps;    |
+| gain after a reset or a change of step departs by more than    | LSBs) against 0.24%    | runs outside the     |
+| the benches' bound. Nothing bounds that swing, which noise on  | and 0.49%. Sweep       | benches              |
+| the input widens, and at 2 LSBs it can carry the seam gain     | 2.15%, 2.62% and 6     |                      |
+| past 2.06%, on the first line after a vertical blanking too,   | codes against 1.95%,   |                      |
+| where half A's grid is not bounded either (design plan,        | 2.06% and 4.62 codes.  |                      |
+| section Equalizer). In the top bench's reset sweep at 8 LSBs   | Swing 9.6 and 7.0      |                      |
+| the first frame after a reset misses the DC gain, seam gain    | moves with 8 taps and  |                      |
+| and sync height bounds, while its line tags stay within 3      | 2 codes of noise. With |                      |
+| codes against 4. The benches' DC gain bound is ten steps, 1.25 | that noise at 8 LSBs,  |                      |
+| moves at the delivered 8 taps. The equalizer is accepted at 8  | seam 2.80% and sync    |                      |
+| taps on a clean input only. With 2 codes of noise the          | height 6.05 codes      |                      |
+| partition bench's runs at 8 LSBs miss the seam gain and sync   |                        |                      |
+| height bounds, while the line tags hold. The misses of the     |                        |                      |
+| benches are listed in ``tb/pending``.                          |                        |                      |
 +----------------------------------------------------------------+------------------------+----------------------+
 | The weaknesses that probes found are listed in the design      | listed there           | \-                   |
 | plan, section Known weaknesses.                                |                        |                      |

@@ -1460,10 +1460,10 @@ model of the loop, written from this specification, against the RTL. The RTL
 follows the specification in every cycle, and the specified loop is at fault.
 The loop moves the coefficients on every training sample, but the equalized
 sample shows a move only five cycles later, so near its target the DC gain
-swings about five moves past it and back (8% at 8 LSBs). Training ends at any
-point of that swing, and the tip level that gives half A's sync height is
-measured while the gain moves, so half A's video and the seam gain of half B
-can be several percent off.
+swings about five moves past it and back (8% at 8 LSBs with 8 taps).
+Training ends at any point of that swing, and the tip level that gives half
+A's sync height is measured while the gain moves, so half A's video and the
+seam gain of half B can be several percent off.
 
 Fix
 ~~~
@@ -1473,15 +1473,14 @@ the training level, for a step of ``s`` LSBs, the error slicer gives a sign
 only when no move is still in the loop. Each move then sees the one before it,
 and training ends near the target instead of anywhere in the swing. Farther
 out the loop moves on every training sample as before, so acquisition is as
-fast as it was. At 1 and 2 LSBs the loop is left as released, and its DC
-gain swings by up to about 1.5% at 1 LSB and 2.3% at 2 LSBs (below). Section
-Equalizer gives the rule,
-and the interface specification's ``EQ_STEP`` row refers to it. In
-``cable_eq`` it takes two 12-bit distance
-compares and three registers that hold the moves of the last three cycles.
+fast as it was. At 1 and 2 LSBs the loop is left as released, and nothing
+bounds the swing of its DC gain. Section Equalizer gives the rule and the
+figures in moves, and the interface specification's ``EQ_STEP`` row refers to
+it. In ``cable_eq`` it takes two 12-bit distance compares and three registers
+that hold the moves of the last three cycles.
 
 Three versions were tried (run record E1). Holding the moves at every step
-brought the DC gain within one move at all four steps, but at the reset step
+brought the DC gain within the benches' bound at all four steps, but at the reset step
 of 2 LSBs it moved the last tap change in frame 1, and the released
 ``test=workload`` and ``test=rate`` then read ``PHASE_INC`` 3 LSB off at two
 seeds of eight, and at seed 1 in sign-off's simulator. Holding them on the tip
@@ -1541,9 +1540,9 @@ figure              bound                                             source
 ==================  ================================================  ==============
 line tag            4 codes from ``30 + 12 * tag``                    the bench's
                                                                       tag read
-DC gain             one move, the DC gain of one tip sample (0.24,    section
-                    0.49, 0.98 and 1.95% at 1, 2, 4 and 8 LSBs),      Equalizer
-                    from the channel's mean, read once a line
+DC gain             ten steps of ``s`` (0.24, 0.49, 0.98 and 1.95%    one move at
+                    at 1, 2, 4 and 8 LSBs) from the channel's mean,   10 taps
+                    read once a line
 seam gain           2.06% from the halves' gain ratio, the tag        line tag
                     tolerance at tag 15
 sync height         2.06% of 224 codes, half B against half A's       line tag
@@ -1554,18 +1553,20 @@ In R9 they ran on the ECO's RTL and on release 1.3's. At 4 and 8 LSBs every
 run passed on the ECO's RTL at both levels, but for the first frame after a
 reset in the top bench's sweep, and failed on release 1.3's. At 1 and 2 LSBs
 both RTLs gave the same figures, since the ECO leaves those steps as
-released, and the DC gain misses its bound of one move by the swing of the
-released loop, while tags, seam and sync heights stay in bounds. No bound on
-that swing follows from the loop's arithmetic. On channels 0 and 1 of the top
-behind a low-pass cable (0.2, 0.6, 0.2) and an asymmetric one (0.12, 0.2,
-0.5, 0.18), both of DC gain 1, with the taps read once a frame (runs outside
-the project's benches, releases 1.6 and 1.7 alike), the DC gain departs from
-its mean from the fourth frame on by up to about 1.5% at 1 LSB and 2.3% at
-2 LSBs, about six and five moves. The benches' own cables show less of it,
-up to 0.70% and 1.10%. In the first frame after a reset at 8 LSBs the top's sweep reads a
-DC gain departure of 2.15%, a seam gain error of 2.62% and a sync height
-error of 6 codes, because half A's sync height is taken while the tip trains,
-and its line tags stay within 3 codes. ``make eq-bench`` runs them all on the
+released, and the DC gain misses its bound by the swing of the released
+loop, while tags, seam and sync heights stay in bounds. Section Equalizer
+gives that swing, which nothing in the loop bounds. In the first frame after a
+reset at 8 LSBs the top's sweep reads a DC gain departure of 2.15%, a seam
+gain error of 2.62% and a sync height error of 6 codes, because half A's sync
+height is taken while the tip trains, and its line tags stay within 3 codes.
+
+The benches' DC gain bound of ten steps is one move at 10 taps, but 1.25
+moves at the delivered 8. Against one move at 8 taps (1.56% at 8 LSBs) the
+top's switch at 8 LSBs (1.71%) and the partition's sweep (1.76%) would miss as
+well (R13). Sign-off runs both benches as they stand, so the bound stays.
+They run 8 taps on a clean input only, and run record E2 gives the partition
+bench's runs at other tap counts and with noise (section Equalizer).
+``make eq-bench`` runs them all on the
 RTL and fails unless every run passes with every figure within its bound,
 and ``make eq-trace`` holds the cycle model to the RTL on the probe's trace.
 These misses stand in ``tb/pending`` under ``eq-bench`` and in the
@@ -2035,15 +2036,32 @@ These were found by probes outside the benches' listed runs and are not fixed ye
 * At ``EQ_STEP`` = 3 the first lines after a reset or a change of step could
   lose their line tags in release 1.3, because the specified loop ran on past
   its target (run record E1). Functional ECO 1 fixes it in release 1.4 at 4
-  and 8 LSBs. At 1 and 2 LSBs the loop is left as released, and its DC gain
-  swings by up to about 1.5% at 1 LSB and 2.3% at 2 LSBs (about six and five
-  moves) against one move (0.24% and 0.49%; section Functional ECO 1), with
-  the benches' tags, seam and sync heights in bounds. The bench's
-  own cables give up to 0.70% and 1.10%. In the first frame after
-  a reset at 8 LSBs the top bench's sweep reads a seam gain error of 2.62%
-  against 2.06% and a sync height error of 6 codes against 4.62, because half
-  A's sync height is taken while the tip trains. Both stand in
-  ``tb/pending`` under ``eq-bench``.
+  and 8 LSBs. At 1 and 2 LSBs the loop is left as released, and nothing
+  bounds the swing of its DC gain, which noise on the input widens. With 8
+  taps it reached about 7.4 and 5.7 moves behind two cables on a clean input
+  and 9.6 and 7.0 moves with 2 codes of noise, against the benches' bound of
+  1.25 moves. At 2 LSBs it can carry the seam gain past the 2.06% that the
+  line tags allow, and on the first line after a vertical blanking the design
+  bounds neither the seam gain nor the position of half A's grid (section
+  Equalizer). The benches' own cables give up to 0.70% and 1.10% with their
+  tags, seam and sync heights in bounds. In the first frame after a reset at
+  8 LSBs the top bench's sweep reads a seam gain error of 2.62% against 2.06%
+  and a sync height error of 6 codes against 4.62, because half A's sync
+  height is taken while the tip trains. Both stand in ``tb/pending`` under
+  ``eq-bench``.
+* The equalizer is accepted at the delivered 8 taps on a clean input only.
+  In the partition bench's runs at other tap counts and with noise (run
+  record E2), 14 and 16 taps miss the line tags at the reset step of 2 LSBs
+  on a clean input (5 and 6 codes against 4), and from 10 taps on noise of 2
+  codes makes the tags miss at 2, 4 and 8 LSBs (at 14 and 16 taps at 1 LSB
+  as well). At 8 taps that noise leaves
+  the tags within 3.68 codes, but at 8 LSBs the seam gain reads 2.80% and the
+  sync height 6.05 codes against 2.06% and 4.62. A derivative at another tap
+  count needs its own acceptance of the loop.
+* The benches bound the equalizer's DC gain by ten steps, which is one move
+  at 10 taps but 1.25 moves at the delivered 8. Against one move the top's
+  switch at 8 LSBs (1.71% against 1.56%) and the partition's sweep (1.76%)
+  would miss as well (R13).
 * In release 1.4 the ECO's three new flops hung on the clock leaf
   ``clknet_leaf_10_vclk``, about 0.25 ns earlier than its neighbours, and
   the partition's sign-off read its clock skew as 0.460 ns and its port skew
@@ -2338,36 +2356,115 @@ one line period after the sync before them. Half B never trains, which leaves
 its gain and offset for seam matching.
 
 With the cursor at tap 2 the update uses the input signs four samples back
-from the error. ``EQ_STEP`` sets a step ``s`` of 1, 2, 4 or 8 LSBs. Each tip
-sample moves the DC gain by eight steps, one a tap, which is 1.6% at 8 LSBs and
-moves the tip by about ``0.4 * s`` codes.
+from the error. ``EQ_STEP`` sets a step ``s`` of 1, 2, 4 or 8 coefficient
+LSBs of 1/4096. Each tip sample moves every tap by one step, so it moves the
+DC gain by ``EQ_TAPS * s`` LSBs and the tip by ``224 * EQ_TAPS * s / 4096``
+codes. We call that a move. A move grows with the tap count, so the figures
+below are given in moves, with percentages for the delivered 8 taps (section
+Trial synthesis):
+
+====  ===========================================  ===================
+taps  one move at 1, 2, 4 and 8 LSBs, DC gain      tip, codes a move
+====  ===========================================  ===================
+8     0.20, 0.39, 0.78 and 1.56%                   ``0.44 * s``
+16    0.39, 0.78, 1.56 and 3.13%                   ``0.88 * s``
+====  ===========================================  ===================
 
 Far from the target the coefficients move on every training sample, so a
 coarse step converges in a few intervals. Near it they must not at a coarse
 step, because the equalized sample shows a move only five cycles later: four
 more moves follow before the error turns, and the gain swings about five
-moves past its target and back, 4% at 4 LSBs and 8% at 8 LSBs. Training would
-then end at any point of that swing, and the tip level that gives the sync
-height would be measured while the gain moves. So at 4 and 8 LSBs, once the
-equalized sample lies less than ``2 * s`` codes from the training level, the
-error slicer gives a sign only if no move is still in the loop, that is, if
-there was none in the four cycles before. Each move then sees the effect of
-the one before it. The four moves still in the loop when the sample first
-comes within ``2 * s`` codes shift the tip by about ``1.6 * s`` codes, so they
-cannot carry it far past the target. Training then leaves the DC gain within
-about two moves of its settled value (3% at 8 LSBs), as the tip and the
-porches each pull it by up to a move.
+moves past its target and back, 4% at 4 LSBs and 8% at 8 LSBs with 8 taps.
+Training would then end at any point of that swing, and the tip level that
+gives the sync height would be measured while the gain moves. So at 4 and 8
+LSBs, once the equalized sample lies less than ``2 * s`` codes from the
+training level, the error slicer gives a sign only if no move is still in the
+loop, that is, if there was none in the four cycles before. Each move then
+sees the effect of the one before it. The four moves still in the loop when
+the sample first comes within ``2 * s`` codes shift the tip by about
+``1.75 * s`` codes with 8 taps, less than the window, so they cannot carry it
+far past the target. With 16 taps they shift it by about ``3.5 * s`` codes and
+can carry it past. Training then leaves the DC gain within about two moves of
+its settled value, as the tip and the porches each pull it by up to a move.
+The first frame after a reset or a change of step at 8 LSBs read 1.4 moves
+with 8 taps in the top bench's sweep (2.15%, R13), up to 1.1 moves in the
+partition bench's sweep at every even tap count from 4 to 16 (run record E2),
+and 1.7 moves with 16 taps twelve intervals after the step was changed from
+its reset value (5.27%).
 
-At 1 and 2 LSBs the loop moves on every training sample as it always did.
-Its DC gain then swings by up to about 1.5% at 1 LSB and 2.3% at 2 LSBs
-(about six and five moves; section Functional ECO 1), which at 2 LSBs can
-pass the 2% that seam matching and the line tags allow, and the tap settling
-that the line lock's increment follows stays as it was. Holding the moves at these steps as
-well brought the DC gain within one move at every step, but it moved the last
-tap change in frame 1 so that ``PHASE_INC`` read 3 LSB off ``0xFAE148``
-5.6 intervals later, inside the eight intervals that section Line lock
-allows, and the released ``test=workload`` and ``test=rate`` check it there.
-A large step is meant for acquisition and 1 LSB for tracking.
+At 1 and 2 LSBs the loop moves on every training sample as it always did, and
+nothing in the loop bounds the swing of its DC gain. Near the target the
+sign-sign update follows the sign of each error, so noise on the input gives
+it random signs and widens the swing, and the design gives no bound for that
+either. No figure in moves holds at every tap count. The partition bench's
+runs at seeds 1 to 4, with its own lossy cable, gave these largest departures
+of the DC gain from its mean, in moves (run record E2, ``make eq-taps``), with
+noise of 2 codes either way on every sample or none:
+
+====  ============  ============  ==================================================
+taps  clean, 1 and  noise, 1 and  bounds missed beside the DC gain
+      2 LSBs        2 LSBs
+====  ============  ============  ==================================================
+4     0.6, 3.1      7.3, 3.4      clean, the 8-LSB sweep's seam gain and sync height
+6     1.2, 3.3      5.8, 3.4      with noise, seam gain and sync height at 8 LSBs
+8     3.2, 2.9      4.4, 4.3      with noise, seam gain (2.80%) and sync height
+                                  (6.05 codes) at 8 LSBs
+10    2.2, 2.2      4.1, 2.9      clean, the sweep's seam gain and sync height;
+                                  with noise, line tags at 2, 4 and 8 LSBs, seam
+                                  gain and sync height at 8 LSBs
+12    1.4, 1.6      4.4, 5.0      as at 10 taps, and with noise seam gain and sync
+                                  height at 2 LSBs as well
+14    0.8, 3.6      4.9, 4.1      clean, line tags (5 codes), seam gain and sync
+                                  height at 2 LSBs, the reset step, and the
+                                  sweep's seam gain and sync height; with noise,
+                                  line tags at every step, seam gain and sync
+                                  height at 2 and 8 LSBs
+16    3.4, 4.1      3.9, 3.9      clean, as at 14 taps (6 codes at 2 LSBs); with
+                                  noise, line tags, seam gain and sync height at
+                                  every step
+====  ============  ============  ==================================================
+
+At the delivered 8 taps the line tags stayed within their bound of 4 codes in
+every run, and within 3.68 codes with noise.
+
+Behind other cables the swing is larger. On channels 0 and 1 of the top with
+8 taps, behind a low-pass cable (0.2, 0.6, 0.2) and an asymmetric one (0.12,
+0.2, 0.5, 0.18), both of DC gain 1, with the taps summed once a frame and the
+departure taken from the fourth frame on, the DC gain departed by up to 7.4
+and 5.7 moves at 1 and 2 LSBs on a clean input (1.45% and 2.21%, 96 runs) and
+9.6 and 7.0 moves with 2 codes of noise (1.88% and 2.72%, 24 runs a step).
+The partition with 16 taps at 2 LSBs, no cable and noise of 1 to 4 codes,
+with the taps read once an interval, gave 6.0 moves (4.7%, 24 runs).
+
+At 2 LSBs the swing alone can pass the 2.06% that seam matching and the line
+tags allow. With noise of 2 codes and no cable, the top with 8 taps read a
+seam gain off 1.0 by up to 1.81% at 1 LSB and 3.05% at 2 LSBs, and 26 of 1,728
+lines were past 2.06%. Without noise it read 1.0 on every line.
+
+The first A sync after each vertical blanking trains while its tip mean gives
+half A's sync height, so the first line of a frame takes its seam gain and
+the position of half A's grid from whatever point of the swing the loop is at.
+At 1 and 2 LSBs the design gives no bound on either. With 16 taps at 2 LSBs
+and noise of 1 to 4 codes, the seam gain of that line was off by up to 6.1%
+over 24 runs, and half A's grid lay 0.21 to 0.26 pixel off, where the other
+lines kept within 0.2 pixel. In one such line ``SYNC_HEIGHT`` read 225 for
+half A and 215 for half B through the same taps, ``SEAM`` read a gain of
+1.0465 and an offset of -5, and half B's luma came out 6 codes low (57 for
+63). Without noise every line of 120 such runs kept its luma within 3% and 3
+codes and its grid within 0.2 pixel.
+
+The runs of this section that name no run were made on release 1.8 outside
+the project's benches. The benches themselves run 8 taps on a clean input,
+and ``make eq-taps`` runs a copy of the partition bench at other tap counts
+and with noise.
+
+The tap settling that the line lock's increment follows stays as it was at
+these steps. Holding the moves at 1 and 2 LSBs as well brought the DC gain
+within the benches' bound at every step, but it moved the last tap change in
+frame 1 so that ``PHASE_INC`` read 3 LSB off ``0xFAE148`` 5.6 intervals
+later, inside the eight intervals that section Line lock allows, and the
+released ``test=workload`` and ``test=rate`` check it there. A large step is
+meant for acquisition and 1 LSB for tracking.
 
 For example, at 8 LSBs a tip sample of -223 is 1 code from its target, which
 is within 16 codes, so after one move the error slicer waits four cycles, and

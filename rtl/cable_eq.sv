@@ -140,9 +140,9 @@ module cable_eq #(
 
   // moves still in the loop
   // Moving on every sample, the four moves that the equalized sample does not yet show carry the
-  // gain about five moves past its target and back, 4% at 4 LSBs and 8% at 8. From 4 LSBs a move
+  // gain about five moves past its target and back, a move being EQ_TAPS steps. From 4 LSBs a move
   // near the training level therefore waits until the moves before it show. At 1 and 2 LSBs the
-  // swing stays within 2%, and the loop moves as before.
+  // loop moves as before, and nothing bounds its swing.
   // Both distances are formed at once, so that the late training gate only selects one.
   logic [LOOP_CYCLES-3:0] moved;
   logic                   pending;

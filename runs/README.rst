@@ -69,6 +69,10 @@ Records
 * ``e1_eq_step_trace.rst``: the equalizer's largest step traced with a cycle
   model of the loop against the RTL, the cause in the specified loop, and the
   three versions of the fix (E1).
+* ``e2_eq_taps_noise.rst`` and ``e2_eq_taps.txt``: the partition bench's
+  equalizer runs at every even tap count from 4 to 16, clean and with noise
+  (``make eq-taps``), the benches' DC gain bound read as 1.25 moves at 8
+  taps, and what that scopes in the design plan (E2).
 * ``ir1_partition_drop.rst``: the partition's static drop from 0.101% to
   0.278%, a reading of sign-off's solver at the decaps (IR1).
 * ``r9_release.rst``: release 1.4, functional ECO 1 on release 1.3's

@@ -64,7 +64,7 @@ and their records are in `runs/`.
 | DRC, LVS | clean | clean at both levels, fill included | R13 sign-off |
 | throughput, `line_cycles` | at most 4,480 | 4,480 | R13, `test=workload` |
 | equalizer adaptation loop | at most 8 cycles | 8, held by an RTL assertion in every run | R10 bench |
-| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%); 1 and 2 LSBs as released, the DC gain swinging by up to about 1.5% and 2.3% (about six and five moves) against one move, 0.24% and 0.49% (the benches' cables give up to 0.70% and 1.10%) (open) | R13, `make eq-bench` (the same figures as R12) |
+| equalizer at every `EQ_STEP` (ECO 1) | line tag 4 codes, DC gain one move, seam gain 2.06% | 4 and 8 LSBs met but the first frame after a reset in the top's sweep (seam 2.62%), against the benches' DC gain bound of ten steps, 1.25 moves at 8 taps (at one move the top's switch and the partition's sweep at 8 LSBs miss too); 1 and 2 LSBs as released, the DC gain's swing bounded by nothing and widened by noise, with 8 taps about 7.4 and 5.7 moves clean and 9.6 and 7.0 moves with 2 codes of noise, so that at 2 LSBs the seam gain can pass 2.06%, on the first line after a vertical blanking too; the benches' own cables give 3.6 and 2.8 moves, 0.70% and 1.10%; accepted at 8 taps on a clean input only: with 2 codes of noise at 8 LSBs the seam gain reads 2.80% and the sync height 6.05 codes, and 14 and 16 taps miss the line tags at the reset step (open) | R13, `make eq-bench`; E2, `make eq-taps`; runs outside the benches at release 1.8 (design plan, section Equalizer) |
 | cells | partition about 28,000, top about 16,000, about 130,000 in all | after synthesis partition 26,154, top 7,233; placed without spares partition 28,781, top 10,180, with 750 and 675 spare cells beside them | R13 |
 | testbench | every run passes | every run at both levels: the 12 main-bench runs on the RTL and on the synthesized and final netlists, and the extra benches' runs (partition bench 7, gating 2, chroma 2, lock 4, top reset 2) on the RTL; the main bench at seeds 1 .. 8 | R13 sign-off; seeds in the CI dry run of b245ab8 |
 | coverage | 90% lines, 90% branches | partition 98.6%, 96.2%; top 98.7%, 96.6% | R13 sign-off |
@@ -274,7 +274,10 @@ design plan (sections Known weaknesses and Chip views) on a built sign-off.
 `make eq-bench` runs the equalizer's runs of both benches at every `EQ_STEP`
 and judges each figure against its bound (`build/eq/bench/table.txt`), and
 `make eq-trace` holds the cycle model to the equalizer's trace in the probe
-run. CI runs both. Functional ECO 1's own targets (`make eco1-src`,
+run. CI runs both. Outside CI, `make eq-taps` runs a copy of the partition
+bench's equalizer runs at every even tap count from 4 to 16, clean and with
+noise, and tables their figures without judging them
+(`build/eq/taps/table.txt`, run record E2). Functional ECO 1's own targets (`make eco1-src`,
 `eco1-layout`, `eco1-views`, `eco1-checks`, `eco1-bench` and
 `eco1-additive-selftest`) are in release 1.4's commit. `make
 ir-decaps` solves the partition's drop with and without its decaps, and
@@ -312,10 +315,14 @@ The commits that follow a release's commit add its run's records and bring
 the documents to its figures, and change no design, constraint or flow file.
 After release 1.7 they also add two checks to the chroma bench, key the seed
 runs' results and run the diagnostic function checks of both levels side by
-side, none of which the layout uses. After release 1.8 they also correct four
-statements of the documents (the equalizer's swing at 1 and 2 LSBs, the
-register port's window after a video reset, the frozen outline's window and
-the partition's power), which change no file that a build reads.
+side, none of which the layout uses. After release 1.8 they also correct
+statements of the documents (the equalizer's figures by tap count and with
+noise, the moves of the benches' DC gain bound, the register port's window
+after a video reset, the frozen outline's window and the partition's power)
+and one comment in the equalizer's RTL, from which synthesis writes the same
+netlist as release 1.8's, and add the equalizer's runs at other tap counts
+and with noise (`make eq-taps`, run record E2), which the layout does not
+use.
 Every release stays buildable from its commit: after `git checkout 0891e2b`,
 for example, `make signoff` rebuilds release 1.0 from RTL to GDS with its own
 flow, and `make views` writes its hand-off views. Its README, records and

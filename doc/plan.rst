@@ -1480,8 +1480,8 @@ it. In ``cable_eq`` it takes two 12-bit distance compares and three registers
 that hold the moves of the last three cycles.
 
 Three versions were tried (run record E1). Holding the moves at every step
-brought the DC gain within the benches' bound at all four steps, but at the reset step
-of 2 LSBs it moved the last tap change in frame 1, and the released
+brought the DC gain within the benches' bound at all four steps, but at the
+reset step of 2 LSBs it moved the last tap change in frame 1, and the released
 ``test=workload`` and ``test=rate`` then read ``PHASE_INC`` 3 LSB off at two
 seeds of eight, and at seed 1 in sign-off's simulator. Holding them on the tip
 alone kept those runs, but the porches then carried the gain past its target
@@ -1565,9 +1565,9 @@ moves at the delivered 8. Against one move at 8 taps (1.56% at 8 LSBs) the
 top's switch at 8 LSBs (1.71%) and the partition's sweep (1.76%) would miss as
 well (R13). Sign-off runs both benches as they stand, so the bound stays.
 They run 8 taps on a clean input only, and run record E2 gives the partition
-bench's runs at other tap counts and with noise (section Equalizer).
-``make eq-bench`` runs them all on the
-RTL and fails unless every run passes with every figure within its bound,
+bench's runs at other tap counts and with noise (section Equalizer). ``make
+eq-bench`` runs them all on the RTL and fails unless every run passes with
+every figure within its bound,
 and ``make eq-trace`` holds the cycle model to the RTL on the probe's trace.
 These misses stand in ``tb/pending`` under ``eq-bench`` and in the
 section Known weaknesses.
@@ -2054,10 +2054,10 @@ These were found by probes outside the benches' listed runs and are not fixed ye
   record E2), 14 and 16 taps miss the line tags at the reset step of 2 LSBs
   on a clean input (5 and 6 codes against 4), and from 10 taps on noise of 2
   codes makes the tags miss at 2, 4 and 8 LSBs (at 14 and 16 taps at 1 LSB
-  as well). At 8 taps that noise leaves
-  the tags within 3.68 codes, but at 8 LSBs the seam gain reads 2.80% and the
-  sync height 6.05 codes against 2.06% and 4.62. A derivative at another tap
-  count needs its own acceptance of the loop.
+  as well). At 8 taps that noise leaves the tags within 3.68 codes, but at 8
+  LSBs the seam gain reads 2.80% and the sync height 6.05 codes against 2.06%
+  and 4.62. A derivative at another tap count needs its own acceptance of the
+  loop.
 * The benches bound the equalizer's DC gain by ten steps, which is one move
   at 10 taps but 1.25 moves at the delivered 8. Against one move the top's
   switch at 8 LSBs (1.71% against 1.56%) and the partition's sweep (1.76%)
